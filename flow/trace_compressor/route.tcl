@@ -87,6 +87,10 @@ global_route -start_incremental
 remove_fillers
 repair_design -cap_margin 15 -slew_margin 15
 
+# Repair hold again on the extracted wires. The buffer SRAMs' data-in hold time reaches 0.93 ns at the slow corner
+# and grows with the input slew, so a slew repair on a routed bus can undo the margin left after global route.
+repair_timing -hold -hold_margin 0.05
+
 # Place the repairs, fill the rows again and route the changed nets
 detailed_placement
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
