@@ -184,7 +184,7 @@ final: lane-final top-final
 
 # Pictures of the placed and routed levels, and congestion maps of their global routes
 images: doc/images/trace_lane.png doc/images/trace_compressor.png doc/images/trace_lane_routed.png \
-	doc/images/trace_lane_congestion.png
+	doc/images/trace_lane_congestion.png doc/images/trace_compressor_routed.png doc/images/trace_compressor_congestion.png
 doc/images/trace_lane.png: $(LANE)/3_place.odb
 	PICTURE_DEF=$(LANE)/3_place.def PICTURE_LEFS= PICTURE_FILE=$@ \
 		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/picture.tcl > $(LANE)/logs/picture.log 2>&1
@@ -202,6 +202,16 @@ doc/images/trace_lane_congestion.png: $(LANE)/5_route.odb
 	PICTURE_DEF=$(LANE)/5_1_global.def PICTURE_LEFS= PICTURE_SETUP=flow/trace_lane/setup.tcl PICTURE_FILE=$@ \
 		FLOW_RESULTS=$(LANE) FLOW_REPORTS=$(LANE)/reports QT_QPA_PLATFORM=offscreen \
 		openroad -gui -no_splash flow/common/congestion.tcl > $(LANE)/logs/picture_congestion.log 2>&1
+	pngquant --force --quality=60-85 --output $@ $@
+
+doc/images/trace_compressor_routed.png: $(TOP)/6_final.odb
+	PICTURE_DEF=$(TOP)/6_final.def PICTURE_LEFS=$(LANE)/trace_lane.lef PICTURE_FILE=$@ \
+		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/picture.tcl > $(TOP)/logs/picture_routed.log 2>&1
+	pngquant --force --quality=60-85 --output $@ $@
+doc/images/trace_compressor_congestion.png: $(TOP)/5_route.odb
+	PICTURE_DEF=$(TOP)/5_1_global.def PICTURE_LEFS=$(LANE)/trace_lane.lef PICTURE_SETUP=flow/trace_compressor/setup.tcl \
+		PICTURE_FILE=$@ FLOW_RESULTS=$(TOP) FLOW_REPORTS=$(TOP)/reports QT_QPA_PLATFORM=offscreen \
+		openroad -gui -no_splash flow/common/congestion.tcl > $(TOP)/logs/picture_congestion.log 2>&1
 	pngquant --force --quality=60-85 --output $@ $@
 
 # Reference model on the project's own cases
@@ -259,3 +269,6 @@ clean:
 	rm -rf $(LANE) $(TOP)
 
 FORCE:
+
+# Own sign-off scripts
+include verify/gate_bist.mk
