@@ -40,7 +40,7 @@ to south the lane holds the following.
      - on the south edge
      - MX, pins facing north
 
-An east column, 95 um of rows beside the tables, joins the north band to the
+An east column, 190 um of rows beside the tables, joins the north band to the
 channel and to the east-edge pins. The macros block Metal1 to Metal4, so
 every net between the north band and the channel runs through this column.
 No placement region is used. A region for the value predictor was tried,
@@ -60,7 +60,7 @@ pitch, which are also the lane's supply pins. Metal5 straps, 2 um wide at a
 10 um pitch, cross each macro and join its Metal4 pins ``VDD!``,
 ``VDDARRAY!`` (on VDD) and ``VSS!``. Signals are routed on Metal1 to Metal5.
 
-The core is 889.92 um wide, the macro width, a keep-out and the east
+The core is 984.48 um wide, the macro width, a keep-out and the east
 column. Its height makes the placed standard cells fill 56% of the core
 area less the macro footprints.
 
@@ -76,13 +76,13 @@ area less the macro footprints.
    * - macro footprints
      - 279,542 um2
    * - core
-     - 889.92 x 1,013.04 um
+     - 984.48 x 918.54 um
    * - die
-     - 910.08 x 1,035.72 um
+     - 1,004.64 x 941.22 um
    * - placed utilization of the core less the macros
      - 55.8%
 
-The core height is (279,542 + 1.07 x 325,061 / 0.56) / 889.92 um, rounded
+The core height is (279,542 + 1.07 x 325,061 / 0.56) / 984.48 um, rounded
 up to whole rows. The growth factor was measured on the first placement.
 
 Top
@@ -169,9 +169,9 @@ extracted wires.
 Outline
 -------
 
-The outline follows from the lanes and the spine. It is 2 x 910.08 um of
+The outline follows from the lanes and the spine. It is 2 x 1,004.64 um of
 lanes, 2 x 38 um of channels, 1,044.48 um of spine and 10.08 um of margin
-on each side in width, and 2 x 1,035.72 um of lanes, one channel, eight
+on each side in width, and 2 x 941.22 um of lanes, one channel, eight
 rows for the port buffers and 11.34 um of margin on each side in height,
 rounded up to whole rows.
 
@@ -189,19 +189,23 @@ rounded up to whole rows.
      - 3,945
    * - lane die
      - 900 x 850 um
-     - 910.08 x 1,035.72 um
+     - 1,004.64 x 941.22 um
    * - top die
      - 2,840 x 1,770 um
-     - 2,961.12 x 2,165.94 um
+     - 3,150.24 x 1,976.94 um
    * - aspect ratio
      - 1.6
-     - 1.37
+     - 1.59
 
-The lane holds more registers than planned, and with a fixed width its extra
-cell area makes it taller. The corridors beside the buffer SRAMs are also
-wider than planned. The die therefore comes out at 1.37:1 rather than
-1.6:1. A wider east column would bring the lane's height down at the cost of
-a wider die, and fewer registers in the lane would bring back the plan.
+The lane holds more registers than planned, and the corridors beside the
+buffer SRAMs are wider than planned. With the first east column of 95 um
+the lane was 910.08 x 1,035.72 um and the die 2,961.12 x 2,165.94 um, only
+1.37:1. The east column is therefore 190 um wide, which makes the lane
+wider and shorter at the same utilization. Each extra micrometre of lane
+width adds 2 um to the die's width and takes about 1.9 um from its height,
+so 190 um gives 1.59:1 after rounding to whole rows, where 180 um would
+give 1.57:1. The wider column also gives the nets between the north band and
+the value predictor's channel twice the room.
 
 Scan
 ----
