@@ -272,3 +272,4 @@ FORCE:
 
 # Own sign-off scripts
 include verify/gate_bist.mk
+include verify/targets.mk
