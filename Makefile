@@ -273,3 +273,5 @@ FORCE:
 # Own sign-off scripts
 include verify/gate_bist.mk
 include verify/targets.mk
+include verify/scan.mk
+include verify/flat.mk
