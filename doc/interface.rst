@@ -106,8 +106,11 @@ Edges are given in the lane's own frame. At the top, ``u_lane2`` and
 ``u_lane3`` are mirrored, so that every lane's east edge faces the spine.
 The trace port, ``lane_enable``, ``lane_restart`` and the BIST inputs are
 registered at the lane's edge. ``rec_ready`` goes to the output queue's pop
-logic. Every output is driven by a flip-flop, so the top's wires to a lane
-have a full cycle less the flip-flops' own delays.
+logic. The record outputs select the head slot of the output queue, an
+8-way multiplexer after the slot registers and the head pointer, and
+``lane_idle`` is the AND of two flags. Every other output is driven by a
+flip-flop. The top's wires to a lane therefore have a full cycle less the
+flip-flops' delays and at most that multiplexer.
 
 .. list-table::
    :header-rows: 1
