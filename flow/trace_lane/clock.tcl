@@ -77,6 +77,7 @@ estimate_parasitics -placement
 foreach name $srams {
     set sram [$block findInst $name]
     set leaf [[$sram findITerm A_CLK] getNet]
+    set bist_leaf [[$sram findITerm A_BIST_CLK] getNet]
     set target [expr {[get_property [get_pins $name/A_CLK] arrival_max_rise] - $sram_lead}]
     set tap $leaf
     while {[set output [$tap getFirstOutput]] ne "NULL" && [[set driver [$output getInst]] findITerm A] ne "NULL"} {
@@ -97,13 +98,15 @@ foreach name $srams {
     $buffer setLocation {*}[front_of_pin $sram [$sram findITerm A_CLK]]
     $buffer setPlacementStatus PLACED
 
-    # Take out the leaf buffers that now drive nothing
-    while {[llength [$leaf getITerms]] == 1 && [set output [$leaf getFirstOutput]] ne "NULL"} {
-        set driver [$output getInst]
-        set input [[$driver findITerm A] getNet]
-        odb::dbInst_destroy $driver
-        odb::dbNet_destroy $leaf
-        set leaf $input
+    # Take out the leaf buffers that now drive nothing. The two clock pins may have hung on different leaves.
+    foreach net [lsort -unique [list $leaf $bist_leaf]] {
+        while {[llength [$net getITerms]] == 1 && [set output [$net getFirstOutput]] ne "NULL"} {
+            set driver [$output getInst]
+            set input [[$driver findITerm A] getNet]
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $net
+            set net $input
+        }
     }
 }
 global_connect
