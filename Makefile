@@ -32,7 +32,7 @@ LANE_PARAMETERS ?=
 .PHONY: model bench bench-trace_lane bench-trace_compressor test ci ci-flow-bad all synth lane-synth lane-floorplan lane-place lane-timing lane-views lane-clock lane-clock-timing \
 	lane-route lane-final lane-final-timing top-synth top-floorplan top-place top-timing top-clock top-clock-timing \
 	top-route top-final top-final-timing \
-	place timing clock route final images clean \
+	place timing clock route final images clean signoff \
 	ci ci-flow ci-equiv ci-early ci-floorplan ci-floorplan-bad FORCE
 
 all: place timing
@@ -269,6 +269,17 @@ clean:
 	rm -rf $(LANE) $(TOP)
 
 FORCE:
+
+# Sign-off of both levels from their sources: the command at each level, then the project's own scripts
+signoff: lane-views top-final
+	@status=0; \
+	signoff run signoff/trace_lane.toml -j $(THREADS) || status=1; \
+	signoff run signoff/trace_compressor.toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory -k scan-shift reset-x reset-x-rtl flat-timing flat-timing-signoff gate-bist targets \
+		|| status=1; \
+	if [ $$status -eq 0 ]; then echo "signoff: both levels and every own script passed"; \
+	else echo "signoff: a level or an own script failed, see above"; fi; \
+	exit $$status
 
 # Own sign-off scripts
 include verify/gate_bist.mk
