@@ -248,13 +248,35 @@ means the stage did not reach that figure.
      - 1
      - 0 (drc passed)
      - 370,497
+   * - east column of 190 um, outline 1.59:1
+     - lane
+     - 43ea7a9
+     - GDS, whole sign-off PASS at c33a1ec
+     - 0.000 (worst +0.352)
+     - 0.000
+     - +0.080
+     - 0
+     - 0 (drc passed)
+     - 365,585
+   * - top on the wider lanes, hold repaired after the slew repair
+     - top
+     - 43ea7a9
+     - GDS, whole sign-off PASS at c33a1ec
+     - 0.000 (worst +0.632)
+     - 0.000
+     - +0.092
+     - 1, with free tracks
+     - 0 (drc passed)
+     - 364,772
 
 The records are in this folder: `Lane and top placement`_, `Lane clock
-tree`_, `Lane routing`_, `Lane sign-off`_ and `Top clock tree and
-routing`_.
+tree`_, `Lane routing`_, `Lane sign-off`_, `Top clock tree and
+routing`_, `Outline`_ and `Whole sign-off of both levels`_.
 
 .. _Lane and top placement: placement.rst
 .. _Lane clock tree: lane_clock_tree.rst
 .. _Lane routing: lane_route.rst
 .. _Lane sign-off: lane_signoff.rst
 .. _Top clock tree and routing: top_route.rst
+.. _Outline: outline.rst
+.. _Whole sign-off of both levels: signoff.rst
