@@ -77,8 +77,9 @@ tests. The same file list also runs in the project's simulator, whose
 command line is kept with the other tool commands under Tools.
 
 A run stops itself with ``BENCH FAIL`` when its watchdog expires. The twelve
-runs take 6 to 11 s together in Verilator, of which the drain run takes 2 to
-3 s for its 70,000 idle cycles.
+runs take 8 to 13 s together in Verilator, of which the drain run takes 3 to
+5 s for its 140,000 idle cycles and the enable run 2 to 3 s for its 128
+restarts behind bursts.
 
 Runs
 ----
@@ -138,9 +139,13 @@ The ID column refers to the rows of the Design review.
        interrupt rises and falls, and the buffer is drained while tracing
        goes on. A stall against the full buffer drops more than 255 records
        in every lane, and every core then stays idle for 70,000 cycles, so
-       that each lane sends a long marker after exactly 65,535 cycles. The
-       whole stream decodes. Each ``DROP`` register is cleared by a write to
-       itself and by no other write.
+       that each lane sends a long marker after exactly 65,535 cycles. Then
+       every lane fills the buffer again and stalls with a full FIFO and
+       fewer than 256 drops for another 70,000 idle cycles. Once the buffer
+       is read, each lane sends a long marker with its drops and the whole
+       gap above 65,535 cycles, and the record offered after it decodes at
+       its own cycle. The whole stream decodes. Each ``DROP`` register is
+       cleared by a write to itself and by no other write.
      - R2, R5, R12
    * - ``overload``
      - One core offers a record every cycle for 1,000 cycles: one in two is
@@ -156,8 +161,11 @@ The ID column refers to the rows of the Design review.
        ends. Then every lane writes all 256 difference entries and all 256
        entries indexed by the PC hash, hits each of them, restarts and
        replays the writes, which must all miss. Last, each lane is restarted
-       behind a queued burst, so that the old accesses still write after the
-       clear, and the entries they wrote must read as empty.
+       128 times behind a queued burst, so that the old accesses still write
+       after the clear, and the entries they wrote must read as empty. Each
+       burst aims at one chosen entry, and together the four lanes take each
+       of the 256 difference entries and the 256 entries indexed by the PC
+       hash through such a restart once.
      - R4, R13
    * - ``timing``
      - A store behind 15 queued records on core 0 and a load 5 cycles later

@@ -11,6 +11,7 @@ package trace_bench_pkg;
   localparam int GENERATE_BOTH_MISS = 1;
   localparam int GENERATE_PATTERN   = 2;
   localparam int GENERATE_HITS      = 3;
+  localparam int EPOCH_ROUNDS       = 64;
 
   typedef struct {
     bit        write;
@@ -1200,8 +1201,11 @@ package trace_bench_pkg;
       bit [31:0] read_pointer;
       bit [31:0] again;
       bit [3:0]  big_marker;
+      bit [3:0]  stalled_marker;
       bit        long_gap;
       longint    drops [4];
+      longint    fill_start;
+      int        idle_last;
 
       start_run();
       reg_set(THRESHOLD, 512);
@@ -1269,17 +1273,62 @@ package trace_bench_pkg;
       plan_record(2, at + 3, generate_record(2, GENERATE_WORKLOAD, -1));
       note("drain: all cores idle for 70000 cycles");
       wait_plans_done();
+      idle_last = logs[1].records.size() - 1;
+
+      // Fill the buffer again
+      stop_draining();
+      fill_start = vif.cycle;
+      forever begin
+        at = vif.cycle + 10;
+        for (int core = 0; core < 4; core++)
+          plan_records(core, at, 16, 2, GENERATE_BOTH_MISS);
+        wait_plans_done();
+        read_status(status);
+        if (status[5])
+          break;
+        check(vif.cycle - fill_start < 3000, "drain: buffer never full again");
+        if (vif.cycle - fill_start >= 3000)
+          break;
+      end
+      note("drain: buffer full again");
+
+      // Hold every FIFO full beyond the gap limit
+      // Fewer than 256 records are dropped here, so only the gap forces the
+      // long marker. The records offered after the stall have gaps above
+      // 65,535 cycles until that marker is written, and must not be traced
+      // in the 16-bit gap of a record entry.
+      at = vif.cycle + 10;
+      for (int core = 0; core < 4; core++)
+        plan_records(core, at, 100, 1, GENERATE_WORKLOAD);
+      wait_plans_done();
+      note("drain: all cores idle for 70000 cycles against the full buffer");
+      wait_until_cycle(at + 70000);
+      start_draining();
+      wait_idle(4'b1111, 20000, "drain");
+      at = vif.cycle + 10;
+      for (int core = 0; core < 4; core++)
+        plan_record(core, at + core, generate_record(core, GENERATE_WORKLOAD, -1));
+      wait_plans_done();
       stop_draining();
       finish_stream(4'b1111, "drain");
       decode_stream("drain");
 
       big_marker = 0;
+      stalled_marker = 0;
       long_gap = 0;
       foreach (decoder.items[i]) begin
         if (decoder.items[i].kind == ITEM_LONG && decoder.items[i].count > 255)
           big_marker[decoder.items[i].lane] = 1;
-        if (decoder.items[i].kind == ITEM_LONG && decoder.items[i].lane == 1 && decoder.items[i].gap >= 65535)
+        if (decoder.items[i].kind == ITEM_LONG && decoder.items[i].lane == 1 && decoder.items[i].gap == 65535)
           long_gap = 1;
+        if (decoder.items[i].kind == ITEM_LONG && decoder.items[i].gap > 65535) begin
+          note($sformatf("drain: lane %0d long marker with gap %0d and %0d drops at trace time %0d", decoder.items[i].lane,
+                         decoder.items[i].gap, decoder.items[i].count, decoder.items[i].cycle));
+          check(decoder.items[i].count > 0 && decoder.items[i].count < 256,
+                $sformatf("drain: lane %0d long marker after the stall counts %0d drops", decoder.items[i].lane,
+                          decoder.items[i].count));
+          stalled_marker[decoder.items[i].lane] = 1;
+        end
         if (decoder.items[i].kind == ITEM_LONG && decoder.items[i].count == 0) begin
           note($sformatf("drain: lane %0d long marker with gap %0d at trace time %0d", decoder.items[i].lane,
                          decoder.items[i].gap, decoder.items[i].cycle));
@@ -1289,7 +1338,11 @@ package trace_bench_pkg;
       end
       check(big_marker == 4'b1111, $sformatf("drain: long markers with more than 255 drops only from lanes %b", big_marker));
       check(long_gap, "drain: no long marker for the idle gap of lane 1");
-      check(logs[1].records[logs[1].records.size() - 1].decoded, "drain: record after the long gap not decoded");
+      check(logs[1].records[idle_last].decoded, "drain: record after the long gap not decoded");
+      check(stalled_marker == 4'b1111, $sformatf("drain: long markers with a gap above 65535 only from lanes %b", stalled_marker));
+      for (int core = 0; core < 4; core++)
+        check(logs[core].records[logs[core].records.size() - 1].decoded,
+              $sformatf("drain: lane %0d record after the stall not decoded", core));
       check_drops(4'b1111, "drain");
 
       // Clear each drop counter by its own write alone
@@ -1441,36 +1494,44 @@ package trace_bench_pkg;
       wait_plans_done();
 
       // Restart every lane with writes of the old tables in flight
-      // The buffer is emptied and its reads stop here, so that the bursts
-      // meet no stall and the control writes reach the lanes while the
-      // bursts are still queued.
+      // The buffer is read out only between rounds, so that the bursts meet
+      // no stall and the control writes reach the lanes while the bursts are
+      // still queued. In round R lane N leaves entry 4 R + N of each table in
+      // flight, so that every entry is cleared under a late write once.
       stop_draining();
       wait_idle(4'b1111, 5000, "enable", 0);
       drain_all();
-      for (int hash = 0; hash < 2; hash++) begin
-        at = vif.cycle + 10;
-        for (int core = 0; core < 4; core++)
-          plan_epoch_burst(core, at, hash);
-        wait_until_cycle(at + 30);
-        write_ctrl(4'b0000, 0, 0);
-        wait_cycles(3);
-        write_ctrl(4'b1111, 0, 0);
-        for (int core = 0; core < 4; core++)
-          plan_epoch_check(core, vif.cycle + 6, hash);
-        wait_plans_done();
-        wait_idle(4'b1111, 2000, "enable", 0);
+      for (int round = 0; round < EPOCH_ROUNDS; round++) begin
+        for (int hash = 0; hash < 2; hash++) begin
+          at = vif.cycle + 10;
+          for (int core = 0; core < 4; core++)
+            plan_epoch_burst(core, at, hash, 8'(4 * round + core));
+          wait_until_cycle(at + 30);
+          write_ctrl(4'b0000, 0, 0);
+          wait_cycles(3);
+          write_ctrl(4'b1111, 0, 0);
+          for (int core = 0; core < 4; core++)
+            plan_epoch_check(core, vif.cycle + 6, hash, 8'(4 * round + core));
+          wait_plans_done();
+          wait_idle(4'b1111, 2000, "enable", 0);
+        end
+        if (round % 8 == 7) begin
+          drain_all();
+          note($sformatf("enable: entries up to %0d restarted with a write in flight", 4 * round + 3));
+        end
       end
+      note($sformatf("enable: %0d entries of each table restarted with a write in flight", 4 * EPOCH_ROUNDS));
       start_draining();
       stop_draining();
       finish_stream(4'b1111, "enable");
       decode_stream("enable");
       check_drops(4'b1111, "enable");
 
-      check(decoder.restarts[0] == 6, $sformatf("enable: lane 0 has %0d restarts", decoder.restarts[0]));
-      check(decoder.restarts[1] == 7, $sformatf("enable: lane 1 has %0d restarts", decoder.restarts[1]));
-      check(decoder.restarts[2] == 6, $sformatf("enable: lane 2 has %0d restarts", decoder.restarts[2]));
+      check(decoder.restarts[0] == 4 + 2 * EPOCH_ROUNDS, $sformatf("enable: lane 0 has %0d restarts", decoder.restarts[0]));
+      check(decoder.restarts[1] == 5 + 2 * EPOCH_ROUNDS, $sformatf("enable: lane 1 has %0d restarts", decoder.restarts[1]));
+      check(decoder.restarts[2] == 4 + 2 * EPOCH_ROUNDS, $sformatf("enable: lane 2 has %0d restarts", decoder.restarts[2]));
       decoder.restart_cycles(3, restarts);
-      check(restarts.size() == 5, $sformatf("enable: lane 3 has %0d restarts", restarts.size()));
+      check(restarts.size() == 3 + 2 * EPOCH_ROUNDS, $sformatf("enable: lane 3 has %0d restarts", restarts.size()));
       if (restarts.size() > 0)
         check(restarts[0] >= rise - 4 && restarts[0] <= rise + 4,
               $sformatf("enable: lane 3 restart at %0d, enable seen rising at %0d", restarts[0], rise));
@@ -1546,32 +1607,36 @@ package trace_bench_pkg;
     endfunction
 
     // Plan a burst that a restart interrupts
-    // The burst steps one program counter's value by X, so that its last
-    // access writes X into the difference entry where the history settles,
-    // or repeats one counter's address and value. The records after the
-    // restart queue behind the burst, so the first of them, which clears the
-    // tables, follows the last old access while that one still writes. The
-    // later ones reach the same entries and must find them empty.
-    function void plan_epoch_burst(int core, longint at, bit hash);
+    // The burst steps one program counter's value by a difference whose
+    // history settles on the chosen entry, so that its last accesses write
+    // that difference table entry, or repeats the address and value of a
+    // counter that hashes to the chosen entry. The records after the restart
+    // queue behind the burst, so the first of them, which clears the tables,
+    // follows the last old access while that one still writes. The later
+    // ones reach the same entry and must find it empty.
+    function void plan_epoch_burst(int core, longint at, bit hash, bit [7:0] entry);
       sent_record_t record;
       for (int i = 0; i < 30; i++) begin
         record = '{default: 0};
-        record.pc = (hash ? 32'h00B0_0000 : 32'h00C0_0000) + (core << 12);
+        record.pc = hash ? pc_with_hash(32'h00B0_0000 + (core << 12), entry) : 32'h00C0_0000 + (core << 12);
         record.address = 32'h4000_0000 + (core << 20) + (hash ? 0 : (i << 8));
-        record.value = hash ? epoch_step(core) : epoch_step(core) * (i + 1);
+        record.value = hash ? epoch_step(core) : settling_step(entry) * (i + 1);
         plan_record(core, at + i, record);
       end
     endfunction
 
-    function void plan_epoch_check(int core, longint at, bit hash);
+    // Plan the accesses that must find the entry empty
+    // A counter with empty tables steps its value by the same difference,
+    // so its history reaches the entry within five accesses.
+    function void plan_epoch_check(int core, longint at, bit hash, bit [7:0] entry);
       sent_record_t record;
       for (int i = 0; i < 6; i++) begin
         record = '{default: 0};
-        record.pc = 32'h00D0_0000 + (core << 12);
+        record.pc = hash ? pc_with_hash(32'h00D0_0000 + (core << 12), entry ^ 8'h80) : 32'h00D0_0000 + (core << 12);
         record.address = 32'h5000_0000 + (core << 20);
-        record.value = epoch_step(core) * (i + 1);
+        record.value = hash ? epoch_step(core) : settling_step(entry) * (i + 1);
         if (hash && i == 1) begin
-          record.pc = 32'h00B0_0000 + (core << 12);
+          record.pc = pc_with_hash(32'h00B0_0000 + (core << 12), entry);
           record.address = 32'h4000_0000 + (core << 20);
           record.value = epoch_step(core);
         end
@@ -1582,6 +1647,23 @@ package trace_bench_pkg;
 
     function bit [31:0] epoch_step(int core);
       return 32'h1357_0000 + core;
+    endfunction
+
+    // Choose a difference whose history settles on the entry
+    // Repeating a difference d gives the history fixed point h with
+    // h = {h[5:0], 2'b00} ^ fold(d), so fold(d) must be h ^ (h << 2). The
+    // upper bytes 13 and 57 fold to 44, which the low byte cancels.
+    function bit [31:0] settling_step(bit [7:0] entry);
+      bit [7:0] needed;
+      needed = entry ^ (entry << 2);
+      return {8'h13, 8'h57, 8'h00, needed ^ 8'h44};
+    endfunction
+
+    // Replace the hashed bits of a counter so that it hashes to the entry
+    function bit [31:0] pc_with_hash(bit [31:0] base, bit [7:0] entry);
+      base[9:2] = 0;
+      base[9:2] = entry ^ pc_hash(base);
+      return base;
     endfunction
 
     // Run timing
@@ -1968,9 +2050,9 @@ package trace_bench_pkg;
         "bist_fault": begin watchdog_cycles = 30000;  run_bist_fault(); end
         "reset":      begin watchdog_cycles = 30000;  run_reset(); end
         "offsets":    begin watchdog_cycles = 30000;  run_offsets(); end
-        "drain":      begin watchdog_cycles = 140000; run_drain(); end
+        "drain":      begin watchdog_cycles = 240000; run_drain(); end
         "overload":   begin watchdog_cycles = 30000;  run_overload(); end
-        "enable":     begin watchdog_cycles = 60000;  run_enable(); end
+        "enable":     begin watchdog_cycles = 120000; run_enable(); end
         "timing":     begin watchdog_cycles = 40000;  run_timing(); end
         "contention": begin watchdog_cycles = 40000;  run_contention(); end
         "flush":      begin watchdog_cycles = 60000;  run_flush(); end
