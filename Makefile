@@ -218,12 +218,12 @@ doc/images/trace_compressor_congestion.png: $(TOP)/5_route.odb
 model:
 	python3 -m model.run tests/cases
 
-# Lock, design, testbench, coverage and mutant checks of each level
+# Lock, design, testbench, coverage and mutant checks of each level, in folders of their own so that a whole run is kept
 bench: bench-trace_lane bench-trace_compressor
 bench-trace_lane:
-	signoff run signoff/trace_lane.toml --only lock,design,bench,coverage,mutants
+	signoff run signoff/trace_lane.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/trace_lane.bench
 bench-trace_compressor:
-	signoff run signoff/trace_compressor.toml --only lock,design,bench,coverage,mutants
+	signoff run signoff/trace_compressor.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/trace_compressor.bench
 
 # Everything that CI runs
 test: model bench ci
