@@ -86,10 +86,11 @@ Derivation
 The cores' trace ports arrive 3.75 ns after the clock at the die's north
 edge. The ports of cores 1 and 2 sit beside the spine, and their wires run
 south in the channel between the spine and a north lane to the north edge of
-``u_lane1`` or ``u_lane2``. That is one lane height (1.06 mm) and the offset
-along the lane's edge. The top is given 1.5 ns for this wire, and its first
-placement used 1.43 ns on it (``trace1_addr`` to ``u_lane1``, buffered, slow
-corner). The lane registers the trace port at its edge, so the 2.04 ns that
+``u_lane1`` or ``u_lane2``. That is one lane height (0.94 mm) and the offset
+along the lane's edge. The top is given 1.5 ns for this wire. The routed top
+of commit c33a1ec uses 1.15 ns on the slowest of them (``trace2_addr[19]``
+to ``u_lane2``, buffered, slow corner), where its first placement, with the
+1.06 mm lanes of the first floorplan, used 1.43 ns. The lane registers the trace port at its edge, so the 2.04 ns that
 it keeps is ample.
 
 The merge registers each lane's outputs at the spine's centre. From a lane's
@@ -107,7 +108,8 @@ keeps 3.29 ns for its edge registers and the logic behind ``lane_idle``.
 
 ``rst_n`` reaches the lanes through the top's reset tree. The top's own
 budget at its south-edge pin is 3.0 ns, and its tree across the die is given
-2.0 ns (1.84 ns to ``u_lane3`` at the first placement). The lane keeps
+2.0 ns. The routed top of commit c33a1ec reaches ``u_lane1`` 1.45 ns after
+the pin (1.84 ns to ``u_lane3`` at the first placement). The lane keeps
 2.29 ns for its own reset tree and the recovery check.
 
 The scan chain ends carry the top's 3.0 ns port budget and 1.5 ns of wire in

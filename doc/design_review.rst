@@ -5,7 +5,10 @@ The architecture plan was reviewed before any design work by reviewers who
 had no part in it and saw only the requirements and the plan. They worked
 concrete cases through it and reported only faults that they could show,
 each with its failing case. The first review found R1 to R10. A second
-review of the fixed plan found R11 to R15. Every fix below is carried by
+review of the fixed plan found R11 to R15. A third review, of the changes
+made since (valid bits, wrap mode with segments and ``lane_restart``, the
+130 um corridors, the 190 um east column and the budgets), found R16 to
+R22. Every fix below is carried by
 the Trace compressor specification.
 
 Each row names the testbench run or flow run that covers it. A row's
@@ -180,3 +183,69 @@ of a fault, the status says so.
        enable cannot rise while the flush is set.
      - bench run flush
      - the runs pass (commit e04e3ce)
+   * - R16
+     - ``SYNC`` was kept for a segment number modulo 8 and written when the
+       segment's first item entered the staging register. A wrap buffer
+       frozen by clearing ``CTRL.wrap`` read ``SYNC`` 51 where segment 6
+       started at bit 62, a full queue-mode buffer read 72 for segment 0,
+       and live wrap mode was wrong about once a segment, so a decoder lost
+       the whole window.
+     - high
+     - The offsets are kept for all 16 segments of the 11-bit pointer.
+     - bench runs flush and workload
+     - open
+   * - R17
+     - ``RD_PTR`` and ``SYNC`` were two reads, between which the packer
+       could move ``RD_PTR`` to the next segment, and a ``RD_PTR`` written
+       inside a segment gave no defined start.
+     - medium
+     - A read of ``RD_PTR`` also returns the ``SYNC`` of the first segment
+       that starts at or after it, and decoding starts at that segment.
+     - bench run flush
+     - open
+   * - R18
+     - A resync restart that had waited took the next slot and dropped the
+       record offered in it. Four cores sending 16 records on consecutive
+       cycles and idling 16, two accesses a cycle in all, lost 14 records
+       in 600 cycles of wrap mode with their FIFOs half empty.
+     - high
+     - A pending resync restart rides on the next accepted record's entry,
+       and the encoder sends the restart marker just ahead of that record.
+     - bench run workload, bursty phase
+     - open
+   * - R19
+     - A restart or a long marker pending when ``lane_enable`` fell was
+       cleared, so 326 drops never reached the stream although ``DROP0``
+       counted them.
+     - medium
+     - Pending markers stay pending after the fall until they are written.
+     - bench run enable
+     - open
+   * - R20
+     - The interface said that a marker carries its slot's time and that
+       every data record has a gap of at least 1, where a marker written on
+       its own carries the next cycle's time and the record after it can
+       have gap 0.
+     - low
+     - The interface follows the specification and the RTL.
+     - bench run timing
+     - open
+   * - R21
+     - No test covered a difference-table write of an access issued just
+       before a restart, which must not mark its entry valid.
+     - low
+     - The enable run restarts each lane behind bursts aimed at every
+       difference and PC-hash entry.
+     - bench run enable
+     - the run passes and catches the mutant (commit 70e5aa7)
+   * - R22
+     - The corridors beside the buffer SRAMs leave strips without logic
+       168 um wide between a north lane and an SRAM, against channels of at
+       most 40 um, and set the spine's width over the whole die height,
+       about 0.51 mm2 or 8% of the die.
+     - medium
+     - None yet. The corridors carry about 550 nets past the SRAM stack,
+       which the planned 78 um could not route. Moving the buffer SRAMs
+       beside the packer would let logic return to them.
+     - floorplan check
+     - open
