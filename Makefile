@@ -271,11 +271,13 @@ clean:
 FORCE:
 
 # Sign-off of both levels from their sources: the command at each level, then the project's own scripts
-SIGNOFF_CORES := 8
+# Give SIGNOFF_FLAGS=--record after a change that moves the recorded figures, and commit runs/signoff.csv
+SIGNOFF_CORES ?= 8
+SIGNOFF_FLAGS ?=
 signoff: lane-views top-final
 	@status=0; \
-	signoff run signoff/trace_lane.toml -j $(SIGNOFF_CORES) || status=1; \
-	signoff run signoff/trace_compressor.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/trace_lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/trace_compressor.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k scan-shift reset-x reset-x-rtl flat-timing flat-timing-signoff gate-bist targets \
 		|| status=1; \
 	if [ $$status -eq 0 ]; then echo "signoff: both levels and every own script passed"; \
