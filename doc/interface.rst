@@ -204,10 +204,12 @@ Trace port and acceptance
 
 A lane has one FIFO write slot a cycle. The slot of cycle *n* is decided
 from the trace port, ``lane_enable`` and ``lane_restart`` as presented in
-cycle *n*, and an entry written in it has the reference time *n*. A record
-entry carries the record's trace time, which is the same *n*. A marker
-entry carries the time of its slot. The gap of an entry is its reference
-time minus that of the lane's previous entry.
+cycle *n*, and its entry is written in cycle *n* + 1. A record entry has
+the record's trace time *n* as its reference time. A marker entry written
+on its own has the trace time of the cycle in which it is written,
+*n* + 1, as its reference time, and a restart entry carries that time. The
+gap of an entry is its reference time minus that of the lane's previous
+entry, so a record written in the slot after a marker has gap 0.
 
 A record is offered when ``trace_valid`` is 1, ``trace_size`` is not 3 and
 ``lane_enable`` is 1 in the same cycle. A record with size 3, or one
@@ -216,8 +218,7 @@ offered record is written when all of the following hold, and is dropped
 otherwise:
 
 - The FIFO has a free slot.
-- No start restart is pending, and no resync restart has been pending
-  since an earlier cycle.
+- No start restart is pending.
 - The pending drop count is at most 255.
 - The gap is at most 65,535.
 
@@ -238,11 +239,15 @@ whose gap is exactly 65,535. A record offered there is written, it ends the
 gap, and no long marker follows. With no records at all, an enabled lane
 therefore writes one long marker every 65,535 cycles.
 
-A resync restart that has been pending since an earlier cycle takes the
-next free slot ahead of the record offered in it, and that record is
-dropped and counted in the restart entry. A pending restart absorbs a long
-marker that is due at the same time, since the restart entry carries the
-drop count and an absolute time.
+A resync restart never costs a record. A record that is written while a
+resync restart is pending carries the restart, and the restart is no
+longer pending. The lane then sends the restart marker immediately ahead
+of that record's data record. The marker has the record's trace time and
+the record's drop count, and the data record has gap 0. A pending restart
+absorbs a long marker that is due at the same time, since the restart
+marker carries the drop count and an absolute time. While more than 255
+drops are pending no record can be written, so the restart entry is then
+written on its own.
 
 Drop counts and gaps in markers are 40 bits wide. A stall of 2^40 cycles
 (about 2.3 hours) is outside the design's range.
@@ -257,36 +262,42 @@ same cycle, so a record presented in the cycle of the rising enable is
 dropped and counted.
 
 A resync restart begins in a cycle in which ``lane_restart`` and
-``lane_enable`` are both 1. Records are written as usual until its entry is
-written, and they belong to the old tables. ``lane_restart`` is ignored
-while ``lane_enable`` is 0.
+``lane_enable`` are both 1. Records are written as usual. The first record
+written from that cycle on carries the restart, and the records before it
+belong to the old tables. If no record is written, the restart entry takes
+the first slot that has a free FIFO slot. ``lane_restart`` is ignored while
+``lane_enable`` is 0.
 
 A restart that begins while another is pending merges with it into one
 entry. If either is a start restart, records are refused until that entry
 is written, since a lane that has just been enabled has no tables that a
 decoder could follow.
 
-The restart entry carries the trace time of its slot. Its processing clears
-both valid-bit arrays, so every later record is coded against empty tables
-and every earlier one against the tables it found.
+Whether a record carries it or it is written as its own entry, the restart
+clears both valid-bit arrays before the next record reads them, so every
+later record is coded against empty tables and every earlier one against
+the tables it found.
 
 When ``lane_enable`` falls, later records are ignored, and the accepted
-entries drain to the top with the tables they were coded against. A marker
-that is pending at the fall is still written. A drop count that is pending
-with no marker due stays pending and goes out with the next restart entry.
-While ``lane_enable`` is 0 no long marker becomes due for a gap.
+entries drain to the top with the tables they were coded against. A start
+or resync restart that is pending at the fall, and a long marker that is
+due for drops, stay pending and are written in the first free FIFO slot. A
+drop count of 255 or less that is pending with no marker due stays pending
+and goes out with the next restart entry. While ``lane_enable`` is 0 no
+long marker becomes due for a gap.
 
 Idle and latency
 ~~~~~~~~~~~~~~~~
 
 ``lane_idle`` is 1 while the FIFO, the predictor and the output queue are
-empty and no restart is pending.
+empty and no restart or long marker is pending.
 
 A record presented in cycle *n* is sampled at edge *n* + 1. Without
 contention, the top writes the buffer word that holds its last bit at edge
 *n* + 13 or earlier, 12 cycles after sampling. The lane's share is 6 cycles
 to ``rec_valid``, and one more when the record waits for the predictor's
-two-cycle phase.
+two-cycle phase. A record that carries a restart can take up to two cycles
+more, because its restart marker is moved to the issue register first.
 
 Lane outputs
 ------------
@@ -419,10 +430,12 @@ time of a data record is the cycle in which it was presented, so you look
 up its PC in the core's program trace by that time. The PC hash then gives
 the table index, and the tables give every field that hit.
 
-Every data record has a gap of at least 1. A long marker with gap 0 has a
-drop count above 0 and is followed, in that lane, by its restart marker.
-Restart times of one lane rise, until the 40-bit trace time wraps after
-about 2.3 hours. Items of different lanes appear in the
+A data record has a gap of at least 1, unless it directly follows a restart
+marker or long marker of its lane, in which case the gap can be 0. A long
+marker with gap 0 has a drop count above 0 and is followed, in that lane,
+by its restart marker. Restart times of one lane never fall, and two
+restart markers in a row can carry the same time. This holds until the
+40-bit trace time wraps after about 2.3 hours. Items of different lanes appear in the
 stream in no fixed order, and a decoder must rely only on the order within
 each lane.
 
@@ -433,6 +446,14 @@ The stream is divided into segments of 128 words. For each segment the top
 records the offset, from the segment's start, of the first item that starts
 in it. Because an item is at most 93 bits long, the offset is below 93 and
 fits the 8 bits of ``SYNC``.
+
+``SYNC``, and ``RD_PTR[23:16]`` in the same read, give the offset of the
+decode segment. This is the first segment whose start word *S* is at or
+after ``RD_PTR``, so *S* = (``RD_PTR[10:0]`` + 127) & ~127 modulo 2,048. When
+``RD_PTR`` is a segment start, *S* is ``RD_PTR`` itself. The offset is
+valid once ``WR_PTR - S`` modulo 2,048 is 2 or more. Before that, the first
+item of the decode segment may not have reached the top, and the value may
+still belong to the segment 16 before it.
 
 In wrap mode the top pulses ``lane_restart`` to all four lanes for one
 cycle, in the cycle after the merge takes the first item that starts in a
@@ -536,12 +557,14 @@ Bits that the table does not list read 0 and ignore writes.
    * - 0x200C
      - ``RD_PTR``
      - read, write
-     - [10:0] word pointer
+     - [10:0] word pointer, [23:16] ``SYNC`` of the decode segment (read
+       only, a write changes only [10:0])
      - 0x0000_0000
    * - 0x2010
      - ``SYNC``
      - read
-     - [7:0] first item offset in the segment of ``RD_PTR``
+     - [7:0] first item offset in the decode segment, as in
+       ``RD_PTR[23:16]``
      - 0x0000_0000
    * - 0x2014
      - ``THRESHOLD``
@@ -615,10 +638,28 @@ Wrap mode
 With ``CTRL.wrap`` at 1 the buffer never stops the packer. When the packer
 must write word *w* and ``w - RD_PTR`` is 1,024, ``RD_PTR`` moves to the
 start of its next segment, so the buffer keeps the newest seven to eight
-segments. To decode, read ``RD_PTR`` and ``SYNC``, start at bit ``SYNC`` of
-word ``RD_PTR``, and read up to ``WR_PTR``. While tracing goes on, the
-packer can overwrite the oldest words during your read. Read ``RD_PTR``
-again afterwards and discard the words that it has passed.
+segments. A pointer moved in this way is always a segment start.
+
+To decode the window, follow these steps:
+
+1. Read ``RD_PTR`` once. Bits [10:0] give the pointer and bits [23:16] the
+   ``SYNC`` offset of the decode segment, both from the same cycle.
+2. Start at bit ``SYNC`` of word *S* = (``RD_PTR[10:0]`` + 127) & ~127
+   modulo 2,048, the start of the decode segment, and parse items up to
+   ``WR_PTR``.
+3. Read ``RD_PTR`` again and discard what it has passed, since the packer
+   can overwrite the oldest words while tracing goes on.
+
+Take the offset from the ``RD_PTR`` read rather than from a separate read
+of ``SYNC``, because the packer can move ``RD_PTR`` between two reads. For
+a window that no longer changes, clear the lane enables first and wait
+until ``STATUS`` shows every lane idle and the packer empty, then read
+``RD_PTR``.
+
+A software write may leave ``RD_PTR`` inside a segment. The packer may
+already have overwritten the earlier words of that segment, so decoding
+starts at the next segment start, and the words from ``RD_PTR`` to *S* are
+skipped.
 
 A change of ``CTRL.wrap`` takes effect at the packer's next word write. If
 you clear it while the fill level is 1,024, the packer stops as in queue

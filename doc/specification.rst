@@ -89,7 +89,7 @@ Input FIFO
 ~~~~~~~~~~
 
 The FIFO depth is the parameter ``FIFO_DEPTH`` of ``trace_lane`` (8 to 20,
-set to 16). An entry is 99 bits wide and is either a record entry or a
+set to 16). An entry is 100 bits wide and is either a record entry or a
 marker entry. Entries are clock-gated on write.
 
 .. list-table:: Record entry
@@ -119,6 +119,9 @@ marker entry. Entries are clock-gated on write.
    * - gap
      - 16
      - cycles since the previous entry's reference cycle
+   * - restart
+     - 1
+     - a resync restart comes ahead of this record
 
 A marker entry has size 3. Its write bit gives the kind (0 restart, 1
 long). It carries a 40-bit drop count and a 40-bit time field. For a
@@ -133,20 +136,24 @@ entry's gap counts from the restart's time.
 
 An offered record is written as a record entry when the FIFO has a free
 slot, no start restart is pending, the pending drop count is at most 255
-and the gap is at most 65,535. Otherwise it is dropped: the pending drop count rises by one and
-``drop_strobe`` is 1 for one cycle.
+and the gap is at most 65,535. Otherwise it is dropped. The pending drop
+count then rises by one and ``drop_strobe`` is 1 for one cycle. A resync
+restart never refuses a record. A record written while a resync restart is
+pending carries the restart in its restart bit, and the restart is no
+longer pending.
 
-A long marker becomes pending when the pending drop count exceeds 255, or
-when the gap reaches 65,535 cycles without a written entry. A marker entry
-(long or restart) is written in the first cycle with a free slot in which
-no record is accepted. A marker that has already waited one cycle takes
-the next free slot, and a record offered in that cycle is dropped and
-counted in the marker. A written marker carries the whole pending drop
-count and clears it.
+A long marker becomes pending when the pending drop count exceeds 255, or,
+while the lane is enabled, when the gap reaches 65,535 cycles without a
+written entry. A marker entry (long or restart) is written in the first
+cycle with a free slot in which no record is accepted. A long marker that
+has already waited one cycle takes the next free slot, and a record offered
+in that cycle is dropped and counted in the marker. A written marker
+carries the whole pending drop count and clears it.
 
 Under a load of one record every two cycles no record is therefore lost to
-a marker. The gap limit also produces one long marker every 65,535 idle
-cycles, so that every gap is known.
+a marker, and bursts of records on consecutive cycles lose none while the
+FIFO has a free slot. The gap limit also produces one long marker every
+65,535 idle cycles, so that every gap is known.
 
 Restart and table validity
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -163,17 +170,25 @@ A restart begins in two ways:
   not accepted until its restart entry is written, and records offered
   meanwhile are dropped and counted in that entry.
 - A resync restart, when the registered ``lane_restart`` is 1 while the
-  lane is enabled. Records are accepted as usual until its restart entry
-  is written, and belong to the old tables.
+  lane is enabled. Records are accepted as usual. The first record written
+  while it is pending carries it, and is the first record coded against
+  empty tables. When no record is written, the restart is written as a
+  restart entry in the first cycle with a free slot, and earlier records
+  belong to the old tables.
 
 ``lane_restart`` is ignored while the lane is disabled. A second restart
 that begins before the first one's entry is written merges with it, and
-records stay refused if either was a start restart. The restart entry carries the trace time of the cycle in
-which it is written, and that cycle is its reference cycle.
+records stay refused if either was a start restart. A restart entry
+carries the trace time of the cycle in which it is written, and that cycle
+is its reference cycle. A restart that a record carries has the record's
+trace time.
 
 When ``lane_enable`` falls, new records are ignored, and those already
-accepted drain to the top with the tables they were coded against. Table
-contents are not used again until the next restart.
+accepted drain to the top with the tables they were coded against. A
+pending start or resync restart and a long marker that is due for drops
+stay pending and are written in the first free slot. A pending drop count
+of 255 or less with no marker due stays pending until the next restart
+entry. Table contents are not used again until the next restart.
 
 Prediction schedule
 ~~~~~~~~~~~~~~~~~~~
@@ -348,8 +363,12 @@ the first bit after it.
 
 A record entry with a non-zero drop count produces a drop marker and then
 the data record. A restart entry produces a long marker when its drop count
-is not zero (with gap 0) and then the restart marker. A long marker entry
-produces one long marker. ``rec_delta`` of a data record is its gap.
+is not zero (with gap 0) and then the restart marker. A record entry with
+its restart bit set produces the same two markers, with the record's drop
+count and its trace time, and then the data record with gap 0. The restart
+clears the valid bits before that record's access reads them. A long
+marker entry produces one long marker. ``rec_delta`` of a data record is
+its gap.
 
 A decoder keeps a trace time for each lane. A restart marker sets it and
 resets the decoder's copy of the lane's tables to zeros. A data record or a
@@ -444,9 +463,21 @@ is written as well, using the SRAM bit masks. The mask covers every valid
 bit of that word, so each such write rewrites the word's earlier bits too.
 Sustained capacity is 128 bits a cycle.
 
-The packer records, for each segment of 128 words, the bit offset from the
-segment's start of the first item that starts in it (8 bits). ``SYNC``
-gives the offset for the segment of ``RD_PTR``.
+The stream is divided into segments of 128 words. For each of the 16
+segments of the 11-bit word pointer space (pointer bits [10:7], stream bits
+[16:13]), the packer keeps the bit offset from the segment's start of the
+first item that starts in it, in an 8-bit entry. The entry is written one
+cycle after that item enters the staging register. Since the packer writes
+word *w* only while ``w - RD_PTR`` is below 1,024, it never reaches the
+segment 16 ahead of ``RD_PTR``, so the entries that ``RD_PTR`` can select
+are never overwritten early.
+
+The decode segment is the first segment whose start word is at or after
+``RD_PTR``. It is segment ``RD_PTR[10:7]`` when ``RD_PTR[6:0]`` is 0, and
+segment ``RD_PTR[10:7] + 1`` (modulo 16) otherwise. ``SYNC`` gives the
+entry of the decode segment, and a read of ``RD_PTR`` returns the same
+8 bits in [23:16], so that one read gives a pointer and an offset taken in
+the same cycle.
 
 Trace buffer
 ~~~~~~~~~~~~
@@ -464,11 +495,13 @@ drop, with markers, so a decoder has every record from the restart on.
 With ``CTRL.wrap`` at 1 the buffer is a circular trace buffer that never
 stops. When the packer must write word *w* and ``w - RD_PTR`` is 1,024,
 ``RD_PTR`` moves to the start of its next segment, so the buffer keeps the
-newest seven to eight segments. When an item is the first to start in a
-new segment, the top pulses ``lane_restart`` to every lane. A decoder that
-starts at ``RD_PTR`` skips ``SYNC`` bits, then parses items (the codes are
-self-delimiting), and decodes each lane's records from that lane's next
-restart marker on. Records ahead of it give their missed fields only.
+newest seven to eight segments. A pointer moved in this way is always a
+segment start. When an item is the first to start in a new segment, the top
+pulses ``lane_restart`` to every lane. A decoder reads ``RD_PTR`` once,
+starts at bit ``SYNC`` (``RD_PTR[23:16]``) of the decode segment's first
+word, parses items up to ``WR_PTR`` (the codes are self-delimiting), and
+decodes each lane's records from that lane's next restart marker on.
+Records ahead of it give their missed fields only.
 
 An AHB-Lite read of a buffer word uses the SRAM read port. When the packer
 is writing the same SRAM, the read waits one cycle, and then the packer
@@ -512,11 +545,11 @@ response. Other offsets read 0 and ignore writes.
    * - 0x200C
      - ``RD_PTR``
      - read, write
-     - [10:0] word pointer
+     - [10:0] word pointer, [23:16] ``SYNC`` (read only)
    * - 0x2010
      - ``SYNC``
      - read
-     - [7:0] first item offset in the segment of ``RD_PTR``
+     - [7:0] first item offset in the decode segment
    * - 0x2014
      - ``THRESHOLD``
      - read, write

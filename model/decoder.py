@@ -39,6 +39,7 @@ class LaneState:
         self.drop_markers = []
         self.records = 0
         self.restart_due = False
+        self.after_marker = False
 
 
 class Decoded:
@@ -116,8 +117,9 @@ def decode(words, start_bit=0, end_bit=None, pc_of=None):
         # A long marker with no gap must lead a restart
         if lane.restart_due:
             raise DecodeError(start, 'lane %d long marker with gap 0 not followed by a restart' % core)
-        if delta == 0:
-            raise DecodeError(start, 'lane %d data record with gap 0' % core)
+        if delta == 0 and not lane.after_marker:
+            raise DecodeError(start, 'lane %d data record with gap 0 after no marker' % core)
+        lane.after_marker = False
 
         write = reader.bit()
         address_code, address = read_address(reader)
@@ -151,14 +153,15 @@ def decode_marker(reader, lane, core, delta, start, records):
         time = reader.number(40)
         if delta != 0:
             raise DecodeError(start, 'lane %d restart marker with delta %d' % (core, delta))
-        if lane.synced and time <= lane.time:
-            raise DecodeError(start, 'lane %d restart at %d does not follow time %d'
+        if lane.synced and time < lane.time:
+            raise DecodeError(start, 'lane %d restart at %d is before time %d'
                               % (core, time, lane.time))
         lane.synced = True
         lane.time = time
         lane.tables.clear()
         lane.restarts.append(time)
         lane.restart_due = False
+        lane.after_marker = True
     elif kind == MARKER_LONG:
         drops = reader.number(40)
         gap = (reader.number(24) << 16) | delta
@@ -167,6 +170,7 @@ def decode_marker(reader, lane, core, delta, start, records):
         if gap == 0 and drops == 0:
             raise DecodeError(start, 'lane %d empty long marker' % core)
         lane.restart_due = gap == 0
+        lane.after_marker = True
         lane.drops += drops
         lane.long_markers.append((drops, gap))
         if lane.synced:

@@ -49,20 +49,20 @@ def check_round_trip(case, result, label):
         reported = len(lane.drop_cycles) - lane.pending_drops
         require(decoded.lanes[number].drops == reported, '%s: lane %d reports %d drops, '
                 'dropped %d' % (label, number, decoded.lanes[number].drops, reported))
-        restarts = [entry.time for entry in lane.entries if entry.kind == 'restart']
+        restarts = [entry.time for entry in lane.entries if entry.kind == 'restart' or entry.restart]
         require(decoded.lanes[number].restarts == restarts, '%s: lane %d restarts %s, '
                 'written %s' % (label, number, decoded.lanes[number].restarts, restarts))
     return decoded
 
 
 def check_window(case, result):
-    """Decode from RD_PTR at the SYNC offset, as software does in wrap mode."""
+    """Decode from the decode segment at the SYNC offset, as software does in wrap mode."""
     stream = result.stream
-    read = result.read_pointer
-    sync = result.sync(read)
-    require(sync is not None and sync < 256, 'no SYNC offset for word %d' % read)
-    origin = read * WORD_BITS
-    decoded = decode(stream.words(read), sync, stream.length - origin, pc_lookup(case))
+    start = result.decode_start(result.read_pointer)
+    sync = result.sync(result.read_pointer)
+    require(sync is not None and sync < 256, 'no SYNC offset for word %d' % start)
+    origin = start * WORD_BITS
+    decoded = decode(stream.words(start), sync, stream.length - origin, pc_lookup(case))
 
     # Build what the window should give, lane by lane
     expected = []
@@ -97,7 +97,7 @@ def check_window(case, result):
     for number in range(LANES):
         require(decoded.lanes[number].restarts, 'lane %d has no restart in the window' % number)
     return 'window from word %d at bit %d, %d records, %d before their lane\'s restart' % (
-        read, sync, len(got), partial)
+        start, sync, len(got), partial)
 
 
 def corrupted_stream(case, result):

@@ -141,7 +141,7 @@ class Output:
         self.fields = fields
 
 
-def record_output(entry, address_code, value_code):
+def record_output(entry, address_code, value_code, gap):
     bits = BitString()
     bits.number(entry.size, 2)
     bits.number(entry.write, 1)
@@ -156,7 +156,7 @@ def record_output(entry, address_code, value_code):
         'write': entry.write, 'address': entry.address, 'value': entry.data,
         'address_code': address_code, 'value_code': value_code,
     }
-    return Output('record', bits, entry.gap, fields)
+    return Output('record', bits, gap, fields)
 
 
 def marker_bits(kind):
@@ -204,13 +204,14 @@ def tag_bits(core, delta):
 
 class Entry:
     __slots__ = ('kind', 'time', 'pc', 'index', 'address', 'data', 'size',
-                 'write', 'drops', 'gap')
+                 'write', 'drops', 'gap', 'restart')
 
-    def __init__(self, kind, time, drops, gap=0, record=None):
+    def __init__(self, kind, time, drops, gap=0, record=None, restart=False):
         self.kind = kind
         self.time = time
         self.drops = drops
         self.gap = gap
+        self.restart = restart
         if record is not None:
             self.pc = record['pc']
             self.index = pc_index(record['pc'])
@@ -222,7 +223,8 @@ class Entry:
     def output_count(self):
         if self.kind == 'long':
             return 1
-        return 2 if self.drops else 1
+        count = 2 if self.drops else 1
+        return count + 1 if self.restart else count
 
 
 class Lane:
@@ -238,21 +240,18 @@ class Lane:
         self.reference = None
         self.pending_drops = 0
         self.restart_kind = None
-        self.restart_since = 0
         self.accepted = []
         self.drop_cycles = []
         self.entries = []
         self.outputs = []
 
     def idle(self):
-        return not self.fifo and not self.queue and self.restart_kind is None
+        return (not self.fifo and not self.queue and self.restart_kind is None
+                and self.pending_drops <= DROP_FIELD_LIMIT)
 
-    def begin_restart(self, kind, cycle):
-        if self.restart_kind is None:
+    def begin_restart(self, kind):
+        if kind == 'start' or self.restart_kind is None:
             self.restart_kind = kind
-            self.restart_since = cycle
-        elif kind == 'start':
-            self.restart_kind = 'start'
 
     def write(self, entry, cycle):
         self.fifo.append(entry)
@@ -265,28 +264,29 @@ class Lane:
         rose = enable and not self.enabled
         self.enabled = enable
         if rose:
-            self.begin_restart('start', cycle)
+            self.begin_restart('start')
         elif enable and restart:
-            self.begin_restart('resync', cycle)
+            self.begin_restart('resync')
 
         offered = enable and record is not None and record['size'] != 3
         free = len(self.fifo) < self.depth
         gap = cycle - self.reference if self.reference is not None else 0
 
-        # A resync restart that has waited a cycle takes the slot first
-        marker_first = self.restart_kind == 'resync' and self.restart_since < cycle
-        if (offered and free and self.restart_kind != 'start' and not marker_first
+        # A record written while a resync restart is pending carries the restart
+        if (offered and free and self.restart_kind != 'start'
                 and self.pending_drops <= DROP_FIELD_LIMIT and gap <= GAP_LIMIT):
-            entry = Entry('record', cycle, self.pending_drops, gap, record)
+            carried = self.restart_kind == 'resync'
+            entry = Entry('record', cycle, self.pending_drops, gap, record, carried)
             self.write(entry, cycle)
             self.accepted.append(entry)
+            self.restart_kind = None
             return 'accepted'
 
         if offered:
             self.pending_drops += 1
             self.drop_cycles.append(cycle)
 
-        # A pending restart carries the drop count and time, so it absorbs a long marker
+        # A pending restart absorbs a due long marker, and both stay pending while the lane is disabled
         long_due = (self.pending_drops > DROP_FIELD_LIMIT
                     or (enable and self.reference is not None and gap >= GAP_LIMIT))
         if free and self.restart_kind is not None:
@@ -298,11 +298,18 @@ class Lane:
 
     def code(self, entry):
         outputs = []
-        if entry.kind == 'record':
+        if entry.kind == 'record' and entry.restart:
+            if entry.drops:
+                outputs.append(long_marker(entry.drops, 0))
+            self.tables.clear()
+            outputs.append(restart_marker(entry.time))
+            codes = self.tables.access(entry.index, entry.address, entry.data)
+            outputs.append(record_output(entry, *codes, 0))
+        elif entry.kind == 'record':
             if entry.drops:
                 outputs.append(drop_marker(entry.drops))
             codes = self.tables.access(entry.index, entry.address, entry.data)
-            outputs.append(record_output(entry, *codes))
+            outputs.append(record_output(entry, *codes, entry.gap))
         elif entry.kind == 'restart':
             if entry.drops:
                 outputs.append(long_marker(entry.drops, 0))
@@ -419,9 +426,13 @@ class Result:
                 read = (read // SEGMENT_WORDS + 1) * SEGMENT_WORDS
         return read
 
+    def decode_start(self, word):
+        """First segment start at or after a word."""
+        return (word + SEGMENT_WORDS - 1) // SEGMENT_WORDS * SEGMENT_WORDS
+
     def sync(self, word):
-        """First item offset in the segment of a word, as SYNC gives it."""
-        segment_start = (word // SEGMENT_WORDS) * SEGMENT_BITS
+        """First item offset in the decode segment of a pointer, as SYNC gives it."""
+        segment_start = self.decode_start(word) * WORD_BITS
         starts = [item.start for item in self.stream.items]
         position = bisect_left(starts, segment_start)
         if position == len(starts):
@@ -429,10 +440,11 @@ class Result:
         return starts[position] - segment_start
 
     def registers(self):
+        sync = self.sync(self.read_pointer) or 0
         return {
             'WR_PTR': (self.write_pointer & POINTER_MASK) | (self.partial_bits << 16),
-            'RD_PTR': self.read_pointer & POINTER_MASK,
-            'SYNC': self.sync(self.read_pointer) or 0,
+            'RD_PTR': (self.read_pointer & POINTER_MASK) | (sync << 16),
+            'SYNC': sync,
         }
 
 

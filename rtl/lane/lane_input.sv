@@ -57,6 +57,7 @@ module lane_input #(
   localparam int DATA_LOW = 43;
   localparam int DROPS_LOW = 75;
   localparam int GAP_LOW = 83;
+  localparam int RESTART_BIT = 99;
   localparam int MARKER_DROPS_LOW = 3;
   localparam int MARKER_TIME_LOW = 43;
 
@@ -77,11 +78,13 @@ module lane_input #(
   logic        start_block;
   logic        marker_waited;
   logic        restart_armed;
+  logic        restart_held;
+  logic [39:0] entry_time;
 
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [COUNT_BITS-1:0]   fifo_count;
-  logic [98:0]             fifo_stored [FIFO_DEPTH];
+  logic [99:0]             fifo_stored [FIFO_DEPTH];
 
   logic [7:0]  sample_index;
   logic        offered;
@@ -95,21 +98,28 @@ module lane_input #(
   logic        marker_want;
   logic        slot_free;
   logic        record_fits;
+  logic        long_first;
   logic        marker_write;
   logic        record_write;
+  logic        record_restart;
   logic        record_drop;
   logic [39:0] gap_next;
   logic [39:0] drop_next;
   logic [39:0] new_marker_drops;
   logic [39:0] new_marker_time;
-  logic [98:0] record_entry;
-  logic [98:0] marker_entry;
-  logic [98:0] entry_in;
+  logic [99:0] record_entry;
+  logic [99:0] marker_entry;
+  logic [99:0] entry_in;
   logic        fifo_empty;
-  logic [98:0] fifo_head;
-  logic [98:0] front_entry;
+  logic [99:0] fifo_head;
+  logic [99:0] front_entry;
   logic        head_marker;
   logic        front_marker;
+  logic        front_restart;
+  logic [39:0] front_time;
+  logic [15:0] issue_gap;
+  logic [39:0] time_step;
+  logic [39:0] time_sum;
   logic        hold_take;
   logic        issue_go;
   logic        front_take;
@@ -151,17 +161,21 @@ module lane_input #(
   // Decide what the FIFO takes this cycle
   assign offered = sample_valid & (sample_size != 2'd3) & enable_now;
   assign start_begin = enable_now & !enable_before;
-  assign restart_want = enable_now & (restart_pending | start_begin | restart_now);
+  assign restart_want = restart_pending | start_begin | (enable_now & restart_now);
   assign blocked = start_block | start_begin;
   assign gap_fits = gap_count[39:16] == 24'd0;
   assign drops_fit = drop_count[39:8] == 32'd0;
   assign gap_due = !gap_fits | (gap_count[15:1] == 15'h7fff);
-  assign long_want = enable_now & (!drops_fit | gap_due);
+  assign long_want = !drops_fit | (enable_now & gap_due);
   assign marker_want = restart_want | long_want;
   assign slot_free = fifo_count != FULL_COUNT;
   assign record_fits = offered & !blocked & gap_fits & drops_fit & slot_free;
-  assign marker_write = marker_want & slot_free & (!record_fits | marker_waited);
-  assign record_write = record_fits & !marker_write;
+
+  // A long marker that has waited a cycle takes the slot, but a pending restart travels with the record instead
+  assign long_first = long_want & !restart_want & marker_waited;
+  assign record_write = record_fits & !long_first;
+  assign record_restart = record_write & restart_want;
+  assign marker_write = marker_want & slot_free & !record_write;
   assign record_drop = offered & !record_write;
 
   // Build the entry
@@ -169,13 +183,13 @@ module lane_input #(
   assign drop_next = drop_count + 40'd1;
   assign new_marker_drops = record_drop ? drop_next : drop_count;
   assign new_marker_time = restart_want ? trace_time : gap_next;
-  assign record_entry = {gap_count[15:0], drop_count[7:0], sample_data, sample_address, sample_index, sample_write, sample_size};
-  assign marker_entry = {16'd0, new_marker_time, new_marker_drops, !restart_want, 2'b11};
+  assign record_entry = {restart_want, gap_count[15:0], drop_count[7:0], sample_data, sample_address, sample_index, sample_write, sample_size};
+  assign marker_entry = {17'd0, new_marker_time, new_marker_drops, !restart_want, 2'b11};
   assign entry_in = record_write ? record_entry : marker_entry;
 
   // Count time, gaps and drops
   // The trace time resets to all ones so that it reads 0 in cycle 0, the cycle after edge 0.
-  // A restart that is pending when the lane is disabled is dropped, and a resync that begins during a start restart keeps records blocked.
+  // A restart or long marker that is pending when the lane is disabled stays pending until it is written.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       trace_time <= '1;
@@ -199,9 +213,9 @@ module lane_input #(
       end else if (record_drop) begin
         drop_count <= drop_next;
       end
-      restart_pending <= restart_want & !marker_write;
-      start_block <= enable_now & blocked & !marker_write;
-      marker_waited <= marker_want & !marker_write;
+      restart_pending <= restart_want & !marker_write & !record_write;
+      start_block <= blocked & !marker_write;
+      marker_waited <= long_want & !marker_write;
       drop_strobe <= record_drop;
     end
   end
@@ -212,21 +226,23 @@ module lane_input #(
   assign front_entry = fifo_empty ? entry_in : fifo_head;
 
   // Decode the front from the write decision when the FIFO is empty, to keep the entry mux off the issue path
+  // A record that carries a restart is issued only with its own restart marker, which takes its drops.
   assign head_marker = fifo_head[SIZE_LOW +: 2] == 2'b11;
   assign front_marker = fifo_empty ? marker_write : head_marker;
-  assign record_available = fifo_empty ? record_write : !head_marker;
-  assign record_drops_nonzero = fifo_empty ? (drop_count[7:0] != 8'd0) : (fifo_head[DROPS_LOW +: 8] != 8'd0);
+  assign front_restart = fifo_empty ? record_restart : fifo_head[RESTART_BIT];
+  assign record_available = (fifo_empty ? record_write : !head_marker) & (!front_restart | restart_held);
+  assign record_drops_nonzero = !front_restart & (fifo_empty ? (drop_count[7:0] != 8'd0) : (fifo_head[DROPS_LOW +: 8] != 8'd0));
   assign front_index = front_entry[INDEX_LOW +: 8];
 
-  // Move a marker to the hold register between issue edges
-  assign hold_take = !phase & !marker_valid & front_marker;
+  // Move a marker, or the restart of a record, to the hold register between issue edges
+  assign hold_take = !phase & !marker_valid & (front_marker | front_restart);
 
   // Issue a marker, a record or both on the issue edge
   assign issue_go = phase & issue_allowed & (marker_valid | record_available);
   assign issue_marker = issue_go & marker_valid;
   assign issue_record = issue_go & record_available;
 
-  assign front_take = hold_take | issue_record;
+  assign front_take = (hold_take & front_marker) | issue_record;
   assign fifo_pop = front_take & !fifo_empty;
   assign fifo_push = (record_write | marker_write) & !(front_take & fifo_empty);
 
@@ -254,7 +270,7 @@ module lane_input #(
   // Store entries on their own gated clocks
   for (genvar entry = 0; entry < FIFO_DEPTH; entry++) begin : g_entry
     logic entry_clock;
-    logic [98:0] stored;
+    logic [99:0] stored;
 
     clock_gate u_gate (
       .clk         (clk),
@@ -270,14 +286,38 @@ module lane_input #(
     assign fifo_stored[entry] = stored;
   end
 
+  // Follow the trace time of the entries leaving the FIFO
+  // A restart marker sets the time, and a long marker or a record adds its gap. A record that carries a restart
+  // adds its gap when its marker is held and nothing when it is issued, since its data record has gap 0.
+  assign front_time = front_entry[MARKER_TIME_LOW +: 40];
+  assign issue_gap = restart_held ? 16'd0 : front_entry[GAP_LOW +: 16];
+  assign time_step = front_marker ? front_time : {24'd0, issue_gap};
+  assign time_sum = entry_time + time_step;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_time <= '0;
+    end else if (hold_take | issue_record) begin
+      entry_time <= (front_marker & !front_entry[KIND_BIT]) ? front_time : time_sum;
+    end
+  end
+
   // Hold one marker for the next issue edge
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       marker_valid <= 1'b0;
-    end else if (hold_take) begin
-      marker_valid <= 1'b1;
-    end else if (issue_marker) begin
-      marker_valid <= 1'b0;
+      restart_held <= 1'b0;
+    end else begin
+      if (hold_take) begin
+        marker_valid <= 1'b1;
+      end else if (issue_marker) begin
+        marker_valid <= 1'b0;
+      end
+      if (hold_take) begin
+        restart_held <= !front_marker;
+      end else if (issue_record) begin
+        restart_held <= 1'b0;
+      end
     end
   end
 
@@ -289,9 +329,9 @@ module lane_input #(
   );
 
   always_ff @(posedge hold_clock) begin
-    marker_long <= front_entry[KIND_BIT];
-    marker_drops <= front_entry[MARKER_DROPS_LOW +: 40];
-    marker_time <= front_entry[MARKER_TIME_LOW +: 40];
+    marker_long <= front_marker & front_entry[KIND_BIT];
+    marker_drops <= front_marker ? front_entry[MARKER_DROPS_LOW +: 40] : {32'd0, front_entry[DROPS_LOW +: 8]};
+    marker_time <= front_marker ? front_time : time_sum;
   end
 
   // Keep the issue phase and the restart that the next record follows
@@ -330,7 +370,7 @@ module lane_input #(
     access_address <= front_entry[ADDRESS_LOW +: 32];
     access_data <= front_entry[DATA_LOW +: 32];
     access_drops <= front_entry[DROPS_LOW +: 8];
-    access_gap <= front_entry[GAP_LOW +: 16];
+    access_gap <= issue_gap;
   end
 
   // Report an empty input side

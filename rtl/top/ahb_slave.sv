@@ -260,7 +260,7 @@ module ahb_slave (
             CTRL: register_value = {26'd0, wrap, flush, ctrl_enable};
             STATUS: register_value = {21'd0, lane_enable, bist_owns, buffer_full, packer_empty, idle_seen};
             WR_PTR: register_value = {10'd0, written_bits, 5'd0, written_word};
-            RD_PTR: register_value = {21'd0, read_pointer};
+            RD_PTR: register_value = {8'd0, sync_offset, 5'd0, read_pointer};
             SYNC: register_value = {24'd0, sync_offset};
             THRESHOLD: register_value = {21'd0, threshold};
             IRQ_ENABLE: register_value = {30'd0, irq_enable};

@@ -34,7 +34,7 @@ module trace_packer (
     logic [7:0]       release_slot;
     logic [16:0]      ring_end;
 
-    logic [3:0][15:0]  item_start;
+    logic [3:0][16:0]  item_start;
     logic [3:0][7:0]   item_slot;
     logic [3:0][155:0] shifted;
     logic [3:0][63:0]  part_low;
@@ -68,21 +68,22 @@ module trace_packer (
 
     // Segment starts
     logic        segment_parity;
-    logic [7:0][7:0] sync_table;
+    logic [15:0][7:0] sync_table;
     logic [3:0]  turn_valid;
-    logic [3:0][15:0] turn_start;
+    logic [3:0][16:0] turn_start;
     logic [3:0]  crossing;
     logic        segment_found;
-    logic [2:0]  segment_index;
+    logic [3:0]  segment_index;
     logic [7:0]  segment_offset;
     logic        segment_write;
-    logic [2:0]  segment_write_index;
+    logic [3:0]  segment_write_index;
     logic [7:0]  segment_write_offset;
+    logic [3:0]  decode_segment;
 
     // Start each item at the ring end plus its offset in the batch
     always_comb begin
         for (int lane = 0; lane < 4; lane++) begin
-            item_start[lane] = ring_end[15:0] + {7'd0, item_offset[lane]};
+            item_start[lane] = ring_end + {8'd0, item_offset[lane]};
             item_slot[lane] = item_valid[lane] ? 8'(1 << item_start[lane][8:6]) : 8'd0;
         end
     end
@@ -222,16 +223,16 @@ module trace_packer (
         end
         segment_found = |crossing;
         if (crossing[0]) begin
-            segment_index = turn_start[0][15:13];
+            segment_index = turn_start[0][16:13];
             segment_offset = turn_start[0][7:0];
         end else if (crossing[1]) begin
-            segment_index = turn_start[1][15:13];
+            segment_index = turn_start[1][16:13];
             segment_offset = turn_start[1][7:0];
         end else if (crossing[2]) begin
-            segment_index = turn_start[2][15:13];
+            segment_index = turn_start[2][16:13];
             segment_offset = turn_start[2][7:0];
         end else begin
-            segment_index = turn_start[3][15:13];
+            segment_index = turn_start[3][16:13];
             segment_offset = turn_start[3][7:0];
         end
     end
@@ -241,7 +242,7 @@ module trace_packer (
         if (!rst_n) begin
             segment_parity <= 1'b0;
             segment_write <= 1'b0;
-            segment_write_index <= 3'd0;
+            segment_write_index <= 4'd0;
             segment_write_offset <= 8'd0;
             sync_table <= '0;
             lane_restart <= 1'b0;
@@ -262,7 +263,10 @@ module trace_packer (
     // Count the staged bits, with the batch being placed, behind the oldest unwritten word
     assign occupancy = ring_end[9:0] + {1'b0, batch_length} - {written_word[3:0], 6'd0};
 
-    assign sync_offset = sync_table[read_pointer[9:7]];
+    // Read the entry of the first segment that starts at or after the read pointer
+    assign decode_segment = read_pointer[10:7] + {3'd0, read_pointer[6:0] != 7'd0};
+    assign sync_offset = sync_table[decode_segment];
+
     assign empty = merge_idle & ~intent_a;
     assign full = distance[10];
 
