@@ -388,7 +388,7 @@ mid-access. The queue drives ``rec_valid``, ``rec_data``, ``rec_len`` and
 ``rec_len`` are zero.
 
 ``lane_idle`` is 1 when the FIFO, the predictor and the output queue are
-empty and no restart is pending.
+empty and no restart or long marker is pending.
 
 Lane BIST
 ~~~~~~~~~

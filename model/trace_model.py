@@ -289,6 +289,8 @@ class Lane:
         # A pending restart absorbs a due long marker, and both stay pending while the lane is disabled
         long_due = (self.pending_drops > DROP_FIELD_LIMIT
                     or (enable and self.reference is not None and gap >= GAP_LIMIT))
+        # Stamp a marker written on its own with its slot's time. The RTL stamps the next cycle and counts the
+        # following gap from there, which decodes to the same record times.
         if free and self.restart_kind is not None:
             self.write(Entry('restart', cycle, self.pending_drops), cycle)
             self.restart_kind = None
