@@ -89,7 +89,10 @@ Input FIFO
 ~~~~~~~~~~
 
 The FIFO depth is the parameter ``FIFO_DEPTH`` of ``trace_lane`` (8 to 20,
-set to 16). An entry is 100 bits wide and is either a record entry or a
+set to 15). Depth 15 is the deepest whose registers fit the lane's eight scan
+chains of at most 500 flip-flops, since the restart bit of each entry and
+the time of the entries leaving the FIFO added 57 registers to the depth of
+16 first chosen. An entry is 100 bits wide and is either a record entry or a
 marker entry. Entries are clock-gated on write.
 
 .. list-table:: Record entry

@@ -228,7 +228,7 @@ class Entry:
 
 
 class Lane:
-    def __init__(self, number, depth=16):
+    def __init__(self, number, depth=15):
         if not 8 <= depth <= 20:
             raise ValueError('FIFO depth %d outside 8 to 20' % depth)
         self.number = number

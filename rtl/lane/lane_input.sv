@@ -1,7 +1,7 @@
 // Lane input stage and FIFO
 
 module lane_input #(
-  parameter int FIFO_DEPTH = 16
+  parameter int FIFO_DEPTH = 15
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,7 +1,7 @@
 // Trace compressor lane
 
 module trace_lane #(
-  parameter int FIFO_DEPTH = 16
+  parameter int FIFO_DEPTH = 15
 ) (
   input  logic        clk,
   input  logic        rst_n,
