@@ -64,25 +64,25 @@ The core is 984.48 um wide, the macro width, a keep-out and the east
 column. Its height makes the placed standard cells fill 56% of the core
 area less the macro footprints.
 
-.. list-table:: Lane size at the first synthesis (``FIFO_DEPTH`` 16)
+.. list-table:: Lane size at ``FIFO_DEPTH`` 15
    :header-rows: 1
 
    * - figure
      - value
    * - cell area after the scan swap
-     - 325,061 um2
+     - 328,247 um2
    * - growth in placement (buffers for fanout and slew)
      - 7%
    * - macro footprints
      - 279,542 um2
    * - core
-     - 984.48 x 918.54 um
+     - 984.48 x 922.32 um
    * - die
-     - 1,004.64 x 941.22 um
+     - 1,004.64 x 945.00 um
    * - placed utilization of the core less the macros
-     - 55.8%
+     - 56.0%
 
-The core height is (279,542 + 1.07 x 325,061 / 0.56) / 984.48 um, rounded
+The core height is (279,542 + 1.07 x 328,247 / 0.56) / 984.48 um, rounded
 up to whole rows. The growth factor was measured on the first placement.
 
 Top
@@ -171,7 +171,7 @@ Outline
 
 The outline follows from the lanes and the spine. It is 2 x 1,004.64 um of
 lanes, 2 x 38 um of channels, 1,044.48 um of spine and 10.08 um of margin
-on each side in width, and 2 x 941.22 um of lanes, one channel, eight
+on each side in width, and 2 x 945.00 um of lanes, one channel, eight
 rows for the port buffers and 11.34 um of margin on each side in height,
 rounded up to whole rows.
 
@@ -183,16 +183,16 @@ rounded up to whole rows.
      - measured
    * - lane cell area after the scan swap
      - 270,000 um2
-     - 325,061 um2
+     - 328,247 um2
    * - lane registers
      - 2,550
-     - 3,945
+     - 3,901
    * - lane die
      - 900 x 850 um
-     - 1,004.64 x 941.22 um
+     - 1,004.64 x 945.00 um
    * - top die
      - 2,840 x 1,770 um
-     - 3,150.24 x 1,976.94 um
+     - 3,150.24 x 1,984.50 um
    * - aspect ratio
      - 1.6
      - 1.59
@@ -225,18 +225,19 @@ chain, and cut into 8 chains of equal length. Each lane's chains run from
      - chains
      - longest chain
    * - lane
-     - 3,945
+     - 3,901
      - 8
-     - 494
+     - 488
    * - top
-     - 2,468
+     - 2,533
      - 8
-     - 309
+     - 317
 
 Eight chains hold at most 4,000 flip-flops. The first lane RTL had 4,102
 registers at a ``FIFO_DEPTH`` of 16, and its chains reached 513. Sharing the
-SRAM data-out registers with the BIST compare removed 157 of them, which
-leaves 55 to spare.
+SRAM data-out registers with the BIST compare removed 157 of them. The
+restart bits for the review's R18 added 57 again, and a depth of 15 leaves
+99 to spare.
 
 Cell counts
 -----------
@@ -280,6 +281,9 @@ A FIFO entry costs about 175 logic cells and 99 registers. No depth in the
 accepted range reaches 16,000 cells a lane, and 20 comes nearest, but a
 lane of that depth has about 4,340 registers after the data-out registers
 were shared, more than eight chains of 500 can hold. ``FIFO_DEPTH`` is
-therefore set at 16, the deepest that keeps the chains within their limit
-with a margin, which gives 11,594 logic cells and 3,945 registers (commit
-fa6e968).
+therefore set at 16, the deepest that kept the chains within their limit
+with a margin, which gave 11,594 logic cells and 3,945 registers (commit
+fa6e968). The restart bit that each entry gained for the review's R18, and
+the time register behind the FIFO, then took depth 16 to 4,002 registers,
+so the depth is now 15: 12,172 logic cells and 3,901 registers in chains
+of 485 to 488 (commit 9da9445).
