@@ -168,7 +168,7 @@ The ID column refers to the rows of the Design review.
        hash through such a restart once.
      - R4, R13
    * - ``timing``
-     - A store behind 15 queued records on core 0 and a load 5 cycles later
+     - A store behind 14 queued records on core 0 and a load 5 cycles later
        on an idle core decode at their own cycles. Lanes 0, 1 and 3, enabled
        behind a buffer that lane 2 has filled, are not idle while their
        outputs wait, carry the trace time of their restarts, not of the

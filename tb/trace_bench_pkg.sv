@@ -1685,10 +1685,11 @@ package trace_bench_pkg;
       start_draining();
 
       // Store behind a queue on core 0, load on idle core 1
+      // Records offered every cycle queue at half that rate, so 28 of them leave 14 queued in the 15-entry FIFO.
       for (int round = 0; round < 3; round++) begin
         at = vif.cycle + 10;
-        plan_records(0, at, 30, 1, GENERATE_WORKLOAD);
-        store[round] = at + 30 + round;
+        plan_records(0, at, 28, 1, GENERATE_WORKLOAD);
+        store[round] = at + 28 + round;
         record = generate_record(0, GENERATE_WORKLOAD, -1);
         record.write = 1;
         plan_record(0, store[round], record);
