@@ -98,6 +98,16 @@ foreach name $srams {
     $buffer setLocation {*}[front_of_pin $sram [$sram findITerm A_CLK]]
     $buffer setPlacementStatus PLACED
 
+    # Strengthen the tap's driver, which now also drives the wire out to the SRAM. Left as a small buffer it slowed
+    # the registers on its other branches by 0.5 ns.
+    set tap_output [$tap getFirstOutput]
+    if {$tap_output ne "NULL"} {
+        set tap_driver [$tap_output getInst]
+        if {[[$tap_driver getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} {
+            $tap_driver swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+        }
+    }
+
     # Take out the leaf buffers that now drive nothing. The two clock pins may have hung on different leaves.
     foreach net [lsort -unique [list $leaf $bist_leaf]] {
         while {[llength [$net getITerms]] == 1 && [set output [$net getFirstOutput]] ne "NULL"} {
