@@ -77,8 +77,8 @@ tests. The same file list also runs in the project's simulator, whose
 command line is kept with the other tool commands under Tools.
 
 A run stops itself with ``BENCH FAIL`` when its watchdog expires. The twelve
-runs take 8 to 13 s together in Verilator, of which the drain run takes 3 to
-5 s for its 140,000 idle cycles and the enable run 2 to 3 s for its 128
+runs take 9 to 14 s together in Verilator, of which the drain run takes 3 to
+5 s for its 140,000 idle cycles and the enable run 3 to 4 s for its 128
 restarts behind bursts.
 
 Runs
@@ -99,8 +99,13 @@ The ID column refers to the rows of the Design review.
        cores 0 and 2. All records are accepted and none dropped. The window
        from ``RD_PTR`` is decoded from ``SYNC`` on, every lane has one
        restart marker for each segment of it, and at least 55% of each field
-       must be coded as hits there.
-     - R1, R2, R11
+       must be coded as hits there. Then each core offers bursts of 16
+       records on consecutive cycles followed by 16 idle cycles for 4,096
+       cycles, aimed at 60% hits, each core 8 cycles after the one before,
+       so that two records arrive in every cycle. No record is dropped, the
+       window decodes exactly, and its restart markers include some carried
+       by a record and some written on their own.
+     - R1, R2, R11, R18, R20
    * - ``latency``
      - The latency of single records without contention, a stream that ends
        exactly on a word boundary (``WR_PTR`` shows no partial bits), then
@@ -145,8 +150,9 @@ The ID column refers to the rows of the Design review.
        is read, each lane sends a long marker with its drops and the whole
        gap above 65,535 cycles, and the record offered after it decodes at
        its own cycle. The whole stream decodes. Each ``DROP`` register is
-       cleared by a write to itself and by no other write.
-     - R2, R5, R12
+       cleared by a write to itself and by no other write. ``SYNC`` is read
+       while the full buffer holds the next segment's first item back.
+     - R2, R5, R12, R16
    * - ``overload``
      - One core offers a record every cycle for 1,000 cycles: one in two is
        accepted in the second half, every decoded record pairs with its PC,
@@ -165,8 +171,18 @@ The ID column refers to the rows of the Design review.
        after the clear, and the entries they wrote must read as empty. Each
        burst aims at one chosen entry, and together the four lanes take each
        of the 256 difference entries and the 256 entries indexed by the PC
-       hash through such a restart once.
-     - R4, R13
+       hash through such a restart once. Last, every core offers a record in
+       every cycle against a full buffer until each lane has dropped more
+       than 255 records. Lanes 0 and 2 are disabled and enabled again, so
+       that a start restart waits with their drops, and lane 1 keeps its due
+       long marker. Lanes 0 and 1 are disabled before the buffer is read and
+       are not idle while their markers wait. Lane 0's stream then ends with
+       a long marker of more than 255 drops and gap 0 followed by its
+       restart marker, lane 1's with a long marker of more than 255 drops,
+       and the ``DROP`` register of each equals the drops in its markers.
+       Lane 2, still enabled, restarts with all its drops in one long marker
+       of gap 0.
+     - R4, R13, R19
    * - ``timing``
      - A store behind 14 queued records on core 0 and a load 5 cycles later
        on an idle core decode at their own cycles. Lanes 0, 1 and 3, enabled
@@ -174,23 +190,32 @@ The ID column refers to the rows of the Design review.
        outputs wait, carry the trace time of their restarts, not of the
        merge, and pass the drops still pending to a record that later finds
        the FIFO empty.
-     - R5, R14
+     - R5, R14, R20
    * - ``contention``
      - Back-to-back reads of the word being packed at full load, each with
        two to four wait states and never losing bits it showed before. BIST
        started behind a read, refused while a disabled lane drains, refused
        after a full stop until the flush and a move of ``RD_PTR`` empty the
-       lanes and the packer.
-     - R6, R10
+       lanes and the packer. Before the BIST part, lane 0 alone fills the
+       buffer in wrap mode to the last bits before word ``RD_PTR`` + 1,024,
+       and one more record moves ``RD_PTR`` while ``RD_PTR`` is read in every
+       cycle. Each read gives the ``SYNC`` of its own decode segment, and the
+       window after the move decodes from the last read.
+     - R6, R10, R17
    * - ``flush``
      - Queue mode with the buffer full: lanes with records waiting are not
        idle, and once lane 1 is disabled its queued records are discarded
        and counted in ``DROP1`` while the enabled lanes wait and
        decode exactly, and the lane's enable cannot rise until the flush is
-       cleared. Then a wrap-mode window after ``RD_PTR`` moved is decoded from
-       ``SYNC``, and again after a software move of ``RD_PTR`` by two
-       segments.
-     - R11, R15
+       cleared. ``SYNC`` is read with the buffer full from reset. Then a
+       wrap-mode window after ``RD_PTR`` moved is decoded from ``SYNC``, and
+       again after a software write of ``RD_PTR`` into the middle of the next
+       segment, from the start of the segment after it. Last, ``RD_PTR`` is
+       put on a segment start and ``CTRL.wrap`` is cleared while all four
+       lanes trace, so that the packer stops 1,024 words on with the first
+       item of the segment eight ahead waiting. ``SYNC`` must still give the
+       first item of ``RD_PTR``'s segment, and the frozen window decodes.
+     - R11, R15, R16, R17
 
 Figures
 -------
@@ -207,7 +232,8 @@ Figures
        10,000-cycle window (counted records less the ``DROP`` registers)
    * - ``FIGURE dropped``
      - workload
-     - sum of ``DROP0`` to ``DROP3`` after the window
+     - sum of ``DROP0`` to ``DROP3`` after both the 10,000-cycle window and
+       the bursts
    * - ``FIGURE latency_cycles``
      - latency
      - upper bound on the cycles from the edge that samples a record at the
@@ -244,7 +270,38 @@ few cycles of an enable edge may be counted either way, since the bench
 does not see the lane's registered enable, and a record queued in a lane
 that the flush empties may be either traced or discarded. At the end of a
 run, each ``DROP`` register must equal the drops in the markers plus the
-records still missing.
+records still missing, where markers after a lane's last record count
+toward those records.
+
+A data record may have gap 0 only when it directly follows a restart
+marker or a long marker of its lane, possibly with its own drop marker in
+between. The decoder fails any other data record with gap 0.
+
+Restart times are checked against their cause. A lane enabled by a
+``CTRL`` write sees its enable from the cycle after the write's data phase,
+and a lane with room in its FIFO writes its restart in that slot, so the
+marker carries the cycle after that. Runs that decode the whole stream
+check this time for every such enable, except where the bench enables a
+lane whose FIFO is full. The bench cannot see a ``lane_restart`` pulse, but
+the pulse reaches every lane in the same cycle *p*. A lane that writes a
+record of cycle *p* carries the restart with it, at time *p* and followed
+by that record with gap 0, and any other lane with room writes the restart
+on its own at time *p* + 1. In every wrap-mode window the restarts of one
+pulse must therefore agree on one *p*, and each pulse must give one
+restart in every enabled lane.
+
+``SYNC`` is checked against the decoder wherever the bench reads it.
+Except in the reads of every cycle in the contention run, a read of
+``RD_PTR`` is followed by a read of ``SYNC``, and both offsets must equal the first item of the decode segment, the first segment
+that starts at or after ``RD_PTR``. In a wrap-mode window the decoder
+records the first item of each segment it parses, and the bench, with the
+lanes idle, writes ``RD_PTR`` onto each later segment start or a few words
+before it and reads both values back. Later reads of those segments, such
+as the frozen window of the flush run and the reads around the packer's
+move in the contention run, are compared with the same record. In queue
+mode the stream from reset gives every segment's first item, and a read is
+checked when ``WR_PTR`` was at least two words past the decode segment's
+start, as the Trace compressor interface, *Segments and SYNC*, requires.
 
 The latency run looks for the end of a new record with one buffer read at a
 chosen delay, and repeats with the delay one cycle longer until the record's
@@ -273,3 +330,11 @@ Limits
   may itself have waited for the packer, which adds a cycle to the bound.
 * The bench cannot check the order of items from different lanes within a
   cycle, which the specification leaves free.
+* A resync restart that waits at the fall of ``lane_enable`` behind a
+  stalled FIFO cannot be produced from the ports. The top pulses
+  ``lane_restart`` only in wrap mode, where the buffer never stops the
+  packer, so a resync restart waits at most a few cycles for a free slot.
+  The enable run covers the rule with a waiting start restart instead.
+* The wrap-mode windows hold the newest seven to eight segments only, so
+  the burst phase of the workload run decodes its last 1,000 cycles or so
+  exactly and relies on the ``DROP`` registers for the rest.

@@ -28,6 +28,13 @@ package trace_bench_pkg;
     longint    done_cycle;
   } bus_result_t;
 
+  typedef struct {
+    longint word;
+    int     sync;
+    longint written;
+    string  source;
+  } sync_read_t;
+
   // Drive the design and check what it returns
   class trace_bench;
     virtual trace_tb_if vif;
@@ -362,9 +369,33 @@ package trace_bench_pkg;
       longint done;
       reg_write(CTRL, {26'h0, wrap, flush, enables}, done);
       for (int lane = 0; lane < 4; lane++)
-        if (enables[lane] != ctrl_enables[lane] && !held[lane])
+        if (enables[lane] != ctrl_enables[lane] && !held[lane]) begin
           track_enable(lane, enables[lane], done - 1, done + 4);
+          if (enables[lane])
+            start_times[lane].push_back(done + 2);
+        end
       ctrl_enables = enables;
+    endtask
+
+    // Expect a start restart at its own time
+    // The enable reaches the lane in the cycle after the write's data phase,
+    // and the restart written in that slot carries the next cycle. A caller
+    // whose lane has a full FIFO at the rise removes the entry.
+    longint start_times [4][$];
+
+    task check_start_times(string what);
+      longint restarts[$];
+      bit     found;
+      for (int lane = 0; lane < 4; lane++)
+        foreach (start_times[lane][i]) begin
+          decoder.restart_cycles(lane, restarts);
+          found = 0;
+          foreach (restarts[k])
+            if (restarts[k] == start_times[lane][i])
+              found = 1;
+          check(found, $sformatf("%s: lane %0d has no restart marker at trace time %0d, one cycle after its enable reached it",
+                                 what, lane, start_times[lane][i]));
+        end
     endtask
 
     task read_status(output bit [31:0] status);
@@ -492,7 +523,8 @@ package trace_bench_pkg;
     task finish_stream(bit [3:0] lanes, string what);
       bit [31:0] status;
       bit [31:0] pointer;
-      bit [31:0] read_pointer;
+      int        read_position;
+      int        sync;
       bit [63:0] last[$];
       longint    start;
       wait_plans_done();
@@ -510,9 +542,10 @@ package trace_bench_pkg;
           break;
         end
       end
-      reg_read(RD_PTR, read_pointer);
-      check(read_pointer[10:0] == stream_pointer, $sformatf("%s: RD_PTR %0d, expected %0d", what, read_pointer[10:0], stream_pointer));
+      read_pointer(read_position, sync, what);
+      check(read_position == stream_pointer, $sformatf("%s: RD_PTR %0d, expected %0d", what, read_position, stream_pointer));
       stream_end = longint'(stream.size()) * 64 + pointer[21:16];
+      keep_queue_sync(stream.size(), sync, stream_end);
       if (pointer[21:16] != 0) begin
         read_words(stream_pointer, 1, last);
         stream.push_back(last[0]);
@@ -541,6 +574,10 @@ package trace_bench_pkg;
       stream.delete();
       stream_pointer = 0;
       held_index = -1;
+      queue_syncs.delete();
+      forget_segments();
+      for (int lane = 0; lane < 4; lane++)
+        start_times[lane].delete();
       vif.rst_n = 1;
     endtask
 
@@ -561,21 +598,50 @@ package trace_bench_pkg;
       decoder.expect_complete = 1;
       decoder.decode(stream, 0, stream_end);
       decoder.report(what);
+      check_queue_syncs(what);
+      check_start_times(what);
     endtask
+
+    // Check the SYNC values read in queue mode
+    // The stream from reset gives every item's position. A read is checked
+    // when WR_PTR was two words or more past its decode segment's start,
+    // from which on the interface defines the offset.
+    sync_read_t queue_syncs[$];
+
+    function void check_queue_syncs(string what);
+      longint segment_start;
+      int     offset;
+      int     checked;
+      checked = 0;
+      foreach (queue_syncs[i]) begin
+        segment_start = (queue_syncs[i].word + 127) / 128 * 8192;
+        offset = decoder.first_item(segment_start);
+        if (offset < 0 || segment_start + 128 > queue_syncs[i].written)
+          continue;
+        checked++;
+        check(queue_syncs[i].sync == offset,
+              $sformatf("%s: %s gives SYNC %0d for the segment at word %0d, whose first item starts at bit %0d", what,
+                        queue_syncs[i].source, queue_syncs[i].sync, segment_start / 64, offset));
+      end
+      if (queue_syncs.size() > 0)
+        note($sformatf("%s: %0d of %0d SYNC reads in queue mode checked", what, checked, queue_syncs.size()));
+    endfunction
 
     // Compare drop counters with the markers
     task check_drops(bit [3:0] lanes, string what);
       longint drops [4];
       int     sure;
       int     unsure;
+      longint marked;
       read_drops(drops);
       for (int lane = 0; lane < 4; lane++) begin
         if (!lanes[lane])
           continue;
         decoder.tail_missing(lane, sure, unsure);
-        check(drops[lane] >= decoder.drops_seen[lane] + sure && drops[lane] <= decoder.drops_seen[lane] + sure + unsure,
-              $sformatf("%s: DROP%0d is %0d, markers count %0d and %0d records (%0d unsure) are missing at the end",
-                        what, lane, drops[lane], decoder.drops_seen[lane], sure, unsure));
+        marked = decoder.tail_marked(lane);
+        check(drops[lane] + marked >= decoder.drops_seen[lane] + sure && drops[lane] + marked <= decoder.drops_seen[lane] + sure + unsure,
+              $sformatf("%s: DROP%0d is %0d, markers count %0d (%0d after the last record) and %0d records (%0d unsure) are missing at the end",
+                        what, lane, drops[lane], decoder.drops_seen[lane], marked, sure, unsure));
       end
     endtask
 
@@ -623,9 +689,9 @@ package trace_bench_pkg;
       int       window;
       longint   drops [4];
       longint   dropped;
+      longint   regular_dropped;
       int       offered;
       bit [63:0] words[$];
-      longint   first_bit;
       longint   last_bit;
       real      rate;
       int       hits;
@@ -633,6 +699,7 @@ package trace_bench_pkg;
       int       address_percent;
       int       value_percent;
       int       segments;
+      int       burst_cycles;
 
       start_run(4);
       workload_address_percent = 70;
@@ -653,21 +720,16 @@ package trace_bench_pkg;
       wait_idle(4'b1111, 2000, "workload");
 
       read_drops(drops);
-      dropped = drops[0] + drops[1] + drops[2] + drops[3];
+      regular_dropped = drops[0] + drops[1] + drops[2] + drops[3];
       offered = 0;
       for (int core = 0; core < 4; core++)
         offered += logs[core].count_status(COUNTED, first, first + window - 1);
       check(offered == 2 * window, $sformatf("workload: %0d records counted, expected %0d", offered, 2 * window));
-      rate = real'(offered - dropped) / real'(window);
+      rate = real'(offered - regular_dropped) / real'(window);
       $display("FIGURE accesses_per_cycle %0.3f", rate);
-      $display("FIGURE dropped %0d", dropped);
       check(rate >= 2.0, $sformatf("workload: %0.3f accesses a cycle", rate));
-      check(dropped == 0, $sformatf("workload: %0d records dropped", dropped));
 
-      read_window(words, first_bit, last_bit, "workload");
-      decoder.expect_complete = 0;
-      decoder.decode(words, first_bit, last_bit);
-      decoder.report("workload");
+      decode_window(words, last_bit, "workload", 4'b1111, 1);
       segments = int'((last_bit + 8191) / 8192);
       for (int lane = 0; lane < 4; lane++) begin
         check(decoder.restarts[lane] >= segments - 1 && decoder.restarts[lane] <= segments + 1,
@@ -682,31 +744,166 @@ package trace_bench_pkg;
       note($sformatf("workload: address hits %0d%%, value hits %0d%% in the window", address_percent, value_percent));
       check(address_percent >= 55 && value_percent >= 55,
             $sformatf("workload: only %0d%% address and %0d%% value hits coded", address_percent, value_percent));
+
+      // Offer bursts of 16 records on consecutive cycles
+      // Each core idles 16 cycles between bursts and starts 8 cycles after
+      // the core before it, so two records arrive in every cycle, and
+      // several of them meet each lane_restart pulse.
+      forget_segments();
+      workload_address_percent = 60;
+      workload_value_percent = 60;
+      burst_cycles = 4096;
+      first = vif.cycle + 10;
+      for (int step = 0; step < burst_cycles; step++)
+        for (int core = 0; core < 4; core++)
+          if ((step + 8 * core) % 32 < 16)
+            plan_record(core, first + step, generate_record(core, GENERATE_WORKLOAD, -1));
+      note($sformatf("workload: %0d cycles of bursts from cycle %0d", burst_cycles, first));
+      wait_plans_done();
+      wait_idle(4'b1111, 2000, "workload bursts");
+
+      read_drops(drops);
+      dropped = drops[0] + drops[1] + drops[2] + drops[3];
+      offered = 0;
+      for (int core = 0; core < 4; core++)
+        offered += logs[core].count_status(COUNTED, first, first + burst_cycles - 1);
+      check(offered == 2 * burst_cycles, $sformatf("workload bursts: %0d records counted, expected %0d", offered, 2 * burst_cycles));
+      $display("FIGURE dropped %0d", dropped);
+      check(regular_dropped == 0, $sformatf("workload: %0d records dropped", regular_dropped));
+      check(dropped == regular_dropped, $sformatf("workload bursts: %0d records dropped (DROP0 to DROP3 %0d/%0d/%0d/%0d)",
+                                                  dropped - regular_dropped, drops[0], drops[1], drops[2], drops[3]));
+
+      decode_window(words, last_bit, "workload bursts", 4'b1111, 1);
+      for (int lane = 0; lane < 4; lane++)
+        check(decoder.data_records[lane] > 100, $sformatf("workload bursts: lane %0d has only %0d decodable records",
+                                                          lane, decoder.data_records[lane]));
+      check(pulse_groups >= 5 && pulse_carried > 0 && pulse_alone > 0,
+            $sformatf("workload bursts: %0d pulses, %0d restarts carried by a record, %0d on their own", pulse_groups,
+                      pulse_carried, pulse_alone));
     endtask
 
+    // Read RD_PTR with the SYNC of its decode segment, then SYNC itself
+    int sync_register;
+
+    task read_pointer(output int pointer, output int sync, input string what);
+      bus_op_t     ops[$];
+      bus_result_t results[$];
+      ops.push_back(read_op(RD_PTR));
+      ops.push_back(read_op(SYNC));
+      bus_run(ops, results);
+      pointer = int'(results[0].data[10:0]);
+      sync = int'(results[0].data[23:16]);
+      sync_register = int'(results[1].data[7:0]);
+      check_sync(pointer, sync, what, "RD_PTR");
+      check_sync(pointer, sync_register, what, "SYNC");
+    endtask
+
+    // Keep both SYNC values of a queue-mode read for the stream check
+    function void keep_queue_sync(longint word, int sync, longint written);
+      queue_syncs.push_back('{word, sync, written, "RD_PTR"});
+      queue_syncs.push_back('{word, sync_register, written, "SYNC"});
+    endfunction
+
+    function int decode_word(int pointer);
+      return ((pointer + 127) / 128 * 128) % 2048;
+    endfunction
+
+    // Compare SYNC with the first item that the decoder found
+    // Entries are kept by segment of the 11-bit pointer space and hold the
+    // offset of the first item of that segment in a decoded window. A run
+    // forgets them when new traffic may reuse the segment numbers.
+    int segment_first [16];
+
+    function void forget_segments();
+      foreach (segment_first[i])
+        segment_first[i] = -1;
+    endfunction
+
+    function void check_sync(int pointer, int sync, string what, string source);
+      int segment;
+      segment = decode_word(pointer) / 128 % 16;
+      if (segment_first[segment] >= 0)
+        check(sync == segment_first[segment],
+              $sformatf("%s: %s gives SYNC %0d with RD_PTR %0d, but the first item of segment %0d starts at bit %0d",
+                        what, source, sync, pointer, segment, segment_first[segment]));
+    endfunction
+
+    function void learn_segments(int start_word, longint last_bit);
+      for (int k = 0; k <= 8 && longint'(k) * 8192 < last_bit; k++)
+        segment_first[(start_word / 128 + k) % 16] = decoder.first_item(longint'(k) * 8192);
+    endfunction
+
     // Read the wrap-mode window
+    int window_pointer;
+    int window_start;
+
     task read_window(output bit [63:0] words[$], output longint first_bit, output longint last_bit,
                                input string what);
-      bit [31:0] read_pointer;
       bit [31:0] write_pointer;
-      bit [31:0] sync;
+      int        sync;
+      int        fill;
       int        count;
-      reg_read(RD_PTR, read_pointer);
-      reg_read(SYNC, sync);
+      read_pointer(window_pointer, sync, what);
+      check(sync_register == sync, $sformatf("%s: SYNC reads %0d, RD_PTR gives %0d", what, sync_register, sync));
       reg_read(WR_PTR, write_pointer);
-      count = (int'(write_pointer[10:0]) - int'(read_pointer[10:0]) + 2048) % 2048;
-      note($sformatf("%s: window RD_PTR %0d, WR_PTR %0d + %0d bits, SYNC %0d", what, read_pointer[10:0],
-                     write_pointer[10:0], write_pointer[21:16], sync[7:0]));
-      check(count <= 1024, $sformatf("%s: fill level %0d above 1024", what, count));
-      if (read_pointer[10:0] != 0) begin
-        check(read_pointer[6:0] == 0, $sformatf("%s: RD_PTR %0d not at a segment start", what, read_pointer[10:0]));
-        check(count >= 896, $sformatf("%s: only %0d words kept after RD_PTR moved", what, count));
+      window_start = decode_word(window_pointer);
+      fill = (int'(write_pointer[10:0]) - window_pointer + 2048) % 2048;
+      count = (int'(write_pointer[10:0]) - window_start + 2048) % 2048;
+      note($sformatf("%s: window RD_PTR %0d, WR_PTR %0d + %0d bits, SYNC %0d", what, window_pointer,
+                     write_pointer[10:0], write_pointer[21:16], sync));
+      check(fill <= 1024, $sformatf("%s: fill level %0d above 1024", what, fill));
+      if (window_pointer != 0) begin
+        check(window_pointer % 128 == 0, $sformatf("%s: RD_PTR %0d not at a segment start", what, window_pointer));
+        check(fill >= 896, $sformatf("%s: only %0d words kept after RD_PTR moved", what, fill));
       end
       words.delete();
-      read_words(int'(read_pointer[10:0]), count + (write_pointer[21:16] != 0 ? 1 : 0), words);
-      first_bit = sync[7:0];
+      read_words(window_start, count + (write_pointer[21:16] != 0 ? 1 : 0), words);
+      first_bit = sync;
       last_bit = longint'(count) * 64 + write_pointer[21:16];
     endtask
+
+    // Decode the window and check SYNC and the restart times in it
+    // With walk set the lanes must be idle, since RD_PTR is moved onto each
+    // later segment of the window, a little before its start or onto it,
+    // and must then read that segment's SYNC. It is put back afterwards.
+    task decode_window(output bit [63:0] words[$], output longint last_bit, input string what,
+                       input bit [3:0] lanes, input bit walk);
+      longint first_bit;
+      int     groups;
+      int     carried;
+      int     alone;
+      int     target;
+      int     pointer;
+      int     sync;
+
+      read_window(words, first_bit, last_bit, what);
+      for (int lane = 0; lane < 4; lane++)
+        logs[lane].clear_decoded();
+      decoder.expect_complete = 0;
+      decoder.decode(words, first_bit, last_bit);
+      decoder.report(what);
+      learn_segments(window_start, last_bit);
+      decoder.check_pulses(what, lanes, groups, carried, alone);
+      pulse_groups = groups;
+      pulse_carried = carried;
+      pulse_alone = alone;
+      note($sformatf("%s: %0d restart pulses, %0d restarts carried by a record, %0d written on their own",
+                     what, groups, carried, alone));
+      if (!walk)
+        return;
+      for (int k = 1; k < 8 && longint'(k) * 8192 + 128 <= last_bit; k++) begin
+        target = (window_start + 128 * k - (k % 2 ? 37 : 0)) % 2048;
+        reg_set(RD_PTR, target);
+        read_pointer(pointer, sync, what);
+        check(pointer == target, $sformatf("%s: RD_PTR reads %0d after writing %0d", what, pointer, target));
+      end
+      reg_set(RD_PTR, window_pointer);
+      note($sformatf("%s: SYNC checked for the later segments of the window", what));
+    endtask
+
+    int pulse_groups;
+    int pulse_carried;
+    int pulse_alone;
 
     int spacing_list[$] = '{2, 3, 15, 16, 17, 100, 255, 256, 257, 1000, 4000, 2, 7, 300};
 
@@ -1105,6 +1302,9 @@ package trace_bench_pkg;
       ctrl_enables = 0;
       stream.delete();
       stream_pointer = 0;
+      queue_syncs.delete();
+      for (int lane = 0; lane < 4; lane++)
+        start_times[lane].delete();
       @(negedge vif.clk);
       vif.rst_n = 1;
       for (int core = 0; core < 4; core++)
@@ -1115,6 +1315,7 @@ package trace_bench_pkg;
       check(write_result[0].address_cycle == 0, $sformatf("reset: CTRL write address phase in cycle %0d", write_result[0].address_cycle));
       check(!write_result[0].error, "reset: CTRL write in cycle 0 got ERROR");
       track_enable(0, 1, write_result[0].done_cycle - 1, write_result[0].done_cycle + 4);
+      start_times[0].push_back(write_result[0].done_cycle + 2);
       ctrl_enables = 4'b0001;
       reg_expect(CTRL, 32'h3F, 32'h1, "reset");
       reg_expect(STATUS, 32'h780, 32'h080, "reset");
@@ -1148,9 +1349,8 @@ package trace_bench_pkg;
       decoder.restart_cycles(0, restarts);
       check(restarts.size() == 1, $sformatf("reset: lane 0 has %0d restarts", restarts.size()));
       if (restarts.size() > 0)
-        check(restarts[0] >= 2 && restarts[0] <= write_result[0].done_cycle + 8,
-              $sformatf("reset: lane 0 restart at trace time %0d after the enable write in cycle %0d",
-                        restarts[0], write_result[0].done_cycle));
+        check(restarts[0] == 3, $sformatf("reset: lane 0 restart at trace time %0d after the enable write in cycle %0d, expected 3",
+                                          restarts[0], write_result[0].done_cycle));
       check(!logs[0].records[0].decoded, "reset: record of cycle 0 was traced");
       check(decoder.data_records[0] == 150, $sformatf("reset: %0d of 150 lane 0 records decoded", decoder.data_records[0]));
       for (int lane = 1; lane < 4; lane++)
@@ -1198,8 +1398,10 @@ package trace_bench_pkg;
       longint    at;
       bit [31:0] status;
       bit [31:0] pointer;
-      bit [31:0] read_pointer;
+      bit [31:0] read_word;
       bit [31:0] again;
+      int        position;
+      int        sync;
       bit [3:0]  big_marker;
       bit [3:0]  stalled_marker;
       bit        long_gap;
@@ -1230,12 +1432,17 @@ package trace_bench_pkg;
       check(vif.irq === 1'b1, "drain: threshold irq not raised");
       reg_expect(IRQ_STATUS, 32'h1, 32'h1, "drain");
       reg_read(WR_PTR, pointer);
-      reg_read(RD_PTR, read_pointer);
-      check((pointer[10:0] - read_pointer[10:0]) % 2048 == 1024,
-            $sformatf("drain: full with WR_PTR %0d and RD_PTR %0d", pointer[10:0], read_pointer[10:0]));
+      reg_read(RD_PTR, read_word);
+      check((pointer[10:0] - read_word[10:0]) % 2048 == 1024,
+            $sformatf("drain: full with WR_PTR %0d and RD_PTR %0d", pointer[10:0], read_word[10:0]));
       wait_cycles(50);
       reg_read(WR_PTR, again);
       check(again[10:0] == pointer[10:0], "drain: WR_PTR moved while the buffer is full");
+
+      // Read SYNC of segment 0 with the next segment's first item waiting
+      read_pointer(position, sync, "drain");
+      note($sformatf("drain: full buffer, RD_PTR %0d, SYNC %0d", position, sync));
+      keep_queue_sync(0, sync, 1024 * 64);
 
       // Drain while tracing goes on
       start_draining();
@@ -1258,8 +1465,8 @@ package trace_bench_pkg;
       wait_idle(4'b1111, 500, "drain");
       forever begin
         reg_read(WR_PTR, pointer);
-        reg_read(RD_PTR, read_pointer);
-        if (((pointer[10:0] - read_pointer[10:0]) & 11'h7FF) < 512)
+        reg_read(RD_PTR, read_word);
+        if (((pointer[10:0] - read_word[10:0]) & 11'h7FF) < 512)
           break;
         wait_cycles(20);
       end
@@ -1410,6 +1617,9 @@ package trace_bench_pkg;
       longint       restarts[$];
       longint       bist_start;
       int           last;
+      longint       stalled_drops [4];
+      int           lane_items [3][$];
+      int           last_restart;
 
       start_run();
       write_ctrl(4'b0111, 0, 0);
@@ -1521,15 +1731,90 @@ package trace_bench_pkg;
         end
       end
       note($sformatf("enable: %0d entries of each table restarted with a write in flight", 4 * EPOCH_ROUNDS));
+
+      // Disable lanes whose markers wait behind a full buffer
+      // Every core offers a record in every cycle until the buffer is full
+      // and each lane has dropped more than 255 records. Lanes 0 and 2 are
+      // then disabled and enabled again, so that a start restart waits with
+      // the drops, and lane 1 keeps its due long marker. Lanes 0 and 1 are
+      // disabled before the buffer is read, and their markers must still be
+      // written. Lane 2 stays enabled, and its restart must take the long
+      // marker's drops along instead of letting the long marker go first.
+      at = vif.cycle + 10;
+      for (int core = 0; core < 4; core++)
+        plan_records(core, at, 1500, 1, GENERATE_BOTH_MISS);
+      forever begin
+        read_status(status);
+        if (status[5])
+          break;
+        check(vif.cycle - at < 3000, "enable: buffer never full");
+        if (vif.cycle - at >= 3000)
+          break;
+        wait_cycles(8);
+      end
+      wait_cycles(400);
+      write_ctrl(4'b1010, 0, 0);
+      wait_cycles(4);
+      write_ctrl(4'b1111, 0, 0);
+
+      // Expect no time for the restarts that wait behind the full FIFOs
+      void'(start_times[0].pop_back());
+      void'(start_times[2].pop_back());
+      wait_cycles(300);
+      write_ctrl(4'b1100, 0, 0);
+      read_drops(stalled_drops);
+      note($sformatf("enable: lanes 0 and 1 disabled behind the full buffer with %0d and %0d drops", stalled_drops[0],
+                     stalled_drops[1]));
+      wait_cycles(20);
+      read_status(status);
+      check(status[1:0] == 2'b00, $sformatf("enable: STATUS %h with markers pending in lanes 0 and 1", status));
+      wait_plans_done();
       start_draining();
       stop_draining();
       finish_stream(4'b1111, "enable");
       decode_stream("enable");
       check_drops(4'b1111, "enable");
 
-      check(decoder.restarts[0] == 4 + 2 * EPOCH_ROUNDS, $sformatf("enable: lane 0 has %0d restarts", decoder.restarts[0]));
+      // Check that the markers pending at the fall were written
+      read_drops(stalled_drops);
+      for (int lane = 0; lane < 3; lane++) begin
+        if (lane < 2)
+          check(stalled_drops[lane] == decoder.drops_seen[lane],
+                $sformatf("enable: DROP%0d is %0d, the markers in the stream count %0d", lane, stalled_drops[lane],
+                          decoder.drops_seen[lane]));
+        lane_items[lane].delete();
+        foreach (decoder.items[i])
+          if (decoder.items[i].lane == lane)
+            lane_items[lane].push_back(i);
+      end
+      if (lane_items[0].size() >= 2) begin
+        check(decoder.items[lane_items[0][$]].kind == ITEM_RESTART && decoder.items[lane_items[0][$ - 1]].kind == ITEM_LONG
+              && decoder.items[lane_items[0][$ - 1]].count > 255 && decoder.items[lane_items[0][$ - 1]].gap == 0,
+              "enable: lane 0 does not end with a long marker of more than 255 drops and its restart marker");
+        note($sformatf("enable: lane 0 ends with %0d drops and a restart at trace time %0d",
+                       decoder.items[lane_items[0][$ - 1]].count, decoder.items[lane_items[0][$]].cycle));
+      end
+      if (lane_items[1].size() >= 1) begin
+        check(decoder.items[lane_items[1][$]].kind == ITEM_LONG && decoder.items[lane_items[1][$]].count > 255,
+              "enable: lane 1 does not end with a long marker of more than 255 drops");
+        note($sformatf("enable: lane 1 ends with a long marker of %0d drops", decoder.items[lane_items[1][$]].count));
+      end
+      last_restart = -1;
+      foreach (lane_items[2][k])
+        if (decoder.items[lane_items[2][k]].kind == ITEM_RESTART)
+          last_restart = k;
+      if (last_restart >= 1) begin
+        check(decoder.items[lane_items[2][last_restart - 1]].kind == ITEM_LONG
+              && decoder.items[lane_items[2][last_restart - 1]].count > 255
+              && decoder.items[lane_items[2][last_restart - 1]].gap == 0,
+              "enable: lane 2's restart behind the full buffer does not carry more than 255 drops");
+        note($sformatf("enable: lane 2 restarts at trace time %0d with %0d drops", decoder.items[lane_items[2][last_restart]].cycle,
+                       decoder.items[lane_items[2][last_restart - 1]].count));
+      end
+
+      check(decoder.restarts[0] == 5 + 2 * EPOCH_ROUNDS, $sformatf("enable: lane 0 has %0d restarts", decoder.restarts[0]));
       check(decoder.restarts[1] == 5 + 2 * EPOCH_ROUNDS, $sformatf("enable: lane 1 has %0d restarts", decoder.restarts[1]));
-      check(decoder.restarts[2] == 4 + 2 * EPOCH_ROUNDS, $sformatf("enable: lane 2 has %0d restarts", decoder.restarts[2]));
+      check(decoder.restarts[2] == 5 + 2 * EPOCH_ROUNDS, $sformatf("enable: lane 2 has %0d restarts", decoder.restarts[2]));
       decoder.restart_cycles(3, restarts);
       check(restarts.size() == 3 + 2 * EPOCH_ROUNDS, $sformatf("enable: lane 3 has %0d restarts", restarts.size()));
       if (restarts.size() > 0)
@@ -1802,13 +2087,23 @@ package trace_bench_pkg;
       longint      cycles_seen;
       longint      start;
       bus_result_t bist_results[$];
+      int          groups;
+      int          carried;
+      int          alone;
+      longint      remaining;
+      int          moves;
+      bit [63:0]   moved_words[$];
+      longint      moved_last_bit;
 
       start_run();
       write_ctrl(4'b1111, 0, 1);
       wait_cycles(20);
 
       // Read the word being packed at full load
+      // One long record ahead of the traffic shifts every later item, so
+      // that the first items of segments 0 and 1 start at different bits.
       at = vif.cycle + 10;
+      plan_record(0, at - 4, generate_record(0, GENERATE_BOTH_MISS, -1));
       for (int core = 0; core < 4; core++)
         plan_records(core, at, 1200, 2, GENERATE_HITS);
       wait_cycles(200);
@@ -1849,6 +2144,69 @@ package trace_bench_pkg;
                 $sformatf("contention: read of word %0d lost bits it had shown before", sample_word[i]));
         prefix[2 * sample_word[i] + sample_half[i]] = matching;
       end
+      learn_segments(window_start, last_bit);
+      decoder.check_pulses("contention", 4'b1111, groups, carried, alone);
+      note($sformatf("contention: %0d restart pulses, %0d restarts carried by a record, %0d written on their own",
+                     groups, carried, alone));
+
+      // Bring lane 0 to the last bits before word RD_PTR + 1024
+      // Long records approach the word, and records of at most 59 bits then
+      // leave fewer than 85 bits, so that the next record with a gap of 16
+      // or more, an 85- or 93-bit item, must reach that word.
+      write_ctrl(4'b0001, 0, 1);
+      wait_cycles(10);
+      forever begin
+        reg_read(WR_PTR, pointer);
+        remaining = 1024 * 64 - longint'((int'(pointer[10:0]) - window_pointer + 2048) % 2048) * 64 - pointer[21:16];
+        if (remaining < 85)
+          break;
+        at = vif.cycle + 20;
+        if (remaining >= 300)
+          plan_records(0, at, int'((remaining - 200) / 93), 2, GENERATE_BOTH_MISS);
+        else
+          plan_record(0, at, sources[0].address_miss(1));
+        wait_plans_done();
+        wait_idle(4'b0001, 500, "contention");
+      end
+      note($sformatf("contention: WR_PTR %0d + %0d bits, %0d bits before the move of RD_PTR %0d", pointer[10:0],
+                     pointer[21:16], remaining, window_pointer));
+
+      // Read RD_PTR in every cycle while the last record moves it
+      check(segment_first[window_pointer / 128 % 16] != segment_first[(window_pointer / 128 + 1) % 16],
+            "contention: the segments on either side of the move start their first items at the same bit");
+      at = vif.cycle + 8;
+      plan_record(0, at, generate_record(0, GENERATE_BOTH_MISS, -1));
+      wait_until_cycle(at - 1);
+      ops.delete();
+      for (int i = 0; i < 32; i++)
+        ops.push_back(read_op(RD_PTR));
+      bus_run(ops, results);
+      moves = 0;
+      foreach (results[i]) begin
+        check_sync(int'(results[i].data[10:0]), int'(results[i].data[23:16]), "contention move", "RD_PTR");
+        if (i > 0 && results[i].data[10:0] != results[i - 1].data[10:0]) begin
+          moves++;
+          note($sformatf("contention: RD_PTR %0d with SYNC %0d read in cycle %0d, %0d with SYNC %0d in cycle %0d",
+                         results[i - 1].data[10:0], results[i - 1].data[23:16], results[i - 1].done_cycle,
+                         results[i].data[10:0], results[i].data[23:16], results[i].done_cycle));
+          check(results[i - 1].data[10:0] == window_pointer && results[i].data[10:0] == (window_pointer + 128) % 2048,
+                $sformatf("contention: RD_PTR moved from %0d to %0d", results[i - 1].data[10:0], results[i].data[10:0]));
+        end
+      end
+      check(moves == 1, $sformatf("contention: RD_PTR moved %0d times during 32 reads around the record of cycle %0d", moves, at));
+
+      // Decode from the decode segment of the last read
+      wait_idle(4'b0001, 500, "contention");
+      write_ctrl(4'b0000, 0, 1);
+      wait_idle(4'b1111, 500, "contention");
+      decode_window(moved_words, moved_last_bit, "contention moved", 4'b0001, 0);
+      check(window_pointer == results[31].data[10:0], $sformatf("contention: RD_PTR %0d after the move, last read %0d",
+                                                               window_pointer, results[31].data[10:0]));
+      check(logs[0].records[logs[0].records.size() - 1].decoded, "contention: record that moved RD_PTR not decoded");
+      check(decoder.data_records[0] > 20, $sformatf("contention: only %0d lane 0 records decode after the move",
+                                                    decoder.data_records[0]));
+      words.delete();
+      read_words(1, 1, words);
 
       // Start BIST right behind a buffer read
       ops.delete();
@@ -1856,7 +2214,7 @@ package trace_bench_pkg;
       ops.push_back(write_op(BIST_CTRL, 1));
       ops.push_back(read_op(14'h0010));
       bus_run(ops, bist_results, 1);
-      check(!bist_results[0].error && bist_results[0].data == words[1][31:0], "contention: buffer read ahead of BIST wrong");
+      check(!bist_results[0].error && bist_results[0].data == words[0][31:0], "contention: buffer read ahead of BIST wrong");
       check(bist_results[2].error, "contention: buffer read during BIST got no ERROR");
       start = bist_results[1].done_cycle;
       forever begin
@@ -1926,10 +2284,10 @@ package trace_bench_pkg;
       int        first;
       int        decoded;
       bit [63:0] words[$];
-      longint    first_bit;
       longint    last_bit;
-      bit [31:0] read_pointer;
-      bit [31:0] sync;
+      int        pointer;
+      int        sync;
+      int        target;
 
       start_run();
       write_ctrl(4'b1111, 0, 0);
@@ -1948,6 +2306,10 @@ package trace_bench_pkg;
           break;
         wait_cycles(8);
       end
+      wait_cycles(20);
+      read_pointer(pointer, sync, "flush");
+      keep_queue_sync(0, sync, 1024 * 64);
+      note($sformatf("flush: full buffer, RD_PTR %0d, SYNC %0d", pointer, sync));
 
       // Queue eight records in lanes 1 and 2, then disable and flush lane 1
       first = logs[1].records.size();
@@ -2000,6 +2362,8 @@ package trace_bench_pkg;
       finish_stream(4'b1111, "flush");
       decode_stream("flush");
       check_drops(4'b1101, "flush");
+      note($sformatf("flush: first items of segments 0 and 8 at bits %0d and %0d", decoder.first_item(0),
+                     decoder.first_item(8 * 8192)));
 
       decoded = 0;
       for (int i = first; i < first + 8; i++) begin
@@ -2019,33 +2383,60 @@ package trace_bench_pkg;
       for (int core = 0; core < 4; core++)
         plan_records(core, at, 1250, 2, GENERATE_WORKLOAD);
       wait_plans_done();
-      write_ctrl(4'b0000, 0, 1);
       wait_idle(4'b1111, 2000, "flush wrap");
-      read_window(words, first_bit, last_bit, "flush wrap");
-      reg_read(RD_PTR, read_pointer);
-      check(read_pointer[10:0] != stream_pointer, "flush wrap: RD_PTR never moved");
-      decoder.expect_complete = 0;
-      decoder.decode(words, first_bit, last_bit);
-      decoder.report("flush wrap");
+      decode_window(words, last_bit, "flush wrap", 4'b1111, 1);
+      check(window_pointer != stream_pointer, "flush wrap: RD_PTR never moved");
       for (int lane = 0; lane < 4; lane++)
         check(decoder.data_records[lane] > 50, $sformatf("flush wrap: lane %0d has %0d decodable records", lane, decoder.data_records[lane]));
 
-      // Move RD_PTR two segments on and decode again
-      reg_set(RD_PTR, (read_pointer[10:0] + 256) % 2048);
-      reg_read(SYNC, sync);
+      // Move RD_PTR into the next segment and decode from the one after
+      target = (window_start + 128 + 40) % 2048;
+      reg_set(RD_PTR, target);
+      read_pointer(pointer, sync, "flush wrap later");
+      check(pointer == target, $sformatf("flush wrap later: RD_PTR reads %0d after writing %0d", pointer, target));
       words = words[256:$];
       for (int lane = 0; lane < 4; lane++)
         logs[lane].clear_decoded();
-      decoder.decode(words, sync[7:0], last_bit - 256 * 64);
+      decoder.decode(words, sync, last_bit - 256 * 64);
       decoder.report("flush wrap later");
       for (int lane = 0; lane < 4; lane++)
         check(decoder.data_records[lane] > 20, $sformatf("flush wrap later: lane %0d has %0d decodable records", lane, decoder.data_records[lane]));
+
+      // Freeze the window by clearing CTRL.wrap with the lanes tracing
+      // RD_PTR is put on a segment start first. The packer then stops 1,024
+      // words on, where the segment eight on begins and its first item
+      // waits, and SYNC must still give the first item of RD_PTR's segment.
+      target = (window_start + 128) % 2048;
+      reg_set(RD_PTR, target);
+      read_pointer(pointer, sync, "flush freeze");
+      write_ctrl(4'b1111, 0, 0);
+      at = vif.cycle + 10;
+      for (int core = 0; core < 4; core++)
+        plan_records(core, at, 600, 2, GENERATE_WORKLOAD);
+      forever begin
+        read_status(status);
+        if (status[5])
+          break;
+        check(vif.cycle - at < 3000, "flush freeze: buffer never full");
+        if (vif.cycle - at >= 3000)
+          break;
+        wait_cycles(8);
+      end
+      wait_plans_done();
+      read_pointer(pointer, sync, "flush freeze");
+      note($sformatf("flush freeze: full buffer with RD_PTR %0d and SYNC %0d", pointer, sync));
+      check(pointer == target, $sformatf("flush freeze: RD_PTR %0d, expected %0d", pointer, target));
+      decoder.cut_allowed = 1;
+      decode_window(words, last_bit, "flush freeze", 4'b1111, 0);
+      decoder.cut_allowed = 0;
+      for (int lane = 0; lane < 4; lane++)
+        check(decoder.data_records[lane] > 50, $sformatf("flush freeze: lane %0d has %0d decodable records", lane, decoder.data_records[lane]));
     endtask
 
     // Run one test by name
     task run(string name);
       case (name)
-        "workload":   begin watchdog_cycles = 40000;  run_workload(); end
+        "workload":   begin watchdog_cycles = 100000; run_workload(); end
         "latency":    begin watchdog_cycles = 40000;  run_latency(); end
         "bist":       begin watchdog_cycles = 30000;  run_bist_test(); end
         "bist_fault": begin watchdog_cycles = 30000;  run_bist_fault(); end
@@ -2055,8 +2446,8 @@ package trace_bench_pkg;
         "overload":   begin watchdog_cycles = 30000;  run_overload(); end
         "enable":     begin watchdog_cycles = 120000; run_enable(); end
         "timing":     begin watchdog_cycles = 40000;  run_timing(); end
-        "contention": begin watchdog_cycles = 40000;  run_contention(); end
-        "flush":      begin watchdog_cycles = 60000;  run_flush(); end
+        "contention": begin watchdog_cycles = 100000; run_contention(); end
+        "flush":      begin watchdog_cycles = 120000; run_flush(); end
         default: fail($sformatf("unknown run %s", name));
       endcase
     endtask

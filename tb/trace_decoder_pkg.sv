@@ -32,6 +32,7 @@ package trace_decoder_pkg;
     core_log    logs[4];
     lane_tables tables[4];
     bit         expect_complete;
+    bit         cut_allowed;
     bit         skip_accounting[4];
 
     bit     synced[4];
@@ -41,6 +42,7 @@ package trace_decoder_pkg;
     longint anchor[4];
     longint pending[4];
     bit     drop_open[4];
+    bit     after_marker[4];
     bit     have_previous[4];
     bit [7:0] previous_index[4];
     bit [7:0] previous_history[4];
@@ -56,6 +58,7 @@ package trace_decoder_pkg;
     int        restarts[4];
     int        drop_markers[4];
     int        long_markers[4];
+    int        gap_zero_records[4];
     longint    drops_seen[4];
     int        address_codes[3];
     int        value_codes[4];
@@ -67,6 +70,7 @@ package trace_decoder_pkg;
 
     function new();
       expect_complete = 0;
+      cut_allowed = 0;
       for (int lane = 0; lane < 4; lane++) begin
         tables[lane] = new();
         skip_accounting[lane] = 0;
@@ -82,6 +86,7 @@ package trace_decoder_pkg;
         restarts[lane] = 0;
         drop_markers[lane] = 0;
         long_markers[lane] = 0;
+        gap_zero_records[lane] = 0;
         drops_seen[lane] = 0;
       end
       address_codes = '{default: 0};
@@ -94,9 +99,11 @@ package trace_decoder_pkg;
     endfunction
 
     // Read stream bits
+    // A window that ends at a stopped packer may end inside an item, and
+    // with cut_allowed set decoding then stops there.
     function bit get_bit(longint position);
       if (position < 0 || position >= end_bit) begin
-        if (!broken)
+        if (!broken && !cut_allowed)
           fail($sformatf("decoder: item runs past the end of the stream at bit %0d", position));
         broken = 1;
         return 0;
@@ -126,16 +133,17 @@ package trace_decoder_pkg;
         anchored[lane] = 0;
         pending[lane] = 0;
         drop_open[lane] = 0;
+        after_marker[lane] = 0;
         have_previous[lane] = 0;
         tables[lane].clear();
       end
       position = first_bit;
       while (position < end_bit && !broken)
         position = decode_item(position);
-      if (!broken && position != end_bit)
+      if (!broken && !cut_allowed && position != end_bit)
         fail($sformatf("decoder: stream ends at bit %0d inside an item that began earlier", end_bit));
       for (int lane = 0; lane < 4; lane++)
-        if (drop_open[lane])
+        if (drop_open[lane] && !cut_allowed)
           fail($sformatf("decoder: lane %0d ends with a drop marker and no record", lane));
     endfunction
 
@@ -289,6 +297,14 @@ package trace_decoder_pkg;
         return;
       end
 
+      // Allow gap 0 only right after a restart or long marker
+      if (item.delta == 0) begin
+        gap_zero_records[lane]++;
+        if (!after_marker[lane])
+          fail($sformatf("decoder: lane %0d data record with gap 0 at bit %0d follows no marker", lane, item.start));
+      end
+      after_marker[lane] = 0;
+
       // Find the presented record
       now[lane] += item.delta;
       cycle = now[lane];
@@ -392,6 +408,7 @@ package trace_decoder_pkg;
         fail($sformatf("decoder: lane %0d restart at trace time %0d before the lane's time %0d",
                        lane, item.cycle, now[lane]));
       synced[lane] = 1;
+      after_marker[lane] = 1;
       now[lane] = item.cycle;
       tables[lane].clear();
       have_previous[lane] = 0;
@@ -415,6 +432,7 @@ package trace_decoder_pkg;
       check(item.count != 0 || item.cycle != 0,
             $sformatf("decoder: lane %0d long marker with neither drops nor gap", lane));
       item.gap = item.cycle;
+      after_marker[lane] = 1;
       if (synced[lane]) begin
         now[lane] += item.gap;
         pending[lane] += item.count;
@@ -435,12 +453,123 @@ package trace_decoder_pkg;
         logs[lane].count_missing(anchor[lane], 64'h7FFF_FFFF_FFFF_FFFF, 1, 0, sure, unsure);
     endfunction
 
+    // Count the drops in markers after the last anchor
+    // They belong to records that tail_missing counts as missing.
+    function longint tail_marked(int lane);
+      return anchored[lane] ? pending[lane] : 0;
+    endfunction
+
     // Find the restarts of a lane
     function void restart_cycles(int lane, ref longint cycles[$]);
       cycles.delete();
       foreach (items[i])
         if (items[i].lane == lane && items[i].kind == ITEM_RESTART)
           cycles.push_back(items[i].cycle);
+    endfunction
+
+    // Find the offset of the first item that starts in a segment
+    // The segment start is a bit position in the decoded words, and -1
+    // means that no decoded item starts in the segment.
+    function int first_item(longint segment_start);
+      foreach (items[i]) begin
+        if (items[i].start >= segment_start + 8192)
+          return -1;
+        if (items[i].start >= segment_start)
+          return int'(items[i].start - segment_start);
+      end
+      return -1;
+    endfunction
+
+    // Check that the restarts of one lane_restart pulse agree on its cycle
+    // The pulse reaches every lane in the same cycle p. A lane whose record
+    // of cycle p is written carries the restart with it, at time p and with
+    // the record following at gap 0. Any other lane with a free slot writes
+    // the restart on its own in the slot of cycle p, at time p + 1.
+    function void check_pulses(string what, bit [3:0] lanes, output int groups, output int carried,
+                               output int alone);
+      longint times[$];
+      int     owners[$];
+      bit     followed[$];
+      int     order[$];
+      int     first;
+      int     last;
+      longint pulse;
+      bit     agreed;
+      bit [3:0] seen;
+
+      groups = 0;
+      carried = 0;
+      alone = 0;
+      foreach (items[i]) begin
+        if (items[i].kind != ITEM_RESTART || !lanes[items[i].lane])
+          continue;
+        times.push_back(items[i].cycle);
+        owners.push_back(items[i].lane);
+        followed.push_back(0);
+        for (int j = i + 1; j < items.size(); j++)
+          if (items[j].lane == items[i].lane) begin
+            followed[followed.size() - 1] = items[j].kind == ITEM_DATA && items[j].delta == 0;
+            break;
+          end
+      end
+      foreach (times[i])
+        order.push_back(i);
+      order.sort() with (times[item]);
+
+      // Group the restarts of one pulse
+      first = 0;
+      while (first < order.size()) begin
+        last = first;
+        while (last + 1 < order.size() && times[order[last + 1]] <= times[order[first]] + 3)
+          last++;
+        groups++;
+        agreed = 0;
+        for (pulse = times[order[first]] - 1; pulse <= times[order[first]] + 3 && !agreed; pulse++) begin
+          agreed = 1;
+          for (int k = first; k <= last; k++)
+            if (!pulse_allows(owners[order[k]], times[order[k]], followed[order[k]], pulse))
+              agreed = 0;
+          if (agreed)
+            for (int k = first; k <= last; k++)
+              if (times[order[k]] == pulse)
+                carried++;
+              else
+                alone++;
+        end
+        if (!agreed)
+          fail($sformatf("%s: restarts at trace time %0d to %0d (lanes %s) fit no common lane_restart cycle",
+                         what, times[order[first]], times[order[last]], group_lanes(owners, order, first, last)));
+        seen = 0;
+        for (int k = first; k <= last; k++) begin
+          if (seen[owners[order[k]]])
+            fail($sformatf("%s: lane %0d has two restarts near trace time %0d", what, owners[order[k]], times[order[k]]));
+          seen[owners[order[k]]] = 1;
+        end
+        if (seen != lanes)
+          fail($sformatf("%s: restarts near trace time %0d come from lanes %b, not %b", what, times[order[first]],
+                         seen, lanes));
+        first = last + 1;
+      end
+    endfunction
+
+    function bit pulse_allows(int lane, longint time_value, bit record_follows, longint pulse);
+      int slot;
+      if (time_value == pulse)
+        return record_follows;
+      if (time_value != pulse + 1)
+        return 0;
+      if (!logs[lane].exists(pulse))
+        return 1;
+      slot = logs[lane].position[pulse];
+      return logs[lane].records[slot].status == IGNORED || !logs[lane].records[slot].decoded;
+    endfunction
+
+    function string group_lanes(int owners[$], int order[$], int first, int last);
+      string text;
+      text = "";
+      for (int k = first; k <= last; k++)
+        text = {text, $sformatf("%0d", owners[order[k]])};
+      return text;
     endfunction
 
     function void report(string title);
