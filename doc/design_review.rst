@@ -192,8 +192,8 @@ of a fault, the status says so.
        the whole window.
      - high
      - The offsets are kept for all 16 segments of the 11-bit pointer.
-     - bench runs flush and workload
-     - open
+     - bench runs flush, drain and workload
+     - fixed in the RTL (commit 613e4bb); the runs pass (commit 896c4e8)
    * - R17
      - ``RD_PTR`` and ``SYNC`` were two reads, between which the packer
        could move ``RD_PTR`` to the next segment, and a ``RD_PTR`` written
@@ -201,8 +201,8 @@ of a fault, the status says so.
      - medium
      - A read of ``RD_PTR`` also returns the ``SYNC`` of the first segment
        that starts at or after it, and decoding starts at that segment.
-     - bench run flush
-     - open
+     - bench runs contention and flush
+     - fixed in the RTL (commit 613e4bb); the run passes (commit 896c4e8)
    * - R18
      - A resync restart that had waited took the next slot and dropped the
        record offered in it. Four cores sending 16 records on consecutive
@@ -212,7 +212,7 @@ of a fault, the status says so.
      - A pending resync restart rides on the next accepted record's entry,
        and the encoder sends the restart marker just ahead of that record.
      - bench run workload, bursty phase
-     - open
+     - fixed in the RTL (commit 613e4bb); the run passes (commit 896c4e8)
    * - R19
      - A restart or a long marker pending when ``lane_enable`` fell was
        cleared, so 326 drops never reached the stream although ``DROP0``
@@ -220,7 +220,7 @@ of a fault, the status says so.
      - medium
      - Pending markers stay pending after the fall until they are written.
      - bench run enable
-     - open
+     - fixed in the RTL (commit 613e4bb); the run passes (commit 896c4e8)
    * - R20
      - The interface said that a marker carries its slot's time and that
        every data record has a gap of at least 1, where a marker written on
@@ -228,8 +228,8 @@ of a fault, the status says so.
        have gap 0.
      - low
      - The interface follows the specification and the RTL.
-     - bench run timing
-     - open
+     - bench runs workload, reset and timing
+     - interface corrected (commit 613e4bb); the run passes (commit 896c4e8)
    * - R21
      - No test covered a difference-table write of an access issued just
        before a restart, which must not mark its entry valid.
