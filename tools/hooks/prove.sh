@@ -49,6 +49,8 @@ golden_x: free
 coarse_cells: true
 clock: ['clk']
 constants: {scan_en: 0}
+reset: {rst_n: 0}
+reset_cycles: 2
 hints: ['in/stages']
 threads: $threads
 budget_wall_s: 900
