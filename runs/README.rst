@@ -268,10 +268,51 @@ means the stage did not reach that figure.
      - 1, with free tracks
      - 0 (drc passed)
      - 364,772
+   * - restart bits at FIFO depth 16
+     - lane
+     - 613e4bb
+     - GDS, floorplan check failed on chains of 495 to 501
+     - 0.000 (worst +0.713)
+     - 0.000
+     - +0.084
+     - 0
+     - 0
+     - not kept
+   * - FIFO depth 15
+     - lane
+     - 9da9445
+     - GDS, whole sign-off failed on clocks (port skew 0.582 ns) and on the bench's timing run
+     - 0.000 (worst +0.349)
+     - 0.000
+     - +0.041
+     - 0
+     - 0 (drc passed)
+     - 378,340
+   * - SRAM clock taps strengthened, make signoff from a clean checkout
+     - lane
+     - 333e819
+     - GDS, whole sign-off PASS
+     - 0.000 (worst +0.289)
+     - 0.000
+     - +0.085
+     - 1, with free tracks
+     - 0 (drc passed)
+     - 373,505
+   * - the same run
+     - top
+     - 333e819
+     - GDS, whole sign-off PASS
+     - 0.000 (worst +0.406)
+     - 0.000
+     - +0.119
+     - 8, with free tracks
+     - 0 (drc passed)
+     - 371,032
 
 The records are in this folder: `Lane and top placement`_, `Lane clock
 tree`_, `Lane routing`_, `Lane sign-off`_, `Top clock tree and
-routing`_, `Outline`_ and `Whole sign-off of both levels`_.
+routing`_, `Outline`_, `Layout after the third review's fixes`_ and `Whole
+sign-off of both levels`_.
 
 .. _Lane and top placement: placement.rst
 .. _Lane clock tree: lane_clock_tree.rst
@@ -279,4 +320,5 @@ routing`_, `Outline`_ and `Whole sign-off of both levels`_.
 .. _Lane sign-off: lane_signoff.rst
 .. _Top clock tree and routing: top_route.rst
 .. _Outline: outline.rst
+.. _Layout after the third review's fixes: review_fixes.rst
 .. _Whole sign-off of both levels: signoff.rst

@@ -1,68 +1,56 @@
 Whole sign-off of both levels
 =============================
 
-Both levels were taken through a whole sign-off run on the layout of
-commit c33a1ec (lane east column of 190 um, top hold repair on the
-extracted wires). The lane ran first, with ``--record``, then the top,
-whose ``levels`` check read the lane's passing report. Each run used
-four cores for the lane and eight for the top.
-
-.. list-table::
-   :header-rows: 1
-
-   * - level
-     - verdict
-     - checks
-     - wall time
-   * - ``trace_lane``
-     - SIGNOFF PASS
-     - 28 passed, 6 not applicable
-     - 21 minutes
-   * - ``trace_compressor``
-     - SIGNOFF PASS
-     - 30 passed, 4 not applicable
-     - 33 minutes
-
-The first top run stopped at ``structure``, which found 24 unread inputs:
-``haddr[1:0]``, ``htrans[0]`` and ``hwdata[31:11]``. None of them is read
-by design, so each group is listed under ``[[allow]]`` in the top's
-configuration with its reason, and the run was started again.
+``make signoff SIGNOFF_FLAGS=--record`` was run in a clean clone of commit
+333e819. It built both levels from the sources to GDS and the lane's views,
+ran the whole sign-off of the lane and then of the top, each on eight
+cores, and then every own script. It took 60 minutes and ended:
 
 .. code-block:: text
 
-   FAIL  structure    5 of 6 items passed, 18 s
-           fail unread_input: 24 unread inputs not listed under [[allow]] what = "unread_input": haddr[0], haddr[1], htrans[0], hwdata[11], hwdata[12] and 19 more
+   SIGNOFF PASS trace_lane: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS trace_compressor: 30 passed; not applicable: frozen, rebuilt, faults, record
+   flat timing: 24 passed, 0 failed
+   PASS gate bist march: bist_cycles 2570, 16 of 16 macros pass
+   targets: 7 passed, 0 failed
+   signoff: both levels and every own script passed
+
+The run wrote ``runs/signoff.csv``. Commits after 333e819 change no RTL,
+testbench, constraint or layout script.
+
+An earlier pair of whole runs, on the layout of commit c33a1ec before the
+third review's fixes, also passed both levels. Its top run had first
+stopped at ``structure``, which found 24 unread inputs:
+``haddr[1:0]``, ``htrans[0]`` and ``hwdata[31:11]``. None of them is read
+by design, so each group is listed under ``[[allow]]`` in the top's
+configuration with its reason.
 
 Excerpts
 --------
 
 .. code-block:: text
 
-   SIGNOFF PASS trace_lane: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
    PASS  slack        63 of 63 items passed
+      setup/func/slow_1p08V_125C | 0.2895 ns (at least 0), u_input.fifo_count[3]$_DFFE_PN0P_/Q to u_input.entry_time[34]$_DFFE_PN0P_/D
+      hold/func/fast_1p32V_m40C | 0.084619 ns (at least 0), u_stride.stride_entry_new[3]$_DFF_P_/Q to u_stride_sram.u_macro/A_DIN[3]
    PASS  drc          3 of 3 items passed
    PASS  lvs          10 of 10 items passed
-   PASS  ir           2 of 2 items passed
-      drop/VDD | 0.049083 % (at most 2), 0.589 mV at clkbuf_leaf_149_clk (730.06, 915.251)
-      drop/VSS | 0.044917 % (at most 2), 0.539 mV at input4703 (695.585, 926.316)
-      port_skew/func/slow_1p08V_125C/clk | 0.074401 ns (at most 0.5), 0 of 1575 port registers over
-      mutants all | 96.667 % (at least 85), 29 of 30 caught
-      survivor 22 (all): rtl/lane/table_clear.sv:82: u_clear.difference_write stuck at 1
+      drop/VDD | 0.052 % (at most 2), 0.624 mV at input5336 (726.262, 922.655)
+      drop/VSS | 0.046417 % (at most 2), 0.557 mV at _13129_ (793.589, 925.828)
+      mutants all | 96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent, 1 set aside)
+      mutants control | 95 % (at least 70), 19 of 20 caught
 
-   SIGNOFF PASS trace_compressor: 30 passed; not applicable: frozen, rebuilt, faults, record
    PASS  slack        72 of 72 items passed
            note: timed by the project's Liberty views as given, not flat: trace_lane
+      setup/func/slow_1p08V_125C | 0.40614 ns (at least 0), u_ahb.flush$_DFF_PN0_/Q to u_merge.g_entry[2].u_spare_gate.u_cell/GATE
+      hold/func/fast_1p32V_m40C | 0.11935 ns (at least 0), u_merge.g_entry[2].spare_delta_q[11]$_DFF_P_/Q to u_merge.g_entry[2].head_data_q[13]$_DFF_P_/SCD
    PASS  lvs          11 of 11 items passed
-      top/trace_compressor | compared 137802 instances, 25693 nets and 575 ports
+      top/trace_compressor | compared 138763 instances, 25976 nets and 575 ports
    PASS  drc          3 of 3 items passed
-   PASS  ir           2 of 2 items passed
-      drop/VDD | 0.044917 % (at most 1), 0.539 mV at ANTENNA_36 (1032.24, 1587.6)
-      drop/VSS | 0.0425 % (at most 1), 0.51 mV at _30295_ (1562.4, 805.433)
-   PASS  power        3 of 3 items passed
-           note: each trace_lane counts with the 24.88 mW of its own run
+      drop/VDD | 0.039167 % (at most 1), 0.47 mV at max_length6858 (1025.83, 1587.88)
+      drop/VSS | 0.0355 % (at most 1), 0.426 mV at _19254_ (1363.25, 1773)
    PASS  levels       trace_lane | build/signoff/trace_lane/report.json says PASS
       mutants all | 96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent)
-      survivor 27 (all): rtl/lane/lane_input.sv:162: u_lane1.u_input.gap_fits stuck at 1
 
 Figures
 -------
@@ -82,28 +70,47 @@ specification's uncertainty.
      - hold fast (ns)
    * - lane
      - func, bist
-     - +0.352
+     - +0.289
      - +0.234
-     - +1.525
-     - +0.080
+     - +1.543
+     - +0.085
    * - lane
      - shift
-     - +24.665
-     - +0.234
-     - +26.608
-     - +0.080
+     - +24.447
+     - +0.235
+     - +26.512
+     - +0.085
    * - top
      - func, bist
-     - +0.632
-     - +0.401
-     - +2.683
-     - +0.092
+     - +0.406
+     - +0.375
+     - +2.626
+     - +0.119
    * - top
      - shift
-     - +26.341
-     - +0.401
-     - +28.355
-     - +0.092
+     - +26.038
+     - +0.375
+     - +28.290
+     - +0.119
+   * - flat, both levels
+     - func, bist
+     - +0.289
+     - +0.235
+     - +2.630
+     - +0.085
+   * - flat, both levels
+     - shift
+     - +25.919
+     - +0.235
+     - +28.267
+     - +0.085
+
+The flat rows come from ``flat-timing-signoff``, on each corner's own
+extraction from the two runs. Its worst paths are the lane's own: setup
+from ``u_input.fifo_count[3]`` to the time of the entries leaving the FIFO,
+and hold into a stride SRAM's data-in pins. ``flat-timing``, on the
+flow's single extraction, gives +0.399 and +0.208 ns at the slow corner and
++2.581 and +0.094 ns at the fast one.
 
 .. list-table::
    :header-rows: 1
@@ -118,55 +125,42 @@ specification's uncertainty.
      - 0, 0
      - 0, 0
    * - static IR drop, VDD and VSS
-     - 0.049%, 0.045% (limit 2%)
-     - 0.045%, 0.043% (limit 1%)
+     - 0.052%, 0.046% (limit 2%)
+     - 0.039%, 0.036% (limit 1%)
    * - power, workload at the typical corner
-     - 24.88 mW
-     - 126.97 mW, the four lanes included
+     - 22.35 mW
+     - 116.15 mW, the four lanes included
    * - clock latency, skew, skew at port registers
-     - 1.367, 0.139, 0.074 ns
-     - 1.903, 0.172, 0.092 ns
-   * - wire length
-     - 1,098,816 um
-     - 2,583,697 um
+     - 1.288, 0.136, 0.078 ns
+     - 1.950, 0.188, 0.111 ns
+   * - logic cells, registers
+     - 12,172, 3,901
+     - 18,177, 2,533
    * - coverage, lines and branches
      - 100%, 100%
      - 100%, 100%
    * - mutants caught, all and control
+     - 96.7%, 95%
      - 96.7%, 100%
-     - 96.7%, 100%
 
-Flat timing
------------
-
-``make flat-timing-signoff`` then timed the top with the four lanes flat
-on each corner's extraction from these two runs. The worst setup path at
-the slow corner, 0.463 ns, is the same in flat timing as in the lane's own
-run: inside every lane, from ``u_input.fifo_count[0]`` to the enable of the
-clock gate of FIFO entry 10. The lane's own worst figure, 0.352 ns, is the
-recovery of ``rst_n`` against its 5.0 ns input budget, which has more
-slack when the top drives it. Hold at the fast corner is the lane's own
-SRAM data-in path, +0.080 ns in both.
-
-.. list-table::
+.. list-table:: Own scripts in the same run
    :header-rows: 1
 
-   * - mode
-     - setup slow (ns)
-     - hold slow (ns)
-     - setup fast (ns)
-     - hold fast (ns)
-   * - func, bist
-     - +0.463
-     - +0.235
-     - +2.703
-     - +0.080
-   * - shift
-     - +26.330
-     - +0.235
-     - +28.372
-     - +0.080
+   * - script
+     - result
+   * - scan shift
+     - lane 7 chains of 488 and 1 of 485; top 7 of 317 and 1 of 314, and
+       the 32 lane chains again through the four lanes; all shift
+   * - reset from X
+     - no control output unknown after reset, on both netlists and the RTL
+   * - gate-level BIST
+     - 2,570 cycles, 16 of 16 macros pass
+   * - targets
+     - lane utilization 56.0% placed (59.4% routed), channels 38.0 to
+       38.3 um, outline 3,150.24 x 1,984.50 um (1.59:1), port-register
+       skew 0.142 ns in the lane and 0.196 ns at the top
 
 Not checked by these runs: capture in scan mode, timing with cell delays in
 any simulation, and DRC inside the kit's SRAMs, which both runs take as
-black boxes.
+black boxes. The power figures are estimates from the typical corner on the
+bench's workload, without glitches.
