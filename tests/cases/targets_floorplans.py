@@ -1,0 +1,193 @@
+#!/usr/bin/env python3
+# Top floorplans for the channel check
+
+import argparse
+import os
+import re
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+GENERATOR = "tests/cases/targets_floorplans.py"
+SRAM = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# Sizes in database units of 1 nm, those of the routed lane and the kit's SRAM
+SITE = (480, 3780)
+LANE = (1004640, 945000)
+MACRO = (784480, 118780)
+MARGIN = (10080, 11340)
+HALO = 10000
+
+
+def snap_up(value, step):
+    return -(-value // step) * step
+
+
+def box(x, y, size):
+    return (x, y, x + size[0], y + size[1])
+
+
+def cut_rows(core, objects):
+    """Rows over the core, cut whole wherever a row reaches into an object's halo."""
+    rows = []
+    count = (core[3] - core[1]) // SITE[1]
+    for number in range(count):
+        bottom = core[1] + number * SITE[1]
+        top = bottom + SITE[1]
+        cuts = sorted((left - HALO, right + HALO) for left, low, right, high in objects
+                      if low - HALO < top and high + HALO > bottom)
+        start = core[0]
+        pieces = []
+        for left, right in cuts:
+            left = core[0] + (left - core[0]) // SITE[0] * SITE[0]
+            right = core[0] + snap_up(right - core[0], SITE[0])
+            if left > start:
+                pieces.append((start, min(left, core[2])))
+            start = max(start, right)
+        if core[2] > start:
+            pieces.append((start, core[2]))
+        orient = "FS" if number % 2 == 0 else "N"
+        for index, (left, right) in enumerate(pieces):
+            rows.append(f"ROW ROW_{number}_{index} CoreSite {left} {bottom} {orient} "
+                        f"DO {(right - left) // SITE[0]} BY 1 STEP {SITE[0]} 0 ;")
+    return rows
+
+
+def stack_floorplan(lane1_channel):
+    """Lanes two by two beside a spine, the buffer SRAMs stacked at the spine's south end."""
+    channel = 38000
+    spine = snap_up(MACRO[0] + 2 * 130000, SITE[0])
+    core_width = snap_up(2 * LANE[0] + 2 * channel + spine, SITE[0])
+    core_height = snap_up(2 * LANE[1] + channel + 4 * SITE[1], SITE[1])
+    core = (MARGIN[0], MARGIN[1], MARGIN[0] + core_width, MARGIN[1] + core_height)
+    die = (0, 0, core[2] + MARGIN[0], core[3] + MARGIN[1])
+
+    # Place the lanes in the core's corners, the lane-to-lane gap one channel wide
+    west, east = core[0], core[2] - LANE[0]
+    south, north = core[1], core[1] + LANE[1] + channel
+    lanes = {"u_lane0": (west, north, "N"), "u_lane1": (west, south, "N"),
+             "u_lane2": (east, south, "FN"), "u_lane3": (east, north, "FN")}
+
+    # Stack the SRAMs in pairs facing across 100 um pin channels, 22 um between the pairs
+    buffer_x = core[0] + snap_up(LANE[0] + channel + 130000, SITE[0])
+    buffers = {}
+    y = core[1]
+    for index, gap, orient in ((3, 100000, "FS"), (2, 22000, "N"), (1, 100000, "FS"), (0, 0, "N")):
+        buffers[f"u_buffer.u_sram{index}.u_macro"] = (buffer_x, y, orient)
+        y = core[1] + snap_up(y + MACRO[1] + gap - core[1], SITE[1])
+
+    # Keep logic out of the channels beside the lanes and out of the port band above the north lanes
+    blockages = []
+    for name, (x, y, _orient) in lanes.items():
+        width = lane1_channel if name == "u_lane1" else channel
+        if x == west:
+            blockages.append((x + LANE[0], y, x + LANE[0] + width, y + LANE[1]))
+        else:
+            blockages.append((x - width, y, x, y + LANE[1]))
+        if y == north:
+            blockages.append((x, y + LANE[1], x + LANE[0], core[3]))
+
+    # Put a few ports on the north edge in core order and on the south edge under the spine
+    pins = []
+    for core_number, x in enumerate((west + 300000, west + 700000, east + 300000, east + 700000)):
+        pins.append((f"trace{core_number}_valid", "INPUT", x, die[3] - 360))
+    for offset, name in ((0, "clk"), (40000, "hready")):
+        pins.append((name, "INPUT", buffer_x + offset, 360))
+
+    objects = [box(x, y, LANE) for x, y, _ in lanes.values()] + [box(x, y, MACRO) for x, y, _ in buffers.values()]
+    components = [(name, "trace_lane", place) for name, place in lanes.items()]
+    components += [(name, SRAM, place) for name, place in buffers.items()]
+    return die, cut_rows(core, objects), components, pins, blockages
+
+
+def write_def(path, notes, die, rows, components, pins, blockages):
+    lines = [f"# {note}" for note in notes]
+    lines += ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN trace_compressor ;",
+              "UNITS DISTANCE MICRONS 1000 ;", f"DIEAREA ( {die[0]} {die[1]} ) ( {die[2]} {die[3]} ) ;"]
+    lines += rows
+    lines.append(f"COMPONENTS {len(components)} ;")
+    lines += [f"    - {name} {master} + FIXED ( {x} {y} ) {orient} ;" for name, master, (x, y, orient) in components]
+    lines.append("END COMPONENTS")
+    lines.append(f"PINS {len(pins)} ;")
+    lines += [f"    - {name} + NET {name} + DIRECTION {direction} + USE SIGNAL + PLACED ( {x} {y} ) N ;"
+              for name, direction, x, y in pins]
+    lines.append("END PINS")
+    lines.append(f"BLOCKAGES {len(blockages)} ;")
+    lines += [f"    - PLACEMENT + SOFT RECT ( {a} {b} ) ( {c} {d} ) ;" for a, b, c, d in blockages]
+    lines += ["END BLOCKAGES", "END DESIGN"]
+    with open(path, "w") as out:
+        out.write("\n".join(lines) + "\n")
+    print(f"wrote {os.path.relpath(path)}: {len(rows)} rows, {len(components)} components, {len(pins)} ports, "
+          f"{len(blockages)} blockages")
+
+
+def write_lane_lef(path):
+    with open(path, "w") as out:
+        out.write(f"# Generated by {GENERATOR}, with the size of the routed lane's abstract\n"
+                  "VERSION 5.8 ;\nBUSBITCHARS \"[]\" ;\nDIVIDERCHAR \"/\" ;\n\nMACRO trace_lane\n  CLASS BLOCK ;\n"
+                  f"  ORIGIN 0 0 ;\n  SIZE {LANE[0] / 1000:.2f} BY {LANE[1] / 1000:.2f} ;\nEND trace_lane\n\n"
+                  "END LIBRARY\n")
+    print(f"wrote {os.path.relpath(path)}")
+
+
+def trim(source, commit):
+    """Keep what the channel check reads from a routed top: outline, rows, lanes and SRAMs, ports, blockages."""
+    text = open(source).read()
+    header = re.search(r"^DIEAREA .*?;", text, re.M)
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    if not header or not units or units.group(1) != "1000":
+        raise SystemExit(f"{source}: no die area or not in units of 1 nm")
+    die = tuple(int(value) for value in re.findall(r"-?\d+", header.group(0)))
+    rows = re.findall(r"^ROW .*;$", text, re.M)
+
+    # Keep the lanes and the SRAMs
+    components = []
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S).group(1)
+    for match in re.finditer(r"^\s*-\s+(\S+)\s+(trace_lane|" + SRAM + r")\s+\+\s+(?:PLACED|FIXED)\s+"
+                             r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", section, re.M):
+        name, master, x, y, orient = match.groups()
+        components.append((name, master, (int(x), int(y), orient)))
+
+    # Keep each signal port's name, direction and place
+    pins = []
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S).group(1)
+    for block in re.split(r"\n\s*-\s+", "\n" + section)[1:]:
+        place = re.search(r"(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", block)
+        direction = re.search(r"DIRECTION\s+(\S+)", block)
+        if "SPECIAL" in block or not place:
+            continue
+        pins.append((block.split()[0], direction.group(1) if direction else "INPUT",
+                     int(place.group(1)), int(place.group(2))))
+
+    # Keep the placement blockages as they are
+    section = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.M | re.S)
+    blockages = []
+    for rect in re.finditer(r"-\s+PLACEMENT\s+\+\s+SOFT\s+RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+"
+                            r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", section.group(1) if section else ""):
+        blockages.append(tuple(int(value) for value in rect.groups()))
+    other = len(re.findall(r"-\s+PLACEMENT", section.group(1) if section else "")) - len(blockages)
+    if other:
+        raise SystemExit(f"{source}: {other} placement blockages that are not soft rectangles, extend the trim")
+    notes = [f"Generated by {GENERATOR} --trim from the routed top of commit {commit}.",
+             "Only the outline, rows, lanes, buffer SRAMs, signal ports and placement blockages are kept."]
+    write_def(os.path.join(HERE, "targets_corridors_top.def"), notes, die, rows, components, pins, blockages)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Top floorplans for the channel check")
+    parser.add_argument("--trim", metavar="DEF", help="write targets_corridors_top.def from a routed top")
+    parser.add_argument("--commit", help="commit that the routed top was built from")
+    arguments = parser.parse_args()
+    if arguments.trim:
+        if not arguments.commit:
+            parser.error("--trim needs --commit")
+        trim(arguments.trim, arguments.commit)
+        return
+    write_lane_lef(os.path.join(HERE, "targets_top_lane.lef"))
+    for name, lane1_channel, what in (("targets_stack_top.def", 38000, "channels of 38 um"),
+                                      ("targets_wide_margin_top.def", 60000, "a 60 um channel beside u_lane1")):
+        notes = [f"Generated by {GENERATOR}.",
+                 f"Buffer SRAMs stacked at the south end of the spine, {what}."]
+        write_def(os.path.join(HERE, name), notes, *stack_floorplan(lane1_channel))
+
+
+if __name__ == "__main__":
+    main()
