@@ -5,8 +5,9 @@ TARGETS_CHECK = python3 verify/targets/check_targets.py
 TARGETS_CASES = tests/cases
 comma := ,
 
-.PHONY: targets targets-bad targets-bad-outline targets-bad-channels targets-bad-utilization targets-bad-scan \
-	targets-bad-clock-lane targets-bad-clock-top targets-bad-truncated targets-bad-missing
+.PHONY: targets targets-bad targets-bad-outline targets-bad-channels targets-bad-corridors targets-bad-margin \
+	targets-good-stack targets-bad-utilization targets-bad-scan targets-bad-clock-lane targets-bad-clock-top \
+	targets-bad-truncated targets-bad-missing
 
 # Measure both routed levels against the targets
 targets: lane-final top-final
@@ -23,17 +24,54 @@ targets_bad = @mkdir -p $(TARGETS_OUT)/bad/$(1); \
 	if [ $$status -eq 1 ] && [ $$missed -eq 0 ]; then echo "PASS the target check refused $(4)"; \
 	else echo "FAIL the target check missed $(4) (exit $$status)"; exit 1; fi
 
-targets-bad: targets-bad-outline targets-bad-channels targets-bad-utilization targets-bad-scan \
-	targets-bad-clock-lane targets-bad-clock-top targets-bad-truncated targets-bad-missing
+# Run the check on a good case, and pass only when it exits 0 with every expected line:
+# $(call targets_good,case,options,expected lines,what was accepted)
+targets_good = @mkdir -p $(TARGETS_OUT)/good/$(1); \
+	$(TARGETS_CHECK) $(2) --out $(TARGETS_OUT)/good/$(1) > $(TARGETS_OUT)/good/$(1).txt; \
+	status=$$?; cat $(TARGETS_OUT)/good/$(1).txt; missed=0; \
+	for line in $(3); do \
+		grep -q "$$line" $(TARGETS_OUT)/good/$(1).txt || { echo "expected: $$line"; missed=1; }; \
+	done; \
+	if [ $$status -eq 0 ] && [ $$missed -eq 0 ]; then echo "PASS the target check accepted $(4)"; \
+	else echo "FAIL the target check refused $(4) (exit $$status)"; exit 1; fi
 
+# Run the stacked floorplan with the bad cases, so that a check which refuses every layout is caught too
+targets-bad: targets-bad-outline targets-bad-channels targets-bad-corridors targets-bad-margin targets-good-stack \
+	targets-bad-utilization targets-bad-scan targets-bad-clock-lane targets-bad-clock-top targets-bad-truncated \
+	targets-bad-missing
+
+# The square case has no rows, so the channels are not measured there
 targets-bad-outline:
 	$(call targets_bad,outline,--only outline$(comma)channels --top-def $(TARGETS_CASES)/targets_square_top.def \
-		--lane-lef $(TARGETS_CASES)/targets_lane.lef,'^FAIL outline: .* aspect 1.00:1' '^PASS channels',a square die)
+		--lane-lef $(TARGETS_CASES)/targets_lane.lef,'^FAIL outline: .* aspect 1.00:1' \
+		'^FAIL channels: not measured: no rows',a square die)
 
-# The buffer in the west channel must not count as the spine's logic, or u_lane1 would read 5 um
+# Without rows the area open to logic is unknown, so a wide channel must not pass unmeasured
 targets-bad-channels:
 	$(call targets_bad,channels,--only outline$(comma)channels --top-def $(TARGETS_CASES)/targets_wide_channel_top.def \
-		--lane-lef $(TARGETS_CASES)/targets_lane.lef,'^FAIL channels: u_lane1 to spine 60.0' '^PASS outline',a 60 um channel)
+		--lane-lef $(TARGETS_CASES)/targets_lane.lef,'^FAIL channels: not measured: no rows' '^PASS outline',a top \
+		without rows)
+
+# The routed top of commit 333e819, with 130 um corridors beside the buffer SRAMs and the port bands above the
+# north lanes
+targets-bad-corridors:
+	$(call targets_bad,corridors,--only channels --top-def $(TARGETS_CASES)/targets_corridors_top.def \
+		--lane-lef $(TARGETS_CASES)/targets_top_lane.lef,\
+		'^FAIL channels: widest 168.5 um (u_lane3 to logic toward u_lane0)$(comma) limit 40 um' \
+		'^  u_lane0 to u_buffer.u_sram3.u_macro: 168.42 um$(comma) no open site between' \
+		'^  u_lane0 to north edge: 44.94 um$(comma) no open site between',the corridors beside the SRAM stack)
+
+targets-bad-margin:
+	$(call targets_bad,margin,--only outline$(comma)channels --top-def $(TARGETS_CASES)/targets_wide_margin_top.def \
+		--lane-lef $(TARGETS_CASES)/targets_top_lane.lef,\
+		'^FAIL channels: widest 60.0 um (u_lane1 to logic toward u_lane2)$(comma) limit 40 um' \
+		'^PASS outline',a 60 um blockage beside u_lane1)
+
+targets-good-stack:
+	$(call targets_good,stack,--only outline$(comma)channels --top-def $(TARGETS_CASES)/targets_stack_top.def \
+		--lane-lef $(TARGETS_CASES)/targets_top_lane.lef,\
+		'^PASS channels: widest 38.4 um' '^  u_buffer.u_sram2.u_macro to u_buffer.u_sram1.u_macro: 24.86 um' \
+		'^PASS outline',SRAMs stacked at the south end and 38 um channels)
 
 targets-bad-utilization:
 	$(call targets_bad,utilization,--only utilization$(comma)scan_lane --lane-def $(TARGETS_CASES)/targets_dense_lane.def,\

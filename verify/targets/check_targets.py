@@ -22,6 +22,9 @@ LEVELS = ("trace_lane", "trace_compressor")
 UTILIZATION = 0.56
 UTILIZATION_BAND = 0.02
 CHANNEL_LIMIT = 40.0
+LANES = 4
+BUFFER_SRAMS = 4
+PORT_EDGE = 2.0
 ASPECT_BAND = (1.5, 1.7)
 CHAINS = 8
 CHAIN_LIMIT = 500
@@ -34,7 +37,6 @@ SETUP_UNCERTAINTY = 0.225
 FILL = re.compile(r"sg13g2_(fill|decap)_")
 TAP = re.compile(r"tap", re.I)
 REPEATER = re.compile(r"sg13g2_(buf|inv|dlygate)")
-WIRE_CELL = re.compile(r"sg13g2_(buf|inv|dlygate|antenna|fill|decap)")
 
 # Port groups of each level. The top's trace ports run straight to the lanes, which register them.
 LANE_GROUPS = ("trace", "record", "record_ready", "control", "status")
@@ -221,106 +223,302 @@ def measure_utilization(results, layouts, path, placed_path):
                 f"({counts['clock tree']} tree and {counts['repair']} repair cells)")
 
 
-def lane_boxes(layouts, design):
-    size = layouts.sizes.get("trace_lane")
-    if size is None:
-        return None
-    boxes = {}
-    for name, (master, x, y, orient) in design["components"].items():
-        if master == "trace_lane":
-            width, height = size
-            if orient in ("W", "E", "FW", "FE"):
-                width, height = height, width
-            boxes[name] = (x, y, x + width, y + height)
-    return boxes
+def read_sites():
+    sites = {}
+    for path in floorplan.LEFS:
+        site = None
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "SITE" and ";" not in line:
+                site = words[1]
+            elif site and len(words) >= 4 and words[0] == "SIZE":
+                sites[site] = (float(words[1]), float(words[3]))
+                site = None
+            elif words[:1] == ["MACRO"]:
+                site = None
+    return sites
+
+
+def def_section(text, name):
+    match = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.M | re.S)
+    return match.group(1) if match else ""
+
+
+def read_rows(text, units, sites):
+    """Rows as rectangles in database units, one per line of sites."""
+    rows = []
+    pattern = re.compile(r"^ROW\s+(\S+)\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+(\S+)"
+                         r"(?:\s+DO\s+(\d+)\s+BY\s+(\d+)(?:\s+STEP\s+(-?\d+)\s+(-?\d+))?)?", re.M)
+    for match in pattern.finditer(text):
+        name, site, x, y, orient, across, up, step_x, step_y = match.groups()
+        if site not in sites:
+            raise ValueError(f"row {name} stands on site {site}, which no LEF defines")
+        width, height = (round(size * units) for size in sites[site])
+        if orient in ("W", "E", "FW", "FE"):
+            width, height = height, width
+        across, up = int(across or 1), int(up or 1)
+        step_x, step_y = int(step_x or width), int(step_y or height)
+        for line in range(up):
+            bottom = int(y) + line * step_y
+            rows.append((int(x), bottom, int(x) + (across - 1) * step_x + width, bottom + height, width))
+    return rows
+
+
+def read_placement_blockages(text):
+    """Placement blockages that keep logic out, and a count of the partial ones, which do not."""
+    barring, partial = [], 0
+    for statement in def_section(text, "BLOCKAGES").split(";"):
+        words = statement.split()
+        if len(words) < 2 or words[:2] != ["-", "PLACEMENT"]:
+            continue
+        if "POLYGON" in words:
+            raise ValueError(f"unparsed placement blockage: {' '.join(words)}")
+        rects = re.findall(r"RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
+        if not rects:
+            raise ValueError(f"unparsed placement blockage: {' '.join(words)}")
+        if "PARTIAL" in words:
+            partial += 1
+            continue
+        for rect in rects:
+            left, bottom, right, top = (int(value) for value in rect)
+            barring.append((min(left, right), min(bottom, top), max(left, right), max(bottom, top)))
+    return barring, partial
+
+
+def component_halos(text, boxes):
+    halos = []
+    for match in re.finditer(r"^\s*-\s+(\S+)\s+\S+[^;]*?\+\s+HALO\s+(?:SOFT\s+)?(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)",
+                             def_section(text, "COMPONENTS"), re.M):
+        name = match.group(1).replace("\\", "")
+        left, bottom, right, top = (int(value) for value in match.groups()[1:])
+        if name in boxes:
+            x0, y0, x1, y1 = boxes[name]
+            halos.append((x0 - left, y0 - bottom, x1 + right, y1 + top))
+    return halos
+
+
+def port_edges(text, die, near):
+    """Count the placed signal ports on each die edge."""
+    counts = dict.fromkeys(("north", "south", "east", "west"), 0)
+    elsewhere = 0
+    for block in re.split(r"\n\s*-\s+", "\n" + def_section(text, "PINS"))[1:]:
+        if re.search(r"\+\s+SPECIAL", block):
+            continue
+        place = re.search(r"(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", block)
+        if not place:
+            continue
+        x, y = int(place.group(1)), int(place.group(2))
+        sides = [side for side, distance in (("west", x - die[0]), ("east", die[2] - x), ("south", y - die[1]),
+                                             ("north", die[3] - y)) if 0 <= distance <= near]
+        if sides:
+            counts[sides[0]] += 1
+        else:
+            elsewhere += 1
+    return counts, elsewhere
+
+
+def placeable_pieces(rows, blockages):
+    """Stretches of each row whose sites no blockage touches, at least one site long."""
+    pieces = []
+    for left, bottom, right, top, site in rows:
+        cuts = sorted((max(left, b[0]), min(right, b[2])) for b in blockages
+                      if b[1] < top and b[3] > bottom and b[0] < right and b[2] > left)
+        start = left
+        for cut_left, cut_right in cuts:
+
+            # Snap each cut outward to whole sites, since a site that a blockage only touches is not free
+            cut_left = left + (cut_left - left) // site * site
+            cut_right = left + -(-(cut_right - left) // site) * site
+            if cut_left - start >= site:
+                pieces.append((start, bottom, cut_left, top))
+            start = max(start, cut_right)
+        if right - start >= site:
+            pieces.append((start, bottom, right, top))
+    return pieces
+
+
+def flip(box):
+    return (box[1], box[0], box[3], box[2])
+
+
+def subtract(interval, cuts):
+    low, high = interval
+    remaining = []
+    for cut_low, cut_high in sorted(cuts):
+        if cut_high <= low or cut_low >= high:
+            continue
+        if cut_low > low:
+            remaining.append((low, cut_low))
+        low = max(low, cut_high)
+    if high > low:
+        remaining.append((low, high))
+    return remaining
+
+
+def pair_strips(near_name, far_name, boxes, edges, pieces, rows, die):
+    """Strips without logic in the gap from near to far, all boxes turned so that the gap runs along x."""
+    near, far = boxes[near_name], boxes[far_name]
+    gap_low, gap_high = near[2], far[0]
+    span = (max(near[1], far[1]), min(near[3], far[3]))
+
+    # Hide the stretches behind the objects standing in the gap. Rows stop a halo short of a macro, and a row
+    # that would reach into the halo is cut whole, so each such object casts its shadow on to the next row.
+    shadows = []
+    for name, box in boxes.items():
+        if name in (near_name, far_name) or name in edges:
+            continue
+        if box[0] < gap_high and box[2] > gap_low and box[1] < span[1] and box[3] > span[0]:
+            beside = [row for row in rows if row[0] < box[2] and row[2] > box[0]]
+            low = max((row[3] for row in beside if row[3] <= box[1]), default=die[1])
+            high = min((row[1] for row in beside if row[1] >= box[3]), default=die[3])
+            shadows.append((low, high))
+
+    strips = []
+    latest = {}
+    for start, end in subtract(span, shadows):
+        inside = [(max(piece[1], start), min(piece[3], end), max(piece[0], gap_low), min(piece[2], gap_high))
+                  for piece in pieces
+                  if piece[0] < gap_high and piece[2] > gap_low and piece[1] < end and piece[3] > start]
+        marks = sorted({start, end} | {value for piece in inside for value in piece[:2]})
+        index = {value: number for number, value in enumerate(marks)}
+        first = [None] * (len(marks) - 1)
+        last = [None] * (len(marks) - 1)
+        for low, high, left, right in inside:
+            for number in range(index[low], index[high]):
+                first[number] = left if first[number] is None else min(first[number], left)
+                last[number] = right if last[number] is None else max(last[number], right)
+
+        # Walk along the gap, keeping the gap where no row crosses it and the clear stretch beside each object
+        for number in range(len(marks) - 1):
+            piece = (marks[number], marks[number + 1])
+            if first[number] is None:
+                found = [("channel", near_name, far_name, gap_high - gap_low)]
+            else:
+                found = [("logic", near_name, far_name, first[number] - gap_low),
+                         ("logic", far_name, near_name, gap_high - last[number])]
+            for kind, beside, facing, width in found:
+                if width <= 0 or (kind == "logic" and beside in edges):
+                    continue
+                key = (kind, beside, facing)
+                previous = latest.get(key)
+                if previous is not None and strips[previous][3] == width and strips[previous][5] == piece[0]:
+                    strips[previous] = strips[previous][:5] + (piece[1],)
+                else:
+                    latest[key] = len(strips)
+                    strips.append((kind, beside, facing, width, piece[0], piece[1]))
+    return strips
 
 
 def measure_channels(results, layouts, path):
     item = "channels"
     progress(f"{item}: {path}")
     design = layouts.design(path)
-    die = design["die"]
-    boxes = lane_boxes(layouts, design)
-    if die is None:
-        results.add(item, False, f"no die area in {path}")
-        return
-    if boxes is None:
-        results.add(item, False, f"no size of trace_lane, the abstract {layouts.lane_lef} is missing")
-        return
-    if len(boxes) != 4:
-        results.add(item, False, f"{len(boxes)} lanes in the layout, 4 expected")
-        return
-    middle = (die[0] + die[2]) / 2
-    west = sorted((name for name in boxes if (boxes[name][0] + boxes[name][2]) / 2 < middle), key=lambda n: boxes[n][1])
-    east = sorted((name for name in boxes if name not in west), key=lambda n: boxes[n][1])
-    if len(west) != 2 or len(east) != 2:
-        results.add(item, False, f"{len(west)} lanes west of the middle and {len(east)} east, 2 and 2 expected")
-        return
-    spine_left = max(boxes[name][2] for name in west)
-    spine_right = min(boxes[name][0] for name in east)
-
-    # Logic of the spine, without the fill and the buffers of long wires that the channels may hold
-    cells = []
-    unknown = set()
-    for name, (master, x, y, _orient) in design["components"].items():
-        if WIRE_CELL.match(master) or master in (floorplan.SRAM, "trace_lane"):
-            continue
-        if master not in layouts.sizes:
-            unknown.add(master)
-            continue
-        width, height = layouts.sizes[master]
-        if x >= spine_left and x + width <= spine_right:
-            cells.append((name, x, y, x + width, y + height))
-    if unknown:
-        results.add(item, False, f"no size for {', '.join(sorted(unknown))}")
-        return
-
-    # Find the spine's edges from the placement blockages that the floorplan puts in the channels beside the lanes.
-    # The merge and the port buffers may stand in a channel, so the logic nearest a lane does not mark the spine's
-    # edge, and the clear strip beside each lane is only printed.
     text = layouts.text(path)
-    blockages = [tuple(int(value) / design["units"] for value in match.groups())
-                 for match in re.finditer(r"-\s+PLACEMENT[^;]*?RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+"
-                                          r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)]
-    widths = {"west": [], "east": []}
-    for name in west + east:
-        left, bottom, right, top = boxes[name]
-        for b_left, b_bottom, b_right, b_top in blockages:
-            if b_top <= bottom or b_bottom >= top:
-                continue
-            if name in west and abs(b_left - right) < 0.01:
-                widths["west"].append(b_right - b_left)
-            if name in east and abs(b_right - left) < 0.01:
-                widths["east"].append(b_right - b_left)
-    gaps = {}
-    for side, names in (("west", west), ("east", east)):
-        for name in names:
-            left, bottom, right, top = boxes[name]
-            gap = min(widths[side]) if widths[side] else None
-            beside = [cell for cell in cells if cell[2] < top and cell[4] > bottom]
-            clear = "none"
-            if beside:
-                if name in west:
-                    distance, nearest = min((cell[1] - right, cell[0]) for cell in beside)
-                else:
-                    distance, nearest = min((left - cell[3], cell[0]) for cell in beside)
-                clear = f"{distance:.2f} um to {nearest}"
-            shown = "no blockage marks the spine's edge" if gap is None else f"{gap:.2f} um"
-            progress(f"  {name} to spine: {shown}, clear strip beside it {clear}")
-            gaps[f"{name} to spine"] = gap
-    for pair in (west, east):
-        lower, upper = pair
-        gap = boxes[upper][1] - boxes[lower][3]
-        progress(f"  {lower} to {upper}: {gap:.2f} um")
-        gaps[f"{lower} to {upper}"] = gap
-
-    missing = [label for label, gap in gaps.items() if gap is None]
-    if missing:
-        results.add(item, False, "not measured: " + ", ".join(missing))
+    units = design["units"]
+    if design["die"] is None:
+        results.add(item, False, f"not measured: no die area in {path}")
         return
-    wrong = [f"{label} {gap:.1f} um" for label, gap in gaps.items() if not 0 <= gap <= CHANNEL_LIMIT]
-    figures = ", ".join(f"{label} {gap:.1f}" for label, gap in gaps.items())
-    results.add(item, not wrong, f"{figures} um, limit {CHANNEL_LIMIT:.0f} um" + (f"; over: {', '.join(wrong)}" if wrong else ""))
+    die = tuple(round(value * units) for value in design["die"])
+
+    # Rows, and the sites that placement blockages take from them
+    rows = read_rows(text, units, read_sites())
+    if not rows:
+        results.add(item, False, f"not measured: no rows in {path}, so the area open to logic is unknown")
+        return
+
+    # Lanes and buffer SRAMs from their masters and the abstracts' sizes
+    boxes = {}
+    kinds = {"trace_lane": [], floorplan.SRAM: []}
+    for master, expected in (("trace_lane", LANES), (floorplan.SRAM, BUFFER_SRAMS)):
+        if master not in layouts.sizes:
+            source = layouts.lane_lef if master == "trace_lane" else "the kit's LEF"
+            results.add(item, False, f"not measured: no size of {master}, {source} is missing")
+            return
+        width, height = (round(size * units) for size in layouts.sizes[master])
+        for name, (cell, x, y, orient) in design["components"].items():
+            if cell == master:
+                x, y = round(x * units), round(y * units)
+                turned = orient in ("W", "E", "FW", "FE")
+                boxes[name] = (x, y, x + (height if turned else width), y + (width if turned else height))
+                kinds[master].append(name)
+        if len(kinds[master]) != expected:
+            results.add(item, False, f"not measured: {len(kinds[master])} instances of {master}, {expected} expected")
+            return
+
+    blockages, partial = read_placement_blockages(text)
+    halos = component_halos(text, boxes)
+    pieces = placeable_pieces(rows, blockages + halos)
+    progress(f"  {len(rows)} rows, {len(blockages)} placement blockages that bar logic, {partial} partial ones that do "
+             f"not, {len(halos)} halos, {len(pieces)} stretches of rows open to logic")
+
+    # Die edges that carry ports, as boxes of no width
+    counts, elsewhere = port_edges(text, die, round(PORT_EDGE * units))
+    edges = {}
+    for side, box in (("north", (die[0], die[3], die[2], die[3])), ("south", (die[0], die[1], die[2], die[1])),
+                      ("east", (die[2], die[1], die[2], die[3])), ("west", (die[0], die[1], die[0], die[3]))):
+        if counts[side]:
+            edges[f"{side} edge"] = box
+    progress("  ports: " + ", ".join(f"{counts[side]} on the {side} edge" for side in counts) +
+             f", {elsewhere} elsewhere")
+    if not edges:
+        results.add(item, False, f"not measured: no placed ports in {path}")
+        return
+    boxes.update(edges)
+
+    # Measure every pair of objects that face each other across a gap
+    names = sorted(kinds["trace_lane"]) + sorted(kinds[floorplan.SRAM]) + list(edges)
+    strips = []
+    overlaps = []
+    for first_index, first in enumerate(names):
+        for second in names[first_index + 1:]:
+            a, b = boxes[first], boxes[second]
+            across_y = min(a[3], b[3]) - max(a[1], b[1])
+            across_x = min(a[2], b[2]) - max(a[0], b[0])
+            if across_y > 0 and across_x > 0:
+                overlaps.append(f"{first} and {second}")
+                continue
+            for axis, overlap in (("y", across_y), ("x", across_x)):
+                if overlap <= 0:
+                    continue
+                turn = flip if axis == "x" else (lambda box: box)
+                turned = {name: turn(box) for name, box in boxes.items()}
+                near, far = (first, second) if turned[first][2] <= turned[second][0] else (second, first)
+                found = pair_strips(near, far, turned, edges, [turn(piece) for piece in pieces],
+                                    [turn(row[:4]) for row in rows], turn(die))
+                strips.extend(strip + (axis,) for strip in found)
+    if overlaps:
+        results.add(item, False, "overlapping objects: " + ", ".join(overlaps))
+        return
+
+    # Drop strips shorter than a row, which are left where a blockage and a macro end a fraction of a site apart
+    row_height = min(row[3] - row[1] for row in rows)
+    short = [strip for strip in strips if strip[5] - strip[4] < row_height]
+    strips = [strip for strip in strips if strip[5] - strip[4] >= row_height]
+    if short:
+        progress(f"  {len(short)} strips shorter than a row of {row_height / units:.2f} um left out")
+    if not strips:
+        results.add(item, False, f"not measured: no two objects face each other in {path}")
+        return
+
+    # Report every strip, widest first
+    def label(strip):
+        kind, beside, facing = strip[:3]
+        return f"{beside} to {facing}" if kind == "channel" else f"{beside} to logic toward {facing}"
+
+    strips.sort(key=lambda strip: (-strip[3], -(strip[5] - strip[4]), label(strip)))
+    lines = []
+    for kind, beside, facing, width, start, end, axis in strips:
+        what = "no open site between" if kind == "channel" else "to the first open site"
+        lines.append(f"{label((kind, beside, facing))}: {width / units:.2f} um, {what}, {axis} "
+                     f"{start / units:.2f} to {end / units:.2f}")
+    for line in lines:
+        progress(f"  {line}")
+    with open(os.path.join(results.out, "channels.txt"), "w") as listing:
+        listing.write("\n".join(lines) + "\n")
+    widest = strips[0]
+    wider = sum(strip[3] > CHANNEL_LIMIT * units for strip in strips)
+    results.add(item, wider == 0, f"widest {widest[3] / units:.1f} um ({label(widest)}), limit {CHANNEL_LIMIT:.0f} um, "
+                                  f"{len(strips)} strips, {wider} wider")
 
 
 def measure_outline(results, layouts, path):
