@@ -83,11 +83,34 @@ from a copy of the routed netlist.
 
 Utilization is judged on the placed lane, after the scan swap and before
 the clock tree, where the floorplan sizes the core for 56%. The routed
-figure with the clock tree and the repair buffers is printed beside it. A
-channel is the strip between two lanes, or between a lane and the spine.
-The spine's edges are those of the placement blockages that the floorplan
-puts in the channels beside the north lanes, since merge registers may
-stand in the south channels.
+figure with the clock tree and the repair buffers is printed beside it.
+
+A channel is a strip of the top in which no standard cell may be placed,
+between two hard objects that face each other: the lanes, the buffer SRAMs
+and the die edges that carry ports. A cell may be placed only on a row
+site that no placement blockage touches. Soft blockages count as well,
+because they keep logic out and admit only the buffers that timing repair
+adds, while partial blockages only limit the density and do not count.
+
+The check reads the top's DEF with the lane's abstract and the SRAM's LEF.
+For every two objects whose spans overlap in x or y, it walks along the
+common span and looks across the gap. Where no open site lies across the
+gap, the whole gap is a channel. Where there are open sites, the clear
+stretch from each lane or SRAM to the first of them is a channel too, and
+this is how the strip between a lane and the spine is measured. A pin
+channel between two SRAMs that holds rows of logic is therefore judged only
+by the clear stretches beside the SRAMs. An object that stands in the gap
+hides it up to the nearest row beyond the object, because rows stop a halo
+short of every macro and a row that would reach into the halo is cut
+whole. Otherwise the row-free band below an SRAM, or the gap between two
+stacked SRAMs, would be read as a strip between the lanes on either side.
+Strips shorter than one row are left out, since they only arise where a
+blockage and a macro end within a site of each other. Every strip is listed
+with its two objects and its width, widest first, in the output and in
+``channels.txt`` beside the summary, and the result names the widest. A top
+without rows or without placed ports is not measured and fails.
+Besides its bad cases, ``targets-bad`` runs a floorplan with the SRAMs
+stacked at the south end of the spine and 38 um channels, which must pass.
 
 What is not checked
 -------------------
