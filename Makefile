@@ -289,3 +289,6 @@ include verify/gate_bist.mk
 include verify/targets.mk
 include verify/scan.mk
 include verify/flat.mk
+
+# Hand-off views and generated documents
+include flow/handoff/handoff.mk

@@ -1,0 +1,198 @@
+#!/usr/bin/env python3
+# Hand-off views of both levels
+
+import argparse
+import os
+import re
+import shlex
+import shutil
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+LANE = "trace_lane"
+TOP = "trace_compressor"
+MODES = ("func", "shift", "bist")
+CORNERS = ("slow", "typ", "fast")
+RULES = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/ihp-sg13g2/rcx_patterns.rules"
+
+
+class ViewError(Exception):
+    pass
+
+
+def extraction_models(rules):
+    """The model numbers that the extraction rules hold."""
+    if not rules.is_file():
+        raise ViewError(f"no extraction rules {rules}")
+    models = re.findall(r"^DensityModel\s+(\d+)\s*$", rules.read_text(errors="replace"), flags=re.M)
+    if not models:
+        raise ViewError(f"{rules} holds no DensityModel")
+    return models
+
+
+def module_names(path):
+    return re.findall(r"^\s*module\s+([A-Za-z_]\w*)", path.read_text(errors="replace"), flags=re.M)
+
+
+class Builder:
+    def __init__(self, args):
+        self.build = args.build
+        self.out = args.out
+        self.run_command = shlex.split(args.run)
+        self.threads = args.threads
+        self.written = []
+        self.failed = []
+
+    def results(self, level):
+        return self.build / level
+
+    def view(self, level, name):
+        return self.out / level / name
+
+    def attempt(self, target, action):
+        """Write one view, keeping the reason when it cannot be written."""
+        label = target.relative_to(self.out)
+        started = time.monotonic()
+        try:
+            action(target)
+            if not target.is_file() or target.stat().st_size == 0:
+                raise ViewError("the run ended without writing the file")
+        except ViewError as problem:
+            target.unlink(missing_ok=True)
+            self.failed.append((label, str(problem)))
+            print(f"handoff: FAIL {label}: {problem}", flush=True)
+            return
+        self.written.append(target)
+        print(f"handoff: wrote {label} in {time.monotonic() - started:.1f} s", flush=True)
+
+    def copy(self, source):
+        """Take a view that the flow wrote into the level's results."""
+        def action(target):
+            if not source.is_file() or source.stat().st_size == 0:
+                raise ViewError(f"the flow has not written {source}")
+            shutil.copyfile(source, target)
+        return action
+
+    def layout_run(self, level, script, environment):
+        """Write a view with a layout script, one run for each view."""
+        def action(target):
+            log = self.out / "logs" / f"{target.name}.log"
+            variables = dict(os.environ, FLOW_RESULTS=str(self.results(level)),
+                             FLOW_REPORTS=str(self.out / "reports" / level), HANDOFF_LEVEL=level,
+                             HANDOFF_FILE=str(target), **environment)
+            target.unlink(missing_ok=True)
+            finished = subprocess.run(self.run_command + [script, str(log), str(self.threads)], env=variables,
+                                      capture_output=True, text=True)
+            if finished.returncode != 0:
+                message = " | ".join(line.strip() for line in finished.stdout.splitlines() if line.strip())
+                raise ViewError(f"exit {finished.returncode}, {message or 'no message'} (log {log})")
+        return action
+
+    def flat_netlist(self, top_source, lane_source):
+        """Append the lane's module to the top's netlist, so that one file holds the whole design."""
+        def action(target):
+            for source in (top_source, lane_source):
+                if not source.is_file() or source.stat().st_size == 0:
+                    raise ViewError(f"the flow has not written {source}")
+            if LANE in module_names(top_source):
+                raise ViewError(f"{top_source} already defines {LANE}")
+            if module_names(lane_source) != [LANE]:
+                raise ViewError(f"{lane_source} defines {module_names(lane_source)}, not {LANE} alone")
+            with open(target, "w") as writer:
+                for source in (top_source, lane_source):
+                    writer.write(source.read_text())
+                    writer.write("\n")
+        return action
+
+    def parasitics(self, level):
+        try:
+            models = extraction_models(RULES)
+        except ViewError as problem:
+            self.failed.append((Path(level) / f"{level}.spef", str(problem)))
+            print(f"handoff: FAIL {level}/{level}.spef: {problem}", flush=True)
+            return
+        if len(models) == 1:
+            print(f"handoff: the extraction rules hold one model, so one SPEF of {level} serves every corner",
+                  flush=True)
+        for model in models:
+            name = f"{level}.spef" if len(models) == 1 else f"{level}_model{model}.spef"
+            self.attempt(self.view(level, name),
+                         self.layout_run(level, "flow/handoff/parasitics.tcl", {"HANDOFF_MODEL": model}))
+
+    def constraints(self, level):
+        for mode in MODES:
+            self.attempt(self.view(level, f"{level}_{mode}.sdc"),
+                         self.layout_run(level, "flow/handoff/constraints.tcl", {"HANDOFF_MODE": mode}))
+
+    def lane(self):
+        results = self.results(LANE)
+        self.attempt(self.view(LANE, f"{LANE}.gds"), self.copy(results / "6_final.gds"))
+        self.attempt(self.view(LANE, f"{LANE}.lef"), self.copy(results / f"{LANE}.lef"))
+        for corner in CORNERS:
+            self.attempt(self.view(LANE, f"{LANE}_{corner}.lib"), self.copy(results / f"{LANE}_{corner}.lib"))
+        self.attempt(self.view(LANE, f"{LANE}.v"), self.copy(results / "6_final.v"))
+        self.attempt(self.view(LANE, f"{LANE}_power.v"), self.copy(results / "6_final_power.v"))
+        self.parasitics(LANE)
+        self.constraints(LANE)
+
+    def top(self):
+        results = self.results(TOP)
+        lane_results = self.results(LANE)
+        self.attempt(self.view(TOP, f"{TOP}.gds"), self.copy(results / "6_final.gds"))
+        self.attempt(self.view(TOP, f"{TOP}.v"), self.copy(results / "6_final.v"))
+        self.attempt(self.view(TOP, f"{TOP}_power.v"), self.copy(results / "6_final_power.v"))
+        self.attempt(self.view(TOP, f"{TOP}_flat.v"),
+                     self.flat_netlist(results / "6_final.v", lane_results / "6_final.v"))
+        self.attempt(self.view(TOP, f"{TOP}_flat_power.v"),
+                     self.flat_netlist(results / "6_final_power.v", lane_results / "6_final_power.v"))
+        self.parasitics(TOP)
+        self.constraints(TOP)
+
+
+def size_text(size):
+    for unit in ("B", "KB", "MB", "GB"):
+        if size < 1024 or unit == "GB":
+            return f"{size:.0f} {unit}" if unit == "B" else f"{size:.1f} {unit}"
+        size /= 1024
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the hand-off views of the routed levels.")
+    parser.add_argument("--build", required=True, type=Path, help="folder with the results of both levels")
+    parser.add_argument("--out", required=True, type=Path)
+    parser.add_argument("--run", required=True, help="the hook that runs a layout script")
+    parser.add_argument("--threads", type=int, default=4)
+    args = parser.parse_args()
+
+    # Start from an empty folder, so that no view of an earlier build is left
+    if args.out.exists():
+        shutil.rmtree(args.out)
+    for folder in (LANE, TOP, "logs"):
+        (args.out / folder).mkdir(parents=True)
+    print(f"handoff: views of {args.build / LANE} and {args.build / TOP} into {args.out}", flush=True)
+
+    builder = Builder(args)
+    builder.lane()
+    builder.top()
+
+    # List what was written and what was not
+    manifest = []
+    print(f"handoff: {len(builder.written)} views written")
+    for path in builder.written:
+        size = path.stat().st_size
+        manifest.append(f"{size} {path.relative_to(args.out)}")
+        print(f"{size_text(size):>10}  {path}")
+    (args.out / "manifest.txt").write_text("".join(f"{line}\n" for line in manifest))
+    for label, problem in builder.failed:
+        print(f"FAIL {label}: {problem}")
+    if builder.failed:
+        print(f"handoff: {len(builder.failed)} views not written")
+        return 1
+    print("handoff: every view written")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
