@@ -21,3 +21,34 @@ handoff-bad:
 		grep -q "^FAIL trace_compressor/trace_compressor.gds: the flow has not written" $(HANDOFF_BAD)/views.txt; then \
 		echo "PASS the hand-off refused all 20 views of a broken build, with the router's message"; \
 	else echo "FAIL the hand-off missed a view that it could not write (exit $$status)"; exit 1; fi
+
+SCAN_MAP = python3 verify/scan/scan_map.py
+SCAN_MAP_BAD := $(BUILD)/verify/scan_map
+
+.PHONY: scan-map scan-map-bad scan-map-bad-cut scan-map-bad-netlist
+
+# Trace every chain of both routed levels and write the scan port map
+scan-map: lane-final top-final
+	$(SCAN_MAP) --lane-netlist $(LANE)/6_final.v --top-netlist $(TOP)/6_final.v --out doc/scan_map.rst
+
+# Netlists that the map must refuse, writing nothing
+scan-map-bad: scan-map-bad-cut scan-map-bad-netlist
+scan-map-bad-cut: top-final
+	@mkdir -p $(SCAN_MAP_BAD); rm -f $(SCAN_MAP_BAD)/cut.rst; \
+	$(SCAN_MAP) --lane-netlist tests/cases/scan_map_cut_chain.v --top-netlist $(TOP)/6_final.v \
+		--out $(SCAN_MAP_BAD)/cut.rst > $(SCAN_MAP_BAD)/cut.txt; status=$$?; cat $(SCAN_MAP_BAD)/cut.txt; \
+	if [ $$status -eq 1 ] && [ ! -e $(SCAN_MAP_BAD)/cut.rst ] && \
+		grep -q "^FAIL trace_lane chain 3: cannot trace: chain3_second.SCD is tied to 0" $(SCAN_MAP_BAD)/cut.txt && \
+		grep -q "^FAIL trace_compressor chain 27: cannot trace: u_lane3 chain 3" $(SCAN_MAP_BAD)/cut.txt && \
+		grep -q "^FAIL trace_lane: 1 scan flip-flops on no chain, first chain3_first" $(SCAN_MAP_BAD)/cut.txt; then \
+		echo "PASS the scan map refused a lane chain cut at its second flip-flop"; \
+	else echo "FAIL the scan map missed a cut chain (exit $$status)"; exit 1; fi
+scan-map-bad-netlist:
+	@mkdir -p $(SCAN_MAP_BAD); rm -f $(SCAN_MAP_BAD)/truncated.rst; \
+	$(SCAN_MAP) --lane-netlist tests/cases/scan_truncated.v --top-netlist tests/cases/scan_truncated.v \
+		--out $(SCAN_MAP_BAD)/truncated.rst > $(SCAN_MAP_BAD)/truncated.txt; status=$$?; \
+	cat $(SCAN_MAP_BAD)/truncated.txt; \
+	if [ $$status -eq 1 ] && [ ! -e $(SCAN_MAP_BAD)/truncated.rst ] && \
+		grep -q "^FAIL netlist: .*text ends" $(SCAN_MAP_BAD)/truncated.txt; then \
+		echo "PASS the scan map refused a netlist that ends early"; \
+	else echo "FAIL the scan map missed a netlist that ends early (exit $$status)"; exit 1; fi

@@ -33,6 +33,7 @@ class Chain:
         self.flops = []
         self.lanes = []
         self.lockups = []
+        self.steps = []
         self.inversions = 0
         self.length = 0
         self.error = None
@@ -88,6 +89,7 @@ def trace(module, output, directions, lane_chains=None):
                 load = f"{source}.D"
             elif "SCD" in pins and pin in ("Q", "Q_N"):
                 chain.flops.append(source)
+                chain.steps.append(("flop", source))
                 chain.length += 1
                 if pin == "Q_N":
                     chain.inversions += 1
@@ -98,6 +100,7 @@ def trace(module, output, directions, lane_chains=None):
                 if inner.error:
                     raise Untraceable(f"{source} chain {inner.output}: {inner.error}")
                 chain.lanes.append(source)
+                chain.steps.append(("lane", source, inner.start, inner.output, inner.length))
                 chain.length += inner.length
                 chain.inversions += inner.inversions
                 net = module.pin_net(instance, f"scan_in[{inner.start}]")
@@ -110,6 +113,7 @@ def trace(module, output, directions, lane_chains=None):
         chain.error = str(problem)
     chain.flops.reverse()
     chain.lanes.reverse()
+    chain.steps.reverse()
     return chain
 
 
