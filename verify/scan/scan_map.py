@@ -137,7 +137,9 @@ def write_map(path, lane, lane_chains, top, top_chains, timing, commit):
                  "them only while ``clk`` is stopped.", "   "),
         *wrapped(f"3. Run ``clk`` at {1000.0 / period:g} MHz ({period:g} ns) or slower. Drive ``scan_in`` "
                  f"from 0 to {input_delay:g} ns after each rising edge, and strobe ``scan_out`` no earlier than "
-                 f"{output_delay:g} ns before the next one. Hold the other inputs steady.", "   "),
+                 f"{output_delay:g} ns before the next one. Both times count from the clock's mean arrival at the top's "
+                 "registers, as every port budget does (*Integration guide*, section *Clock*). Hold the other "
+                 "inputs steady.", "   "),
         *wrapped(f"4. Give {longest} clock pulses to load or unload the longest chain. A chain of *L* "
                  "flip-flops takes *L* pulses. The bit on ``scan_in`` at the first pulse ends in the chain's "
                  "last flip-flop, and ``scan_out`` shows the last flip-flop before the first pulse and the "
