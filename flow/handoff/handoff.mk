@@ -52,3 +52,23 @@ scan-map-bad-netlist:
 		grep -q "^FAIL netlist: .*text ends" $(SCAN_MAP_BAD)/truncated.txt; then \
 		echo "PASS the scan map refused a netlist that ends early"; \
 	else echo "FAIL the scan map missed a netlist that ends early (exit $$status)"; exit 1; fi
+
+BUDGET_SLACK = python3 flow/handoff/budget_slack.py --run "$(HANDOFF_RUN)" --threads $(THREADS)
+BUDGET_SLACK_OUT := $(BUILD)/budget_slack
+
+.PHONY: budget-slack budget-slack-bad
+
+# Time every port of both routed levels against its budget, and write the figures into the budgets document
+budget-slack: lane-views top-final
+	$(BUDGET_SLACK) --build $(BUILD) --out $(BUDGET_SLACK_OUT)
+
+# A report with a line that the reader does not know, which must fail and leave the document as it was
+budget-slack-bad:
+	@mkdir -p $(BUDGET_SLACK_OUT)/bad; cp doc/budgets.rst $(BUDGET_SLACK_OUT)/bad/budgets.rst; \
+	$(BUDGET_SLACK) --build $(BUILD) --out tests/cases/budget_slack_bad --collect --doc $(BUDGET_SLACK_OUT)/bad/budgets.rst \
+		> $(BUDGET_SLACK_OUT)/bad.txt; status=$$?; cat $(BUDGET_SLACK_OUT)/bad.txt; \
+	if [ $$status -eq 1 ] && cmp -s doc/budgets.rst $(BUDGET_SLACK_OUT)/bad/budgets.rst && \
+		grep -q "^FAIL budget slack: .*trace_lane_func.txt: unparsed line: slack rec_ready input 1 slow setup" \
+		$(BUDGET_SLACK_OUT)/bad.txt; then \
+		echo "PASS the budget slack refused a report line without its slack"; \
+	else echo "FAIL the budget slack missed a report line without its slack (exit $$status)"; exit 1; fi
