@@ -158,6 +158,20 @@ def signoff_figures(build, level):
     return found["setup_slack_ns"], found["hold_slack_ns"], f"``runs/signoff.csv``, commit {commit}"
 
 
+SOURCES = ("rtl", "constraints", "flow", "tools", "verify", "Makefile")
+
+
+def build_commit():
+    """The checkout's commit, marked when the sources that build and read the layout differ from it."""
+    try:
+        commit = subprocess.run(["git", "-C", str(ROOT), "rev-parse", "--short", "HEAD"],
+                                capture_output=True, text=True, check=True).stdout.strip()
+        changed = subprocess.run(["git", "-C", str(ROOT), "diff", "--quiet", "HEAD", "--", *SOURCES]).returncode
+    except (OSError, subprocess.CalledProcessError):
+        raise SlackError("cannot read the checkout's commit") from None
+    return commit + (" with local changes to its sources" if changed else "")
+
+
 def git(*arguments):
     try:
         return subprocess.run(["git", "-C", str(ROOT), *arguments], capture_output=True, text=True,
@@ -233,7 +247,7 @@ def main():
             signoff[level] = signoff_figures(args.build, level)
             for row in results[level]:
                 print(f"budget_slack: {level} {' '.join(row)}", flush=True)
-        commit = git("describe", "--always", "--dirty")
+        commit = build_commit()
         text = args.doc.read_text()
     except (SlackError, OSError, ValueError, KeyError) as problem:
         print(f"FAIL budget slack: {problem}")

@@ -72,14 +72,18 @@ def cell_name(name):
     return name.lstrip("\\").rstrip()
 
 
+SOURCES = ("rtl", "constraints", "flow", "tools", "verify", "Makefile")
+
+
 def build_commit():
-    """The checkout's commit, marked when its tracked files differ from it."""
+    """The checkout's commit, marked when the sources that build and read the layout differ from it."""
     try:
-        commit = subprocess.run(["git", "-C", str(ROOT), "describe", "--always", "--dirty"],
+        commit = subprocess.run(["git", "-C", str(ROOT), "rev-parse", "--short", "HEAD"],
                                 capture_output=True, text=True, check=True).stdout.strip()
+        changed = subprocess.run(["git", "-C", str(ROOT), "diff", "--quiet", "HEAD", "--", *SOURCES]).returncode
     except (OSError, subprocess.CalledProcessError):
         raise MapError("cannot read the checkout's commit") from None
-    return commit
+    return commit + (" with local changes to its sources" if changed else "")
 
 
 def polarity_text(chains):
