@@ -188,7 +188,7 @@ The lane's BIST port is registered at the lane's edge, and the lane drives
 its three macros' ``A_BIST_*`` pins from those registers. A command
 presented in cycle *k* is performed at edge *k* + 2. Its timing at the
 lane's edge is given in *Trace compressor interface*, section *Lane BIST
-port*, and its budget in *Lane port budgets*.
+port*, and its budget in *Port budgets*.
 
 .. list-table::
    :header-rows: 1
