@@ -72,3 +72,26 @@ budget-slack-bad:
 		$(BUDGET_SLACK_OUT)/bad.txt; then \
 		echo "PASS the budget slack refused a report line without its slack"; \
 	else echo "FAIL the budget slack missed a report line without its slack (exit $$status)"; exit 1; fi
+
+LAYOUT_FIGURES = python3 flow/handoff/layout_figures.py --run "$(HANDOFF_RUN)" --threads $(THREADS)
+LAYOUT_FIGURES_OUT := $(BUILD)/layout_figures
+
+.PHONY: layout-figures layout-figures-bad handoff-docs
+
+# Measure the routed top and write the layout table of the integration guide
+layout-figures: lane-views top-final
+	$(LAYOUT_FIGURES) --build $(BUILD) --out $(LAYOUT_FIGURES_OUT)
+
+# A clock report cut off before its fast corner, which must fail and leave the guide as it was
+layout-figures-bad:
+	@mkdir -p $(LAYOUT_FIGURES_OUT)/bad; cp doc/integration.rst $(LAYOUT_FIGURES_OUT)/bad/integration.rst; \
+	$(LAYOUT_FIGURES) --build $(BUILD) --out tests/cases/layout_figures_bad --collect \
+		--doc $(LAYOUT_FIGURES_OUT)/bad/integration.rst > $(LAYOUT_FIGURES_OUT)/bad.txt; status=$$?; \
+	cat $(LAYOUT_FIGURES_OUT)/bad.txt; \
+	if [ $$status -eq 1 ] && cmp -s doc/integration.rst $(LAYOUT_FIGURES_OUT)/bad/integration.rst && \
+		grep -q "^FAIL layout figures: .*trace_compressor_clock.txt: not a whole clock report" $(LAYOUT_FIGURES_OUT)/bad.txt; then \
+		echo "PASS the layout figures refused a clock report cut off early"; \
+	else echo "FAIL the layout figures missed a clock report cut off early (exit $$status)"; exit 1; fi
+
+# Every document that is written from the routed levels
+handoff-docs: scan-map budget-slack layout-figures
