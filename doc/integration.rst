@@ -1,0 +1,336 @@
+Integration guide
+=================
+
+The trace compressor (``trace_compressor``) is a hard block for the
+microcontroller's top level. It takes one retired load or store a cycle
+from each of the four cores, writes a compressed trace into its own 8 KB
+buffer, and serves the buffer and its registers as an AHB-Lite slave. It
+holds four placed lanes (``trace_lane``) and 16 SRAMs of the IHP SG13G2
+kit, and runs on one clock, ``clk``. This guide gives what you need to
+place it, connect it and time its ports in the chip. What the block does at
+its ports is specified in *Trace compressor interface*, the scan chains are
+listed in *Scan port map* and the memory test in *Memory BIST port map*.
+
+Hand-off views
+--------------
+
+``make handoff`` writes every view from the final databases of both levels
+into ``build/handoff/`` and lists the files with their sizes. A view that
+the tools cannot write fails the target, with the tool's message. The
+layout figures below come from the same build, so run ``make
+handoff-docs`` after every routed build that you hand over.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``trace_compressor/trace_compressor.gds``
+     - the block's layout, with the four lanes and the SRAMs merged in
+   * - ``trace_compressor/trace_compressor.v``
+     - routed netlist, the lanes as instances of ``trace_lane``
+   * - ``trace_compressor/trace_compressor_flat.v``
+     - the same with the lane's routed module appended, so that one file
+       holds the whole design
+   * - ``trace_compressor/trace_compressor_power.v``,
+       ``trace_compressor/trace_compressor_flat_power.v``
+     - the two netlists with supply connections, for LVS
+   * - ``trace_compressor/trace_compressor.spef``
+     - parasitics of the top's routed wires
+   * - ``trace_compressor/trace_compressor_func.sdc``,
+       ``_shift.sdc``, ``_bist.sdc``
+     - the constraints of each mode, resolved against the built clock tree
+   * - ``trace_lane/trace_lane.gds``, ``trace_lane.lef``
+     - the lane's layout and its abstract, with its pins, obstructions and
+       TopMetal1 supply pins as the top uses them
+   * - ``trace_lane/trace_lane_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - the lane's timing model at each corner, each written in a run of
+       its own
+   * - ``trace_lane/trace_lane.v``, ``trace_lane_power.v``
+     - the lane's routed netlist, without and with supply connections
+   * - ``trace_lane/trace_lane.spef``
+     - parasitics of the lane's routed wires, which you read below each
+       lane instance
+   * - ``trace_lane/trace_lane_func.sdc``, ``_shift.sdc``, ``_bist.sdc``
+     - the lane's constraints of each mode, with its port budgets
+
+The kit's extraction rules hold one model, so each level has one SPEF,
+which serves the slow, typical and fast corners alike. The sign-off scaled
+its own extraction by 1.12 at the slow corner and 0.88 at the fast one
+(*Sign-off*, section *What is not checked*). The SDC files need no helper
+script, since every budget is written with the register that it counts
+from. The block's own abstract and timing model are not part of the
+hand-off.
+
+Layout figures
+--------------
+
+The figures in this table come from the layout and will change with the
+new floorplan. They are written by ``make layout-figures`` from the current
+build and will be replaced from the release run. Every other figure in
+this guide is a requirement or a design choice and holds for any layout.
+
+.. Begin of the table that flow/handoff/layout_figures.py writes (make layout-figures). Do not edit it.
+
+.. list-table:: Layout figures of the current build, to be replaced from the release run
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - die
+     - 3,150.24 x 1,984.50 um, 6.25 mm2, 1.59:1
+     - ``make top-final``, commit cd901d0
+   * - lane (``trace_lane``, four placed)
+     - 1,004.64 x 945.00 um
+     - ``make top-final``, commit cd901d0
+   * - rows inside the die edge
+     - west 10.08, east 10.08, south 11.34, north 11.34 um
+     - ``make top-final``, commit cd901d0
+   * - signal pins, north edge
+     - 400 on Metal2, Metal4, 715.68 to 2,435.04 um from the west edge
+     - ``make top-final``, commit cd901d0
+   * - signal pins, south edge
+     - 173 on Metal2, Metal4, 1,072.80 to 2,076.96 um from the west edge
+     - ``make top-final``, commit cd901d0
+   * - signal pins, east edge
+     - none
+     - ``make top-final``, commit cd901d0
+   * - signal pins, west edge
+     - none
+     - ``make top-final``, commit cd901d0
+   * - supply pin ``VDD``
+     - 52 horizontal TopMetal2 stripes, 2.2 um wide at a 37.8 um pitch, the first centred 40.24 um from the south edge, each from 10.08 to 3,140.16 um from the west edge
+     - ``make top-final``, commit cd901d0
+   * - supply pin ``VSS``
+     - 52 horizontal TopMetal2 stripes, 2.2 um wide at a 37.8 um pitch, the first centred 21.34 um from the south edge, each from 10.08 to 3,140.16 um from the west edge
+     - ``make top-final``, commit cd901d0
+   * - layers of the top's signal wires
+     - Metal1, Metal2, Metal3, Metal4, Metal5
+     - ``make top-final``, commit cd901d0
+   * - layers of the top's supply grid
+     - Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1, TopMetal2
+     - ``make top-final``, commit cd901d0
+   * - clock arrival at the top's registers, slow corner
+     - mean 1.856 ns, 1.766 to 1.963 ns over 2537 registers
+     - ``make top-final``, commit cd901d0, flow extraction
+   * - clock arrival at the top's registers, fast corner
+     - mean 0.808 ns, 0.777 to 0.843 ns over 2537 registers
+     - ``make top-final``, commit cd901d0, flow extraction
+   * - power, one lane
+     - 22.35 mW
+     - sign-off run recorded in ``runs/signoff.csv`` (commit 1cb19e9), typical corner, testbench workload
+   * - power, whole block, four lanes included
+     - 116.15 mW
+     - sign-off run recorded in ``runs/signoff.csv`` (commit 1cb19e9), typical corner, testbench workload
+
+.. End of the generated table.
+
+Outline and pins
+----------------
+
+The block is a rectangle of about 1.6:1. The four trace ports enter on the
+north edge in core order, core 0 at the west end. The AHB-Lite port,
+``clk``, ``rst_n``, ``irq`` and the test ports (``scan_en``,
+``test_mode``, ``scan_in``, ``scan_out``) are on the south edge. The east
+and west edges carry no signal pins. Every signal pin is a small shape on
+the die edge, reached from outside the outline.
+
+Supply
+------
+
+The block has one supply, ``VDD`` at 1.2 V nominal, and its ground
+``VSS``. The SRAM arrays are on ``VDD`` too. Both nets are pins on
+horizontal TopMetal2 stripes across the block, alternating ``VDD`` and
+``VSS``, that stop inside the west and east edges by the margin that the
+layout table gives. Connect every stripe at both ends by running TopMetal2
+stripes of the chip, at the same height and width, across that margin to
+meet them, because TopMetal1 and the lower layers are in use inside the
+block. The chip's grid therefore follows the block's stripe pitch along
+both edges.
+
+The specification's static IR drop of 3% per rail is shared between the
+block's levels, 2% to a lane and 1% to the top's grid, and both were
+measured from ideal supplies at the block's stripes. The chip's own drop
+comes on top. The cells were timed at 1.08 V at the slow corner, so keep
+the supply at the block's stripes high enough that the cells still see
+1.08 V after the block's own drop.
+
+Clock
+-----
+
+``clk`` is the only clock. It runs at 133 MHz (7.518 ns) in functional and
+BIST operation and at 25 MHz (40 ns) or slower in scan shift. The AHB-Lite
+slave runs on the same clock, so the chip's AHB-Lite fabric must run on
+``clk`` too, since the block has no clock-domain crossing.
+
+The block has its own clock tree from the ``clk`` pin to every register,
+the lanes' registers included. Every port budget counts from the mean
+arrival of ``clk`` at the top's own registers, the figure in the layout
+table. Balance the chip's tree so that the chip's registers that talk to
+the block are clocked at the block's ``clk`` pin time plus that mean
+arrival, which means treating the ``clk`` pin as a sink whose insertion
+delay is the mean arrival at each corner. Any offset between the two
+comes off the margins of the port paths. The spread of arrival times
+inside the block is covered by the block's own sign-off.
+
+Reset
+-----
+
+``rst_n`` is active low. It may be asserted asynchronously, and must be
+released synchronously to ``clk``, as HRESETn is. Release it from a reset
+synchronizer on the chip's ``clk`` tree, so that the release meets the
+3.0 ns budget below, since the block has no synchronizer of its own and
+times the release as recovery and removal at every register. Hold
+``rst_n`` low for at least 4 cycles of ``clk`` with the clock running,
+which is how the reset checks ran. While ``rst_n`` is low, ``hreadyout`` is
+1, ``hresp`` is OKAY and ``irq`` is 0. A reset of the block is a reset of
+all of it. The lanes share ``rst_n`` with the top.
+
+Port budgets
+------------
+
+The block was signed off against these budgets, each counted from the
+mean clock arrival at the top's registers. An input delay is the latest
+time at which the chip's signal may arrive at the pin after that clock
+edge, and an output delay is the time that the chip needs after the pin
+before its capturing edge. Minimum delays are 0 ns, so the chip must hold
+each input until the clock edge and may capture each output at the edge.
+Inputs were timed as driven by ``sg13g2_buf_4`` and outputs with 20 fF, so
+drive each input at least that strongly and buffer an output that sees a
+larger load. The measured slack of each port is in *Port budgets*,
+section *Measured slack*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - input delay (ns)
+     - output delay (ns)
+     - the chip must guarantee
+   * - trace ports of cores 0 to 3
+     - ``traceN_valid``, ``traceN_pc``, ``traceN_addr``, ``traceN_data``,
+       ``traceN_size``, ``traceN_write``
+     - 3.75
+     -
+     - each core's retired access registered and valid at the pins 3.75 ns
+       after the clock edge, across the die
+   * - AHB-Lite slave
+     - ``hsel``, ``htrans``, ``hwrite``, ``hsize``, ``haddr``, ``hwdata``,
+       ``hready``
+     - 3.0
+     -
+     - address and data phases valid 3.0 ns after the edge
+   * - AHB-Lite slave
+     - ``hrdata``, ``hreadyout``, ``hresp``
+     -
+     - 3.0
+     - 3.0 ns from the pins to the bus's capturing registers, multiplexer
+       included
+   * - interrupt
+     - ``irq``
+     -
+     - 3.0
+     - a register or synchronous logic that samples the level
+   * - reset
+     - ``rst_n``
+     - 3.0
+     -
+     - a synchronous release 3.0 ns after the edge
+   * - scan
+     - ``scan_in``, ``scan_out``
+     - 3.0 (10.0 in shift)
+     - 3.0 (10.0 in shift)
+     - the tester's timing of *Scan port map* in shift, and the same
+       3.0 ns as the AHB-Lite port at speed
+   * - test control
+     - ``scan_en``, ``test_mode``
+     - none
+     -
+     - held at 0 in functional and BIST operation, and changed only with
+       ``clk`` stopped
+
+In scan shift every other input and output carries 10 ns against the
+40 ns period.
+
+Placement and routing over the block
+------------------------------------
+
+The block uses every routing layer of the kit. Its signals are routed on
+Metal1 to Metal5, the lanes' and the spine's grid uses TopMetal1, and the
+top's supply stripes cover the whole block on TopMetal2. Treat the outline
+as a routing blockage on every layer, and route no chip signal over the
+block.
+
+The block's rows end inside its outline, as the layout table gives, so no
+halo is needed for the block's own cells. Leave room outside the north and
+south edges for the wires that reach the signal pins, and keep the chip's
+shapes at the kit's spacing from the block's edge shapes, because the
+block's DRC was run on the block alone.
+
+Power
+-----
+
+The layout table gives the power of one lane and of the whole block, four
+lanes included. Both are the sign-off's estimates at the typical corner
+(1.20 V, 25 C), in functional mode, with the switching activity of the
+testbench's sustained workload, which traces all four cores at the
+specification's 60% field hits. They leave out glitches. Scan shift and
+the BIST march were not estimated.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``clk``
+     - ``scan_en``
+     - ``test_mode``
+     - how you enter it
+   * - ``func``
+     - 133 MHz
+     - 0
+     - 0
+     - release ``rst_n`` and enable the lanes through ``CTRL`` over
+       AHB-Lite (*Trace compressor interface*, section *Registers*)
+   * - ``bist``
+     - 133 MHz
+     - 0
+     - 0
+     - from ``func``, with the lanes disabled and idle, write
+       ``BIST_CTRL`` over AHB-Lite (*Memory BIST port map*, section
+       *Running the test*)
+   * - ``shift``
+     - 25 MHz or slower
+     - 1
+     - 1
+     - with ``clk`` stopped and ``rst_n`` at 1, set ``test_mode`` and
+       ``scan_en`` (*Scan port map*, section *Shift procedure*)
+
+The chip's test controller starts the memory test as an AHB-Lite master, or
+through the processor, since the block has no other start input. It
+drives ``scan_en``, ``test_mode``, ``scan_in`` and ``clk`` for scan, and
+must hold ``scan_en`` and ``test_mode`` at 0 at all other times. After
+scan, reset the block before functional use.
+
+What is not signed off
+----------------------
+
+The block's sign-off covers the block alone, at the slow, typical and fast
+corners, with its port budgets standing in for the chip. The following
+are left to the chip or were not checked:
+
+- Timing of the paths between the chip and the block, beyond the budgets
+  above.
+- Capture in scan mode. No test patterns have been generated, and the
+  scan shift was simulated without cell delays.
+- DRC across the block's edge and inside the kit's SRAMs, which the
+  block's checks take as black boxes.
+- Power in scan shift and during the BIST march, and dynamic IR drop.
+- The block's own abstract and timing model, which the hand-off does not
+  include.
+- The area left open by the design review's R22: the corridors beside the
+  buffer SRAMs leave strips without logic, about 8% of the die.
