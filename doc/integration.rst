@@ -57,8 +57,8 @@ handoff-docs`` after every routed build that you hand over.
 The kit's extraction rules hold one model, so each level has one SPEF,
 which serves the slow, typical and fast corners alike. The sign-off scaled
 its own extraction by 1.12 at the slow corner and 0.88 at the fast one
-(*Sign-off*, section *What is not checked*). The SDC files need no helper
-script, since every budget is written with the register that it counts
+(*Sign-off*, section *What is not checked*). The SDC files stand on their
+own, since every budget is written with the register that it counts
 from. The block's own abstract and timing model are not part of the
 hand-off.
 

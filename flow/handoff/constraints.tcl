@@ -17,5 +17,5 @@ read_sdc constraints/$design/$mode.sdc
 set_platform_rules
 read_spef $results/6_final.spef
 
-# Write them out resolved, so that they need no helper of the sign-off
+# Write them out resolved, so that they stand without the procedures of the sign-off
 write_sdc $::env(HANDOFF_FILE)
