@@ -1,0 +1,97 @@
+# Hand-off views and the documents generated from the routed levels
+
+HANDOFF := $(BUILD)/handoff
+HANDOFF_BAD := $(BUILD)/handoff_bad
+HANDOFF_RUN = sh tools/hooks/handoff.sh
+HANDOFF_VIEWS = python3 flow/handoff/views.py --run "$(HANDOFF_RUN)" --threads $(THREADS)
+
+.PHONY: handoff handoff-bad
+
+# Write every view of both levels from their final databases, and list them
+handoff: lane-views top-final
+	@$(HANDOFF_VIEWS) --build $(BUILD) --out $(HANDOFF)
+
+# A lane database that cannot be read and a top that was never built, which must fail every view with a reason
+handoff-bad:
+	@rm -rf $(HANDOFF_BAD); mkdir -p $(HANDOFF_BAD)/build; cp -r tests/cases/handoff_broken/. $(HANDOFF_BAD)/build/; \
+	$(HANDOFF_VIEWS) --build $(HANDOFF_BAD)/build --out $(HANDOFF_BAD)/views > $(HANDOFF_BAD)/views.txt 2>&1; \
+	status=$$?; cat $(HANDOFF_BAD)/views.txt; \
+	if [ $$status -eq 1 ] && [ $$(grep -c "^FAIL" $(HANDOFF_BAD)/views.txt) -eq 20 ] && \
+		grep -q "^FAIL trace_lane/trace_lane_func.sdc: exit [1-9].*ERROR" $(HANDOFF_BAD)/views.txt && \
+		grep -q "^FAIL trace_compressor/trace_compressor.gds: the flow has not written" $(HANDOFF_BAD)/views.txt; then \
+		echo "PASS the hand-off refused all 20 views of a broken build, with the router's message"; \
+	else echo "FAIL the hand-off missed a view that it could not write (exit $$status)"; exit 1; fi
+
+SCAN_MAP = python3 verify/scan/scan_map.py
+SCAN_MAP_BAD := $(BUILD)/verify/scan_map
+
+.PHONY: scan-map scan-map-bad scan-map-bad-cut scan-map-bad-netlist
+
+# Trace every chain of both routed levels and write the scan port map
+scan-map: lane-final top-final
+	$(SCAN_MAP) --lane-netlist $(LANE)/6_final.v --top-netlist $(TOP)/6_final.v --out doc/scan_map.rst
+
+# Netlists that the map must refuse, writing nothing
+scan-map-bad: scan-map-bad-cut scan-map-bad-netlist
+scan-map-bad-cut: top-final
+	@mkdir -p $(SCAN_MAP_BAD); rm -f $(SCAN_MAP_BAD)/cut.rst; \
+	$(SCAN_MAP) --lane-netlist tests/cases/scan_map_cut_chain.v --top-netlist $(TOP)/6_final.v \
+		--out $(SCAN_MAP_BAD)/cut.rst > $(SCAN_MAP_BAD)/cut.txt; status=$$?; cat $(SCAN_MAP_BAD)/cut.txt; \
+	if [ $$status -eq 1 ] && [ ! -e $(SCAN_MAP_BAD)/cut.rst ] && \
+		grep -q "^FAIL trace_lane chain 3: cannot trace: chain3_second.SCD is tied to 0" $(SCAN_MAP_BAD)/cut.txt && \
+		grep -q "^FAIL trace_compressor chain 27: cannot trace: u_lane3 chain 3" $(SCAN_MAP_BAD)/cut.txt && \
+		grep -q "^FAIL trace_lane: 1 scan flip-flops on no chain, first chain3_first" $(SCAN_MAP_BAD)/cut.txt; then \
+		echo "PASS the scan map refused a lane chain cut at its second flip-flop"; \
+	else echo "FAIL the scan map missed a cut chain (exit $$status)"; exit 1; fi
+scan-map-bad-netlist:
+	@mkdir -p $(SCAN_MAP_BAD); rm -f $(SCAN_MAP_BAD)/truncated.rst; \
+	$(SCAN_MAP) --lane-netlist tests/cases/scan_truncated.v --top-netlist tests/cases/scan_truncated.v \
+		--out $(SCAN_MAP_BAD)/truncated.rst > $(SCAN_MAP_BAD)/truncated.txt; status=$$?; \
+	cat $(SCAN_MAP_BAD)/truncated.txt; \
+	if [ $$status -eq 1 ] && [ ! -e $(SCAN_MAP_BAD)/truncated.rst ] && \
+		grep -q "^FAIL netlist: .*text ends" $(SCAN_MAP_BAD)/truncated.txt; then \
+		echo "PASS the scan map refused a netlist that ends early"; \
+	else echo "FAIL the scan map missed a netlist that ends early (exit $$status)"; exit 1; fi
+
+BUDGET_SLACK = python3 flow/handoff/budget_slack.py --run "$(HANDOFF_RUN)" --threads $(THREADS)
+BUDGET_SLACK_OUT := $(BUILD)/budget_slack
+
+.PHONY: budget-slack budget-slack-bad
+
+# Time every port of both routed levels against its budget, and write the figures into the budgets document
+budget-slack: lane-views top-final
+	$(BUDGET_SLACK) --build $(BUILD) --out $(BUDGET_SLACK_OUT)
+
+# A report with a line that the reader does not know, which must fail and leave the document as it was
+budget-slack-bad:
+	@mkdir -p $(BUDGET_SLACK_OUT)/bad; cp doc/budgets.rst $(BUDGET_SLACK_OUT)/bad/budgets.rst; \
+	$(BUDGET_SLACK) --build $(BUILD) --out tests/cases/budget_slack_bad --collect --doc $(BUDGET_SLACK_OUT)/bad/budgets.rst \
+		> $(BUDGET_SLACK_OUT)/bad.txt; status=$$?; cat $(BUDGET_SLACK_OUT)/bad.txt; \
+	if [ $$status -eq 1 ] && cmp -s doc/budgets.rst $(BUDGET_SLACK_OUT)/bad/budgets.rst && \
+		grep -q "^FAIL budget slack: .*trace_lane_func.txt: unparsed line: slack rec_ready input 1 slow setup" \
+		$(BUDGET_SLACK_OUT)/bad.txt; then \
+		echo "PASS the budget slack refused a report line without its slack"; \
+	else echo "FAIL the budget slack missed a report line without its slack (exit $$status)"; exit 1; fi
+
+LAYOUT_FIGURES = python3 flow/handoff/layout_figures.py --run "$(HANDOFF_RUN)" --threads $(THREADS)
+LAYOUT_FIGURES_OUT := $(BUILD)/layout_figures
+
+.PHONY: layout-figures layout-figures-bad handoff-docs
+
+# Measure the routed top and write the layout table of the integration guide
+layout-figures: lane-views top-final
+	$(LAYOUT_FIGURES) --build $(BUILD) --out $(LAYOUT_FIGURES_OUT)
+
+# A clock report cut off before its fast corner, which must fail and leave the guide as it was
+layout-figures-bad:
+	@mkdir -p $(LAYOUT_FIGURES_OUT)/bad; cp doc/integration.rst $(LAYOUT_FIGURES_OUT)/bad/integration.rst; \
+	$(LAYOUT_FIGURES) --build $(BUILD) --out tests/cases/layout_figures_bad --collect \
+		--doc $(LAYOUT_FIGURES_OUT)/bad/integration.rst > $(LAYOUT_FIGURES_OUT)/bad.txt; status=$$?; \
+	cat $(LAYOUT_FIGURES_OUT)/bad.txt; \
+	if [ $$status -eq 1 ] && cmp -s doc/integration.rst $(LAYOUT_FIGURES_OUT)/bad/integration.rst && \
+		grep -q "^FAIL layout figures: .*trace_compressor_clock.txt: not a whole clock report" $(LAYOUT_FIGURES_OUT)/bad.txt; then \
+		echo "PASS the layout figures refused a clock report cut off early"; \
+	else echo "FAIL the layout figures missed a clock report cut off early (exit $$status)"; exit 1; fi
+
+# Every document that is written from the routed levels
+handoff-docs: scan-map budget-slack layout-figures
