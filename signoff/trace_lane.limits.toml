@@ -26,3 +26,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.225]
+
+# Outline at RTL freeze: the core less the three SRAMs filled to 56% by the placed cells at FIFO depth 15
+# (949,385 um2 measured), with room for rounding to whole rows when the lane is reshaped for the die's 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max = 965000
