@@ -8,7 +8,10 @@ each with its failing case. The first review found R1 to R10. A second
 review of the fixed plan found R11 to R15. A third review, of the changes
 made since (valid bits, wrap mode with segments and ``lane_restart``, the
 130 um corridors, the 190 um east column and the budgets), found R16 to
-R22. Every fix below is carried by
+R22. A fourth review, of the top floorplan that replaced the corridors with
+a band of SRAMs between the north and south lanes, saw only the
+requirements and the floorplan and found R23 to R28. Every fix below is
+carried by
 the Trace compressor specification.
 
 Each row names the testbench run or flow run that covers it. A row's
@@ -244,8 +247,67 @@ of a fault, the status says so.
        most 40 um, and set the spine's width over the whole die height,
        about 0.51 mm2 or 8% of the die.
      - medium
-     - None yet. The corridors carry about 550 nets past the SRAM stack,
-       which the planned 78 um could not route. Moving the buffer SRAMs
-       beside the packer would let logic return to them.
-     - floorplan check
-     - open
+     - The buffer SRAMs leave the spine for a band between the north and
+       south lanes, one facing pair at each side of the core, and the spine
+       narrows to 250 um of logic. The die is 5,727,469 um2 against the
+       goal of 5,850,000 um2.
+     - targets (channels measured between every pair of facing lanes,
+       SRAMs and port edges), floorplan check
+     - fixed; the targets check fails on the floorplan of commit 333e819
+       at 168.5 um and passes the new one at 38.4 um
+   * - R23
+     - Counted over the rows that the 10 um keep-outs leave, the placed lane
+       fills 58.6% and not 55.6%, and a lane sized by that measure would
+       break both area goals.
+     - high
+     - None. The plan defines utilization as the placed cells over the core
+       less the macro footprints, and the area goals were derived from that
+       measure at 56%.
+     - targets (lane utilization)
+     - not a fault; the measure is stated in the Trace compressor
+       specification and the floorplan document
+   * - R24
+     - The floorplan's table of nets across the cuts gave the room on Metal2
+       before the router's reserve, and gave Metal3 over the whole band
+       although the SRAMs block it over 237.56 um of the band's height.
+     - medium
+     - The table gives the room after the reserve, and the global route's
+       overflow per cut is the measure of fit.
+     - top global route (overflow)
+     - fixed in the floorplan document; 5 gcell edges over by 8 tracks, all
+       with free tracks
+   * - R25
+     - The floorplan did not say how the 3% static drop is shared between
+       a lane and the top, so each level could take all of it.
+     - medium
+     - A lane holds 2% and the top 1%, as the limits of each level give.
+     - sign-off ir at both levels
+     - stated in the floorplan document
+   * - R26
+     - With a pin channel of exactly 100 um the strips between a lane and an
+       SRAM would be 39.12 um, and the document did not say whether the
+       limit is measured between block edges or between rows.
+     - low
+     - The band is rounded to whole rows and the strips between a lane and
+       an SRAM are ten rows, 37.8 um, with the pin channel taking the rest
+       (102.64 um). Strips are measured from the block's edge to the first
+       site where a cell may be placed.
+     - targets (channels)
+     - fixed in the floorplan document
+   * - R27
+     - The top's first synthesis had 2,724 registers against 2,533 scan
+       flip-flops in its chains, and no document accounted for the
+       difference.
+     - low
+     - None needed. The figure came from an earlier RTL. The current
+       synthesis has 2,533 registers, all of them in the chains.
+     - scan-shift, targets (scan)
+     - the floorplan document gives the current count
+   * - R28
+     - No supply grid was named for the port rows above the north lanes or
+       for the channels, where port and repair buffers stand.
+     - low
+     - Every row of the top has Metal1 rails, joined to the TopMetal1
+       stripes that run over the rows outside the lanes.
+     - sign-off grid and ir, the placement's supply check
+     - stated in the floorplan document

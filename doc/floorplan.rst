@@ -40,7 +40,7 @@ to south the lane holds the following.
      - on the south edge
      - MX, pins facing north
 
-An east column, 190 um of rows beside the tables, joins the north band to the
+An east column, 530 um of rows beside the tables, joins the north band to the
 channel and to the east-edge pins. The macros block Metal1 to Metal4, so
 every net between the north band and the channel runs through this column.
 No placement region is used. A region for the value predictor was tried,
@@ -60,7 +60,7 @@ pitch, which are also the lane's supply pins. Metal5 straps, 2 um wide at a
 10 um pitch, cross each macro and join its Metal4 pins ``VDD!``,
 ``VDDARRAY!`` (on VDD) and ``VSS!``. Signals are routed on Metal1 to Metal5.
 
-The core is 984.48 um wide, the macro width, a keep-out and the east
+The core is 1,324.80 um wide, the macro width, a keep-out and the east
 column. Its height makes the placed standard cells fill 56% of the core
 area less the macro footprints.
 
@@ -76,13 +76,13 @@ area less the macro footprints.
    * - macro footprints
      - 279,542 um2
    * - core
-     - 984.48 x 922.32 um
+     - 1,324.80 x 687.96 um
    * - die
-     - 1,004.64 x 945.00 um
+     - 1,344.96 x 710.64 um
    * - placed utilization of the core less the macros
-     - 56.0%
+     - 55.6%
 
-The core height is (279,542 + 1.07 x 328,247 / 0.56) / 984.48 um, rounded
+The core height is (279,542 + 1.07 x 328,247 / 0.56) / 1,324.80 um, rounded
 up to whole rows. The growth factor was measured on the first placement.
 
 Top
@@ -109,103 +109,134 @@ Top
    * - ``u_lane3``
      - north-east
      - MY
+   * - ``u_buffer.u_sram0``, ``u_buffer.u_sram1``
+     - west end of the band, upper and lower
+     - R0, MX
+   * - ``u_buffer.u_sram2``, ``u_buffer.u_sram3``
+     - east end of the band, upper and lower
+     - R0, MX
 
-Every lane's east edge faces the spine across a 38 um channel, and the two
-lanes on each side are 38 um apart. The spine is 1,044.48 um wide, the
-buffer SRAM's 784.48 um and a 130 um corridor on each side. The four buffer
-SRAMs stand at the north end of the spine as two facing pairs. In each pair
-the upper SRAM is R0 and the lower one MX, so their pins face a 100 um pin
-channel between them, and the pairs are 30 um apart. The pin channels hold
-the data-out registers and the logic of the byte masks, and carry each
-pair's buses along the SRAMs to the corridors.
+The four lanes stand two by two either side of a spine of logic 250 um
+wide, each east edge facing the spine across a 38 um channel. Between the
+north and the south lanes runs a band 415.8 um tall that holds the four
+buffer SRAMs as two facing pairs, one flush with each side of the core. In
+each pair the upper SRAM is R0 and the lower one MX, so that their pins face
+a pin channel of 100 um between them, and that channel opens towards the
+spine through the rows of logic that fill the rest of the band. The band and
+the spine together form a cross, and the merge, the packer, the trace
+buffer's read port, the AHB-Lite slave and the memory BIST controller are
+placed in it.
+
+The SRAMs block Metal1 to Metal4, and the top routes signals on Metal1 to
+Metal5 only, with Metal5 running east to west. A net can therefore pass an
+SRAM from north to south only through a channel beside it. An SRAM that
+spans the spine, as in the plan, leaves about 330 tracks of Metal2 and
+Metal4 in the two channels beside it, and the stacks that were tried there
+asked for 500 to 900 (see the run record *Top floorplan without corridors*).
+In the band, no net has to pass an SRAM. The data in, data out, address and
+test signals of each pair leave its pin channel towards the spine, and the
+trace buses of cores 1 and 2 run down the spine to the north edges of
+``u_lane1`` and ``u_lane2``, which face the band.
+
+Each lane keeps its pins where the lane's floorplan puts them. The trace
+port of a south lane is on its north edge beside the spine and faces the
+rows of the band. The records, control and status of every lane enter the
+channel beside the spine, and its BIST and scan ports lie below them.
+
+.. list-table:: Nets across the main cuts, placement of the committed floorplan
+   :header-rows: 1
+
+   * - cut
+     - nets
+     - room after the router's reserve
+   * - spine and its two channels at the band's south edge
+     - 623
+     - 326 um, about 1,000 tracks of Metal2 and Metal4
+   * - spine and its two channels at the band's north edge
+     - 578
+     - 326 um, about 1,000 tracks
+   * - just east of the west pair, across the band
+     - 296
+     - 415.8 um, about 1,580 tracks of Metal3 and Metal5
+   * - just west of the east pair, across the band
+     - 357
+     - 415.8 um, about 1,580 tracks
+
+A net is counted at a cut when it has terminals on both sides of the cut
+and the span of its terminals along the cut overlaps it, so the trace
+buses of cores 1 and 2 count at both edges of the band. The router keeps
+back half of Metal2 over rows of logic and a fifth of it in the channels,
+and a tenth of Metal4 and Metal5. Within a pair, Metal1 to Metal4 are
+blocked over the SRAMs, so a net that leaves the pin channel has its
+Metal3 and Metal5 and the Metal5 over the two SRAMs, about 850 tracks. The
+counts come from the placed top of the run *Top floorplan without
+corridors*, whose global route left 5 gcell edges over their adjusted
+capacity by 8 tracks, all with free tracks.
 
 The trace ports are on the north edge in core order. Those of cores 0 and 3
 lie above the trace pins of ``u_lane0`` and ``u_lane3``, and their buffers
-stand in eight rows between the north lanes and the die edge. Those of
-cores 1 and 2 lie beside the spine, over the channels and corridors that
-lead down to ``u_lane1`` and ``u_lane2``. The AHB-Lite, clock, reset,
-interrupt and test ports sit on the south edge under the spine.
+stand in seven rows between the north lanes and the die edge. Those of
+cores 1 and 2 lie over the spine. The AHB-Lite, clock, reset, interrupt and
+test ports sit on the south edge under the spine.
 
-The SRAMs block Metal1 to Metal4, so every net between the pin channels or
-the north lanes and the rest of the spine runs down a corridor or a channel
-beside the SRAM stack. In the first placement, with logic in the corridors,
-about 900 nets crossed the line under the lowest SRAM, and with the
-corridors kept for wires about 700 do.
-
-.. list-table:: Nets past the lowest buffer SRAM, first placement
-   :header-rows: 1
-
-   * - nets
-     - count
-   * - data in of the four SRAMs, from the staging ring's multiplexers
-     - 256
-   * - trace ports of cores 1 and 2, down to ``u_lane1`` and ``u_lane2``
-     - 202
-   * - records of ``u_lane0`` and ``u_lane3``, whose pins face the stack
-     - 130
-   * - data out, read data, memory test and control
-     - about 300
-
-The staging ring stays south of the stack, since its slots feed all four
-SRAMs and its input is the 624-bit shifted item bus. Only the 256 data-in
-wires then pass the SRAMs. Soft placement blockages keep logic out of the
-channels beside the north lanes and out of the corridors beside the SRAMs,
-so that these areas carry wires and the buffers of long wires only. The
-router keeps back a fifth of Metal2 there and half of it over the rows of
-logic. With 78 um corridors the buses needed more tracks than the corridors
-held, even with logic kept out of them (see the run record *Top clock tree
-and routing*).
+Soft placement blockages keep logic out of the channels beside the lanes,
+out of the ten-row channels between the lanes and the band, and out of the
+rows above the north lanes, so that these areas carry wires and the buffers
+of long wires and ports only. The router keeps back a fifth of Metal2 in
+them and half of it over the rows of logic. Every strip in which no cell may
+be placed, between two lanes, a lane and an SRAM, or a lane and a die edge
+with ports, is at most 38.4 um wide, measured from the block's edge to the
+first site where a cell may be placed. The band is rounded to whole rows,
+the strips between a lane and an SRAM are ten rows (37.8 um), and the pin
+channels take the rest, 102.64 um.
 
 The top's grid has Metal1 rails and TopMetal1 stripes in the spine and the
-channels, and TopMetal2 stripes, 2.2 um wide at a 37.8 um pitch, over the
-whole die. TopMetal2 joins each lane's TopMetal1 supply pins, and Metal5
+band, and TopMetal2 stripes, 2.2 um wide at a 37.8 um pitch, over the whole
+die. Every row of the top, including the port rows and the rows under the
+channels' soft blockages, has its Metal1 rails joined to the TopMetal1
+stripes. TopMetal2 joins each lane's TopMetal1 supply pins, and Metal5
 straps join the buffer SRAMs as in a lane. The top's supply pins are on
-TopMetal2.
+TopMetal2. Of the 3% static drop, a lane holds 2% and the top 1%.
 
 The top is placed and routed on the abstract and the timing views of the
 routed lane, written at the slow, typical and fast corners from its
-extracted wires.
+extracted wires, each corner in a run of its own.
 
 Outline
 -------
 
-The outline follows from the lanes and the spine. It is 2 x 1,004.64 um of
-lanes, 2 x 38 um of channels, 1,044.48 um of spine and 10.08 um of margin
-on each side in width, and 2 x 945.00 um of lanes, one channel, eight
-rows for the port buffers and 11.34 um of margin on each side in height,
-rounded up to whole rows.
+The outline follows from the lanes, the spine and the band. It is
+2 x 1,344.96 um of lanes, 2 x 38 um of channels, 250.08 um of spine and
+10.08 um of margin on each side in width, and 2 x 710.64 um of lanes,
+415.8 um of band, seven rows for the port buffers and 11.34 um of margin on
+each side in height, rounded up to whole rows.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - planned
+     - limit or plan
      - measured
-   * - lane cell area after the scan swap
-     - 270,000 um2
-     - 328,247 um2
-   * - lane registers
-     - 2,550
-     - 3,901
    * - lane die
-     - 900 x 850 um
-     - 1,004.64 x 945.00 um
+     - at most 965,000 um2
+     - 1,344.96 x 710.64 um, 955,782 um2
+   * - lane placed utilization
+     - 56%
+     - 55.6%
    * - top die
-     - 2,840 x 1,770 um
-     - 3,150.24 x 1,984.50 um
+     - at most 5,850,000 um2
+     - 3,036.48 x 1,886.22 um, 5,727,469 um2
    * - aspect ratio
-     - 1.6
-     - 1.59
+     - about 1.6
+     - 1.61
+   * - widest strip without logic
+     - 40 um
+     - 38.4 um
 
-The lane holds more registers than planned, and the corridors beside the
-buffer SRAMs are wider than planned. With the first east column of 95 um
-the lane was 910.08 x 1,035.72 um and the die 2,961.12 x 2,165.94 um, only
-1.37:1. The east column is therefore 190 um wide, which makes the lane
-wider and shorter at the same utilization. Each extra micrometre of lane
-width adds 2 um to the die's width and takes about 1.9 um from its height,
-so 190 um gives 1.59:1 after rounding to whole rows, where 180 um would
-give 1.57:1. The wider column also gives the nets between the north band and
-the value predictor's channel twice the room.
+The lane's width sets the aspect ratio. A lane of the same core area that is
+wider by 1 um adds 2 um to the die's width and takes about 1.1 um from its
+height, so the east column of 530 um gives 1.61:1, where the 190 um column
+of the earlier floorplan would give about 1.0:1 with the band.
 
 Scan
 ----
@@ -272,10 +303,14 @@ and macros.
      - 20
      - 12,287
      - 4,500
-   * - top, lanes as black boxes
+   * - top, lanes as black boxes, first synthesis
      -
      - 18,502
      - 2,724
+   * - top, lanes as black boxes, current RTL
+     -
+     - 18,177
+     - 2,533
 
 A FIFO entry costs about 175 logic cells and 99 registers. No depth in the
 accepted range reaches 16,000 cells a lane, and 20 comes nearest, but a

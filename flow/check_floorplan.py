@@ -298,24 +298,29 @@ def check_top(check, design, sizes, settings, target):
         where = ("south" if south else "north") + "-" + ("west" if west else "east")
         check.result(f"lane {name}", actual == orient and where == place, f"{actual} at {where}, target {orient} at {place}")
     if len(lanes) == 4 and lane_size:
-        gaps = {
-            "west lanes": lanes["u_lane0"][1] - lanes["u_lane1"][3],
-            "east lanes": lanes["u_lane3"][1] - lanes["u_lane2"][3],
-        }
-        for label, gap in gaps.items():
-            check.result(f"channel {label}", 0 <= gap <= target["channel_limit"], f"{gap:.1f} um")
         spine = lanes["u_lane3"][0] - lanes["u_lane0"][2]
         check.result("spine", spine > 0, f"{spine:.1f} um between the lanes' east edges")
+        band = (lanes["u_lane1"][3], lanes["u_lane0"][1])
+        check.result("band", band[1] > band[0], f"{band[1] - band[0]:.1f} um between the north and south lanes")
 
-    # Buffer SRAMs as two facing pairs in the spine's north half
+    # Buffer SRAMs as a facing pair at each side of the band between the lanes, upper R0 and lower MX
     macros = macros_of(design, sizes, SRAM)
-    if len(macros) == 4:
-        stack = sorted(macros.values(), key=lambda m: -m[1])
-        orients = [m[4] for m in stack]
-        check.result("buffer pairs", orients == ["N", "FS", "N", "FS"], "north to south: " + ", ".join(orients))
-        check.result("buffer place", min(m[1] for m in stack) >= middle_y, "in the spine's north half")
+    if len(macros) == 4 and len(lanes) == 4 and lane_size:
+        for side, west in (("west", True), ("east", False)):
+            pair = sorted((m for m in macros.values() if ((m[0] + m[2]) / 2 < middle_x) == west), key=lambda m: -m[1])
+            orients = [m[4] for m in pair]
+            check.result(f"buffer pair {side}", orients == ["N", "FS"], "north to south: " + ", ".join(orients))
+            inside = all(band[0] <= m[1] and m[3] <= band[1] for m in pair)
+            check.result(f"buffer place {side}", inside, "in the band between the north and south lanes")
+            if len(pair) == 2:
+                lane_gaps = {
+                    "north lane": band[1] - pair[0][3],
+                    "south lane": pair[1][1] - band[0],
+                }
+                for label, gap in lane_gaps.items():
+                    check.result(f"channel {side} pair to {label}", 0 <= gap <= target["channel_limit"], f"{gap:.1f} um")
     else:
-        check.result("buffer pairs", False, f"{len(macros)} buffer SRAMs")
+        check.result("buffer pairs", False, f"{len(macros)} buffer SRAMs, {len(lanes)} lanes")
 
     # Pin sides: trace ports north in core order, the rest south
     pins = {name: pin for name, pin in design["pins"].items() if pin[1] is not None}

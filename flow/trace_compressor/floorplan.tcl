@@ -35,35 +35,44 @@ set sram [[ord::get_db] findMaster $sram_master]
 set macro_width [expr {[$sram getWidth] / double($dbu)}]
 set macro_height [expr {[$sram getHeight] / double($dbu)}]
 
-# Size the die from the lanes, the channels and a spine that leaves corridors beside the buffer SRAMs,
-# with channels 2 um under their limit of 40 um. Each corridor and its channel carry about 450 nets past the
-# lowest SRAM (half the SRAMs' data in, a north lane's record and a core's trace port), so the corridors are
-# 130 um wide. Eight rows above the north lanes hold the trace ports' buffers, which would otherwise stand in
-# the channels and send 200 wires along the narrow strip between the lanes and the die edge.
+# Size the die from the lanes, a narrow spine of logic and a band between the north and south lanes that holds the
+# buffer SRAMs. A full-width SRAM in the spine would leave only the two channels beside it for the nets that pass it,
+# about 330 tracks against 500 to 900 nets, so each pair of SRAMs stands at a die edge in the band instead, with its
+# pin channel open towards the spine. The spine carries the trace buses of cores 1 and 2 down to the band, and seven
+# rows above the north lanes hold the trace ports' buffers of cores 0 and 3. Channels between lanes and the spine stay
+# 2 um under their limit of 40 um, and those between a lane and the band are ten rows.
 set channel 38.0
-set corridor 130.0
-set port_band [expr {8 * $row_height}]
-set spine [expr {ceil(($macro_width + 2 * $corridor) / $site_width) * $site_width}]
+set band_channel [expr {10 * $row_height}]
+set spine 250.0
+set pin_channel 100.0
+set port_band [expr {7 * $row_height}]
+set spine [expr {ceil($spine / $site_width) * $site_width}]
+set band [expr {ceil((2 * $band_channel + 2 * $macro_height + $pin_channel) / $row_height) * $row_height}]
 set core_x [expr {ceil(10.0 / $site_width) * $site_width}]
 set core_y [expr {ceil(10.0 / $row_height) * $row_height}]
 set core_width [expr {ceil((2 * $lane_width + 2 * $channel + $spine) / $site_width) * $site_width}]
-set core_height [expr {ceil((2 * $lane_height + $channel + $port_band) / $row_height) * $row_height}]
+set core_height [expr {ceil((2 * $lane_height + $band + $port_band) / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $core_x}]
 set die_height [expr {$core_height + 2 * $core_y}]
-puts [format "top die: %.2f x %.2f um, lanes %.2f x %.2f um, spine %.2f um" \
-    $die_width $die_height $lane_width $lane_height $spine]
+puts [format "top die: %.2f x %.2f um, lanes %.2f x %.2f um, spine %.2f um, band %.2f um" \
+    $die_width $die_height $lane_width $lane_height $spine $band]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]] \
     -site CoreSite
 make_platform_tracks
 set_routing_layers -signal $signal_layers
 
-# Place the lanes two by two either side of the spine, each east edge facing it
+# Place the lanes two by two either side of the spine, each east edge facing it, with the band between north and south
 set west_x $core_x
 set east_x [expr {$core_x + $core_width - $lane_width}]
 set south_y $core_y
-set north_y [expr {$south_y + $lane_height + $channel}]
+set band_y [expr {$south_y + $lane_height}]
+set north_y [expr {$band_y + $band}]
+set top_y [expr {$core_y + $core_height}]
 set spine_x [expr {$west_x + $lane_width + $channel}]
+set spine_end [expr {$spine_x + $spine}]
+set lane0_end [expr {$west_x + $lane_width}]
+set lane3_end [expr {$east_x + $lane_width}]
 foreach lane $lanes {
     regexp {.*(\d)} $lane -> core
     switch $core {
@@ -75,43 +84,37 @@ foreach lane $lanes {
     [$block findInst $lane] setPlacementStatus FIRM
 }
 
-# Stack the buffer SRAMs in the spine's north half as two pairs facing across 100 um pin channels, which hold
-# the data-out registers and carry each pair's buses to the corridors
-set pin_channel 100.0
-set pair_gap 30.0
-set buffer_x [expr {$spine_x + ($spine - $macro_width) / 2}]
-set top_y [expr {$core_y + $core_height}]
-set pair_y [list [expr {$top_y - $macro_height}] \
-    [expr {$top_y - 2 * $macro_height - $pin_channel}] \
-    [expr {$top_y - 3 * $macro_height - $pin_channel - $pair_gap}] \
-    [expr {$top_y - 4 * $macro_height - 2 * $pin_channel - $pair_gap}]]
-set stack_bottom $top_y
-foreach buffer $buffers y $pair_y orientation {R0 MX R0 MX} {
-    set y [expr {$core_y + floor(($y - $core_y) / $row_height) * $row_height}]
-    place_macro -macro_name $buffer -location [list $buffer_x $y] -orientation $orientation
+# Put one pair of buffer SRAMs flush with each side of the core in the band, the upper R0 and the lower MX, so that
+# their pins face a pin channel that opens towards the spine
+set lower_y [expr {$band_y + $band_channel}]
+set upper_y [expr {$north_y - $band_channel - $macro_height}]
+set east_buffer_x [expr {$core_x + $core_width - $macro_width}]
+set places [list [list $west_x $upper_y R0] [list $west_x $lower_y MX] \
+    [list $east_buffer_x $upper_y R0] [list $east_buffer_x $lower_y MX]]
+foreach buffer $buffers place $places {
+    lassign $place x y orientation
+    place_macro -macro_name $buffer -location [list $x $y] -orientation $orientation
     [$block findInst $buffer] setPlacementStatus FIRM
-    set stack_bottom [expr {min($stack_bottom, $y)}]
 }
 
 # Keep rows clear of the macros
 set macro_halo 10.0
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Keep logic out of the channels beside the north lanes and out of the corridors beside the buffer SRAMs, and
-# 40 um below the stack where the corridors open. These areas carry the buses, and routing gives them more of
-# Metal2 than it gives the rows of logic. The blockages are soft, so that the buffers of long wires and ports may
-# still stand there, as in the rows above the north lanes.
-set lane0_end [expr {$west_x + $lane_width}]
-set spine_end [expr {$spine_x + $spine}]
-set buffer_end [expr {$buffer_x + $macro_width}]
-set corridor_end [expr {$stack_bottom - 40.0}]
+# Keep logic out of the channels beside the lanes and out of the rows above the north lanes. These areas carry the
+# lanes' buses and the trace buses, and routing gives them more of Metal2 than it gives the rows of logic. The
+# blockages are soft, so that the buffers of long wires and ports may still stand there.
 set wire_areas [list \
-    $lane0_end $north_y $spine_x $corridor_end \
-    $lane0_end $corridor_end $buffer_x $top_y \
-    $spine_end $north_y $east_x $corridor_end \
-    $buffer_end $corridor_end $east_x $top_y \
+    $lane0_end $south_y $spine_x $band_y \
+    $lane0_end $north_y $spine_x [expr {$north_y + $lane_height}] \
+    $spine_end $south_y $east_x $band_y \
+    $spine_end $north_y $east_x [expr {$north_y + $lane_height}] \
+    $west_x $band_y $spine_x [expr {$band_y + $band_channel}] \
+    $west_x [expr {$north_y - $band_channel}] $spine_x $north_y \
+    $spine_end $band_y $lane3_end [expr {$band_y + $band_channel}] \
+    $spine_end [expr {$north_y - $band_channel}] $lane3_end $north_y \
     $west_x [expr {$north_y + $lane_height}] $lane0_end $top_y \
-    $east_x [expr {$north_y + $lane_height}] [expr {$east_x + $lane_width}] $top_y]
+    $east_x [expr {$north_y + $lane_height}] $lane3_end $top_y]
 foreach {left bottom right top} $wire_areas {
     set blockage [odb::dbBlockage_create $block [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
         [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]]
@@ -121,17 +124,19 @@ foreach {left bottom right top} $wire_areas {
 # Swap the flip-flops for their scan twins
 scan_swap scan_en
 
-# Place the trace ports on the north edge in core order, the rest on the south edge under the spine
+# Place the trace ports on the north edge in core order, those of cores 1 and 2 over the spine, and the rest on the
+# south edge under the spine
+set half [expr {$spine_x + $spine / 2}]
 set trace_regions [list \
-    [expr {$lane0_end - 300.0}] [expr {$lane0_end - 20.0}] \
-    [expr {$lane0_end - 15.0}] [expr {$spine_x + $corridor - 5.0}] \
-    [expr {$spine_end - $corridor + 5.0}] [expr {$spine_end + $channel + 15.0}] \
-    [expr {$east_x + 20.0}] [expr {$east_x + 300.0}]]
+    [expr {$lane0_end - 300.0}] [expr {$lane0_end - 10.0}] \
+    [expr {$spine_x - 20.0}] [expr {$half - 2.0}] \
+    [expr {$half + 2.0}] [expr {$spine_end + 20.0}] \
+    [expr {$east_x + 10.0}] [expr {$east_x + 300.0}]]
 foreach {begin end} $trace_regions core {0 1 2 3} {
     set_io_pin_constraint -pin_names [get_ports trace${core}_*] -region top:$begin-$end
 }
 set_io_pin_constraint -pin_names [get_ports {clk rst_n h* irq scan_* test_mode}] \
-    -region bottom:[expr {$spine_x + 20.0}]-[expr {$spine_end - 20.0}]
+    -region bottom:[expr {$spine_x - 30.0}]-[expr {$spine_end + 30.0}]
 place_pins -hor_layers {Metal3} -ver_layers {Metal2 Metal4} -corner_avoidance 15 -min_distance 2 -min_distance_in_tracks
 
 # Build the grid of Metal1 rails and TopMetal1 stripes in the spine and channels, and TopMetal2 over the whole die

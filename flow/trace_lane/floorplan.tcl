@@ -39,7 +39,8 @@ foreach inst [$block getInsts] {
 # Size the core so that the placed cells fill 56% of what the macros leave
 set utilization 0.56
 set macro_halo 10.0
-set east_column 190.0
+# Make the east column wide and the lane short, which gives the die about 1.6:1 with the SRAM band between the lanes
+set east_column 530.0
 set core_x [expr {ceil(10.0 / $site_width) * $site_width}]
 set core_y [expr {ceil(10.0 / $row_height) * $row_height}]
 set macro_area [expr {3 * $macro_width * $macro_height}]
