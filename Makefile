@@ -182,7 +182,7 @@ clock: lane-clock top-clock
 route: lane-route top-route
 final: lane-final top-final
 
-# Pictures of the placed and routed levels, and congestion maps of their global routes
+# Pictures of the placed and routed levels, and congestion maps drawn from the flow's own global routes
 images: doc/images/trace_lane.png doc/images/trace_compressor.png doc/images/trace_lane_routed.png \
 	doc/images/trace_lane_congestion.png doc/images/trace_compressor_routed.png doc/images/trace_compressor_congestion.png
 doc/images/trace_lane.png: $(LANE)/3_place.odb
@@ -198,20 +198,22 @@ doc/images/trace_lane_routed.png: $(LANE)/6_final.odb
 	PICTURE_DEF=$(LANE)/6_final.def PICTURE_LEFS= PICTURE_FILE=$@ \
 		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/picture.tcl > $(LANE)/logs/picture_routed.log 2>&1
 	pngquant --force --quality=60-85 --output $@ $@
-doc/images/trace_lane_congestion.png: $(LANE)/5_route.odb
-	PICTURE_DEF=$(LANE)/5_1_global.def PICTURE_LEFS= PICTURE_SETUP=flow/trace_lane/setup.tcl PICTURE_FILE=$@ \
-		FLOW_RESULTS=$(LANE) FLOW_REPORTS=$(LANE)/reports QT_QPA_PLATFORM=offscreen \
-		openroad -gui -no_splash flow/common/congestion.tcl > $(LANE)/logs/picture_congestion.log 2>&1
+doc/images/trace_lane_congestion.png: $(LANE)/5_route.odb flow/common/congestion_map.py
+	export GUIDES_SETUP=flow/trace_lane/setup.tcl GUIDES_DB=$(LANE)/5_1_global.odb GUIDES_FILE=$(LANE)/5_1_global.guide; \
+		$(call layout,flow/common/guides.tcl,$(LANE),$(LANE)/reports,$(LANE)/logs/guides.log)
+	$(PYTHON_EXE) flow/common/congestion_map.py --guides $(LANE)/5_1_global.guide --def $(LANE)/5_1_global.def \
+		--setup flow/trace_lane/setup.tcl --lef $(SRAM_LEF) --output $@
 	pngquant --force --quality=60-85 --output $@ $@
 
 doc/images/trace_compressor_routed.png: $(TOP)/6_final.odb
 	PICTURE_DEF=$(TOP)/6_final.def PICTURE_LEFS=$(LANE)/trace_lane.lef PICTURE_FILE=$@ \
 		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/picture.tcl > $(TOP)/logs/picture_routed.log 2>&1
 	pngquant --force --quality=60-85 --output $@ $@
-doc/images/trace_compressor_congestion.png: $(TOP)/5_route.odb
-	PICTURE_DEF=$(TOP)/5_1_global.def PICTURE_LEFS=$(LANE)/trace_lane.lef PICTURE_SETUP=flow/trace_compressor/setup.tcl \
-		PICTURE_FILE=$@ FLOW_RESULTS=$(TOP) FLOW_REPORTS=$(TOP)/reports QT_QPA_PLATFORM=offscreen \
-		openroad -gui -no_splash flow/common/congestion.tcl > $(TOP)/logs/picture_congestion.log 2>&1
+doc/images/trace_compressor_congestion.png: $(TOP)/5_route.odb flow/common/congestion_map.py
+	export GUIDES_SETUP=flow/trace_compressor/setup.tcl GUIDES_DB=$(TOP)/5_1_global.odb GUIDES_FILE=$(TOP)/5_1_global.guide; \
+		$(call layout,flow/common/guides.tcl,$(TOP),$(TOP)/reports,$(TOP)/logs/guides.log)
+	$(PYTHON_EXE) flow/common/congestion_map.py --guides $(TOP)/5_1_global.guide --def $(TOP)/5_1_global.def \
+		--setup flow/trace_compressor/setup.tcl --lef $(LANE)/trace_lane.lef --lef $(SRAM_LEF) --output $@
 	pngquant --force --quality=60-85 --output $@ $@
 
 # Reference model on the project's own cases
