@@ -12,6 +12,10 @@ package trace_bench_pkg;
   localparam int GENERATE_PATTERN   = 2;
   localparam int GENERATE_HITS      = 3;
   localparam int EPOCH_ROUNDS       = 64;
+  localparam int SEGMENT_BITS       = 8192;
+  localparam int POSITION_MASK      = 'h1_FFFF;
+  localparam int FILL_FIRST         = 40;
+  localparam int FILL_RECORDS       = 960;
 
   typedef struct {
     bit        write;
@@ -926,7 +930,21 @@ package trace_bench_pkg;
       longint       drops [4];
       int           sure;
       int           unsure;
+      int           sweep_latency;
+      int           restart_latency;
+      int           plain_latency;
+      int           drop_latency;
+      int           gap_latency;
+      int           restart_limit;
+      int           drop_limit;
+      int           gap_limit;
+      longint       fill_last;
+      longint       free_slot;
+      int           release_delay;
 
+      restart_limit = bound_plusarg("latency_restart_limit", 13);
+      drop_limit = bound_plusarg("latency_long_drop_limit", 38);
+      gap_limit = bound_plusarg("latency_long_gap_limit", 12);
       start_run();
       write_ctrl(4'b0001, 0, 0);
       wait_cycles(20);
@@ -949,9 +967,14 @@ package trace_bench_pkg;
         if (round_lower > lower)
           lower = round_lower;
       end
-      $display("FIGURE latency_cycles %0d", upper);
-      note($sformatf("latency: at least %0d cycles in the slowest round", lower));
-      check(upper <= 12, $sformatf("latency: %0d cycles from trace port to buffer write", upper));
+      note($sformatf("latency: buffer reads bound the slowest round from %0d to %0d cycles", lower, upper));
+      check(upper <= 12, $sformatf("latency: buffer reads give up to %0d cycles from trace port to buffer write", upper));
+
+      // Time records at every bit offset
+      latency_sweep(sweep_latency);
+      $display("FIGURE latency_cycles %0d", sweep_latency);
+      check(sweep_latency >= 0 && sweep_latency <= 12,
+            $sformatf("latency: %0d cycles from trace port to buffer write without contention", sweep_latency));
 
       // End the stream exactly on a word boundary
       // One 85-bit item and n 75-bit items fill the partial word when
@@ -1024,6 +1047,23 @@ package trace_bench_pkg;
                      decoder.same_index_address[0], decoder.same_index_address[1], decoder.same_index_address[2],
                      decoder.same_index_value[0], decoder.same_index_value[1], decoder.same_index_value[2],
                      decoder.same_index_value[3], decoder.same_history_value[1], decoder.same_history_value[2]));
+
+      // Time records behind the lane's own markers
+      latency_behind_restart(restart_latency, plain_latency);
+      latency_behind_drop_marker(drop_latency, fill_last, free_slot, release_delay);
+      gap_marker_release(fill_last, free_slot, release_delay, gap_latency);
+      $display("FIGURE latency_restart_cycles %0d", restart_latency);
+      $display("FIGURE latency_long_drop_cycles %0d", drop_latency);
+      $display("FIGURE latency_long_gap_cycles %0d", gap_latency);
+      check(plain_latency >= 0 && plain_latency <= sweep_latency,
+            $sformatf("latency: first item of a segment took %0d cycles, more than the %0d without contention",
+                      plain_latency, sweep_latency));
+      check(restart_latency >= 0 && restart_latency <= restart_limit,
+            $sformatf("latency: %0d cycles behind a restart marker, expected at most %0d", restart_latency, restart_limit));
+      check(drop_latency >= 0 && drop_latency <= drop_limit,
+            $sformatf("latency: %0d cycles behind a long marker for drops, expected at most %0d", drop_latency, drop_limit));
+      check(gap_latency >= 0 && gap_latency <= gap_limit,
+            $sformatf("latency: %0d cycles behind a long marker for the gap, expected at most %0d", gap_latency, gap_limit));
     endtask
 
     // Probe the buffer once for a new record
@@ -1085,6 +1125,561 @@ package trace_bench_pkg;
       seen = ((results[0].data & mask) == (expected & mask));
       upper = int'(results[0].done_cycle - 2 - (at + 1));
     endtask
+
+    // Poll WR_PTR in consecutive cycles
+    // A register read has no wait state, and WR_PTR moves at the edge of
+    // each buffer write, so a read whose data phase is in cycle d shows every
+    // bit written at edge d or earlier. Positions are stream bits modulo the
+    // 17 bits of the word pointer and the partial bits.
+    longint poll_cycles[$];
+    int     poll_positions[$];
+
+    task poll_write_pointer(int count);
+      bus_op_t     ops[$];
+      bus_result_t results[$];
+      for (int i = 0; i < count; i++)
+        ops.push_back(read_op(WR_PTR));
+      bus_run(ops, results);
+      foreach (results[i]) begin
+        poll_cycles.push_back(results[i].done_cycle);
+        poll_positions.push_back(int'(results[i].data[10:0]) * 64 + int'(results[i].data[21:16]));
+      end
+    endtask
+
+    function void forget_polls();
+      poll_cycles.delete();
+      poll_positions.delete();
+    endfunction
+
+    // Find the edge that wrote a stream bit
+    // Positions are counted from an origin written before the polls began.
+    // The first poll that shows the bit gives the edge, provided that the
+    // poll of the cycle before it did not show it.
+    function longint write_edge(int origin, int end_position, string what);
+      int needed;
+      needed = (end_position - origin) & POSITION_MASK;
+      foreach (poll_positions[i])
+        if (((poll_positions[i] - origin) & POSITION_MASK) >= needed) begin
+          if (i == 0 || poll_cycles[i - 1] != poll_cycles[i] - 1) begin
+            fail($sformatf("%s: no WR_PTR poll in the cycle before bit %0d was written", what, end_position));
+            return -1;
+          end
+          return poll_cycles[i];
+        end
+      fail($sformatf("%s: bit %0d not written while WR_PTR was polled", what, end_position));
+      return -1;
+    endfunction
+
+    // Read the plusarg of an expected bound
+    function int bound_plusarg(string name, int value);
+      int given;
+      if ($value$plusargs({name, "=%d"}, given)) begin
+        note($sformatf("latency: %s set to %0d", name, given));
+        return given;
+      end
+      return value;
+    endfunction
+
+    // Count the bits of an item from its gap and the length of its record
+    function int item_bits(longint gap, int record_bits);
+      if (gap == 2)
+        return 3 + record_bits;
+      if (gap < 16)
+        return 8 + record_bits;
+      if (gap < 256)
+        return 13 + record_bits;
+      return 21 + record_bits;
+    endfunction
+
+    // Read the stream position from WR_PTR
+    task read_position(output int position);
+      bit [31:0] pointer;
+      reg_read(WR_PTR, pointer);
+      position = int'(pointer[10:0]) * 64 + int'(pointer[21:16]);
+    endtask
+
+    // Pad the stream with records of lane 0 up to a bit offset of a word
+    // A first record and n - 1 more of 75 bits two cycles apart move the
+    // stream by 75 n and the first record's extra bits. Since 35 times 75 is
+    // 1 modulo 64, n is 35 times the bits wanted, modulo 64. A drop count
+    // that the first record carries adds a drop marker, so the padding is
+    // repeated once it has been written.
+    task pad_to_offset(int offset, bit [3:0] lanes, string what, output int position);
+      longint first;
+      int     extra;
+      int     count;
+      wait_idle(lanes, 500, what);
+      read_position(position);
+      for (int tries = 0; tries < 3 && position % 64 != offset; tries++) begin
+        first = vif.cycle + 4;
+        extra = item_bits(first - last_planned[0], 72) - 75;
+        count = (35 * ((offset - position - extra) & 63)) & 63;
+        plan_records(0, first, count, 2, GENERATE_BOTH_MISS);
+        wait_until_cycle(last_planned[0] + 1);
+        wait_idle(lanes, 500, what);
+        read_position(position);
+      end
+      check(position % 64 == offset, $sformatf("%s: stream padded to bit %0d of a word, not %0d", what, position % 64,
+                                               offset));
+    endtask
+
+    // Time single records at every bit offset of a word
+    // Each is an 85-bit item presented once in each cycle parity, with lane 0
+    // otherwise idle and the packer empty. From offset 44 on the item spans
+    // three words, and the packer, which writes two a cycle, needs a second
+    // cycle for the last.
+    task latency_sweep(output int most);
+      int     position;
+      int     finish;
+      longint first;
+      int     latency;
+      int     fastest;
+      int     slowest;
+      int     spread_from;
+      string  parity_text [2] = '{"even", "odd"};
+
+      most = -1;
+      for (int parity = 0; parity < 2; parity++) begin
+        fastest = 99;
+        slowest = -1;
+        spread_from = -1;
+        for (int offset = 0; offset < 64; offset++) begin
+          drain_step(1024);
+          pad_to_offset(offset, 4'b0001, "latency", position);
+          first = vif.cycle + 20;
+          if (first % 2 != parity)
+            first++;
+          forget_polls();
+          plan_record(0, first, sources[0].both_miss());
+          poll_write_pointer(int'(first - vif.cycle) + 24);
+          wait_plans_done();
+          wait_idle(4'b0001, 500, "latency");
+          read_position(finish);
+          check(((finish - position) & POSITION_MASK) == 85,
+                $sformatf("latency: record at bit %0d of a word is %0d bits long, not 85", offset,
+                          (finish - position) & POSITION_MASK));
+          latency = int'(write_edge(position, finish, "latency") - (first + 1));
+          if (latency < fastest)
+            fastest = latency;
+          if (latency > slowest) begin
+            slowest = latency;
+            spread_from = offset;
+          end
+        end
+        note($sformatf("latency: records presented in %s cycles take %0d to %0d cycles, the slowest first at bit %0d of a word",
+                       parity_text[parity], fastest, slowest, spread_from));
+        if (slowest > most)
+          most = slowest;
+      end
+    endtask
+
+    // Bring the stream to the start of a new segment
+    // Lane 0 sends a burst while the segment has room and then single
+    // records, until the next item is the first to start in a new segment.
+    // No earlier item may start there, or the pulse comes early.
+    int segment_item_start;
+
+    task approach_segment(output int position);
+      int left;
+      forever begin
+        wait_idle(4'b0001, 2000, "latency restart");
+        read_position(position);
+        if (position / SEGMENT_BITS != segment_item_start / SEGMENT_BITS)
+          return;
+        left = SEGMENT_BITS - position % SEGMENT_BITS;
+        if (left > 600)
+          plan_records(0, vif.cycle + 4, (left - 300) / 75, 2, GENERATE_BOTH_MISS);
+        else
+          plan_record(0, vif.cycle + 4, sources[0].both_miss());
+        segment_item_start = position;
+        wait_plans_done();
+      end
+    endtask
+
+    // Send the first item of a segment and a record behind it
+    // The first record (Y) starts the segment, and the second (Z), if
+    // planned, is placed around the lane_restart pulse that Y causes. The
+    // words from Y on are decoded on their own, since the restart marker
+    // syncs lane 0. Without Z the restart is written on its own in the slot
+    // of the pulse and carries the next cycle.
+    task restart_probe(input longint first, input sent_record_t first_record, input longint second, input int start,
+                       output longint pulse, output int first_latency, output int second_latency, output bit behind,
+                       output bit spread);
+      bit [31:0]     pointer;
+      int            finish;
+      int            first_word;
+      int            count;
+      bit [63:0]     words[$];
+      stream_decoder local_decoder;
+      int            first_item;
+      int            restart_item;
+      int            second_item;
+      item_t         item;
+
+      forget_polls();
+      plan_record(0, first, first_record);
+      if (second >= 0)
+        plan_record(0, second, sources[0].both_miss());
+      poll_write_pointer(int'((second >= 0 ? second : first) - vif.cycle) + 40);
+      wait_plans_done();
+      wait_idle(4'b0001, 500, "latency restart");
+      reg_read(WR_PTR, pointer);
+      finish = int'(pointer[10:0]) * 64 + int'(pointer[21:16]);
+      segment_item_start = finish;
+      first_word = start / 64;
+      count = int'((pointer[10:0] - 11'(first_word)) & 11'h7FF) + (pointer[21:16] != 0 ? 1 : 0);
+      read_words(first_word, count, words);
+      local_decoder = new();
+      for (int lane = 0; lane < 4; lane++)
+        local_decoder.logs[lane] = logs[lane];
+      local_decoder.decode(words, start % 64, longint'(start % 64) + longint'((finish - start) & POSITION_MASK));
+
+      // Sort the items of lane 0
+      first_item = -1;
+      restart_item = -1;
+      second_item = -1;
+      foreach (local_decoder.items[i]) begin
+        item = local_decoder.items[i];
+        check(item.lane == 0, $sformatf("latency restart: item of lane %0d behind the first item of a segment", item.lane));
+        if (item.kind == ITEM_RESTART && restart_item < 0)
+          restart_item = i;
+        else if (item.kind == ITEM_DATA && first_item < 0)
+          first_item = i;
+        else if (item.kind == ITEM_DATA && second_item < 0)
+          second_item = i;
+        else
+          fail($sformatf("latency restart: unexpected item of kind %0d at bit %0d", item.kind, item.start));
+      end
+      pulse = -1;
+      first_latency = -1;
+      second_latency = -1;
+      behind = 0;
+      spread = 0;
+      if (first_item != 0 || restart_item < 0 || (second >= 0) != (second_item >= 0)) begin
+        fail($sformatf("latency restart: items %0d, %0d and %0d for the first item of a segment, its restart and a record",
+                       first_item, restart_item, second_item));
+        return;
+      end
+
+      // Time both records
+      item = local_decoder.items[first_item];
+      first_latency = int'(write_edge(start, (first_word * 64 + int'(item.start) + item.length) & POSITION_MASK,
+                                      "latency restart") - (first + 1));
+      pulse = local_decoder.items[restart_item].cycle - 1;
+      if (second < 0)
+        return;
+      item = local_decoder.items[second_item];
+      behind = second_item > restart_item;
+      check(!behind || item.cycle == second,
+            $sformatf("latency restart: record behind the restart decodes at %0d, presented at %0d", item.cycle, second));
+      if (behind && local_decoder.items[restart_item].cycle == second)
+        pulse = second;
+      spread = (item.start % 64) + item.length > 128;
+      second_latency = int'(write_edge(start, (first_word * 64 + int'(item.start) + item.length) & POSITION_MASK,
+                                       "latency restart") - (second + 1));
+    endtask
+
+    // Measure records behind a resync restart
+    // Lane 0 traces alone in wrap mode. For each parity of Y's cycle, a
+    // first probe finds the pulse from Y alone. Then Z is presented from
+    // one cycle before the pulse, where it goes ahead of the restart, to
+    // four cycles after it. In the pulse's cycle Z carries the restart, and
+    // later it follows a restart marker written on its own. For Z behind the
+    // restart, Y's gap and value are chosen so that Z spans three words, and
+    // each of these cases is repeated until it does.
+    task latency_behind_restart(output int most, output int plain_most);
+      int           position;
+      longint       first;
+      longint       pulse;
+      int           pulse_offset;
+      int           first_latency;
+      int           second_latency;
+      bit           behind;
+      bit           spread;
+      bit           spread_seen;
+      int           tries;
+      int           second_bits;
+      longint       candidate;
+      string        place;
+      string        spread_text;
+      sent_record_t first_record;
+
+      start_run();
+      write_ctrl(4'b0001, 0, 1);
+      wait_cycles(20);
+      segment_item_start = 0;
+      most = -1;
+      plain_most = -1;
+      for (int parity = 0; parity < 2; parity++) begin
+        pulse_offset = 0;
+        for (int step = -2; step <= 4; step++) begin
+          tries = 0;
+          spread_seen = 0;
+          do begin
+            approach_segment(position);
+            first = vif.cycle + 6;
+            if (first % 2 != parity)
+              first++;
+            first_record = sources[0].both_miss();
+
+            // Choose Y so that Z, behind the 52-bit restart marker, spans three words
+            // Z has gap 0 in the pulse's slot and the slot after it, and
+            // then its cycles from the restart's time.
+            second_bits = item_bits(step < 2 ? 0 : step - 1, 72);
+            if (step >= 0)
+              for (int shape = 0; shape < 4; shape++) begin
+                candidate = shape < 2 ? first : first + 256;
+                if ((position + item_bits(candidate - last_planned[0], shape % 2 ? 38 : 72) + 52) % 64 + second_bits > 128) begin
+                  first = candidate;
+                  first_record = sources[0].address_miss(shape % 2);
+                  break;
+                end
+              end
+            restart_probe(first, first_record, step < -1 ? -1 : first + pulse_offset + step, position, pulse,
+                          first_latency, second_latency, behind, spread);
+            tries++;
+            if (first_latency > plain_most)
+              plain_most = first_latency;
+            if (step < -1)
+              break;
+            place = behind ? "behind" : "ahead of";
+            check(behind == (step >= 0), $sformatf("latency restart: record %0d cycles from the pulse is %s the restart",
+                                                   step, place));
+            check(step != 0 || pulse == first + pulse_offset,
+                  "latency restart: record in the cycle of the pulse does not carry the restart");
+            spread_text = spread ? ", over three words" : "";
+            note($sformatf("latency restart: record %0d cycles from the pulse, %s the restart, %0d cycles%s", step,
+                           place, second_latency, spread_text));
+            if (behind && second_latency > most)
+              most = second_latency;
+            spread_seen |= spread;
+          end while (step >= 0 && !spread_seen && tries < 4);
+          if (step < -1) begin
+            pulse_offset = int'(pulse - first);
+            note($sformatf("latency restart: pulse %0d cycles after the first item of a segment, presented in cycle %0d",
+                           pulse_offset, first));
+          end
+          check(step < 0 || spread_seen,
+                $sformatf("latency restart: no record %0d cycles from the pulse spanned three words", step));
+        end
+      end
+      note($sformatf("latency restart: first items of segments took at most %0d cycles", plain_most));
+    endtask
+
+    // Read the whole buffer behind a stall
+    task read_full_buffer(string what);
+      bit [31:0] pointer;
+      bit [31:0] read_word;
+      reg_read(WR_PTR, pointer);
+      reg_read(RD_PTR, read_word);
+      check(((pointer[10:0] - read_word[10:0]) & 11'h7FF) == 1024 && pointer[21:16] == 0,
+            $sformatf("%s: buffer not full, WR_PTR %h and RD_PTR %h", what, pointer, read_word));
+      read_words(stream_pointer, 1024, stream);
+      stream_pointer = (stream_pointer + 1024) % 2048;
+    endtask
+
+    // Free the buffer with an RD_PTR write whose address phase is in a chosen cycle
+    task free_buffer(longint at, string what);
+      bus_op_t     ops[$];
+      bus_result_t results[$];
+      wait_until_cycle(at - 1);
+      ops.push_back(write_op(RD_PTR, 32'(stream_pointer)));
+      bus_run(ops, results);
+      check(results[0].address_cycle == at, $sformatf("%s: RD_PTR written in cycle %0d, planned for %0d", what,
+                                                      results[0].address_cycle, at));
+    endtask
+
+    // Find the first data record of a lane after an item
+    function int next_record(int lane, int after);
+      for (int i = after + 1; i < decoder.items.size(); i++)
+        if (decoder.items[i].lane == lane && decoder.items[i].kind == ITEM_DATA)
+          return i;
+      return -1;
+    endfunction
+
+    // Time a decoded record of the queue-mode stream from the polls
+    function int record_latency(int item_index, longint origin, string what);
+      item_t item;
+      item = decoder.items[item_index];
+      return int'(write_edge(int'(origin & POSITION_MASK), int'((item.start + item.length) & POSITION_MASK), what)
+                  - (item.cycle + 1));
+    endfunction
+
+    // Measure a record behind a long marker for drops
+    // Lane 0 fills the queue-mode buffer with both-miss records of 75 bits
+    // until its FIFO is full, and then drops more than 255 records. Once the
+    // buffer is read and freed, the long marker takes the slot that the FIFO
+    // frees first, and the record offered one cycle later is written behind
+    // it. The run also gives the cycles from the RD_PTR write to that slot,
+    // and lane 0's last record before the stall.
+    task latency_behind_drop_marker(output int latency, output longint fill_last, output longint free_slot,
+                                    output int release_delay);
+      string  what;
+      longint release_cycle;
+      longint origin;
+      int     marker;
+      int     behind;
+      int     found;
+
+      what = "latency long drop marker";
+      start_run();
+      write_ctrl(4'b0001, 0, 0);
+      plan_records(0, FILL_FIRST, FILL_RECORDS, 2, GENERATE_BOTH_MISS);
+      plan_records(0, FILL_FIRST + 2 * FILL_RECORDS, 300, 1, GENERATE_BOTH_MISS);
+      wait_plans_done();
+      wait_cycles(20);
+      read_full_buffer(what);
+      origin = longint'(stream.size()) * 64;
+      release_cycle = vif.cycle + 20;
+      plan_records(0, release_cycle - 4, 90, 1, GENERATE_BOTH_MISS);
+      forget_polls();
+      free_buffer(release_cycle, what);
+      poll_write_pointer(160);
+      finish_stream(4'b0001, what);
+      decode_stream(what);
+      check_drops(4'b0001, what);
+
+      // Find the marker and the record behind it
+      latency = -1;
+      fill_last = -1;
+      free_slot = -1;
+      release_delay = 0;
+      marker = -1;
+      found = 0;
+      foreach (decoder.items[i])
+        if (decoder.items[i].lane == 0 && decoder.items[i].kind == ITEM_LONG && decoder.items[i].count > 255) begin
+          marker = i;
+          found++;
+        end
+      check(found == 1, $sformatf("%s: %0d long markers with more than 255 drops", what, found));
+      if (found != 1)
+        return;
+      for (int i = marker - 1; i >= 0 && fill_last < 0; i--)
+        if (decoder.items[i].lane == 0 && decoder.items[i].kind == ITEM_DATA)
+          fill_last = decoder.items[i].cycle;
+      free_slot = decoder.items[marker].cycle - 1;
+      release_delay = int'(free_slot - release_cycle);
+      behind = next_record(0, marker);
+      note($sformatf("%s: last record before the stall at %0d, marker of %0d drops in the slot of %0d, RD_PTR written in %0d",
+                     what, fill_last, decoder.items[marker].count, free_slot, release_cycle));
+      check(!logs[0].records[logs[0].position[free_slot]].decoded,
+            $sformatf("%s: record offered in the marker's slot %0d was written", what, free_slot));
+      check(behind >= 0, $sformatf("%s: no record behind the marker", what));
+      if (behind >= 0) begin
+        latency = record_latency(behind, origin, what);
+        note($sformatf("%s: record at %0d behind the marker, %0d cycles", what, decoder.items[behind].cycle, latency));
+      end
+    endtask
+
+    // Release a stall onto a waiting gap marker and time records behind gap markers
+    // The fill of lane 0 is repeated from reset up to its last record, which
+    // is placed so that the slot freed first after the release comes exactly
+    // 65,535 cycles later. The long marker for the gap has then waited a
+    // cycle for it, takes it, and the record offered in that slot must be
+    // dropped and counted in the marker, whose gap is 65,536. Lanes 1 to 3
+    // are enabled behind the full buffer and each send a record, so that
+    // their long markers for the gap come after the release, each with a
+    // record one to three cycles behind it. Lane 0 pads the stream ahead of
+    // each of these 89-bit markers to bit 38 of a word, so that the record
+    // behind it starts at bit 63 and spans three words.
+    task gap_marker_release(input longint fill_last, input longint free_slot, input int release_delay,
+                            output int latency);
+      string  what;
+      longint last;
+      longint freed;
+      longint release_cycle;
+      longint origin;
+      longint lane_last [4];
+      longint behind [4];
+      int     shift;
+      int     marker;
+      int     record;
+      int     lane_latency;
+      int     position;
+
+      what = "latency long gap marker";
+      if (!$value$plusargs("last_record_shift=%d", shift))
+        shift = 0;
+      last = fill_last + ((fill_last + 65535 - free_slot) % 2 != 0 ? 1 : 0);
+      freed = last + 65535;
+      release_cycle = freed - release_delay;
+      last += shift;
+      note($sformatf("%s: lane 0's last record at %0d, RD_PTR written in %0d to free a slot at %0d", what, last,
+                     release_cycle, freed));
+
+      start_run();
+      write_ctrl(4'b0001, 0, 0);
+      plan_records(0, FILL_FIRST, int'(fill_last - FILL_FIRST) / 2, 2, GENERATE_BOTH_MISS);
+      plan_record(0, last, sources[0].both_miss());
+      plan_records(0, freed - 2, 5, 1, GENERATE_BOTH_MISS);
+      wait_until_cycle(last + 50);
+      write_ctrl(4'b1111, 0, 0);
+      for (int lane = 1; lane < 4; lane++) begin
+        lane_last[lane] = last + 1000 + 800 * lane;
+        behind[lane] = lane_last[lane] + 65534 + lane;
+        plan_record(lane, lane_last[lane], sources[lane].both_miss());
+        plan_record(lane, behind[lane], sources[lane].both_miss());
+      end
+      wait_until_cycle(lane_last[3] + 20);
+      read_full_buffer(what);
+      origin = longint'(stream.size()) * 64;
+      forget_polls();
+      free_buffer(release_cycle, what);
+      for (int lane = 1; lane < 4; lane++) begin
+        wait_until_cycle(lane_last[lane] + 65534 - 600);
+        pad_to_offset(38, 4'b1111, what, position);
+        wait_until_cycle(behind[lane] - 4);
+        poll_write_pointer(50);
+      end
+      finish_stream(4'b1111, what);
+      decode_stream(what);
+      check_drops(4'b1111, what);
+
+      // Check lane 0's marker and the record offered in its slot
+      marker = -1;
+      foreach (decoder.items[i])
+        if (decoder.items[i].lane == 0 && decoder.items[i].kind == ITEM_LONG) begin
+          note($sformatf("%s: lane 0 long marker with gap %0d and %0d drops at trace time %0d", what,
+                         decoder.items[i].gap, decoder.items[i].count, decoder.items[i].cycle));
+          if (decoder.items[i].gap == 65536)
+            marker = i;
+        end
+      check(logs[0].records[logs[0].position[last]].decoded, $sformatf("%s: lane 0's record at %0d lost", what, last));
+      check(!logs[0].records[logs[0].position[freed]].decoded,
+            $sformatf("%s: lane 0 wrote the record offered at %0d, %0d cycles after its last entry, in the first slot freed after the stall",
+                      what, freed, freed - last));
+      check(marker >= 0, $sformatf("%s: lane 0 has no long marker of gap 65536, so its slot at %0d was not the first after the stall",
+                                   what, freed));
+      if (marker >= 0) begin
+        record = next_record(0, marker);
+        check(decoder.items[marker].count == 3, $sformatf("%s: lane 0's marker counts %0d drops, expected 3", what,
+                                                           decoder.items[marker].count));
+        check(record >= 0 && decoder.items[record].cycle > freed,
+              $sformatf("%s: lane 0 has no record behind its marker", what));
+      end
+
+      // Time the records behind the markers of lanes 1 to 3
+      latency = -1;
+      for (int lane = 1; lane < 4; lane++) begin
+        marker = -1;
+        foreach (decoder.items[i])
+          if (decoder.items[i].lane == lane && decoder.items[i].kind == ITEM_LONG)
+            marker = i;
+        record = marker >= 0 ? next_record(lane, marker) : -1;
+        if (marker < 0 || record < 0 || decoder.items[marker].gap != 65535 || decoder.items[marker].count != 0
+            || decoder.items[record].cycle != behind[lane]) begin
+          fail($sformatf("%s: lane %0d has no record at %0d behind a long marker of gap 65535", what, lane,
+                         behind[lane]));
+          continue;
+        end
+        lane_latency = record_latency(record, origin, what);
+        note($sformatf("%s: lane %0d record %0d cycles behind its marker, %0d cycles", what, lane, lane,
+                       lane_latency));
+        if (lane_latency > latency)
+          latency = lane_latency;
+      end
+    endtask
+
 
     // Run BIST
     task run_bist_test();
@@ -2437,7 +3032,7 @@ package trace_bench_pkg;
     task run(string name);
       case (name)
         "workload":   begin watchdog_cycles = 100000; run_workload(); end
-        "latency":    begin watchdog_cycles = 40000;  run_latency(); end
+        "latency":    begin watchdog_cycles = 160000; run_latency(); end
         "bist":       begin watchdog_cycles = 30000;  run_bist_test(); end
         "bist_fault": begin watchdog_cycles = 30000;  run_bist_fault(); end
         "reset":      begin watchdog_cycles = 30000;  run_reset(); end
