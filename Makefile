@@ -29,7 +29,7 @@ stream = $(PYTHON_EXE) flow/common/stream.py --def $(1) --tech $(KIT)/sg13g2.lyt
 # Parameters of the lane for a trial synthesis, such as FIFO_DEPTH=12
 LANE_PARAMETERS ?=
 
-.PHONY: model bench bench-trace_lane bench-trace_compressor test ci ci-flow-bad all synth lane-synth lane-floorplan lane-place lane-timing lane-views lane-clock lane-clock-timing \
+.PHONY: model bench bench-trace_lane bench-trace_compressor bench-latency-bad test ci ci-flow-bad all synth lane-synth lane-floorplan lane-place lane-timing lane-views lane-clock lane-clock-timing \
 	lane-route lane-final lane-final-timing top-synth top-floorplan top-place top-timing top-clock top-clock-timing \
 	top-route top-final top-final-timing \
 	place timing clock route final images clean signoff \
@@ -224,6 +224,27 @@ bench-trace_lane:
 	signoff run signoff/trace_lane.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/trace_lane.bench
 bench-trace_compressor:
 	signoff run signoff/trace_compressor.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/trace_compressor.bench
+
+# Latency run on each bad input in tests/cases, which must fail it with the message that the case names
+LATENCY_BENCH := $(BUILD)/bench-latency
+bench-latency-bad:
+	@mkdir -p $(LATENCY_BENCH); \
+	verilator --binary --timing -Wno-fatal --top-module trace_compressor_tb -f tb/files.f --Mdir $(LATENCY_BENCH) -j 4 \
+		> $(LATENCY_BENCH)/build.log 2>&1 || { tail -20 $(LATENCY_BENCH)/build.log; exit 1; }; \
+	status=0; \
+	for case in tests/cases/latency_*.f; do \
+		name=$$(basename $$case .f); \
+		expected=$$(sed -n 's|^// fails with: ||p' $$case); \
+		echo "bench-latency-bad: $$name"; \
+		$(LATENCY_BENCH)/Vtrace_compressor_tb +test=latency $$(grep -v '^//' $$case) > $(LATENCY_BENCH)/$$name.log 2>&1; \
+		run=$$?; \
+		if [ -n "$$expected" ] && [ $$run -ne 0 ] && grep '^BENCH FAIL' $(LATENCY_BENCH)/$$name.log | grep -qF "$$expected"; then \
+			echo "PASS $$name: $$(grep -m1 '^BENCH FAIL' $(LATENCY_BENCH)/$$name.log)"; \
+		else \
+			echo "FAIL $$name: the latency run exited $$run without '$$expected'"; status=1; \
+		fi; \
+	done; \
+	exit $$status
 
 # Everything that CI runs
 test: model bench ci
