@@ -238,6 +238,8 @@ class Lane:
         self.queue = deque()
         self.enabled = False
         self.reference = None
+        self.reference_marker = False
+        self.long_waited = False
         self.pending_drops = 0
         self.restart_kind = None
         self.accepted = []
@@ -258,6 +260,7 @@ class Lane:
         self.entries.append(entry)
         self.pending_drops = 0
         self.reference = cycle
+        self.reference_marker = entry.kind != 'record'
 
     def slot(self, cycle, record, enable, restart):
         """Decide the one FIFO write of the slot whose trace time is cycle."""
@@ -272,8 +275,20 @@ class Lane:
         free = len(self.fifo) < self.depth
         gap = cycle - self.reference if self.reference is not None else 0
 
+        # Follow the RTL's long marker, due one slot before this model's
+        # The RTL counts a marker's gap from the cycle after its slot, so it
+        # wants a long marker once the marker's gap would reach 65,535. A
+        # marker that could not be written for want of a free slot takes the
+        # next free one, and a record offered there is dropped, unless a
+        # pending restart travels with the record instead.
+        gap_counted = gap - 1 if self.reference_marker else gap
+        long_wanted = (self.pending_drops > DROP_FIELD_LIMIT
+                       or (enable and self.reference is not None and gap_counted >= GAP_LIMIT - 1))
+        long_first = long_wanted and self.long_waited and self.restart_kind is None
+        self.long_waited = long_wanted and not free
+
         # A record written while a resync restart is pending carries the restart
-        if (offered and free and self.restart_kind != 'start'
+        if (offered and free and not long_first and self.restart_kind != 'start'
                 and self.pending_drops <= DROP_FIELD_LIMIT and gap <= GAP_LIMIT):
             carried = self.restart_kind == 'resync'
             entry = Entry('record', cycle, self.pending_drops, gap, record, carried)

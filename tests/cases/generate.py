@@ -422,6 +422,41 @@ def long_stall():
     }
 
 
+def long_marker_waits():
+    # Fill the queue of 12 outputs and the FIFO of 16 behind a stall
+    # Records two cycles apart are issued one an even cycle, so 12 of them
+    # reach the queue and the FIFO holds the rest. The last is offered in an
+    # odd cycle, so that the slot 65,535 cycles later is an issue cycle.
+    records = []
+    for step, cycle in enumerate(range(200, 254, 2)):
+        records.append(row(cycle, 0, 0x00009000, 0x20000000 + 4 * step, step))
+    last = 255
+    records.append(row(last, 0, 0x00009000, 0x20001000, 27))
+
+    # Offer a record in every cycle around the slot that the stall's end frees
+    freed = last + 65535
+    for cycle in range(freed - 2, freed + 3):
+        records.append(row(cycle, 0, 0x00009000, 0x20002000 + 4 * cycle, cycle))
+    accepted = list(range(200, 254, 2)) + [last, freed + 2]
+    expect = [
+        {'check': 'times', 'lane': 0, 'values': accepted},
+        {'check': 'long_markers', 'lane': 0, 'values': [[3, 65535]]},
+        {'check': 'count', 'lane': 0, 'what': 'dropped', 'equals': 4},
+    ]
+    return {
+        'name': 'long_marker_waits',
+        'description': 'A stall holds the FIFO full until it frees a slot exactly 65,535 cycles '
+                       'after the last record. The long marker for the gap has waited a cycle for '
+                       'that slot and takes it, and the record offered there is dropped and '
+                       'counted in the marker.',
+        'cycles': freed + 100,
+        'enable': [[2, 0x1]],
+        'stall': [[100, freed]],
+        'records': records,
+        'expect': expect,
+    }
+
+
 def wrap_window():
     generator = random.Random(23)
     records = []
@@ -483,7 +518,7 @@ def corrupt_truncated():
 def main():
     directory = os.path.dirname(os.path.abspath(__file__))
     makers = [stride_patterns, value_patterns, both_miss, equal_indices, restart,
-              overload_burst, long_gap, drops_over_255, long_stall, wrap_window,
+              overload_burst, long_gap, drops_over_255, long_stall, long_marker_waits, wrap_window,
               corrupt_marker_type, corrupt_truncated]
     for maker in makers:
         write_case(directory, maker())
