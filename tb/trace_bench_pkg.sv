@@ -1509,9 +1509,9 @@ package trace_bench_pkg;
     // Lane 0 fills the queue-mode buffer with both-miss records of 75 bits
     // until its FIFO is full, and then drops more than 255 records. Once the
     // buffer is read and freed, the long marker takes the slot that the FIFO
-    // frees first, and the record offered one cycle later is written behind
-    // it. The run also gives the cycles from the RD_PTR write to that slot,
-    // and lane 0's last record before the stall.
+    // frees first, and the first record written after it is timed. The run
+    // also gives the cycles from the RD_PTR write to that slot, and lane 0's
+    // last record before the stall.
     task latency_behind_drop_marker(output int latency, output longint fill_last, output longint free_slot,
                                     output int release_delay);
       string  what;
