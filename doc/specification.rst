@@ -623,6 +623,96 @@ restart. The march also overwrites every buffer word and keeps both
 pointers, so read every full word before a start. The partly filled word
 is restored by the packer's next write to it.
 
+Latency
+-------
+
+The latency of a record is counted from the edge that samples it at the
+trace port (edge *n* + 1 for a record presented in cycle *n*) to the edge
+that writes the buffer word holding its last bit. Without contention it is
+at most 12 cycles.
+
+A record is without contention when all of the following hold from the
+cycle in which it is presented until its last bit is written:
+
+- Its lane is idle in that cycle and has no drop count, restart or long
+  marker pending, so that the record carries neither a restart nor a drop
+  count and no marker of its own lane goes out ahead of it.
+- No other lane has an output in the merge, and the staging register holds
+  no bits but those of the partly filled word.
+- No AHB-Lite buffer read is waiting or in progress.
+- In queue mode, the buffer has room for the record's words.
+
+The 12 cycles include the cycle that a record can wait for the predictor's
+issue phase, and the second packer cycle that a record needs when its item
+falls into three buffer words, since the packer writes two words a cycle.
+An 85-bit item does so when it starts at bit 44 or later of a word.
+
+Everything else that delays a record is contention:
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - what it does to the record
+   * - older entries, accesses or outputs of its own lane
+     - it waits its turn, one access every two cycles
+   * - a marker of its own lane ahead of it (a restart that it carries or
+       that was written just before it, a long marker, or the drop marker of
+       a record with a drop count)
+     - the marker goes out first, and a restart or long marker first moves
+       to the hold register
+   * - outputs of other lanes in the merge
+     - their items take staging room and buffer words ahead of it
+   * - a staging register without room for its item
+     - the merge waits
+   * - an AHB-Lite read of the buffer SRAM that the packer is writing
+     - the packer yields that SRAM for one cycle
+   * - a full buffer in queue mode
+     - the packer stops, and the record waits in its lane
+
+The latency run of the testbench measures the figures below from
+``WR_PTR``, read in every cycle, and checks each against the bound in the
+last column. They come from ``make bench-trace_compressor`` at commit
+14f4703.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - figure
+     - measured
+     - bound
+   * - without contention, at every bit offset of a word and in both issue
+       phases
+     - ``latency_cycles``
+     - 12
+     - 12
+   * - behind a restart marker of its own lane
+     - ``latency_restart_cycles``
+     - 13
+     - 13
+   * - behind a long marker of its own lane for the gap
+     - ``latency_long_gap_cycles``
+     - 12
+     - 12
+   * - behind a long marker of its own lane for drops
+     - ``latency_long_drop_cycles``
+     - 38
+     - 38
+
+A record that carries a resync restart is issued with its restart marker,
+which must first move to the hold register in a cycle between issue edges.
+A record that reaches the FIFO in an issue cycle, and would otherwise be
+issued at once, therefore waits two cycles and can take 13 cycles, one more
+than the slowest record without contention. One that reaches it between
+issue edges is issued as soon as without contention. A record behind a
+restart marker written on its own took at most 12 cycles. A long marker for
+the gap is written into an empty FIFO, and the record behind it took no
+longer than one without contention. A long marker for drops is written only
+into the slot that the FIFO frees first after a stall, behind
+``FIFO_DEPTH`` - 1 older entries, so the record behind it waits for those as
+well.
+
 Scan
 ----
 
