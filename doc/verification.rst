@@ -76,9 +76,19 @@ checks of the testbench, which build it the same way and run all twelve
 tests. The same file list also runs in the project's simulator, whose
 command line is kept with the other tool commands under Tools.
 
-A run stops itself with ``BENCH FAIL`` when its watchdog expires. The twelve
-runs take 9 to 14 s together in Verilator, of which the drain run takes 3 to
-5 s for its 140,000 idle cycles and the enable run 3 to 4 s for its 128
+The latency run takes the bounds of its figures from the Trace compressor
+specification, section Latency. ``+latency_restart_limit=N``,
+``+latency_long_drop_limit=N`` and ``+latency_long_gap_limit=N`` replace
+them, and ``+last_record_shift=N`` moves lane 0's last record before its
+long stall by *N* cycles. ``make bench-latency-bad`` runs the latency run on
+each such case in ``tests/cases/latency_*.f``, and every one must fail with
+the message that its case names.
+
+A run stops itself with ``BENCH FAIL`` when its watchdog expires. In the
+bench check of ``make bench-trace_compressor`` at commit 14f4703 the twelve
+runs took 15 s together in Verilator, of which the drain run took 4.8 s for
+its 140,000 idle cycles, the latency run 4.5 s for its stall of 65,535
+cycles and its ``WR_PTR`` reads, and the enable run 2.9 s for its 128
 restarts behind bursts.
 
 Runs
@@ -107,11 +117,18 @@ The ID column refers to the rows of the Design review.
        by a record and some written on their own.
      - R1, R2, R11, R18, R20
    * - ``latency``
-     - The latency of single records without contention, a stream that ends
-       exactly on a word boundary (``WR_PTR`` shows no partial bits), then
-       back-to-back accesses with equal table indices and equal
-       difference-table indices that produce every address, value and delta
-       code.
+     - The latency of single records without contention at every bit offset
+       of a word in both issue phases, a stream that ends exactly on a word
+       boundary (``WR_PTR`` shows no partial bits), then back-to-back
+       accesses with equal table indices and equal difference-table indices
+       that produce every address, value and delta code. In wrap mode, the
+       latency of records that carry a resync restart or follow its marker.
+       In queue mode, the latency of a record behind a long marker for more
+       than 255 drops, and of records one to three cycles behind long markers
+       for the gap. Lane 0 is released from a stall so that its FIFO frees a
+       slot exactly 65,535 cycles after its last entry, when its long marker
+       has waited a cycle, and the record offered in that slot must be
+       dropped and counted in the marker.
      -
    * - ``bist``
      - The march started right behind a buffer read, which completes, and
@@ -236,8 +253,19 @@ Figures
        the bursts
    * - ``FIGURE latency_cycles``
      - latency
-     - upper bound on the cycles from the edge that samples a record at the
-       trace port to the buffer write that holds its last bit
+     - cycles from the edge that samples a record at the trace port to the
+       buffer write that holds its last bit, the most without contention
+   * - ``FIGURE latency_restart_cycles``
+     - latency
+     - the same, the most for a record that carries a resync restart or
+       follows its lane's restart marker
+   * - ``FIGURE latency_long_drop_cycles``
+     - latency
+     - the same, for the record behind a long marker for drops
+   * - ``FIGURE latency_long_gap_cycles``
+     - latency
+     - the same, the most for a record one to three cycles behind a long
+       marker for the gap
    * - ``FIGURE bist_cycles``
      - bist
      - ``BIST_CYCLES`` after the march
@@ -303,16 +331,55 @@ mode the stream from reset gives every segment's first item, and a read is
 checked when ``WR_PTR`` was at least two words past the decode segment's
 start, as the Trace compressor interface, *Segments and SYNC*, requires.
 
-The latency run looks for the end of a new record with one buffer read at a
-chosen delay, and repeats with the delay one cycle longer until the record's
-bits in that half-word are there. The record's length is chosen so that the
-half-word holds at least 11 of its bits, since fewer could match the old
-contents by chance. When the read returns the bits in cycle *e*, the write
-happened no later than edge *e* − 2, since the SRAM is read one edge before
-the data is registered for ``hrdata`` and a write at the same edge would not
-be seen. The figure is the largest of these bounds over six rounds. The run
-also prints the lower bound given by the last delay that missed the bits.
-With the current RTL the bounds are 11 and 9 cycles.
+The latency run times records by reading ``WR_PTR`` in every cycle. A
+register read has no wait state, and ``WR_PTR`` moves at the edge of each
+buffer write, so the first read whose data phase in cycle *d* shows a
+record's last bit, after a read in cycle *d* − 1 that does not, gives the
+writing edge *d* exactly. For a record presented in cycle *n* the latency is
+*d* − (*n* + 1). No buffer read is in progress while it is timed.
+
+Without contention, lane 0 sends one 85-bit item at a time, with the lane
+idle and the packer empty. Records two cycles apart first pad the stream to
+the wanted bit offset, and each of the 64 offsets is timed once for a record
+presented in an even cycle and once in an odd one. Records take 11 or 12
+cycles in even cycles and 10 or 11 in odd ones, the higher figure from bit
+44 on. Ahead of this, six rounds look for the end of a new record with one
+buffer read at a chosen delay, repeated with the delay one cycle longer
+until the record's bits are there, so that the bits themselves are seen in
+the SRAM. When such a read returns them in cycle *e*, the write happened no
+later than edge *e* − 2. These rounds give 9 to 11 cycles, and must stay at
+12 or below.
+
+Behind a restart, lane 0 traces alone in wrap mode. The stream is brought to
+a segment start, so that the next record is the first item of the new
+segment and the top pulses ``lane_restart``. A first probe in each cycle
+parity finds the pulse from the time of the restart that this record alone
+causes. Further probes present a second record from one cycle before the
+pulse, where it goes ahead of the restart, to four cycles after it. In the
+pulse's cycle it carries the restart, and later it follows a restart marker
+written on its own. The words from the first record on are decoded on their
+own, since the restart marker syncs the lane. For every case behind the
+restart, the first record's gap and value are chosen so that the second
+spans three buffer words, and a case is repeated until it does.
+
+Behind a long marker for drops, lane 0 fills the queue-mode buffer with
+75-bit records two cycles apart until its FIFO is full, drops more than 255
+records, and the bench then reads the buffer and writes ``RD_PTR`` in a
+chosen cycle. The marker takes the slot that the FIFO frees first, and the
+record behind it is timed. This also gives the cycles from the ``RD_PTR``
+write to that slot and lane 0's last record before the stall. The run is
+then repeated from reset without the drops, with the last record placed in
+the cycle parity of the freed slot and ``RD_PTR`` written 65,535 cycles
+later less those cycles, so that the slot is freed exactly when the long
+marker for the gap has waited a cycle. The top's ports can produce this,
+because a full buffer in queue mode holds the FIFO full for as long as
+``RD_PTR`` stays, and the FIFO then frees its first slot a fixed number of
+cycles after the ``RD_PTR`` write, always in an issue cycle. The marker must have gap 65,536 and
+count the record offered in that slot. Lanes 1 to 3, enabled behind the
+full buffer, each send one record, and their long markers for the gap come
+after the release. Lane 0 pads the stream ahead of each of these 89-bit
+markers to bit 38 of a word, so that the record behind it, one to three
+cycles later, starts at bit 63 and spans three words.
 
 The march overwrites every buffer word. Before the march in the enable run
 the bench reads every full word and the partial word, and when it reads that
@@ -326,8 +393,18 @@ Limits
   (70% for the address, 75% for the value), since the restarts at every
   segment in wrap mode clear the tables. The run requires at least 55% in
   the decoded window.
-* The latency figure is an upper bound. The buffer read that finds the bit
-  may itself have waited for the packer, which adds a cycle to the bound.
+* The latency figures rest on ``WR_PTR`` moving at the edge of each buffer
+  write. The buffer reads of the first six rounds confirm the data itself,
+  but give only an upper bound, since such a read may have waited for the
+  packer.
+* Behind a restart, the pulse always reaches lane 0 in the same issue phase,
+  since the segment's first item comes from lane 0 itself. It is the phase
+  in which carrying the restart costs two cycles. In the other phase the
+  input stage's RTL issues such a record as soon as one without contention,
+  which the bench does not produce.
+* The figures behind long markers rest on three records for the gap and one
+  for drops. The record behind the drop marker also waits for the
+  ``FIFO_DEPTH`` - 1 entries ahead of the marker, which its figure includes.
 * The bench cannot check the order of items from different lanes within a
   cycle, which the specification leaves free.
 * A resync restart that waits at the fall of ``lane_enable`` behind a
