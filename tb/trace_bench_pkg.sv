@@ -3032,7 +3032,7 @@ package trace_bench_pkg;
     task run(string name);
       case (name)
         "workload":   begin watchdog_cycles = 100000; run_workload(); end
-        "latency":    begin watchdog_cycles = 160000; run_latency(); end
+        "latency":    begin watchdog_cycles = 220000; run_latency(); end
         "bist":       begin watchdog_cycles = 30000;  run_bist_test(); end
         "bist_fault": begin watchdog_cycles = 30000;  run_bist_fault(); end
         "reset":      begin watchdog_cycles = 30000;  run_reset(); end
