@@ -296,8 +296,9 @@ A record presented in cycle *n* is sampled at edge *n* + 1. Without
 contention, the top writes the buffer word that holds its last bit at edge
 *n* + 13 or earlier, 12 cycles after sampling. The lane's share is 6 cycles
 to ``rec_valid``, and one more when the record waits for the predictor's
-two-cycle phase. A record that carries a restart can take up to two cycles
-more, because its restart marker is moved to the issue register first.
+two-cycle phase. What counts as contention, and the figures for a record
+behind a marker of its own lane, are given in the Trace compressor
+specification, section Latency.
 
 Lane outputs
 ------------
