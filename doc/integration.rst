@@ -65,14 +65,14 @@ hand-off.
 Layout figures
 --------------
 
-The figures in this table come from the layout and will change with the
-new floorplan. They are written by ``make layout-figures`` from the current
-build and will be replaced from the release run. Every other figure in
-this guide is a requirement or a design choice and holds for any layout.
+The figures in this table come from the routed layout and are written by
+``make layout-figures`` (part of ``make handoff-docs``). The committed table
+comes from the release run named in the README. Every other figure in this
+guide is a requirement or a design choice.
 
 .. Begin of the table that flow/handoff/layout_figures.py writes (make layout-figures). Do not edit it.
 
-.. list-table:: Layout figures of the current build, to be replaced from the release run
+.. list-table:: Layout figures of the routed build
    :header-rows: 1
 
    * - figure

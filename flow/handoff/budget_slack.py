@@ -30,7 +30,9 @@ def run_slack(level, mode, build, out, command, threads):
     log = out / f"{level}_{mode}.log"
     report.unlink(missing_ok=True)
     variables = dict(os.environ, FLOW_RESULTS=str(build / level), FLOW_REPORTS=str(out / "reports" / level),
-                     SLACK_LEVEL=level, SLACK_MODE=mode, SLACK_REPORT=str(report))
+                     SLACK_LEVEL=level, SLACK_MODE=mode, SLACK_REPORT=str(report),
+                     SLACK_SPEF_SLOW=str(build / "signoff" / level / "parasitics" / "slow_1p08V_125C.spef"),
+                     SLACK_SPEF_FAST=str(build / "signoff" / level / "parasitics" / "fast_1p32V_m40C.spef"))
     print(f"budget_slack: timing {level} in {mode}", flush=True)
     finished = subprocess.run(shlex.split(command) + ["flow/handoff/port_slack.tcl", str(log), str(threads)],
                               env=variables, capture_output=True, text=True)
@@ -189,15 +191,16 @@ def section(results, unbudgeted, signoff, commit):
     lines += wrapped(
         "The tables give the worst slack of the paths through each port against its budget, on the final "
         "databases that ``make lane-views top-final`` gives at commit " + commit + ". Each mode's constraints "
-        "were read as the flow reads them, on the flow's extraction of the routed wires, at the slow and the "
-        "fast corner, with the specification's uncertainty and 5% derates. Setup includes recovery, and hold "
+        "were read as the flow reads them, on the sign-off's own extraction of the routed wires at the slow "
+        "and the fast corner (``build/signoff/LEVEL/parasitics``), with the specification's uncertainty and 5% "
+        "derates. Setup includes recovery, and hold "
         "includes removal. The top is timed on the lane's Liberty views, so its trace inputs end at the lanes' "
         "pins. Run ``make budget-slack`` to measure a new layout.")
     lines.append("")
     lines += wrapped(
-        "The sign-off command reports its worst slack over all paths, port paths included, but not by port. "
-        "Its own extraction scales the capacitance by 1.12 at the slow corner and 0.88 at the fast one, so its "
-        "figures can be lower than those in the tables below.")
+        "The sign-off command reports its worst slack over all paths, port paths included, but not by port, "
+        "so the tables time the ports again on its extraction. Its worst figures of the same run stand here "
+        "for comparison.")
     lines += ["", ".. list-table::", "   :header-rows: 1", "", "   * - level", "     - worst setup (ns)",
               "     - worst hold (ns)", "     - run"]
     for level, (setup, hold, source) in signoff.items():

@@ -256,7 +256,7 @@ def figures(build, clock, recorded, recorded_commit, commit):
 
 
 def table_lines(rows):
-    lines = [BEGIN, "", ".. list-table:: Layout figures of the current build, to be replaced from the release run",
+    lines = [BEGIN, "", ".. list-table:: Layout figures of the routed build",
              "   :header-rows: 1", "", "   * - figure", "     - value", "     - run"]
     for row in rows:
         lines.append(f"   * - {row[0]}")

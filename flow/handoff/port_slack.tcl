@@ -4,7 +4,7 @@ source flow/$::env(SLACK_LEVEL)/setup.tcl
 set mode $::env(SLACK_MODE)
 set report $::env(SLACK_REPORT)
 
-# Read the final database at the slow and the fast corner, with the mode's budgets and the extracted wires
+# Read the final database at the slow and the fast corner, with the mode's budgets
 if {[info exists lane_view]} {
     read_platform_corners [list $lane_view]
 } else {
@@ -14,7 +14,10 @@ read_db $results/6_final.odb
 set clock_tree_built 1
 read_sdc constraints/$design/$mode.sdc
 set_platform_rules
-read_spef $results/6_final.spef
+
+# Read the sign-off's own extraction of each corner
+read_spef -corner slow $::env(SLACK_SPEF_SLOW)
+read_spef -corner fast $::env(SLACK_SPEF_FAST)
 
 # Keep the constraints as read, whose delays are the budgets
 write_sdc [file rootname $report].sdc
