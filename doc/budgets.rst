@@ -170,17 +170,16 @@ Measured slack
 
 The tables give the worst slack of the paths through each port against its
 budget, on the final databases that ``make lane-views top-final`` gives at
-commit 18d7044. Each mode's constraints were read as the flow reads them, on
-the flow's extraction of the routed wires, at the slow and the fast corner,
-with the specification's uncertainty and 5% derates. Setup includes recovery,
-and hold includes removal. The top is timed on the lane's Liberty views, so
-its trace inputs end at the lanes' pins. Run ``make budget-slack`` to measure
-a new layout.
+commit 00e0080. Each mode's constraints were read as the flow reads them, on
+the sign-off's own extraction of the routed wires at the slow and the fast
+corner (``build/signoff/LEVEL/parasitics``), with the specification's
+uncertainty and 5% derates. Setup includes recovery, and hold includes
+removal. The top is timed on the lane's Liberty views, so its trace inputs end
+at the lanes' pins. Run ``make budget-slack`` to measure a new layout.
 
 The sign-off command reports its worst slack over all paths, port paths
-included, but not by port. Its own extraction scales the capacitance by 1.12
-at the slow corner and 0.88 at the fast one, so its figures can be lower than
-those in the tables below.
+included, but not by port, so the tables time the ports again on its
+extraction. Its worst figures of the same run stand here for comparison.
 
 .. list-table::
    :header-rows: 1
@@ -190,13 +189,13 @@ those in the tables below.
      - worst hold (ns)
      - run
    * - ``trace_lane``
-     - +0.289
-     - +0.085
-     - ``runs/signoff.csv``, commit 1cb19e9 (Record make signoff from a clean checkout of 333e819: both levels pass)
+     - +0.030
+     - +0.076
+     - the whole sign-off run in ``build/signoff/trace_lane`` (PASS)
    * - ``trace_compressor``
-     - +0.406
-     - +0.119
-     - ``runs/signoff.csv``, commit 1cb19e9 (Record make signoff from a clean checkout of 333e819: both levels pass)
+     - +0.116
+     - +0.071
+     - the whole sign-off run in ``build/signoff/trace_compressor`` (PASS)
 
 Lane ports
 ~~~~~~~~~~
@@ -215,211 +214,211 @@ Lane ports
    * - ``bist_addr``
      - in
      - 4
-     - +2.254
-     - +0.117
+     - +1.886
+     - +0.131
      - 12
-     - +26.736
-     - +0.117
+     - +26.368
+     - +0.131
    * - ``bist_clear``
      - in
      - 4
-     - +2.202
-     - +0.229
+     - +2.336
+     - +0.118
      - 12
-     - +26.684
-     - +0.229
+     - +26.818
+     - +0.118
    * - ``bist_data``
      - in
      - 4
-     - +2.332
-     - +0.140
+     - +2.083
+     - +0.179
      - 12
-     - +26.814
-     - +0.140
+     - +26.565
+     - +0.179
    * - ``bist_en``
      - in
      - 4
-     - +2.190
-     - +0.234
+     - +2.294
+     - +0.129
      - 12
-     - +26.672
-     - +0.234
+     - +26.776
+     - +0.129
    * - ``bist_men``
      - in
      - 4
-     - +2.191
-     - +0.233
+     - +2.364
+     - +0.137
      - 12
-     - +26.673
-     - +0.233
+     - +26.846
+     - +0.137
    * - ``bist_ren``
      - in
      - 4
-     - +2.520
-     - +0.120
+     - +2.186
+     - +0.169
      - 12
-     - +27.002
-     - +0.120
+     - +26.668
+     - +0.169
    * - ``bist_wen``
      - in
      - 4
-     - +2.438
-     - +0.139
+     - +2.078
+     - +0.197
      - 12
-     - +26.920
-     - +0.139
+     - +26.560
+     - +0.197
    * - ``lane_enable``
      - in
      - 4
-     - +2.398
-     - +0.142
+     - +2.408
+     - +0.129
      - 12
-     - +26.880
-     - +0.142
+     - +26.890
+     - +0.129
    * - ``lane_restart``
      - in
      - 4
-     - +2.346
-     - +0.159
+     - +2.457
+     - +0.121
      - 12
-     - +26.828
-     - +0.159
+     - +26.939
+     - +0.121
    * - ``rec_ready``
      - in
      - 3.5
-     - +1.885
-     - +0.281
+     - +1.933
+     - +0.222
      - 12
-     - +25.867
-     - +0.281
+     - +25.915
+     - +0.222
    * - ``rst_n``
      - in
      - 5
-     - +0.541
-     - +0.108
+     - +0.090
+     - +0.161
      - 12
-     - +26.023
-     - +0.108
+     - +25.572
+     - +0.161
    * - ``scan_in``
      - in
      - 4.5
-     - +1.738
-     - +0.110
+     - +1.305
+     - +0.089
      - 12
-     - +26.720
-     - +0.110
+     - +26.287
+     - +0.089
    * - ``trace_addr``
      - in
      - 5.25
-     - +0.884
-     - +0.111
+     - +0.946
+     - +0.107
      - 12
-     - +26.616
-     - +0.111
+     - +26.678
+     - +0.107
    * - ``trace_data``
      - in
      - 5.25
-     - +0.852
-     - +0.136
+     - +0.967
+     - +0.106
      - 12
-     - +26.584
-     - +0.136
+     - +26.699
+     - +0.106
    * - ``trace_pc``
      - in
      - 5.25
-     - +0.912
-     - +0.230
+     - +0.967
+     - +0.107
      - 12
-     - +26.644
-     - +0.230
+     - +26.699
+     - +0.107
    * - ``trace_size``
      - in
      - 5.25
-     - +1.137
-     - +0.154
+     - +0.980
+     - +0.113
      - 12
-     - +26.869
-     - +0.154
+     - +26.712
+     - +0.113
    * - ``trace_valid``
      - in
      - 5.25
-     - +1.210
-     - +0.127
+     - +1.248
+     - +0.118
      - 12
-     - +26.942
-     - +0.127
+     - +26.980
+     - +0.118
    * - ``trace_write``
      - in
      - 5.25
-     - +0.922
-     - +0.241
+     - +1.226
+     - +0.121
      - 12
-     - +26.654
-     - +0.241
+     - +26.958
+     - +0.121
    * - ``bist_fail``
      - out
      - 4
-     - +2.566
-     - +0.126
+     - +1.964
+     - +0.261
      - 12
-     - +27.048
-     - +0.126
+     - +26.446
+     - +0.261
    * - ``drop_strobe``
      - out
      - 4
-     - +2.477
-     - +0.186
+     - +2.542
+     - +0.149
      - 12
-     - +26.959
-     - +0.186
+     - +27.024
+     - +0.149
    * - ``lane_idle``
      - out
      - 4
-     - +0.776
-     - +0.388
+     - +0.710
+     - +0.351
      - 12
-     - +25.258
-     - +0.388
+     - +25.192
+     - +0.351
    * - ``rec_data``
      - out
      - 3.5
-     - +0.549
-     - +0.177
+     - +0.633
+     - +0.229
      - 12
-     - +24.531
-     - +0.177
+     - +24.616
+     - +0.230
    * - ``rec_delta``
      - out
      - 3.5
-     - +1.071
-     - +0.184
+     - +0.790
+     - +0.241
      - 12
-     - +25.053
-     - +0.184
+     - +24.773
+     - +0.241
    * - ``rec_len``
      - out
      - 3.5
-     - +0.882
-     - +0.190
+     - +0.934
+     - +0.230
      - 12
-     - +24.864
-     - +0.190
+     - +24.916
+     - +0.230
    * - ``rec_valid``
      - out
      - 3.5
-     - +0.458
-     - +0.253
+     - +0.987
+     - +0.272
      - 12
-     - +24.441
-     - +0.253
+     - +24.969
+     - +0.272
    * - ``scan_out``
      - out
      - 4.5
-     - +1.396
-     - +0.161
+     - +1.010
+     - +0.220
      - 12
-     - +26.378
-     - +0.161
+     - +25.992
+     - +0.220
 
 Without a budget: ``clk``, ``scan_en``, ``test_mode``. The clock has none, and
 ``scan_en`` and ``test_mode`` are held by case analysis in every mode.
@@ -441,163 +440,163 @@ Top ports
    * - ``haddr``
      - in
      - 3
-     - +1.199
-     - +0.203
+     - +0.999
+     - +0.209
      - 10
-     - +26.681
-     - +0.203
+     - +26.481
+     - +0.209
    * - ``hready``
      - in
      - 3
-     - +1.426
-     - +0.382
+     - +1.258
+     - +0.430
      - 10
-     - +26.908
-     - +0.382
+     - +26.740
+     - +0.430
    * - ``hsel``
      - in
      - 3
-     - +1.423
-     - +0.382
+     - +1.244
+     - +0.433
      - 10
-     - +26.905
-     - +0.382
+     - +26.726
+     - +0.433
    * - ``hsize``
      - in
      - 3
-     - +2.066
-     - +0.439
+     - +1.402
+     - +0.333
      - 10
-     - +27.548
-     - +0.439
+     - +26.884
+     - +0.333
    * - ``htrans``
      - in
      - 3
-     - +1.446
-     - +0.378
+     - +1.267
+     - +0.428
      - 10
-     - +26.928
-     - +0.378
+     - +26.749
+     - +0.428
    * - ``hwdata``
      - in
      - 3
-     - +1.155
-     - +0.199
+     - +0.923
+     - +0.214
      - 10
-     - +26.637
-     - +0.199
+     - +26.405
+     - +0.214
    * - ``hwrite``
      - in
      - 3
-     - +1.773
-     - +0.276
+     - +1.485
+     - +0.328
      - 10
-     - +27.255
-     - +0.276
+     - +26.967
+     - +0.328
    * - ``rst_n``
      - in
      - 3
-     - +0.582
-     - +0.224
+     - +0.416
+     - +0.142
      - 10
-     - +26.064
-     - +0.224
+     - +25.898
+     - +0.142
    * - ``scan_in``
      - in
      - 3
-     - +2.281
-     - +0.176
+     - +0.991
+     - +0.103
      - 10
-     - +27.763
-     - +0.176
-   * - ``traceN_addr`` (worst ``trace1_addr``)
+     - +26.473
+     - +0.103
+   * - ``traceN_addr`` (worst ``trace2_addr``)
      - in
      - 3.75
-     - +1.065
-     - +0.153
+     - +0.842
+     - +0.182
      - 10
-     - +27.297
-     - +0.153
-   * - ``traceN_data`` (worst ``trace2_data``)
+     - +27.074
+     - +0.182
+   * - ``traceN_data`` (worst ``trace1_data``)
      - in
      - 3.75
-     - +1.137
-     - +0.172
+     - +0.667
+     - +0.169
      - 10
-     - +27.369
-     - +0.172
+     - +26.899
+     - +0.169
    * - ``traceN_pc`` (worst ``trace1_pc``)
      - in
      - 3.75
-     - +1.092
-     - +0.263
+     - +0.761
+     - +0.180
      - 10
-     - +27.324
-     - +0.263
-   * - ``traceN_size`` (worst ``trace1_size``)
+     - +26.993
+     - +0.180
+   * - ``traceN_size`` (worst ``trace2_size``)
      - in
      - 3.75
-     - +1.522
-     - +0.199
+     - +0.731
+     - +0.173
      - 10
-     - +27.754
-     - +0.199
+     - +26.963
+     - +0.173
    * - ``traceN_valid`` (worst ``trace2_valid``)
      - in
      - 3.75
-     - +1.187
-     - +0.166
+     - +1.119
+     - +0.179
      - 10
-     - +27.419
-     - +0.166
-   * - ``traceN_write`` (worst ``trace1_write``)
+     - +27.351
+     - +0.179
+   * - ``traceN_write`` (worst ``trace2_write``)
      - in
      - 3.75
-     - +1.468
-     - +0.281
+     - +0.957
+     - +0.194
      - 10
-     - +27.700
-     - +0.281
+     - +27.189
+     - +0.194
    * - ``hrdata``
      - out
      - 3
-     - +0.741
-     - +0.315
+     - +0.222
+     - +0.377
      - 10
-     - +26.223
-     - +0.315
+     - +25.704
+     - +0.377
    * - ``hreadyout``
      - out
      - 3
-     - +1.136
-     - +0.269
+     - +1.465
+     - +0.538
      - 10
-     - +26.618
-     - +0.269
+     - +26.947
+     - +0.538
    * - ``hresp``
      - out
      - 3
-     - +3.027
-     - +0.217
+     - +2.214
+     - +0.328
      - 10
-     - +28.510
-     - +0.217
+     - +27.696
+     - +0.328
    * - ``irq``
      - out
      - 3
-     - +1.879
-     - +0.665
+     - +1.889
+     - +0.552
      - 10
-     - +27.361
-     - +0.665
+     - +27.371
+     - +0.552
    * - ``scan_out``
      - out
      - 3
-     - +1.581
-     - +0.228
+     - +0.942
+     - +0.236
      - 10
-     - +27.063
-     - +0.228
+     - +26.424
+     - +0.236
 
 Without a budget: ``clk``, ``scan_en``, ``test_mode``. The clock has none, and
 ``scan_en`` and ``test_mode`` are held by case analysis in every mode.

@@ -79,50 +79,50 @@ guide is a requirement or a design choice.
      - value
      - run
    * - die
-     - 3,150.24 x 1,984.50 um, 6.25 mm2, 1.59:1
-     - ``make top-final``, commit cd901d0
+     - 3,036.48 x 1,886.22 um, 5.73 mm2, 1.61:1
+     - ``make top-final``, commit 00e0080
    * - lane (``trace_lane``, four placed)
-     - 1,004.64 x 945.00 um
-     - ``make top-final``, commit cd901d0
+     - 1,344.96 x 710.64 um
+     - ``make top-final``, commit 00e0080
    * - rows inside the die edge
      - west 10.08, east 10.08, south 11.34, north 11.34 um
-     - ``make top-final``, commit cd901d0
+     - ``make top-final``, commit 00e0080
    * - signal pins, north edge
-     - 400 on Metal2, Metal4, 715.68 to 2,435.04 um from the west edge
-     - ``make top-final``, commit cd901d0
+     - 400 on Metal2, Metal4, 1,055.52 to 1,980.00 um from the west edge
+     - ``make top-final``, commit 00e0080
    * - signal pins, south edge
-     - 173 on Metal2, Metal4, 1,072.80 to 2,076.96 um from the west edge
-     - ``make top-final``, commit cd901d0
+     - 173 on Metal2, Metal4, 1,363.68 to 1,672.80 um from the west edge
+     - ``make top-final``, commit 00e0080
    * - signal pins, east edge
      - none
-     - ``make top-final``, commit cd901d0
+     - ``make top-final``, commit 00e0080
    * - signal pins, west edge
      - none
-     - ``make top-final``, commit cd901d0
+     - ``make top-final``, commit 00e0080
    * - supply pin ``VDD``
-     - 52 horizontal TopMetal2 stripes, 2.2 um wide at a 37.8 um pitch, the first centred 40.24 um from the south edge, each from 10.08 to 3,140.16 um from the west edge
-     - ``make top-final``, commit cd901d0
+     - 49 horizontal TopMetal2 stripes, 2.2 um wide at a 37.8 um pitch, the first centred 40.24 um from the south edge, each from 10.08 to 3,026.40 um from the west edge
+     - ``make top-final``, commit 00e0080
    * - supply pin ``VSS``
-     - 52 horizontal TopMetal2 stripes, 2.2 um wide at a 37.8 um pitch, the first centred 21.34 um from the south edge, each from 10.08 to 3,140.16 um from the west edge
-     - ``make top-final``, commit cd901d0
+     - 50 horizontal TopMetal2 stripes, 2.2 um wide at a 37.8 um pitch, the first centred 21.34 um from the south edge, each from 10.08 to 3,026.40 um from the west edge
+     - ``make top-final``, commit 00e0080
    * - layers of the top's signal wires
      - Metal1, Metal2, Metal3, Metal4, Metal5
-     - ``make top-final``, commit cd901d0
+     - ``make top-final``, commit 00e0080
    * - layers of the top's supply grid
      - Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1, TopMetal2
-     - ``make top-final``, commit cd901d0
+     - ``make top-final``, commit 00e0080
    * - clock arrival at the top's registers, slow corner
-     - mean 1.856 ns, 1.766 to 1.963 ns over 2537 registers
-     - ``make top-final``, commit cd901d0, flow extraction
+     - mean 1.877 ns, 1.791 to 1.953 ns over 2537 registers
+     - ``make top-final``, commit 00e0080, flow extraction
    * - clock arrival at the top's registers, fast corner
-     - mean 0.808 ns, 0.777 to 0.843 ns over 2537 registers
-     - ``make top-final``, commit cd901d0, flow extraction
+     - mean 0.813 ns, 0.775 to 0.844 ns over 2537 registers
+     - ``make top-final``, commit 00e0080, flow extraction
    * - power, one lane
-     - 22.35 mW
-     - sign-off run recorded in ``runs/signoff.csv`` (commit 1cb19e9), typical corner, testbench workload
+     - 22.91 mW
+     - sign-off run recorded in ``runs/signoff.csv`` (commit 00e0080), typical corner, testbench workload
    * - power, whole block, four lanes included
-     - 116.15 mW
-     - sign-off run recorded in ``runs/signoff.csv`` (commit 1cb19e9), typical corner, testbench workload
+     - 119.74 mW
+     - sign-off run recorded in ``runs/signoff.csv`` (commit 00e0080), typical corner, testbench workload
 
 .. End of the generated table.
 
