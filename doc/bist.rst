@@ -267,7 +267,7 @@ the lanes are already quiet at the start.
        the macros for two cycles
 
 The gate-level run on the routed netlists of both levels (``make
-gate-bist``, in ``make signoff`` at commit 333e819) read ``BIST_CYCLES``
+gate-bist``, in ``make signoff`` at commit 40cde0c) read ``BIST_CYCLES``
 as 2,570, with all 16 flags at 0, against the specification's limit of
 6,000 cycles. Its testbench saw ``done`` 2,572 cycles after the start,
 since it polls ``BIST_STATUS``. On the same routed netlists, rebuilt from

@@ -332,5 +332,4 @@ are left to the chip or were not checked:
 - Power in scan shift and during the BIST march, and dynamic IR drop.
 - The block's own abstract and timing model, which the hand-off does not
   include.
-- The area left open by the design review's R22: the corridors beside the
-  buffer SRAMs leave strips without logic, about 8% of the die.
+- The open items of the release, listed in the release notes.

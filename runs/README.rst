@@ -308,11 +308,64 @@ means the stage did not reach that figure.
      - 8, with free tracks
      - 0 (drc passed)
      - 371,032
+   * - buffer SRAM stacks across a spine without corridors, three
+       arrangements
+     - top
+     - 9da9445
+     - global route
+     - -
+     - -
+     - -
+     - 6,845 to 8,537 edges, thousands of them short of free tracks
+     - -
+     - not kept
+   * - buffer SRAM band between the lanes, spine 250 um, lane east column
+       530 um
+     - top
+     - 9da9445
+     - GDS (flow)
+     - 0.000 (worst +0.317, flow extraction)
+     - 0.000
+     - +0.112
+     - 5, with free tracks
+     - 0
+     - not kept
+   * - the band floorplan, make signoff from a clean checkout
+     - lane
+     - 9da9445
+     - GDS, whole sign-off failed only on the record (moved figures)
+     - 0.000 (worst +0.030)
+     - 0.000
+     - +0.076
+     - 0
+     - 0 (drc passed)
+     - 373,329
+   * - release 1.0, make signoff from a clean checkout of 40cde0c
+     - lane
+     - 9da9445
+     - GDS, whole sign-off PASS
+     - 0.000 (worst +0.030)
+     - 0.000
+     - +0.076
+     - 0
+     - 0 (drc passed)
+     - 373,329
+   * - the same run
+     - top
+     - 9da9445
+     - GDS, whole sign-off PASS
+     - 0.000 (worst +0.116)
+     - 0.000
+     - +0.071
+     - 5, with free tracks
+     - 0 (drc passed)
+     - 375,973
 
 The records are in this folder: `Lane and top placement`_, `Lane clock
 tree`_, `Lane routing`_, `Lane sign-off`_, `Top clock tree and
-routing`_, `Outline`_, `Layout after the third review's fixes`_ and `Whole
-sign-off of both levels`_.
+routing`_, `Outline`_, `Layout after the third review's fixes`_, `Whole
+sign-off of both levels`_, `Top floorplan without corridors`_ and `Release
+1.0`_.
 
 .. _Lane and top placement: placement.rst
 .. _Lane clock tree: lane_clock_tree.rst
@@ -322,3 +375,5 @@ sign-off of both levels`_.
 .. _Outline: outline.rst
 .. _Layout after the third review's fixes: review_fixes.rst
 .. _Whole sign-off of both levels: signoff.rst
+.. _Top floorplan without corridors: top_band.rst
+.. _Release 1.0: release.rst
