@@ -5,9 +5,9 @@ TARGETS_CHECK = python3 verify/targets/check_targets.py
 TARGETS_CASES = tests/cases
 comma := ,
 
-.PHONY: targets targets-bad targets-bad-outline targets-bad-channels targets-bad-corridors targets-bad-margin \
-	targets-good-stack targets-bad-utilization targets-bad-scan targets-bad-clock-lane targets-bad-clock-top \
-	targets-bad-truncated targets-bad-missing
+.PHONY: targets targets-bad targets-bad-outline targets-bad-area targets-bad-channels targets-bad-corridors \
+	targets-bad-margin targets-good-stack targets-bad-utilization targets-bad-scan targets-bad-clock-lane \
+	targets-bad-clock-top targets-bad-truncated targets-bad-missing
 
 # Measure both routed levels against the targets
 targets: lane-final top-final
@@ -36,21 +36,30 @@ targets_good = @mkdir -p $(TARGETS_OUT)/good/$(1); \
 	else echo "FAIL the target check refused $(4) (exit $$status)"; exit 1; fi
 
 # Run the stacked floorplan with the bad cases, so that a check which refuses every layout is caught too
-targets-bad: targets-bad-outline targets-bad-channels targets-bad-corridors targets-bad-margin targets-good-stack \
-	targets-bad-utilization targets-bad-scan targets-bad-clock-lane targets-bad-clock-top targets-bad-truncated \
-	targets-bad-missing
+targets-bad: targets-bad-outline targets-bad-area targets-bad-channels targets-bad-corridors targets-bad-margin \
+	targets-good-stack targets-bad-utilization targets-bad-scan targets-bad-clock-lane targets-bad-clock-top \
+	targets-bad-truncated targets-bad-missing
 
 # The square case has no rows, so the channels are not measured there
+square_outline := area 4,545,936 um2, limit 5,400,000 um2; aspect 1.00:1
 targets-bad-outline:
 	$(call targets_bad,outline,--only outline$(comma)channels --top-def $(TARGETS_CASES)/targets_square_top.def \
-		--lane-lef $(TARGETS_CASES)/targets_lane.lef,'^FAIL outline: .* aspect 1.00:1' \
+		--lane-lef $(TARGETS_CASES)/targets_lane.lef,\
+		'^FAIL outline: .* $(square_outline).*(aspect out of its band)$$' \
 		'^FAIL channels: not measured: no rows',a square die)
+
+# The routed top of release 1.0, trimmed, whose channels pass and whose die is over the area limit of release 1.1
+release_outline := 3036.48 x 1886.22 um, area 5,727,469 um2, limit 5,400,000 um2; aspect 1.61:1
+targets-bad-area:
+	$(call targets_bad,area,--only outline$(comma)channels --top-def $(TARGETS_CASES)/targets_release_top.def \
+		--lane-lef $(TARGETS_CASES)/targets_release_lane.lef,\
+		'^FAIL outline: $(release_outline).*(area over its limit)$$' '^PASS channels: widest 38.4 um',the outline of \
+		release 1.0 at 5.73 mm2)
 
 # Without rows the area open to logic is unknown, so a wide channel must not pass unmeasured
 targets-bad-channels:
-	$(call targets_bad,channels,--only outline$(comma)channels --top-def $(TARGETS_CASES)/targets_wide_channel_top.def \
-		--lane-lef $(TARGETS_CASES)/targets_lane.lef,'^FAIL channels: not measured: no rows' '^PASS outline',a top \
-		without rows)
+	$(call targets_bad,channels,--only channels --top-def $(TARGETS_CASES)/targets_wide_channel_top.def \
+		--lane-lef $(TARGETS_CASES)/targets_lane.lef,'^FAIL channels: not measured: no rows',a top without rows)
 
 # The routed top of commit 333e819, with 130 um corridors beside the buffer SRAMs and the port bands above the
 # north lanes
@@ -61,17 +70,18 @@ targets-bad-corridors:
 		'^  u_lane0 to u_buffer.u_sram3.u_macro: 168.42 um$(comma) no open site between' \
 		'^  u_lane0 to north edge: 44.94 um$(comma) no open site between',the corridors beside the SRAM stack)
 
+# The stacked floorplans are sized for an earlier lane and are over the area limit, so only their channels are judged
 targets-bad-margin:
-	$(call targets_bad,margin,--only outline$(comma)channels --top-def $(TARGETS_CASES)/targets_wide_margin_top.def \
+	$(call targets_bad,margin,--only channels --top-def $(TARGETS_CASES)/targets_wide_margin_top.def \
 		--lane-lef $(TARGETS_CASES)/targets_top_lane.lef,\
-		'^FAIL channels: widest 60.0 um (u_lane1 to logic toward u_lane2)$(comma) limit 40 um' \
-		'^PASS outline',a 60 um blockage beside u_lane1)
+		'^FAIL channels: widest 60.0 um (u_lane1 to logic toward u_lane2)$(comma) limit 40 um',a 60 um blockage beside \
+		u_lane1)
 
 targets-good-stack:
-	$(call targets_good,stack,--only outline$(comma)channels --top-def $(TARGETS_CASES)/targets_stack_top.def \
+	$(call targets_good,stack,--only channels --top-def $(TARGETS_CASES)/targets_stack_top.def \
 		--lane-lef $(TARGETS_CASES)/targets_top_lane.lef,\
-		'^PASS channels: widest 38.4 um' '^  u_buffer.u_sram2.u_macro to u_buffer.u_sram1.u_macro: 24.86 um' \
-		'^PASS outline',SRAMs stacked at the south end and 38 um channels)
+		'^PASS channels: widest 38.4 um' '^  u_buffer.u_sram2.u_macro to u_buffer.u_sram1.u_macro: 24.86 um',SRAMs \
+		stacked at the south end and 38 um channels)
 
 targets-bad-utilization:
 	$(call targets_bad,utilization,--only utilization$(comma)scan_lane --lane-def $(TARGETS_CASES)/targets_dense_lane.def,\

@@ -18,7 +18,8 @@ LEVELS = ("trace_lane", "trace_compressor")
 
 # Targets and their pass bands. The requirement gives the lane's utilization as 56% and the outline as about 1.6:1
 # with no tolerance, so 2 points either way and 1.5 to 1.7 pass. Utilization is judged on the placed lane, after the
-# scan swap and before the clock tree, which is where the floorplan sizes the core for it.
+# scan swap and before the clock tree, which is where the floorplan sizes the core for it. Release 1.1 holds the top's
+# die to 5,400,000 um2, below the 5,850,000 um2 goal of the sign-off limits.
 UTILIZATION = 0.56
 UTILIZATION_BAND = 0.02
 CHANNEL_LIMIT = 40.0
@@ -26,6 +27,7 @@ LANES = 4
 BUFFER_SRAMS = 4
 PORT_EDGE = 2.0
 ASPECT_BAND = (1.5, 1.7)
+TOP_AREA_LIMIT = 5400000.0
 CHAINS = 8
 CHAIN_LIMIT = 500
 CHAIN_FIRST_BIT = {"trace_lane": 0, "trace_compressor": 32}
@@ -533,9 +535,15 @@ def measure_outline(results, layouts, path):
     if width <= 0 or height <= 0:
         results.add(item, False, f"die of {width:.2f} x {height:.2f} um")
         return
+    area = width * height
     aspect = width / height
-    results.add(item, ASPECT_BAND[0] <= aspect <= ASPECT_BAND[1],
-                f"{width:.2f} x {height:.2f} um, aspect {aspect:.2f}:1, target 1.6:1, band {ASPECT_BAND[0]}-{ASPECT_BAND[1]}")
+    small = area <= TOP_AREA_LIMIT
+    shaped = ASPECT_BAND[0] <= aspect <= ASPECT_BAND[1]
+    missed = [what for what, good in (("area over its limit", small), ("aspect out of its band", shaped)) if not good]
+    results.add(item, small and shaped,
+                f"{width:.2f} x {height:.2f} um, area {area:,.0f} um2, limit {TOP_AREA_LIMIT:,.0f} um2; aspect "
+                f"{aspect:.2f}:1, target 1.6:1, band {ASPECT_BAND[0]}-{ASPECT_BAND[1]}" +
+                (f" ({' and '.join(missed)})" if missed else ""))
 
 
 def chain_lengths(design, first_bit):
