@@ -6,8 +6,8 @@ TARGETS_CASES = tests/cases
 comma := ,
 
 .PHONY: targets targets-bad targets-bad-outline targets-bad-area targets-bad-channels targets-bad-corridors \
-	targets-bad-margin targets-good-stack targets-bad-utilization targets-bad-scan targets-bad-clock-lane \
-	targets-bad-clock-top targets-bad-truncated targets-bad-missing
+	targets-bad-margin targets-good-stack targets-good-turned targets-bad-utilization targets-bad-scan \
+	targets-bad-clock-lane targets-bad-clock-top targets-bad-truncated targets-bad-missing
 
 # Measure both routed levels against the targets
 targets: lane-final top-final
@@ -35,10 +35,10 @@ targets_good = @mkdir -p $(TARGETS_OUT)/good/$(1); \
 	if [ $$status -eq 0 ] && [ $$missed -eq 0 ]; then echo "PASS the target check accepted $(4)"; \
 	else echo "FAIL the target check refused $(4) (exit $$status)"; exit 1; fi
 
-# Run the stacked floorplan with the bad cases, so that a check which refuses every layout is caught too
+# Run the good floorplans with the bad cases, so that a check which refuses every layout is caught too
 targets-bad: targets-bad-outline targets-bad-area targets-bad-channels targets-bad-corridors targets-bad-margin \
-	targets-good-stack targets-bad-utilization targets-bad-scan targets-bad-clock-lane targets-bad-clock-top \
-	targets-bad-truncated targets-bad-missing
+	targets-good-stack targets-good-turned targets-bad-utilization targets-bad-scan targets-bad-clock-lane \
+	targets-bad-clock-top targets-bad-truncated targets-bad-missing
 
 # The square case has no rows, so the channels are not measured there
 square_outline := area 4,545,936 um2, limit 5,400,000 um2; aspect 1.00:1
@@ -82,6 +82,15 @@ targets-good-stack:
 		--lane-lef $(TARGETS_CASES)/targets_top_lane.lef,\
 		'^PASS channels: widest 38.4 um' '^  u_buffer.u_sram2.u_macro to u_buffer.u_sram1.u_macro: 24.86 um',SRAMs \
 		stacked at the south end and 38 um channels)
+
+# Every SRAM turned, in two columns in the spine. Taken unturned, the SRAMs would overlap the east lanes.
+targets-good-turned:
+	$(call targets_good,turned,--only outline$(comma)channels \
+		--top-def $(TARGETS_CASES)/targets_turned_top.def --lane-lef $(TARGETS_CASES)/targets_turned_lane.lef,\
+		'^PASS outline: 2921.76 x 1825.74 um' '^PASS channels: widest 38.4 um' \
+		'^  u_buffer.u_sram1.u_macro to u_buffer.u_sram0.u_macro: 22.00 um$(comma) no open site between' \
+		'^  u_buffer.u_sram2.u_macro to logic toward u_buffer.u_sram1.u_macro: 10.46 um' \
+		'^targets: 2 passed$(comma) 0 failed',SRAMs turned in two columns in the spine)
 
 targets-bad-utilization:
 	$(call targets_bad,utilization,--only utilization$(comma)scan_lane --lane-def $(TARGETS_CASES)/targets_dense_lane.def,\

@@ -16,6 +16,10 @@ MACRO = (784480, 118780)
 MARGIN = (10080, 11340)
 HALO = 10000
 
+# A taller and narrower lane of about the same area, for the floorplan with turned SRAMs
+TALL_LANE = (1100160, 869400)
+TURNED = (MACRO[1], MACRO[0])
+
 
 def snap_up(value, step):
     return -(-value // step) * step
@@ -98,13 +102,104 @@ def stack_floorplan(lane1_channel):
     return die, cut_rows(core, objects), components, pins, blockages
 
 
-def write_def(path, notes, die, rows, components, pins, blockages):
+def turned_floorplan():
+    """Taller, narrower lanes without a band between them, the buffer SRAMs turned and standing in the spine as two
+    columns that face each other across a pin channel."""
+    channel = 38000
+    lane_gap = 10 * SITE[1]
+    port_band = 7 * SITE[1]
+    pin_channel = 100000
+    stack_gap = 22000
+    spine = snap_up(624704, SITE[0])
+    core_width = snap_up(2 * TALL_LANE[0] + 2 * channel + spine, SITE[0])
+    core_height = 2 * TALL_LANE[1] + lane_gap + port_band
+    core = (MARGIN[0], MARGIN[1], MARGIN[0] + core_width, MARGIN[1] + core_height)
+    die = (0, 0, core[2] + MARGIN[0], core[3] + MARGIN[1])
+
+    # Place the lanes in the core's corners, ten rows apart, the port rows above the north lanes
+    west, east = core[0], core[2] - TALL_LANE[0]
+    south, north = core[1], core[1] + TALL_LANE[1] + lane_gap
+    lanes = {"u_lane0": (west, north, "N"), "u_lane1": (west, south, "N"),
+             "u_lane2": (east, south, "FN"), "u_lane3": (east, north, "FN")}
+    spine_x = west + TALL_LANE[0] + channel
+    spine_end = east - channel
+
+    # Stand the SRAMs in two columns in the middle of the spine, in each of the four turned orientations
+    columns = 2 * TURNED[0] + pin_channel
+    west_column = core[0] + snap_up(spine_x + (spine_end - spine_x - columns) // 2 - core[0], SITE[0])
+    east_column = west_column + TURNED[0] + pin_channel
+    bottom = core[1] + (core_height - 2 * TURNED[1] - stack_gap) // 2 // SITE[1] * SITE[1]
+    upper = bottom + TURNED[1] + stack_gap
+    buffers = {"u_buffer.u_sram0.u_macro": (west_column, upper, "W"),
+               "u_buffer.u_sram1.u_macro": (west_column, bottom, "FW"),
+               "u_buffer.u_sram2.u_macro": (east_column, bottom, "E"),
+               "u_buffer.u_sram3.u_macro": (east_column, upper, "FE")}
+
+    # Keep logic out of the channels beside the lanes, between the north and south lanes and above the north lanes
+    blockages = [(west + TALL_LANE[0], south, spine_x, south + TALL_LANE[1]),
+                 (west + TALL_LANE[0], north, spine_x, north + TALL_LANE[1]),
+                 (spine_end, south, east, south + TALL_LANE[1]),
+                 (spine_end, north, east, north + TALL_LANE[1]),
+                 (west, south + TALL_LANE[1], spine_x, north),
+                 (spine_end, south + TALL_LANE[1], core[2], north),
+                 (west, north + TALL_LANE[1], west + TALL_LANE[0], core[3]),
+                 (east, north + TALL_LANE[1], core[2], core[3])]
+
+    # Put a few ports on the north edge in core order and on the south edge under the spine
+    pins = []
+    for core_number, x in enumerate((west + 300000, spine_x + 40000, spine_end - 40000, east + 700000)):
+        pins.append((f"trace{core_number}_valid", "INPUT", x, die[3] - 360))
+    for offset, name in ((40000, "clk"), (80000, "hready")):
+        pins.append((name, "INPUT", spine_x + offset, 360))
+
+    # Stand a few cells in the spine west of the SRAMs, and a port buffer in the port rows above u_lane0
+    cell_x = core[0] + snap_up(spine_x + 20000 - core[0], SITE[0])
+    cell_y = core[1] + 100 * SITE[1]
+    cells = [(f"u_merge.entry_q[{bit}]", "sg13g2_sdfrbpq_1", None, cell_x, cell_y + bit * SITE[1]) for bit in range(4)]
+    cells += [("clkbuf_0_clk", "sg13g2_buf_4", "TIMING", cell_x, cell_y + 4 * SITE[1]),
+              ("rebuffer1", "sg13g2_buf_1", "TIMING", cell_x, cell_y + 5 * SITE[1]),
+              ("FILLER_0", "sg13g2_fill_8", "DIST", cell_x, cell_y + 6 * SITE[1]),
+              ("FILLER_1", "sg13g2_fill_8", "DIST", cell_x, cell_y + 7 * SITE[1]),
+              ("input1", "sg13g2_buf_1", "TIMING", west + 300000, core[3] - SITE[1])]
+    nets = [("clk", "( PIN clk ) ( clkbuf_0_clk A )", "CLOCK"),
+            ("clknet_0_clk", "( clkbuf_0_clk X ) " + " ".join(f"( u_merge.entry_q[{bit}] CLK )" for bit in range(4)),
+             "CLOCK"),
+            ("trace0_valid", "( PIN trace0_valid ) ( input1 A )", "SIGNAL"),
+            ("net1", "( input1 X ) ( u_merge.entry_q[0] D )", "SIGNAL"),
+            ("entry_q[0]", "( u_merge.entry_q[0] Q ) ( rebuffer1 A )", "SIGNAL"),
+            ("net2", "( rebuffer1 X ) ( u_merge.entry_q[1] D )", "SIGNAL")]
+
+    objects = [box(x, y, TALL_LANE) for x, y, _ in lanes.values()]
+    objects += [box(x, y, TURNED) for x, y, _ in buffers.values()]
+    components = [(name, "trace_lane", place) for name, place in lanes.items()]
+    components += [(name, SRAM, place) for name, place in buffers.items()]
+    return die, cut_rows(core, objects), components, pins, blockages, cells, nets
+
+
+def open_area(rows, blockages):
+    """Area in um2 of the row sites that no blockage touches."""
+    area = 0
+    for row in rows:
+        _, _, _, x, y, _, _, count, *_ = row.split()
+        left, bottom, count = int(x), int(y), int(count)
+        right, top = left + count * SITE[0], bottom + SITE[1]
+        taken = set()
+        for a, b, c, d in blockages:
+            if b < top and d > bottom and a < right and c > left:
+                taken.update(range(max(0, (a - left) // SITE[0]), min(count, snap_up(c - left, SITE[0]) // SITE[0])))
+        area += (count - len(taken)) * SITE[0] * SITE[1]
+    return area / 1e6
+
+
+def write_def(path, notes, die, rows, components, pins, blockages, cells=(), nets=()):
     lines = [f"# {note}" for note in notes]
     lines += ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN trace_compressor ;",
               "UNITS DISTANCE MICRONS 1000 ;", f"DIEAREA ( {die[0]} {die[1]} ) ( {die[2]} {die[3]} ) ;"]
     lines += rows
-    lines.append(f"COMPONENTS {len(components)} ;")
+    lines.append(f"COMPONENTS {len(components) + len(cells)} ;")
     lines += [f"    - {name} {master} + FIXED ( {x} {y} ) {orient} ;" for name, master, (x, y, orient) in components]
+    lines += [f"    - {name} {master}{f' + SOURCE {source}' if source else ''} + PLACED ( {x} {y} ) N ;"
+              for name, master, source, x, y in cells]
     lines.append("END COMPONENTS")
     lines.append(f"PINS {len(pins)} ;")
     lines += [f"    - {name} + NET {name} + DIRECTION {direction} + USE SIGNAL + PLACED ( {x} {y} ) N ;"
@@ -112,11 +207,16 @@ def write_def(path, notes, die, rows, components, pins, blockages):
     lines.append("END PINS")
     lines.append(f"BLOCKAGES {len(blockages)} ;")
     lines += [f"    - PLACEMENT + SOFT RECT ( {a} {b} ) ( {c} {d} ) ;" for a, b, c, d in blockages]
-    lines += ["END BLOCKAGES", "END DESIGN"]
+    lines.append("END BLOCKAGES")
+    if nets:
+        lines.append(f"NETS {len(nets)} ;")
+        lines += [f"    - {name} {pins} + USE {use} ;" for name, pins, use in nets]
+        lines.append("END NETS")
+    lines.append("END DESIGN")
     with open(path, "w") as out:
         out.write("\n".join(lines) + "\n")
-    print(f"wrote {os.path.relpath(path)}: {len(rows)} rows, {len(components)} components, {len(pins)} ports, "
-          f"{len(blockages)} blockages")
+    print(f"wrote {os.path.relpath(path)}: {len(rows)} rows, {len(components) + len(cells)} components, "
+          f"{len(pins)} ports, {len(blockages)} blockages")
 
 
 def write_lane_lef(path, size=LANE, origin="the routed lane's abstract"):
@@ -230,6 +330,14 @@ def main():
         notes = [f"Generated by {GENERATOR}.",
                  f"Buffer SRAMs stacked at the south end of the spine, {what}."]
         write_def(os.path.join(HERE, name), notes, *stack_floorplan(lane1_channel))
+
+    # Write the floorplan with turned SRAMs and its own lane abstract
+    write_lane_lef(os.path.join(HERE, "targets_turned_lane.lef"), TALL_LANE, "a taller and narrower lane")
+    die, rows, components, pins, blockages, cells, nets = turned_floorplan()
+    notes = [f"Generated by {GENERATOR}.",
+             "Taller lanes ten rows apart, the buffer SRAMs turned (W, FW, E, FE) in two columns in the spine.",
+             f"Rows open to logic: {open_area(rows, blockages):.0f} um2."]
+    write_def(os.path.join(HERE, "targets_turned_top.def"), notes, die, rows, components, pins, blockages, cells, nets)
 
 
 if __name__ == "__main__":

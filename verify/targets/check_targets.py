@@ -39,6 +39,10 @@ SETUP_UNCERTAINTY = 0.225
 FILL = re.compile(r"sg13g2_(fill|decap)_")
 TAP = re.compile(r"tap", re.I)
 REPEATER = re.compile(r"sg13g2_(buf|inv|dlygate)")
+BLOCKS = ("trace_lane", floorplan.SRAM)
+
+# Orientations that DEF defines, and whether each turns a macro by a quarter, so that its width and height swap
+TURNS = {"N": False, "S": False, "FN": False, "FS": False, "W": True, "E": True, "FW": True, "FE": True}
 
 # Port groups of each level. The top's trace ports run straight to the lanes, which register them.
 LANE_GROUPS = ("trace", "record", "record_ready", "control", "status")
@@ -250,13 +254,19 @@ def read_rows(text, units, sites):
     """Rows as rectangles in database units, one per line of sites."""
     rows = []
     pattern = re.compile(r"^ROW\s+(\S+)\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+(\S+)"
-                         r"(?:\s+DO\s+(\d+)\s+BY\s+(\d+)(?:\s+STEP\s+(-?\d+)\s+(-?\d+))?)?", re.M)
-    for match in pattern.finditer(text):
+                         r"(?:\s+DO\s+(\d+)\s+BY\s+(\d+)(?:\s+STEP\s+(-?\d+)\s+(-?\d+))?)?\s*;", re.M)
+    matches = list(pattern.finditer(text))
+    written = len(re.findall(r"^ROW\s", text, re.M))
+    if len(matches) != written:
+        raise ValueError(f"read {len(matches)} of the {written} rows")
+    for match in matches:
         name, site, x, y, orient, across, up, step_x, step_y = match.groups()
         if site not in sites:
             raise ValueError(f"row {name} stands on site {site}, which no LEF defines")
+        if orient not in TURNS:
+            raise ValueError(f"row {name} stands in orientation {orient}, which DEF does not define")
         width, height = (round(size * units) for size in sites[site])
-        if orient in ("W", "E", "FW", "FE"):
+        if TURNS[orient]:
             width, height = height, width
         across, up = int(across or 1), int(up or 1)
         step_x, step_y = int(step_x or width), int(step_y or height)
@@ -337,6 +347,30 @@ def placeable_pieces(rows, blockages):
         if right - start >= site:
             pieces.append((start, bottom, right, top))
     return pieces
+
+
+def placed_box(name, size, x, y, orient, units):
+    """A macro's box in database units, from its size in the abstract and its place and orientation in the DEF."""
+    if orient not in TURNS:
+        raise ValueError(f"{name} stands in orientation {orient}, which DEF does not define")
+    width, height = (round(value * units) for value in size)
+    if TURNS[orient]:
+        width, height = height, width
+    x, y = round(x * units), round(y * units)
+    return (x, y, x + width, y + height)
+
+
+def block_boxes(layouts, design, source):
+    """Boxes of the lanes and SRAMs in a top, by master, each turned as its orientation says."""
+    found = {master: {} for master in BLOCKS}
+    for name, (master, x, y, orient) in design["components"].items():
+        if master not in found:
+            continue
+        if master not in layouts.sizes:
+            where = layouts.lane_lef if master == "trace_lane" else "the kit's LEF"
+            raise ValueError(f"no size of {master} for {name} in {source}, {where} is missing")
+        found[master][name] = placed_box(name, layouts.sizes[master], x, y, orient, design["units"])
+    return found
 
 
 def flip(box):
@@ -428,24 +462,19 @@ def measure_channels(results, layouts, path):
         results.add(item, False, f"not measured: no rows in {path}, so the area open to logic is unknown")
         return
 
-    # Lanes and buffer SRAMs from their masters and the abstracts' sizes
-    boxes = {}
-    kinds = {"trace_lane": [], floorplan.SRAM: []}
-    for master, expected in (("trace_lane", LANES), (floorplan.SRAM, BUFFER_SRAMS)):
+    # Lanes and buffer SRAMs from their masters and the abstracts' sizes, each turned as it is placed
+    for master in BLOCKS:
         if master not in layouts.sizes:
             source = layouts.lane_lef if master == "trace_lane" else "the kit's LEF"
             results.add(item, False, f"not measured: no size of {master}, {source} is missing")
             return
-        width, height = (round(size * units) for size in layouts.sizes[master])
-        for name, (cell, x, y, orient) in design["components"].items():
-            if cell == master:
-                x, y = round(x * units), round(y * units)
-                turned = orient in ("W", "E", "FW", "FE")
-                boxes[name] = (x, y, x + (height if turned else width), y + (width if turned else height))
-                kinds[master].append(name)
-        if len(kinds[master]) != expected:
-            results.add(item, False, f"not measured: {len(kinds[master])} instances of {master}, {expected} expected")
+    found = block_boxes(layouts, design, path)
+    boxes = {}
+    for master, expected in (("trace_lane", LANES), (floorplan.SRAM, BUFFER_SRAMS)):
+        if len(found[master]) != expected:
+            results.add(item, False, f"not measured: {len(found[master])} instances of {master}, {expected} expected")
             return
+        boxes.update(found[master])
 
     blockages, partial = read_placement_blockages(text)
     halos = component_halos(text, boxes)
@@ -468,7 +497,7 @@ def measure_channels(results, layouts, path):
     boxes.update(edges)
 
     # Measure every pair of objects that face each other across a gap
-    names = sorted(kinds["trace_lane"]) + sorted(kinds[floorplan.SRAM]) + list(edges)
+    names = sorted(found["trace_lane"]) + sorted(found[floorplan.SRAM]) + list(edges)
     strips = []
     overlaps = []
     for first_index, first in enumerate(names):
