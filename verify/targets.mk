@@ -56,10 +56,13 @@ targets-bad-area:
 		'^FAIL outline: $(release_outline).*(area over its limit)$$' '^PASS channels: widest 38.4 um',the outline of \
 		release 1.0 at 5.73 mm2)
 
-# Without rows the area open to logic is unknown, so a wide channel must not pass unmeasured
+# Without rows the area open to logic is unknown, so neither a wide channel nor the top's utilization may pass
+# unmeasured
 targets-bad-channels:
-	$(call targets_bad,channels,--only channels --top-def $(TARGETS_CASES)/targets_wide_channel_top.def \
-		--lane-lef $(TARGETS_CASES)/targets_lane.lef,'^FAIL channels: not measured: no rows',a top without rows)
+	$(call targets_bad,channels,--only channels$(comma)utilization_top \
+		--top-def $(TARGETS_CASES)/targets_wide_channel_top.def --lane-lef $(TARGETS_CASES)/targets_lane.lef,\
+		'^FAIL channels: not measured: no rows' \
+		'^FAIL top utilization: not measured: no rows',a top without rows)
 
 # The routed top of commit 333e819, with 130 um corridors beside the buffer SRAMs and the port bands above the
 # north lanes
@@ -83,14 +86,16 @@ targets-good-stack:
 		'^PASS channels: widest 38.4 um' '^  u_buffer.u_sram2.u_macro to u_buffer.u_sram1.u_macro: 24.86 um',SRAMs \
 		stacked at the south end and 38 um channels)
 
-# Every SRAM turned, in two columns in the spine. Taken unturned, the SRAMs would overlap the east lanes.
+# Every SRAM turned, in two columns in the spine. Taken unturned, the SRAMs would overlap the east lanes and leave
+# 626,324 um2 of rows open to logic instead of the 677,649 um2 that the generator counts.
 targets-good-turned:
-	$(call targets_good,turned,--only outline$(comma)channels \
+	$(call targets_good,turned,--only outline$(comma)channels$(comma)utilization_top \
 		--top-def $(TARGETS_CASES)/targets_turned_top.def --lane-lef $(TARGETS_CASES)/targets_turned_lane.lef,\
 		'^PASS outline: 2921.76 x 1825.74 um' '^PASS channels: widest 38.4 um' \
 		'^  u_buffer.u_sram1.u_macro to u_buffer.u_sram0.u_macro: 22.00 um$(comma) no open site between' \
 		'^  u_buffer.u_sram2.u_macro to logic toward u_buffer.u_sram1.u_macro: 10.46 um' \
-		'^targets: 2 passed$(comma) 0 failed',SRAMs turned in two columns in the spine)
+		'^INFO top utilization: .*(1 tree and 2 repair cells); routed cells 283 um2 in 677649 um2 of rows' \
+		'^targets: 2 passed$(comma) 0 failed$(comma) 1 reported',SRAMs turned in two columns in the spine)
 
 targets-bad-utilization:
 	$(call targets_bad,utilization,--only utilization$(comma)scan_lane --lane-def $(TARGETS_CASES)/targets_dense_lane.def,\
@@ -120,5 +125,6 @@ targets-bad-truncated:
 # Folders that do not exist stand for a build that has not run
 targets-bad-missing:
 	$(call targets_bad,missing,--lane $(TARGETS_OUT)/bad/absent/trace_lane --top $(TARGETS_OUT)/bad/absent/trace_compressor,\
-		'^FAIL lane utilization: not measured' '^FAIL outline: not measured' '^FAIL clock trace_lane: not measured' \
-		'^FAIL scan trace_compressor: not measured' '^targets: 0 passed$(comma) 7 failed',a build with no layouts)
+		'^FAIL lane utilization: not measured' '^FAIL top utilization: not measured' '^FAIL outline: not measured' \
+		'^FAIL clock trace_lane: not measured' '^FAIL scan trace_compressor: not measured' \
+		'^targets: 0 passed$(comma) 8 failed$(comma) 0 reported',a build with no layouts)

@@ -13,7 +13,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)
 sys.path.insert(0, os.path.join(ROOT, "flow"))
 import check_floorplan as floorplan  # noqa: E402
 
-ITEMS = ("utilization", "channels", "outline", "clock_lane", "clock_top", "scan_lane", "scan_top")
+ITEMS = ("utilization", "utilization_top", "channels", "outline", "clock_lane", "clock_top", "scan_lane", "scan_top")
 LEVELS = ("trace_lane", "trace_compressor")
 
 # Targets and their pass bands. The requirement gives the lane's utilization as 56% and the outline as about 1.6:1
@@ -58,12 +58,16 @@ class Results:
     def add(self, item, good, detail):
         self.lines.append(f"{'PASS' if good else 'FAIL'} {item}: {detail}")
 
+    def report(self, item, detail):
+        self.lines.append(f"INFO {item}: {detail}")
+
     def summary(self):
         print("summary", flush=True)
         for line in self.lines:
             print(line)
-        failed = sum(line.startswith("FAIL") for line in self.lines)
-        closing = f"targets: {len(self.lines) - failed} passed, {failed} failed"
+        passed, failed, reported = (sum(line.startswith(word) for line in self.lines)
+                                    for word in ("PASS", "FAIL", "INFO"))
+        closing = f"targets: {passed} passed, {failed} failed, {reported} reported"
         print(closing)
         with open(os.path.join(self.out, "summary.txt"), "w") as summary:
             summary.write("\n".join(self.lines + [closing]) + "\n")
@@ -154,27 +158,15 @@ def placed_utilization(layouts, path):
     return area / free
 
 
-def measure_utilization(results, layouts, path, placed_path):
-    item = "lane utilization"
-    progress(f"{item}: {placed_path}, routed {path}")
-    try:
-        placed_share = placed_utilization(layouts, placed_path)
-    except (OSError, ValueError) as error:
-        results.add(item, False, f"not measured: {error}")
-        return
+def sort_cells(layouts, path, need_tree):
+    """Areas and counts of a layout's standard cells as logic, clock tree, repair and fill."""
     design = layouts.design(path)
     sizes = layouts.sizes
-    core = floorplan.core_of(design)
-    if core is None or not design["components"]:
-        results.add(item, False, f"no rows or components in {path}")
-        return
-    macros = floorplan.macros_of(design, sizes, floorplan.SRAM)
     text = layouts.text(path)
     sources = component_sources(text)
     clocks = clock_nets(text)
-    if not clocks:
-        results.add(item, False, f"no clock net in {path}, so the tree cannot be told apart")
-        return
+    if need_tree and not clocks:
+        raise ValueError(f"no clock net in {path}, so the tree cannot be told apart")
 
     # Find the buffers and inverters that drive a clock net
     tree = set()
@@ -187,9 +179,10 @@ def measure_utilization(results, layouts, path, placed_path):
     # Sort every cell into fill, logic, clock tree and repair
     areas = {"logic": 0.0, "clock tree": 0.0, "repair": 0.0, "fill": 0.0}
     counts = dict.fromkeys(areas, 0)
+    kinds = {}
     unknown = set()
     for name, (master, *_rest) in design["components"].items():
-        if master == floorplan.SRAM:
+        if master in BLOCKS:
             continue
         if master not in sizes:
             unknown.add(master)
@@ -205,8 +198,30 @@ def measure_utilization(results, layouts, path, placed_path):
             kind = "logic"
         areas[kind] += width * height
         counts[kind] += 1
+        kinds[name] = kind
     if unknown:
-        results.add(item, False, f"no size for {', '.join(sorted(unknown))}")
+        raise ValueError(f"no size for {', '.join(sorted(unknown))}")
+    return areas, counts, kinds
+
+
+def measure_utilization(results, layouts, path, placed_path):
+    item = "lane utilization"
+    progress(f"{item}: {placed_path}, routed {path}")
+    try:
+        placed_share = placed_utilization(layouts, placed_path)
+    except (OSError, ValueError) as error:
+        results.add(item, False, f"not measured: {error}")
+        return
+    design = layouts.design(path)
+    core = floorplan.core_of(design)
+    if core is None or not design["components"]:
+        results.add(item, False, f"no rows or components in {path}")
+        return
+    macros = floorplan.macros_of(design, layouts.sizes, floorplan.SRAM)
+    try:
+        areas, counts, _kinds = sort_cells(layouts, path, True)
+    except ValueError as error:
+        results.add(item, False, str(error))
         return
     if not macros:
         progress(f"  no {floorplan.SRAM} in the layout")
@@ -371,6 +386,63 @@ def block_boxes(layouts, design, source):
             raise ValueError(f"no size of {master} for {name} in {source}, {where} is missing")
         found[master][name] = placed_box(name, layouts.sizes[master], x, y, orient, design["units"])
     return found
+
+
+def open_rows(layouts, path):
+    """Row sites open to logic: rows less the sites under placement blockages, halos and macros."""
+    design = layouts.design(path)
+    text = layouts.text(path)
+    units = design["units"]
+    rows = read_rows(text, units, read_sites())
+    if not rows:
+        raise ValueError(f"no rows in {path}")
+    boxes = {name: box for found in block_boxes(layouts, design, path).values() for name, box in found.items()}
+    blockages, partial = read_placement_blockages(text)
+    halos = component_halos(text, boxes)
+    pieces = placeable_pieces(rows, blockages + halos + list(boxes.values()))
+    area = sum((piece[2] - piece[0]) * (piece[3] - piece[1]) for piece in pieces) / units ** 2
+    total = sum((row[2] - row[0]) * (row[3] - row[1]) for row in rows) / units ** 2
+    progress(f"  {len(rows)} rows of {total:.0f} um2, {len(blockages)} placement blockages that bar logic, {partial} "
+             f"partial ones that do not, {len(halos)} halos, {len(boxes)} macros: {area:.0f} um2 open to logic")
+    if area <= 0:
+        raise ValueError(f"no row site in {path} is open to logic")
+    return area, [tuple(value / units for value in box) for box in blockages]
+
+
+def top_share(layouts, stage, path, need_tree):
+    """The top's standard cells over the row sites open to them, with and without tree and repair buffers."""
+    progress(f"  {stage}: {path}")
+    design = layouts.design(path)
+    area, blockages = open_rows(layouts, path)
+    areas, counts, kinds = sort_cells(layouts, path, need_tree)
+    for kind in areas:
+        progress(f"  {kind}: {counts[kind]} cells, {areas[kind]:.0f} um2")
+    if not counts["logic"]:
+        raise ValueError(f"no standard cells in {path}")
+
+    # Count the cells that stand under the blockages, which add to the cells but not to the rows
+    under, under_area = 0, 0.0
+    for name, kind in kinds.items():
+        master, x, y, _orient = design["components"][name]
+        if kind != "fill" and any(box[0] <= x < box[2] and box[1] <= y < box[3] for box in blockages):
+            width, height = layouts.sizes[master]
+            under += 1
+            under_area += width * height
+    progress(f"  {under} cells of {under_area:.0f} um2 stand under the placement blockages")
+    cells = areas["logic"] + areas["clock tree"] + areas["repair"]
+    return cells / area, areas["logic"] / area, counts, cells, area
+
+
+def measure_top_utilization(results, layouts, path, placed_path):
+    item = "top utilization"
+    progress(f"{item}: {placed_path}, routed {path}")
+    placed_with, placed_without, placed_counts, _cells, _area = top_share(layouts, "placed", placed_path, False)
+    routed_with, routed_without, counts, cells, area = top_share(layouts, "routed", path, True)
+    results.report(item, f"placed {100 * placed_with:.1f}% with clock-tree and repair buffers, "
+                         f"{100 * placed_without:.1f}% without ({placed_counts['clock tree']} tree and "
+                         f"{placed_counts['repair']} repair cells); routed {100 * routed_with:.1f}% with, "
+                         f"{100 * routed_without:.1f}% without ({counts['clock tree']} tree and {counts['repair']} "
+                         f"repair cells); routed cells {cells:.0f} um2 in {area:.0f} um2 of rows open to logic")
 
 
 def flip(box):
@@ -828,6 +900,7 @@ def main():
     parser.add_argument("--lane-def", help="lane layout, default LANE/6_final.def")
     parser.add_argument("--lane-placed", help="placed lane layout, default LANE/3_place.def, or --lane-def if given")
     parser.add_argument("--top-def", help="top layout, default TOP/6_final.def")
+    parser.add_argument("--top-placed", help="placed top layout, default TOP/3_place.def, or --top-def if given")
     parser.add_argument("--lane-lef", help="lane abstract, default LANE/trace_lane.lef")
     parser.add_argument("--clock-report", action="append", default=[], metavar="LEVEL=FILE",
                         help="read a clock report instead of timing that level")
@@ -852,6 +925,7 @@ def main():
     lane_def = arguments.lane_def or os.path.join(arguments.lane, "6_final.def")
     lane_placed = arguments.lane_placed or arguments.lane_def or os.path.join(arguments.lane, "3_place.def")
     top_def = arguments.top_def or os.path.join(arguments.top, "6_final.def")
+    top_placed = arguments.top_placed or arguments.top_def or os.path.join(arguments.top, "3_place.def")
     lane_lef = arguments.lane_lef or os.path.join(arguments.lane, "trace_lane.lef")
     os.makedirs(arguments.out, exist_ok=True)
     progress(f"targets: lane {lane_def}, top {top_def}, items {', '.join(items)}")
@@ -862,6 +936,8 @@ def main():
     # Layout targets
     layout_items = [
         ("utilization", "lane utilization", lambda: measure_utilization(results, layouts, lane_def, lane_placed)),
+        ("utilization_top", "top utilization",
+         lambda: measure_top_utilization(results, layouts, top_def, top_placed)),
         ("channels", "channels", lambda: measure_channels(results, layouts, top_def)),
         ("outline", "outline", lambda: measure_outline(results, layouts, top_def)),
         ("scan_lane", "scan trace_lane", lambda: measure_scan(results, layouts, "trace_lane", lane_def)),
