@@ -224,7 +224,8 @@ each side in height, rounded up to whole rows.
      - 56%
      - 55.6%
    * - top die
-     - at most 5,850,000 um2
+     - at most 5,850,000 um2 (sign-off limits), and at most 5,400,000 um2
+       from release 1.1 (``targets``)
      - 3,036.48 x 1,886.22 um, 5,727,469 um2
    * - aspect ratio
      - about 1.6

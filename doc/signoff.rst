@@ -68,12 +68,13 @@ Own scripts
        the four lanes and reads the 16 fail flags
      - all 16 macros pass in under 6,000 cycles
    * - ``targets``
-     - lane utilization, channels, outline, scan chains, and clock arrival
-       at the port registers of each level
-     - lane utilization 54 to 58% at placement, channels at most 40 um,
-       aspect ratio 1.5 to 1.7, 8 chains of at most 500 a level, and every
-       port register within the 225 ps setup uncertainty of the mean
-       arrival that the port budgets count from
+     - lane utilization, the top's utilization, channels, outline, scan
+       chains, and clock arrival at the port registers of each level
+     - lane utilization 54 to 58% at placement, channels at most 40 um, a
+       top die of at most 5,400,000 um2 with an aspect ratio of 1.5 to 1.7,
+       8 chains of at most 500 a level, and every port register within the
+       225 ps setup uncertainty of the mean arrival that the port budgets
+       count from. The top's utilization has no limit and is reported.
 
 Each script has a target that runs it on bad inputs (``scan-shift-bad``,
 ``reset-x-bad``, ``flat-timing-bad``, ``gate-bist-bad``, ``targets-bad``),
@@ -84,6 +85,23 @@ from a copy of the routed netlist.
 Utilization is judged on the placed lane, after the scan swap and before
 the clock tree, where the floorplan sizes the core for 56%. The routed
 figure with the clock tree and the repair buffers is printed beside it.
+
+The top's own utilization is printed on a line of its own, marked INFO. It
+is the area of the top's standard cells over the row sites open to them,
+which are the rows less every site that a placement blockage, a halo, a lane
+or an SRAM covers. The rows under the soft blockages of the channels and of
+the port rows therefore do not count, and neither do the rows that the
+floorplan removed around the macros. The cells are sorted as in the lane,
+with fill and tap cells left out, and the figure is given on the placed and
+on the routed top, each with and without the clock-tree and repair buffers.
+The cells that stand under the soft blockages, mostly buffers of ports and
+long wires, count as cells, and their number and area are listed in the
+output. The line fails when the layout is missing, has no rows or no
+standard cells, or does not parse.
+
+The outline item prints the die's size and area with the area limit beside
+the aspect ratio. The limit is the area target of release 1.1, which is
+tighter than the goal that the sign-off limits keep for the top's die.
 
 A channel is a strip of the top in which no standard cell may be placed,
 between two hard objects that face each other: the lanes, the buffer SRAMs
@@ -109,8 +127,15 @@ blockage and a macro end within a site of each other. Every strip is listed
 with its two objects and its width, widest first, in the output and in
 ``channels.txt`` beside the summary, and the result names the widest. A top
 without rows or without placed ports is not measured and fails.
-Besides its bad cases, ``targets-bad`` runs a floorplan with the SRAMs
-stacked at the south end of the spine and 38 um channels, which must pass.
+
+Each lane and SRAM is taken at its DEF orientation, with its width and
+height swapped when it is turned (W, E, FW and FE), so the SRAMs may stand
+turned anywhere in the die. An orientation that DEF does not define fails
+the item. Besides its bad cases, ``targets-bad`` runs two floorplans that
+must pass: one with the SRAMs stacked at the south end of the spine and
+38 um channels, and one with the four SRAMs turned in two columns in the
+spine. The routed top of release 1.0 (commit 40cde0c), trimmed to what the
+check reads, must fail the outline for its area.
 
 What is not checked
 -------------------
