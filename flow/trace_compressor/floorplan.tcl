@@ -40,22 +40,24 @@ set macro_height [expr {[$sram getHeight] / double($dbu)}]
 # about 330 tracks against 500 to 900 nets, so each pair of SRAMs stands at a die edge in the band instead, with its
 # pin channel open towards the spine. The spine carries the trace buses of cores 1 and 2 down to the band, and seven
 # rows above the north lanes hold the trace ports' buffers of cores 0 and 3. Channels between lanes and the spine stay
-# 2 um under their limit of 40 um, and those between a lane and the band are ten rows.
+# 2 um under their limit of 40 um. The strips between a lane and the band are three rows, since only the trace pins
+# of the south lanes and the band's edge cells use them.
 set channel 38.0
-set band_channel [expr {10 * $row_height}]
-set spine 250.0
+set band_channel [expr {3 * $row_height}]
+set spine 159.84
 set pin_channel 100.0
 set port_band [expr {7 * $row_height}]
 set spine [expr {ceil($spine / $site_width) * $site_width}]
 set band [expr {ceil((2 * $band_channel + 2 * $macro_height + $pin_channel) / $row_height) * $row_height}]
-set core_x [expr {ceil(10.0 / $site_width) * $site_width}]
+# The west and east die edges have no ports, so their margins are narrower than the north and south ones
+set core_x [expr {ceil(5.0 / $site_width) * $site_width}]
 set core_y [expr {ceil(10.0 / $row_height) * $row_height}]
 set core_width [expr {ceil((2 * $lane_width + 2 * $channel + $spine) / $site_width) * $site_width}]
 set core_height [expr {ceil((2 * $lane_height + $band + $port_band) / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $core_x}]
 set die_height [expr {$core_height + 2 * $core_y}]
-puts [format "top die: %.2f x %.2f um, lanes %.2f x %.2f um, spine %.2f um, band %.2f um" \
-    $die_width $die_height $lane_width $lane_height $spine $band]
+puts [format "top die: %.2f x %.2f um = %.0f um2, lanes %.2f x %.2f um, spine %.2f um, band %.2f um" \
+    $die_width $die_height [expr {$die_width * $die_height}] $lane_width $lane_height $spine $band]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]] \
     -site CoreSite
@@ -115,6 +117,16 @@ set wire_areas [list \
     $spine_end [expr {$north_y - $band_channel}] $lane3_end $north_y \
     $west_x [expr {$north_y + $lane_height}] $lane0_end $top_y \
     $east_x [expr {$north_y + $lane_height}] $lane3_end $top_y]
+
+# Carry the channels beside the spine ten rows into the band, where the nets of the north and south spine meet the
+# band's rows and would otherwise find only the half of Metal2 that routing leaves over cells
+set mouth [expr {10 * $row_height}]
+lappend wire_areas \
+    $lane0_end [expr {$band_y + $band_channel}] $spine_x [expr {$band_y + $band_channel + $mouth}] \
+    $lane0_end [expr {$north_y - $band_channel - $mouth}] $spine_x [expr {$north_y - $band_channel}] \
+    $spine_end [expr {$band_y + $band_channel}] $east_x [expr {$band_y + $band_channel + $mouth}] \
+    $spine_end [expr {$north_y - $band_channel - $mouth}] $east_x [expr {$north_y - $band_channel}]
+
 foreach {left bottom right top} $wire_areas {
     set blockage [odb::dbBlockage_create $block [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
         [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]]

@@ -9,8 +9,9 @@ check_report $reports/constraints.rpt constraints [list read_sdc $constraints]
 set_platform_rules
 set_routing_layers -signal $signal_layers
 
-# Spread the cells by timing, with the clock tree still ideal
-global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
+# Spread the cells by timing, with the clock tree still ideal. A target density of 0.5, near the top's own utilization,
+# keeps the merge and packer from piling up where the spine meets the band.
+global_placement -timing_driven -density 0.5 -pad_left 1 -pad_right 1
 
 # Stitch the top's own scan chains by location, on scan bits 32 to 39
 scan_stitch 8 32 scan_in scan_out

@@ -21,8 +21,9 @@ set signal_layers Metal1-Metal5
 set grid_layer TopMetal2
 
 # Share of each layer that global routing keeps back, most on the lower layers for the pins of cells and macros.
-# Metal2 keeps a fifth back in the channels and corridors, which hold no cells, and half elsewhere.
-set layer_adjustments {Metal1 0.4 Metal2 0.2 Metal3 0.3 Metal4-Metal5 0.1}
+# Metal2 keeps a fifth back in the channels and corridors, which hold no cells, and half elsewhere. Metal3 keeps
+# less back than in a lane, because the band's rows carry the buffer SRAMs' buses east to west.
+set layer_adjustments {Metal1 0.4 Metal2 0.2 Metal3 0.15 Metal4-Metal5 0.1}
 set cell_area_adjustments {Metal2 0.375}
 
 # Keep the further share back everywhere outside the placement blockages, in bands between their edges
