@@ -31,7 +31,7 @@ LANE_PARAMETERS ?=
 
 .PHONY: model bench bench-trace_lane bench-trace_compressor bench-latency-bad test ci ci-flow-bad all synth lane-synth lane-floorplan lane-place lane-timing lane-views lane-clock lane-clock-timing \
 	lane-route lane-final lane-final-timing top-synth top-floorplan top-place top-timing top-clock top-clock-timing \
-	top-route top-final top-final-timing \
+	top-route top-final top-final-timing top-views \
 	place timing clock route final images clean signoff \
 	ci ci-flow ci-equiv ci-early ci-floorplan ci-floorplan-bad FORCE
 
@@ -174,6 +174,17 @@ top-final-timing: $(TOP)/reports/final_timing_func.rpt $(TOP)/reports/final_timi
 	@grep -h "^mode\|wns\|worst" $^
 $(TOP)/reports/final_timing_%.rpt: $(TOP)/6_final.odb constraints/trace_compressor/%.sdc $(TOP_SDC)
 	$(call time_stage,$<,constraints/trace_compressor/$*.sdc,$@,$(LANE)/trace_lane_slow.lib,1,$(TOP)/6_final.spef)
+
+# Top abstract and timing views for the chip, from the routed top and the lane's view of the same corner, one run a corner
+top-views: $(TOP)/trace_compressor.lef
+$(TOP)/views.stamp: $(TOP)/6_final.odb $(LANE)/trace_lane.lef FORCE
+	$(call stamp,$(TOP)/6_final.def $(TOP)/6_final.spef $(LANE)/trace_lane.lef $(foreach corner,slow typ fast,$(LANE)/trace_lane_$(corner).lib) \
+		flow/trace_compressor/setup.tcl flow/trace_compressor/views.tcl $(FLOW_COMMON) $(TOP_SDC))
+$(TOP)/trace_compressor.lef: $(TOP)/views.stamp
+	for corner in slow typ fast; do \
+		export VIEWS_CORNER=$$corner; \
+		$(call layout,flow/trace_compressor/views.tcl,$(TOP),$(TOP)/reports,$(TOP)/logs/views_$$corner.log); \
+	done
 
 synth: lane-synth top-synth
 place: lane-place top-place

@@ -11,6 +11,8 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Drivers and loads at the die's edge
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# Drivers and loads at the die's edge, without drivers when a timing view is written, since they would enter its arcs
+if {![info exists timing_views]} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
