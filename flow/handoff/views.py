@@ -11,10 +11,11 @@ import sys
 import time
 from pathlib import Path
 
+from view_checks import CORNERS, CheckError, check_level, kit_views
+
 LANE = "trace_lane"
 TOP = "trace_compressor"
 MODES = ("func", "shift", "bist")
-CORNERS = ("slow", "typ", "fast")
 RULES = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/ihp-sg13g2/rcx_patterns.rules"
 
 
@@ -90,6 +91,38 @@ class Builder:
                 raise ViewError(f"exit {finished.returncode}, {message or 'no message'} (log {log})")
         return action
 
+    def refuse(self, target, problem):
+        """Take a written view back out of the hand-off, with the reason."""
+        label = target.relative_to(self.out)
+        target.unlink(missing_ok=True)
+        self.written.remove(target)
+        self.failed.append((label, problem))
+        print(f"handoff: FAIL {label}: {problem}", flush=True)
+
+    def check_views(self, level, blocks):
+        """Hold a level's abstract and timing views to its netlist, its die and each other, refusing any that fail."""
+        views = [self.view(level, f"{level}.lef")] + [self.view(level, f"{level}_{corner}.lib") for corner in CORNERS]
+        written = [view for view in views if view in self.written]
+        if not written:
+            return
+        results = self.results(level)
+        sdc = Path("constraints") / level / "func.sdc"
+        try:
+            verdicts, corners = check_level(level, self.out / level, results, sdc, kit_views(), blocks)
+        except CheckError as problem:
+            for view in written:
+                self.refuse(view, f"cannot be checked: {problem}")
+            return
+        for name, problems, figures in verdicts:
+            view = self.view(level, name)
+            if view not in written:
+                continue
+            if problems:
+                self.refuse(view, "; ".join(problems))
+            else:
+                print(f"handoff: checked {view.relative_to(self.out)}: {figures}", flush=True)
+        print(f"handoff: corners of {level}, at the smallest slew and load: {corners}", flush=True)
+
     def flat_netlist(self, top_source, lane_source):
         """Append the lane's module to the top's netlist, so that one file holds the whole design."""
         def action(target):
@@ -132,6 +165,7 @@ class Builder:
         self.attempt(self.view(LANE, f"{LANE}.lef"), self.copy(results / f"{LANE}.lef"))
         for corner in CORNERS:
             self.attempt(self.view(LANE, f"{LANE}_{corner}.lib"), self.copy(results / f"{LANE}_{corner}.lib"))
+        self.check_views(LANE, {})
         self.attempt(self.view(LANE, f"{LANE}.v"), self.copy(results / "6_final.v"))
         self.attempt(self.view(LANE, f"{LANE}_power.v"), self.copy(results / "6_final_power.v"))
         self.parasitics(LANE)
@@ -141,6 +175,11 @@ class Builder:
         results = self.results(TOP)
         lane_results = self.results(LANE)
         self.attempt(self.view(TOP, f"{TOP}.gds"), self.copy(results / "6_final.gds"))
+        self.attempt(self.view(TOP, f"{TOP}.lef"), self.copy(results / f"{TOP}.lef"))
+        for corner in CORNERS:
+            self.attempt(self.view(TOP, f"{TOP}_{corner}.lib"), self.copy(results / f"{TOP}_{corner}.lib"))
+        self.check_views(TOP, {LANE: (lane_results / f"{LANE}.lef",
+                                      {corner: lane_results / f"{LANE}_{corner}.lib" for corner in CORNERS})})
         self.attempt(self.view(TOP, f"{TOP}.v"), self.copy(results / "6_final.v"))
         self.attempt(self.view(TOP, f"{TOP}_power.v"), self.copy(results / "6_final_power.v"))
         self.attempt(self.view(TOP, f"{TOP}_flat.v"),
