@@ -5,13 +5,13 @@ HANDOFF_BAD := $(BUILD)/handoff_bad
 HANDOFF_RUN = sh tools/hooks/handoff.sh
 HANDOFF_VIEWS = python3 flow/handoff/views.py --run "$(HANDOFF_RUN)" --threads $(THREADS)
 
-.PHONY: handoff handoff-bad handoff-bad-build
+.PHONY: handoff handoff-bad handoff-bad-build handoff-bad-top-view
 
 # Write every view of both levels from their final databases, check the abstracts and timing views, and list them
 handoff: lane-views top-final top-views
 	@$(HANDOFF_VIEWS) --build $(BUILD) --out $(HANDOFF)
 
-handoff-bad: handoff-bad-build
+handoff-bad: handoff-bad-build handoff-bad-top-view
 
 # A lane database that cannot be read and a top that was never built, which must fail every view with a reason
 handoff-bad-build:
@@ -24,6 +24,20 @@ handoff-bad-build:
 		grep -q "^FAIL trace_compressor/trace_compressor_fast.lib: the flow has not written" $(HANDOFF_BAD)/views.txt; then \
 		echo "PASS the hand-off refused all 24 views of a broken build, with the router's message"; \
 	else echo "FAIL the hand-off missed a view that it could not write (exit $$status)"; exit 1; fi
+
+# A top whose fast timing view has the slow corner's minimum period, as the router writes it with both corners loaded,
+# which the view checks must refuse while they pass its other views
+HANDOFF_TOP_VIEW_BAD := tests/cases/handoff_top_view_bad
+handoff-bad-top-view:
+	@mkdir -p $(BUILD); python3 flow/handoff/view_checks.py --level trace_compressor --views $(HANDOFF_TOP_VIEW_BAD) \
+		--results $(HANDOFF_TOP_VIEW_BAD) --sdc $(HANDOFF_TOP_VIEW_BAD)/func.sdc > $(BUILD)/handoff-bad-top-view.txt; \
+	status=$$?; cat $(BUILD)/handoff-bad-top-view.txt; \
+	if [ $$status -eq 1 ] && [ $$(grep -c "^FAIL" $(BUILD)/handoff-bad-top-view.txt) -eq 1 ] && \
+		[ $$(grep -c "^PASS" $(BUILD)/handoff-bad-top-view.txt) -eq 3 ] && \
+		grep -q "^FAIL trace_compressor/trace_compressor_fast.lib: minimum period [0-9.]* ns, not below the typ view's" \
+		$(BUILD)/handoff-bad-top-view.txt; then \
+		echo "PASS the view checks refused a fast view with the slow corner's minimum period"; \
+	else echo "FAIL the view checks missed a fast view with the slow corner's minimum period (exit $$status)"; exit 1; fi
 
 SCAN_MAP = python3 verify/scan/scan_map.py
 SCAN_MAP_BAD := $(BUILD)/verify/scan_map
