@@ -16,9 +16,11 @@ Hand-off views
 
 ``make handoff`` writes every view from the final databases of both levels
 into ``build/handoff/`` and lists the files with their sizes. A view that
-the tools cannot write fails the target, with the tool's message. The
-layout figures below come from the same build, so run ``make
-handoff-docs`` after every routed build that you hand over.
+the tools cannot write fails the target, with the tool's message, and so
+does an abstract or timing view that fails its checks (see *Using the
+block's abstract and timing views*). The layout figures below come from
+the same build, so run ``make handoff-docs`` after every routed build that
+you hand over.
 
 .. list-table::
    :header-rows: 1
@@ -27,6 +29,14 @@ handoff-docs`` after every routed build that you hand over.
      - contents
    * - ``trace_compressor/trace_compressor.gds``
      - the block's layout, with the four lanes and the SRAMs merged in
+   * - ``trace_compressor/trace_compressor.lef``
+     - the block's abstract for the chip's floorplan, with its signal pins,
+       its TopMetal2 supply pins and an obstruction over the whole outline
+       on every layer that it uses
+   * - ``trace_compressor/trace_compressor_slow.lib``, ``_typ.lib``,
+       ``_fast.lib``
+     - the block's timing model at each corner, each written in a run of
+       its own
    * - ``trace_compressor/trace_compressor.v``
      - routed netlist, the lanes as instances of ``trace_lane``
    * - ``trace_compressor/trace_compressor_flat.v``
@@ -59,8 +69,93 @@ which serves the slow, typical and fast corners alike. The sign-off scaled
 its own extraction by 1.12 at the slow corner and 0.88 at the fast one
 (*Sign-off*, section *What is not checked*). The SDC files stand on their
 own, since every budget is written with the register that it counts
-from. The block's own abstract and timing model are not part of the
-hand-off.
+from.
+
+Using the block's abstract and timing views
+-------------------------------------------
+
+Read ``trace_compressor.lef`` after the kit's technology LEF and place the
+block as a macro. The abstract gives the outline, every signal pin on the
+die edge and the ``VDD`` and ``VSS`` stripes, and it obstructs Metal1 to
+TopMetal2 over the whole outline. The chip's router therefore reaches the
+signal pins from outside the outline only, and the supply stripes at
+their ends, as *Outline and pins* and *Supply* describe.
+
+Time the chip one corner at a time, with the block's view of that corner
+alone. Each view was written from the routed top on its extracted wires,
+with the lane's view of the same corner in each of the four lanes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - cells
+     - SRAMs
+     - lanes
+   * - ``trace_compressor_slow.lib``
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C
+     - ``trace_lane_slow.lib``
+   * - ``trace_compressor_typ.lib``
+     - 1.20 V, 25 C
+     - 1.20 V, 25 C
+     - ``trace_lane_typ.lib``
+   * - ``trace_compressor_fast.lib``
+     - 1.32 V, -40 C
+     - 1.32 V, -55 C
+     - ``trace_lane_fast.lib``
+
+Each view is written in a run of its own, because with the slow and the
+fast corner loaded in one run the router wrote the slow corner's minimum
+period of ``clk`` into the fast view.
+
+Each view models the functional mode as one cell, ``trace_compressor``.
+Every output has its delay from ``clk`` and every input its setup and
+hold against ``clk``, with the block's clock tree inside these arcs, and
+``clk`` carries the block's minimum period and pulse width and its
+shortest and longest clock path. Inputs without arcs are ``scan_en`` and
+``test_mode``, which the mode holds at 0, and the inputs that reach no
+register: ``haddr[1:0]``, ``htrans[0]`` and ``hwdata[31:11]``, which the
+AHB-Lite slave ignores, and the two low bits of each ``traceN_pc``, which
+the lanes ignore. The BIST and shift modes are not modelled. The
+BIST mode keeps the functional port budgets and was signed off inside the
+block. Time scan shift from the netlist and
+``trace_compressor_shift.sdc``, or against the budgets above.
+
+The views were written without drivers at the inputs, so the arcs start at
+the pin and your own driver and wire come on top. Output delays are tables
+over the load, so the chip's load sets them. The views rest on the flow's
+single extraction and on the lane's views, as the top's own timing does.
+The sign-off's scaled extraction and flat timing of both levels are
+therefore not in them, and the measured slack in *Port budgets* remains
+the figure to hold the chip's paths against.
+
+Before it lists the views, ``make handoff`` checks the abstract and the
+three timing views of each level against the level's routed netlist and
+DEF, and prints what it found. A view that fails is taken out of
+``build/handoff/`` and fails the target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - passes when
+   * - abstract
+     - one ``CLASS BLOCK`` macro of the level's name, the size of the
+       routed die, one pin for each port of the netlist with its
+       direction, every signal pin on the outline's edge and every shape
+       inside it, ``VDD`` as power and ``VSS`` as ground, and obstructions
+   * - timing view of a corner
+     - the library named for the level and corner, written at the corner's
+       voltage and temperature, an area within the outline, one pin for
+       each port with its direction, one clock with a minimum period and
+       pulse width, setup and hold on every input except the clock and
+       the inputs that the mode holds or that reach no check through
+       buffers, and a delay from the clock at every output
+   * - corners
+     - the same arcs at every corner, and the minimum period, the clock
+       paths and every output's earliest and latest delay from the clock
+       (at the smallest slew and load) below the next slower corner's
 
 Layout figures
 --------------
@@ -330,6 +425,7 @@ are left to the chip or were not checked:
 - DRC across the block's edge and inside the kit's SRAMs, which the
   block's checks take as black boxes.
 - Power in scan shift and during the BIST march, and dynamic IR drop.
-- The block's own abstract and timing model, which the hand-off does not
-  include.
+- The block's timing views against flat timing or the sign-off's own
+  extraction. The checks of ``make handoff`` cover their pins, arcs and
+  corners, not their delays.
 - The open items of the release, listed in the release notes.
