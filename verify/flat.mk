@@ -7,8 +7,11 @@ FLAT_RUN := python3 verify/flat_timing/run.py --threads $(THREADS)
 .PHONY: flat-timing flat-timing-signoff flat-timing-bad flat-timing-bad-setup flat-timing-bad-hold flat-timing-bad-unconstrained \
 	flat-timing-bad-annotation flat-timing-bad-report
 
+# Each level's own final timing, which every run with both levels sets beside the flat figures
+FLAT_LEVELS := lane-final top-final lane-final-timing top-final-timing
+
 # Time the top with all four lanes flat, on extracted wires, in every mode at the slow and the fast corner
-flat-timing: lane-final top-final
+flat-timing: $(FLAT_LEVELS)
 	$(FLAT_RUN) --top $(TOP) --lane $(LANE) --out $(FLAT)
 
 # Run a bad case at the slow corner in func, which must fail with exactly the named lines:
@@ -25,21 +28,21 @@ flat-timing-bad: flat-timing-bad-setup flat-timing-bad-hold flat-timing-bad-unco
 	flat-timing-bad-report
 
 # Clock at 200 MHz, which setup must refuse
-flat-timing-bad-setup: lane-final top-final
+flat-timing-bad-setup: $(FLAT_LEVELS)
 	$(call flat_refuses,tight_clock,--top $(TOP) --lane $(LANE) --sdc tests/cases/flat_tight_clock.sdc,1,^FAIL slow func setup: -,1)
 
 # Multicycle trace inputs without the hold multiplier, which hold must refuse
-flat-timing-bad-hold: lane-final top-final
+flat-timing-bad-hold: $(FLAT_LEVELS)
 	$(call flat_refuses,multicycle_without_hold,--top $(TOP) --lane $(LANE) \
 		--sdc tests/cases/flat_multicycle_without_hold.sdc,1,^FAIL slow func hold: -.* to u_lane,1)
 
 # Clock of lane 1 stopped, which leaves its registers unconstrained
-flat-timing-bad-unconstrained: lane-final top-final
+flat-timing-bad-unconstrained: $(FLAT_LEVELS)
 	$(call flat_refuses,lane_clock_stopped,--top $(TOP) --lane $(LANE) \
 		--sdc tests/cases/flat_lane_clock_stopped.sdc,1,^FAIL slow func unconstrained: [0-9]+ unconstrained endpoints. [1-9][0-9]* in the lanes. first u_lane1/,1)
 
 # Lane SPEF without its first 100 nets, so that 400 drivers across the four lanes lose their parasitics
-flat-timing-bad-annotation: lane-final top-final
+flat-timing-bad-annotation: $(FLAT_LEVELS)
 	$(call flat_refuses,lane_nets_dropped,--top $(TOP) --lane $(LANE) --drop-lane-nets 100,1,^FAIL slow func annotation: [1-9][0-9]* drivers,1)
 
 # Report with a line missing and a line the parser does not know
@@ -47,6 +50,6 @@ flat-timing-bad-report:
 	$(call flat_refuses,report,--collect tests/cases/flat_reports_bad,6,^FAIL slow func report: (unparsed line .*clock_skew_ns|no line hold_tns_ns),2)
 
 # Time the same on each corner's own extraction, as the whole sign-off runs of both levels wrote it
-flat-timing-signoff:
+flat-timing-signoff: lane-final-timing top-final-timing
 	$(FLAT_RUN) --top $(TOP) --lane $(LANE) --out $(FLAT)/signoff \
 		--parasitics $(BUILD)/signoff/trace_compressor/parasitics $(BUILD)/signoff/trace_lane/parasitics

@@ -173,22 +173,29 @@ def judge(corner, mode, figures, lists, problems, status):
 
 
 def flow_figures(results, mode):
-    """Worst setup and hold of a level timed alone in the flow, or None."""
+    """Worst setup and hold of a level timed alone in the flow, or the reason that they cannot be read."""
     report = Path(results) / "reports" / f"final_timing_{mode}.rpt"
     if not report.is_file():
-        return None
+        return None, f"no report {report}"
     found = {}
-    for line in report.read_text().splitlines():
-        match = re.match(r"^(setup|hold)_worst_ns (-?\d+\.\d+)$", line)
-        if match:
-            found[match.group(1)] = float(match.group(2))
-    if len(found) != 2:
-        return None
+    for number, line in enumerate(report.read_text().splitlines(), 1):
+        key, _, value = line.partition(" ")
+        if key == "mode":
+            found.setdefault("mode", value)
+        elif key in ("setup_worst_ns", "hold_worst_ns"):
+            if not NUMBER.match(value) or key in found:
+                return None, f"{report}: unparsed line {number} '{line[:80]}'"
+            found[key] = float(value)
+    for key in ("mode", "setup_worst_ns", "hold_worst_ns"):
+        if key not in found:
+            return None, f"{report}: no line {key}"
+    if found["mode"] != mode:
+        return None, f"{report}: mode {found['mode']}, not {mode}"
 
     # Mark a report that is older than the parasitics it should have been timed on
     spef = Path(results) / "6_final.spef"
-    found["note"] = " (older than its SPEF)" if spef.is_file() and report.stat().st_mtime < spef.stat().st_mtime else ""
-    return found
+    note = " (older than its SPEF)" if spef.is_file() and report.stat().st_mtime < spef.stat().st_mtime else ""
+    return {"setup": found["setup_worst_ns"], "hold": found["hold_worst_ns"], "note": note}, None
 
 
 def main():
@@ -243,16 +250,22 @@ def main():
             for path in lists[f"{check}_path"]:
                 table.append(f"{corner:<7} {mode:<6} {check:<6} {path}")
 
-    # Set the slow corner beside each level timed alone
-    if not args.collect and "slow" in args.corners:
+    # Set the slow corner beside each level timed alone, which fails where either side cannot be read
+    comparisons = []
+    if args.top and args.lane and "slow" in args.corners:
         table.append("")
         table.append("slow corner, worst slack ns: flat against each level alone (lane on its budgets, top on the lane's view)")
         for mode in args.modes:
             figures = results["slow", mode][0]
-            lane = flow_figures(args.lane, mode)
-            top = flow_figures(args.top, mode)
-            if lane is None or top is None or "setup_worst_ns" not in figures:
-                table.append(f"{mode:<6} no comparison: a flow report final_timing_{mode}.rpt or a flat figure is missing")
+            lane, lane_problem = flow_figures(args.lane, mode)
+            top, top_problem = flow_figures(args.top, mode)
+            problems = [f"{level}: {problem}" for level, problem in (("lane", lane_problem), ("top", top_problem))
+                        if problem]
+            if "setup_worst_ns" not in figures or "hold_worst_ns" not in figures:
+                problems.append("flat: no figures, the run's report is not complete")
+            if problems:
+                table.append(f"{mode:<6} cannot compare: {'; '.join(problems)}")
+                comparisons.append(f"FAIL slow {mode} comparison: {'; '.join(problems)}")
                 continue
             table.append(f"{mode:<6} setup flat {figures['setup_worst_ns']:.3f} lane {lane['setup']:.3f} "
                          f"top {top['setup']:.3f}, hold flat {figures['hold_worst_ns']:.3f} "
@@ -264,6 +277,7 @@ def main():
     verdicts = []
     for (corner, mode), (figures, lists, problems, status, elapsed) in results.items():
         verdicts += judge(corner, mode, figures, lists, problems, status)
+    verdicts += comparisons
     print("\n".join(verdicts))
     passed = sum(line.startswith("PASS") for line in verdicts)
     failed = len(verdicts) - passed
