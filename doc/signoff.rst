@@ -58,8 +58,9 @@ Own scripts
      - links the top with the lane's netlist in all four lanes, reads each
        lane's parasitics at its instance, and times func, shift and bist at
        the slow and the fast corner, each in a run of its own
-     - setup and hold slack not negative, no unconstrained endpoint, and
-       every driven net annotated
+     - setup and hold slack not negative, no unconstrained endpoint,
+       every driven net annotated, and the slow corner set beside each
+       level's own final timing in every mode
    * - ``flat-timing-signoff``
      - the same on each corner's own extraction from the whole runs
      - as above

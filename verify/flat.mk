@@ -5,7 +5,7 @@ FLAT_BAD := $(FLAT)/bad
 FLAT_RUN := python3 verify/flat_timing/run.py --threads $(THREADS)
 
 .PHONY: flat-timing flat-timing-signoff flat-timing-bad flat-timing-bad-setup flat-timing-bad-hold flat-timing-bad-unconstrained \
-	flat-timing-bad-annotation flat-timing-bad-report
+	flat-timing-bad-annotation flat-timing-bad-report flat-timing-bad-compare
 
 # Each level's own final timing, which every run with both levels sets beside the flat figures
 FLAT_LEVELS := lane-final top-final lane-final-timing top-final-timing
@@ -25,7 +25,7 @@ flat_refuses = @mkdir -p $(FLAT_BAD); \
 	else echo "FAIL flat timing missed the bad case $(1)"; exit 1; fi
 
 flat-timing-bad: flat-timing-bad-setup flat-timing-bad-hold flat-timing-bad-unconstrained flat-timing-bad-annotation \
-	flat-timing-bad-report
+	flat-timing-bad-report flat-timing-bad-compare
 
 # Clock at 200 MHz, which setup must refuse
 flat-timing-bad-setup: $(FLAT_LEVELS)
@@ -48,6 +48,12 @@ flat-timing-bad-annotation: $(FLAT_LEVELS)
 # Report with a line missing and a line the parser does not know
 flat-timing-bad-report:
 	$(call flat_refuses,report,--collect tests/cases/flat_reports_bad,6,^FAIL slow func report: (unparsed line .*clock_skew_ns|no line hold_tns_ns),2)
+
+# Flat figures beside a lane report cut off before its hold line and a top without its report, which the comparison must refuse
+FLAT_COMPARE_BAD := tests/cases/flat_compare_bad
+flat-timing-bad-compare:
+	$(call flat_refuses,compare,--collect $(FLAT_COMPARE_BAD) --top $(FLAT_COMPARE_BAD)/trace_compressor \
+		--lane $(FLAT_COMPARE_BAD)/trace_lane,1,^FAIL slow func comparison: lane: .*no line hold_worst_ns; top: no report,1)
 
 # Time the same on each corner's own extraction, as the whole sign-off runs of both levels wrote it
 flat-timing-signoff: lane-final-timing top-final-timing
