@@ -29,7 +29,7 @@ stream = $(PYTHON_EXE) flow/common/stream.py --def $(1) --tech $(KIT)/sg13g2.lyt
 # Parameters of the lane for a trial synthesis, such as FIFO_DEPTH=12
 LANE_PARAMETERS ?=
 
-.PHONY: model bench bench-trace_lane bench-trace_compressor bench-latency-bad test ci ci-flow-bad all synth lane-synth lane-floorplan lane-place lane-timing lane-views lane-clock lane-clock-timing \
+.PHONY: unit-counts model bench bench-trace_lane bench-trace_compressor bench-latency-bad test ci ci-flow-bad all synth lane-synth lane-floorplan lane-place lane-timing lane-views lane-clock lane-clock-timing \
 	lane-route lane-final lane-final-timing top-synth top-floorplan top-place top-timing top-clock top-clock-timing \
 	top-route top-final top-final-timing top-views \
 	place timing clock route final images clean signoff \
@@ -184,6 +184,14 @@ $(TOP)/trace_compressor.lef: $(TOP)/views.stamp
 	for corner in slow typ fast; do \
 		export VIEWS_CORNER=$$corner; \
 		$(call layout,flow/trace_compressor/views.tcl,$(TOP),$(TOP)/reports,$(TOP)/logs/views_$$corner.log); \
+	done
+
+# Cell counts of the top's units, each synthesized alone with the lane as a black box
+TOP_UNITS := trace_merge trace_packer trace_buffer ahb_slave mbist_controller
+unit-counts:
+	@for unit in $(TOP_UNITS); do \
+		$(call synthesize,$$unit,$(BUILD)/units/$$unit,$(RTL_COMMON) $(RTL_LANE) $(RTL_TOP),trace_lane,,constraints/trace_compressor/func.sdc,$(SRAM_LIB)); \
+		grep logic $(BUILD)/units/$$unit/counts.rpt; \
 	done
 
 synth: lane-synth top-synth

@@ -116,9 +116,9 @@ Top
      - east end of the band, upper and lower
      - R0, MX
 
-The four lanes stand two by two either side of a spine of logic 250 um
-wide, each east edge facing the spine across a 38 um channel. Between the
-north and the south lanes runs a band 415.8 um tall that holds the four
+The four lanes stand two by two either side of a spine of logic
+159.84 um wide, each east edge facing the spine across a 38 um channel.
+Between the north and the south lanes runs a band 362.88 um tall that holds the four
 buffer SRAMs as two facing pairs, one flush with each side of the core. In
 each pair the upper SRAM is R0 and the lower one MX, so that their pins face
 a pin channel of 100 um between them, and that channel opens towards the
@@ -138,6 +138,16 @@ test signals of each pair leave its pin channel towards the spine, and the
 trace buses of cores 1 and 2 run down the spine to the north edges of
 ``u_lane1`` and ``u_lane2``, which face the band.
 
+The SRAMs may also be turned R90 or R270, with their pins along a vertical
+edge, and the router finds an access point for every pin so turned. Two
+columns of turned SRAMs in the spine, with taller lanes and no band, would
+give a die of 5.18 to 5.36 mm2. Their pins, however, spread the packer's
+staging ring and shifter over 784 um from north to south, and every net
+between them then runs on Metal2 and Metal4 in a spine of 300 to 400 um.
+Global routing overflowed by 2,700 tracks or more in each such trial (see
+the run record *Top outline of release 1.1*), so the SRAMs stay in the
+band.
+
 Each lane keeps its pins where the lane's floorplan puts them. The trace
 port of a south lane is on its north edge beside the spine and faces the
 rows of the band. The records, control and status of every lane enter the
@@ -150,28 +160,28 @@ channel beside the spine, and its BIST and scan ports lie below them.
      - nets
      - room after the router's reserve
    * - spine and its two channels at the band's south edge
-     - 623
-     - 326 um, about 1,000 tracks of Metal2 and Metal4
-   * - spine and its two channels at the band's north edge
      - 578
-     - 326 um, about 1,000 tracks
+     - 235.84 um, about 735 tracks of Metal2 and Metal4
+   * - spine and its two channels at the band's north edge
+     - 525
+     - 235.84 um, about 735 tracks
    * - just east of the west pair, across the band
-     - 296
-     - 415.8 um, about 1,580 tracks of Metal3 and Metal5
+     - 439
+     - 362.88 um, about 1,510 tracks of Metal3 and Metal5
    * - just west of the east pair, across the band
-     - 357
-     - 415.8 um, about 1,580 tracks
+     - 453
+     - 362.88 um, about 1,510 tracks
 
 A net is counted at a cut when it has terminals on both sides of the cut
 and the span of its terminals along the cut overlaps it, so the trace
 buses of cores 1 and 2 count at both edges of the band. The router keeps
 back half of Metal2 over rows of logic and a fifth of it in the channels,
-and a tenth of Metal4 and Metal5. Within a pair, Metal1 to Metal4 are
-blocked over the SRAMs, so a net that leaves the pin channel has its
-Metal3 and Metal5 and the Metal5 over the two SRAMs, about 850 tracks. The
-counts come from the placed top of the run *Top floorplan without
-corridors*, whose global route left 5 gcell edges over their adjusted
-capacity by 8 tracks, all with free tracks.
+15% of Metal3 and a tenth of Metal4 and Metal5. Within a pair, Metal1 to
+Metal4 are blocked over the SRAMs, so a net that leaves the pin channel
+has its Metal3 and Metal5 and the Metal5 over the two SRAMs. The counts
+come from the placed top of the committed floorplan, whose global route
+left 31 gcell edges over their adjusted capacity by 32 tracks, all with
+free tracks.
 
 The trace ports are on the north edge in core order. Those of cores 0 and 3
 lie above the trace pins of ``u_lane0`` and ``u_lane3``, and their buffers
@@ -180,15 +190,20 @@ cores 1 and 2 lie over the spine. The AHB-Lite, clock, reset, interrupt and
 test ports sit on the south edge under the spine.
 
 Soft placement blockages keep logic out of the channels beside the lanes,
-out of the ten-row channels between the lanes and the band, and out of the
+out of the three-row strips between the lanes and the band, and out of the
 rows above the north lanes, so that these areas carry wires and the buffers
-of long wires and ports only. The router keeps back a fifth of Metal2 in
-them and half of it over the rows of logic. Every strip in which no cell may
-be placed, between two lanes, a lane and an SRAM, or a lane and a die edge
-with ports, is at most 38.4 um wide, measured from the block's edge to the
-first site where a cell may be placed. The band is rounded to whole rows,
-the strips between a lane and an SRAM are ten rows (37.8 um), and the pin
-channels take the rest, 102.64 um.
+of long wires and ports only. The channels' blockages reach ten rows into
+the band, where the spine's nets enter the band's rows. The router keeps
+back a fifth of Metal2 in the blocked areas and half of it over the rows of
+logic. It keeps back 15% of Metal3, half of a lane's share, because the
+band's rows carry the SRAM buses east to west. Placement aims at a density
+of 0.5, near the top's own utilization, so that the merge and the packer do
+not pile up where the spine meets the band. Every strip in which no cell
+may be placed, between two lanes, a lane and an SRAM, or a lane and a die
+edge with ports, is at most 38.4 um wide, measured from the block's edge to
+the first site where a cell may be placed. The band is rounded to whole
+rows, the strips between a lane and the band are three rows (11.34 um),
+and the pin channels take the rest, 102.64 um.
 
 The top's grid has Metal1 rails and TopMetal1 stripes in the spine and the
 band, and TopMetal2 stripes, 2.2 um wide at a 37.8 um pitch, over the whole
@@ -206,10 +221,12 @@ Outline
 -------
 
 The outline follows from the lanes, the spine and the band. It is
-2 x 1,344.96 um of lanes, 2 x 38 um of channels, 250.08 um of spine and
-10.08 um of margin on each side in width, and 2 x 710.64 um of lanes,
-415.8 um of band, seven rows for the port buffers and 11.34 um of margin on
-each side in height, rounded up to whole rows.
+2 x 1,344.96 um of lanes, 2 x 38 um of channels, 159.84 um of spine and
+5.28 um of margin on each side in width, and 2 x 710.64 um of lanes,
+362.88 um of band, seven rows for the port buffers and 11.34 um of margin
+on each side in height, rounded up to whole rows. The west and east die
+edges carry no ports, so their margins are about half of the north and
+south ones.
 
 .. list-table::
    :header-rows: 1
@@ -226,13 +243,17 @@ each side in height, rounded up to whole rows.
    * - top die
      - at most 5,850,000 um2 (sign-off limits), and at most 5,400,000 um2
        from release 1.1 (``targets``)
-     - 3,036.48 x 1,886.22 um, 5,727,469 um2
+     - 2,936.64 x 1,833.30 um, 5,383,742 um2 (release 1.0:
+       3,036.48 x 1,886.22 um, 5,727,469 um2)
    * - aspect ratio
      - about 1.6
-     - 1.61
+     - 1.60
    * - widest strip without logic
      - 40 um
      - 38.4 um
+   * - top's own placed utilization of the rows open to it
+     - none
+     - 45.3% (release 1.0: 38.0%)
 
 The lane's width sets the aspect ratio. A lane of the same core area that is
 wider by 1 um adds 2 um to the die's width and takes about 1.1 um from its
@@ -323,3 +344,40 @@ fa6e968). The restart bit that each entry gained for the review's R18, and
 the time register behind the FIFO, then took depth 16 to 4,002 registers,
 so the depth is now 15: 12,172 logic cells and 3,901 registers in chains
 of 485 to 488 (commit 9da9445).
+
+The plan estimated 12,000 cells for the top's own logic. The RTL needs
+about 18,200, and the plan now counts 18,177 logic cells (2,533 registers,
+about 279,000 um2 of cells after scan insertion), within the ceiling of
+24,000. Each unit synthesized alone (``make unit-counts``) gives the
+following, which with the glue between them makes up the total.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - logic cells
+     - registers
+   * - packer (``trace_packer``)
+     - 11,607
+     - 700
+   * - merge (``trace_merge``)
+     - 4,149
+     - 1,249
+   * - AHB-Lite slave (``ahb_slave``)
+     - 1,100
+     - 187
+   * - trace buffer read port and data-out registers (``trace_buffer``)
+     - 560
+     - 271
+   * - memory BIST controller (``mbist_controller``)
+     - 246
+     - 104
+
+The packer holds most of the difference. In each cycle it places up to
+four tagged items of up to 93 bits, one from each lane, at any bit offset
+of an eight-word staging ring, so each of the ring's 512 bits selects among
+the bit positions of every item, and 3,985 of its cells are the and-or
+gates of that selection. The merge holds a head and a spare entry for each
+lane, so that a lane's next record waits beside the one being sent, which
+takes 1,249 registers. Neither can shrink without giving up the two
+accesses a cycle that the throughput goal asks for.
