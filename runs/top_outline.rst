@@ -190,3 +190,42 @@ The worst path ends in a nand4_1 that drives 214 um of wire (0.054 pF,
 more, where release 1.0 gained 0.07 ns from global route to extraction.
 The route stage now repairs setup on the extracted wires as it already did
 hold, ahead of the last detailed route.
+
+Sign-off's own timing run (``signoff run --only slack``) on that database
+then failed setup at the slow corner by 0.146 ns, on the write mask of
+``u_buffer.u_sram3`` at the east end of the band:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.14565 ns (at least 0), u_packer.ring_end[3]$_DFF_PN0_/Q
+        to u_buffer.u_sram3.u_macro/A_BM[44]; 14 of 6418 endpoints miss, by 0.8032 ns in all
+
+The path ends in three sg13g2_buf_1 and a nand2_1, each driving 130 to
+160 fF of wire, with slews of 0.8 to 1.1 ns. The flow's extraction gave
+the same path +0.42 ns, because the sign-off's slow corner reads the wires
+12% heavier, and on such weak drivers that cost 0.57 ns. Each change below
+was judged by the same timing run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - flow, func slow (ns)
+     - sign-off slack run, setup / hold (ns)
+   * - setup repair after detailed route, margin 0.3 ns
+     - +0.297
+     - -0.146 / +0.105
+   * - repair_design with a 400 um wire limit at placement and global
+       route
+     - setup -2.53 at global route, 335 endpoints on the AHB-Lite read
+       data; taken back
+     - not run
+   * - margin 0.5 ns
+     - +0.393
+     - -0.044 / +0.105, a chain of buf_1 to ``u_sram0``'s data in
+   * - sg13g2_buf_1 kept out of the top's repairs
+     - +0.501
+     - -0.015 / +0.084, an inv_1 on 130 fF to ``u_sram2``'s address
+   * - sg13g2_inv_1 kept out too, margin 0.6 ns
+     - +0.590
+     - +0.227 / +0.090

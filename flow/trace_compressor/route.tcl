@@ -87,9 +87,10 @@ global_route -start_incremental
 remove_fillers
 repair_design -cap_margin 15 -slew_margin 15
 
-# Repair setup on the extracted wires too. Detours round the packer's crowded rows cost its ring inputs up to 0.5 ns
-# more than global routing estimates, and sign-off's extraction of release 1.0 read 0.2 ns worse than this one.
-repair_timing -setup -skip_pin_swap -setup_margin 0.3
+# Repair setup on the extracted wires too, with a margin for sign-off's slow corner. Detours round the packer's
+# crowded rows cost its ring inputs up to 0.5 ns more than global routing estimates, and sign-off's slow corner reads
+# long wires 12% heavier than this extraction, which cost the paths from the packer to the band's SRAMs about 0.5 ns.
+repair_timing -setup -skip_pin_swap -setup_margin 0.6
 
 # Repair hold again on the extracted wires. The buffer SRAMs' data-in hold time reaches 0.93 ns at the slow corner
 # and grows with the input slew, so a slew repair on a routed bus can undo the margin left after global route.

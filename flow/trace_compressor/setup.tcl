@@ -16,6 +16,11 @@ set lane_lef $lane_views/trace_lane.lef
 set lane_lib $lane_views/trace_lane_slow.lib
 set lane_view $lane_views/trace_lane
 
+# Keep the smallest buffer and inverter out of the top's repairs. Chains of them on the long wires between the
+# packer and the band's SRAMs reached 1 ns of slew, and sign-off's slow corner read such paths 0.5 ns worse than the
+# flow did.
+set level_dont_use {sg13g2_buf_1 sg13g2_inv_1}
+
 # Routing layers of the top, with its grid on TopMetal2 over the lanes' TopMetal1
 set signal_layers Metal1-Metal5
 set grid_layer TopMetal2
