@@ -87,6 +87,10 @@ global_route -start_incremental
 remove_fillers
 repair_design -cap_margin 15 -slew_margin 15
 
+# Repair setup on the extracted wires, with a margin for sign-off's slow corner, which read the reset's recovery to
+# the difference table's clear bits 0.1 ns worse than this extraction
+repair_timing -setup -skip_pin_swap -setup_margin 0.3
+
 # Put a buffer in front of each SRAM input that repair_design left slow, since it does not cut a routed net. Slews
 # over 0.3 ns on the nominal extraction read up to 0.6 ns at the slow corner of sign-off, the inputs' limit.
 foreach pin [get_pins -filter "direction == input" *_sram.u_macro/A_*] {
