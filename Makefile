@@ -33,7 +33,7 @@ LANE_PARAMETERS ?=
 	lane-route lane-final lane-final-timing top-synth top-floorplan top-place top-timing top-clock top-clock-timing \
 	top-route top-final top-final-timing top-views \
 	place timing clock route final images clean signoff \
-	ci ci-flow ci-equiv ci-early ci-floorplan ci-floorplan-bad FORCE
+	ci ci-flow ci-equiv ci-early ci-floorplan ci-floorplan-bad ci-spares-bad FORCE
 
 all: place timing
 
@@ -271,7 +271,7 @@ bench-latency-bad:
 test: model bench ci
 
 # CI: every check of the flow
-ci: ci-flow ci-equiv ci-early ci-floorplan
+ci: ci-flow ci-equiv ci-early ci-floorplan ci-spares-bad
 
 # CI: the lane through placement, held to its checks, and reports with faults that must fail
 ci-flow: lane-place ci-flow-bad
@@ -306,6 +306,19 @@ ci-floorplan-bad:
 	if [ $$status -ne 0 ] && grep -q "^FAIL macro orientation stride" $(BUILD)/ci-floorplan-bad.txt; then \
 		echo "PASS the floorplan check refused a stride table in R0"; \
 	else echo "FAIL the floorplan check missed a stride table in R0"; exit 1; fi
+
+# CI: the layout stages' spare check on a case with one spare taken out, which it must refuse
+SPARES_CASE := tests/cases/spares_missing.def
+ci-spares-bad:
+	@mkdir -p $(BUILD)/spares_bad; \
+	expected=$$(sed -n 's|^# fails with: ||p' $(SPARES_CASE)); \
+	( export SPARES_DEF=$(SPARES_CASE) SPARES_MADE=$$(sed -n 's|^# made: ||p' $(SPARES_CASE)); \
+		$(call layout,flow/common/spares_case.tcl,$(BUILD)/spares_bad,$(BUILD)/spares_bad,$(BUILD)/spares_bad/check.log) ) \
+		> /dev/null; \
+	status=$$?; \
+	if [ $$status -ne 0 ] && [ -n "$$expected" ] && grep -qF "$$expected" $(BUILD)/spares_bad/check.log; then \
+		echo "PASS the spare check refused a missing spare: $$(grep -m1 -F "$$expected" $(BUILD)/spares_bad/check.log)"; \
+	else echo "FAIL the spare check missed a missing spare (exit $$status)"; exit 1; fi
 
 clean:
 	rm -rf $(LANE) $(TOP)

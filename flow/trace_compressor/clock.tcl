@@ -1,6 +1,7 @@
 # Top clock tree
 
 source flow/trace_compressor/setup.tcl
+source flow/common/spares.tcl
 
 # Read the placement at the slow and the fast corner
 read_platform_corners [list $lane_view]
@@ -28,5 +29,6 @@ repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_report $reports/clock_placement.rpt placement {check_placement -verbose}
+check_spares
 save_stage $results 4_cts
 write_verilog $results/4_cts.v

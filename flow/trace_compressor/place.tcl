@@ -1,6 +1,7 @@
 # Top placement
 
 source flow/trace_compressor/setup.tcl
+source flow/common/spares.tcl
 
 # Read the floorplan
 read_platform_timing [list $lane_lib]
@@ -15,6 +16,9 @@ global_placement -timing_driven -density 0.5 -pad_left 1 -pad_right 1
 
 # Stitch the top's own scan chains by location, on scan bits 32 to 39
 scan_stitch 8 32 scan_in scan_out
+
+# Place the spare cells, after the chains so that none joins one
+insert_spares
 save_stage $results 3_1_gplace
 write_verilog $results/3_1_gplace.v
 

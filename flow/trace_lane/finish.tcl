@@ -1,6 +1,7 @@
 # Lane final database
 
 source flow/trace_lane/setup.tcl
+source flow/common/spares.tcl
 
 # Read the routed lane at the slow and the fast corner
 read_platform_corners
@@ -8,6 +9,10 @@ read_db $results/5_route.odb
 set clock_tree_built 1
 read_sdc $constraints
 set_platform_rules
+
+# Stop if a spare cell is missing, and list the spares
+check_spares
+report_spares $reports/spares.rpt
 
 # Check the routes and the fill
 check_report $reports/final_placement.rpt placement {check_placement -verbose}

@@ -1,6 +1,7 @@
 # Lane placement
 
 source flow/trace_lane/setup.tcl
+source flow/common/spares.tcl
 
 # Read the floorplan
 read_platform_timing
@@ -14,6 +15,9 @@ global_placement -timing_driven -density 0.75 -pad_left 1 -pad_right 1
 
 # Stitch the scan chains by location
 scan_stitch 8 0 scan_in scan_out
+
+# Place the spare cells, after the chains so that none joins one
+insert_spares
 save_stage $results 3_1_gplace
 write_verilog $results/3_1_gplace.v
 

@@ -1,6 +1,7 @@
 # Lane routing
 
 source flow/trace_lane/setup.tcl
+source flow/common/spares.tcl
 
 # Read the clock tree at the slow and the fast corner
 read_platform_corners
@@ -111,6 +112,7 @@ global_connect
 global_route -end_incremental
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
 
-# Check the antennas and save the routes
+# Check the antennas and the spares, and save the routes
 check_report $reports/antennas.rpt antennas {check_antennas -verbose}
+check_spares
 save_stage $results 5_route
