@@ -71,6 +71,23 @@ proc connect_supplies {} {
     global_connect
 }
 
+# Fill the rows with decap cells where they fit and plain fill cells in the gaps left, and count the decap. Call it
+# before detailed routing, so that the router keeps its wires clear of the Metal1 inside the decap cells.
+proc fill_rows {} {
+    filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    set decaps {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_decap_* $master]} {
+            dict incr decaps $master
+        }
+    }
+    dict for {master count} $decaps {
+        puts "decap cells: $count $master"
+    }
+}
+
 # Save a stage as database and DEF
 proc save_stage {results name} {
     write_db $results/$name.odb

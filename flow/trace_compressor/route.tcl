@@ -71,9 +71,8 @@ if {$setup < -0.02 * [get_property [get_clocks clk] period]} {
     error [format "global route misses setup by %.3f ns" $setup]
 }
 
-# Fill the rows before detailed routing, with plain fill cells, since the decap cells break the Metal1 spacing rule
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
+# Fill the rows before detailed routing, so that the router sees the decap cells
+fill_rows
 check_report $reports/route_placement.rpt placement {check_placement -verbose}
 
 # Route in detail
@@ -99,8 +98,7 @@ repair_timing -hold -hold_margin 0.05
 
 # Place the repairs, fill the rows again and route the changed nets
 detailed_placement
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
+fill_rows
 global_route -end_incremental
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
 
