@@ -23,3 +23,7 @@ flow_checks = sh tools/hooks/flow_checks.sh $(1)
 
 # Prove a netlist equal to the RTL: $(call prove,top,folder,rtl,netlist,stages,macro libraries)
 prove = sh tools/hooks/prove.sh $(1) $(2) "$(3)" $(4) $(5) "$(6)" $(THREADS)
+
+# Prove a mutant of the RTL equal to the original from reset, the named inputs held at 0:
+# $(call mutant_proof,name,patch,unit,folder,harness,budget,held inputs)
+mutant_proof = sh tools/hooks/mutant_proof.sh $(1) $(2) $(3) $(4) $(5) $(THREADS) $(6) "$(7)"
