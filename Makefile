@@ -302,7 +302,7 @@ signoff: lane-views top-final
 	signoff run signoff/trace_lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/trace_compressor.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k scan-shift reset-x reset-x-rtl flat-timing flat-timing-signoff gate-bist targets \
-		|| status=1; \
+		mutant-proofs mutant-proofs-bad || status=1; \
 	if [ $$status -eq 0 ]; then echo "signoff: both levels and every own script passed"; \
 	else echo "signoff: a level or an own script failed, see above"; fi; \
 	exit $$status
@@ -312,6 +312,7 @@ include verify/gate_bist.mk
 include verify/targets.mk
 include verify/scan.mk
 include verify/flat.mk
+include verify/mutants.mk
 
 # Hand-off views and generated documents
 include flow/handoff/handoff.mk
