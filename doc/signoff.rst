@@ -6,7 +6,8 @@ judges each level against its configuration in ``signoff/``, the lane
 first, since the top's run needs a passing run of the lane on the same GDS
 and RTL. The project's own scripts then cover what the command does not
 measure: scan shift, the state after reset, timing across both levels,
-the memory BIST on the routed netlists, and the floorplan targets. The
+the memory BIST on the routed netlists, the floorplan targets, and proofs
+of the mutants that the mutant check leaves alive. The
 design is signed off when one run of ``make signoff`` gives SIGNOFF PASS at
 both levels and every script passes.
 
@@ -26,10 +27,15 @@ Running
    * - ``signoff run signoff/trace_compressor.toml``
      - the top's whole run, after the lane's
    * - ``make scan-shift reset-x reset-x-rtl flat-timing flat-timing-signoff gate-bist targets``
-     - the own scripts alone, on the routed levels in ``build/``
+     - the own scripts on the routed levels in ``build/``
+   * - ``make mutant-proofs mutant-proofs-bad``
+     - the mutant proofs, which read only the RTL
 
 A whole run on eight cores takes about 20 minutes for the lane and 35 minutes
-for the top, most of it in DRC. Each script takes under a minute. The
+for the top, most of it in DRC. Each script on the routed levels takes under
+a minute. The mutant proofs take about 26 minutes, since both proofs run
+close to their 900 s limit (see the verification document, section
+Mutants). The
 results of each script are under ``build/verify/``.
 
 Own scripts
@@ -74,9 +80,17 @@ Own scripts
        aspect ratio 1.5 to 1.7, 8 chains of at most 500 a level, and every
        port register within the 225 ps setup uncertainty of the mean
        arrival that the port budgets count from
+   * - ``mutant-proofs``
+     - proves each surviving mutant (a patch in ``tests/cases/``) equal to
+       the original RTL at the ports of the smallest unit that holds it,
+       from reset, with the equivalence checker
+     - the checker exits 0 for every mutant. It fails at present: the lane's
+       ``hash_bits`` mutant gets no answer, and the top's ``gap_fits``
+       mutant is not equivalent at the lane's ports
 
 Each script has a target that runs it on bad inputs (``scan-shift-bad``,
-``reset-x-bad``, ``flat-timing-bad``, ``gate-bist-bad``, ``targets-bad``),
+``reset-x-bad``, ``flat-timing-bad``, ``gate-bist-bad``, ``targets-bad``,
+``mutant-proofs-bad``),
 which passes only when the script fails on each of them for the expected
 reason. The bad inputs are in ``tests/cases/`` or are written by the script
 from a copy of the routed netlist.

@@ -386,6 +386,104 @@ the bench reads every full word and the partial word, and when it reads that
 word again it checks that the packer's next write restored its earlier
 bits, so that the stream across the march decodes.
 
+Mutants
+-------
+
+The sign-off's mutant check changes the RTL at one point at a time and runs
+the testbench on each mutant. In ``make bench`` at commit 8ca394e, whose RTL
+and testbench are those of release 1.0, two mutants survived, one at each
+level. ``make mutant-proofs`` tries to prove each of them equal to the
+original design from reset with the equivalence checker, at the ports of the
+smallest unit that holds it. Both proofs fail at present, so the two mutants
+stay open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - unit compared
+     - result
+   * - 28 of the lane's check
+     - entry 136 of ``u_clear.hash_bits`` has no reset (``table_clear.sv``,
+       line 70)
+     - ``trace_lane``
+     - no answer: exit 2 after 850 s, at the 900 s limit
+   * - 27 of the top's check
+     - ``gap_fits`` stuck at 1 in ``record_fits`` of ``u_lane1.u_input``
+       (``lane_input.sv``, line 172)
+     - ``lane_input``
+     - not equivalent at the lane's ports: exit 2 after 730 s, at the
+       900 s limit, and the witness below
+
+Each proof synthesizes the mutant's copy of the unit and compares that
+netlist with the original RTL. Both designs start from two cycles with
+``rst_n`` at 0, and ``test_mode`` and, where the unit has it, ``scan_en``
+are held at 0. Registers are free, so a register without a reset in the
+mutant may power up at any value, and the proof claims that every such
+power-up, after the reset, shows at the unit's ports what some power-up of
+the original shows. The SRAM macros are black boxes that see only the
+operation they perform. A proof at a module's ports implies the ports of the
+level that holds it. The notes *Mutant proofs* (section How a mutant is
+proven) give the details.
+
+Mutant 28 cannot be judged at the ports of ``table_clear``, whose
+``hash_valid`` reads entry 136 in every cycle, so the lane is compared. The
+argument for it is that every record follows a start restart, and the
+restart clears the valid bits before that record's access reads them. The
+checker found no relation between the registers that shows this, in 900 s
+here and in trial runs of up to 2,400 s, so the mutant remains argued and
+not proven.
+
+Mutant 27 is a listed miss. The mutant writes a record whose gap exceeds
+65,535 cycles, which the Trace compressor specification refuses (section
+Input FIFO). The argument in release 1.0, that a long marker due for a cycle
+takes the slot, fails while a resync restart is pending, since a pending
+restart holds the long marker back and travels with the record. ``make
+mutant-witness`` shows the difference at the lane's ports: the lane is
+enabled with its output held, its FIFO fills, and a resync restart is pulsed
+70,000 cycles later, with the FIFO still full. When the output is released
+and a record is offered in every cycle, the two designs part at the restart
+entry (``make mutant-witness`` at commit a17354a):
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - original
+     - mutant
+   * - 23
+     - long marker, 20 drops, gap 0
+     - long marker, 19 drops, gap 0
+   * - 24
+     - restart marker, trace time 70,049
+     - restart marker, trace time 4,512
+   * - 25
+     - drop marker, 1 drop
+     - data record, gap 0
+
+The original drops the record offered in the first free slot and writes the
+restart on its own. The mutant writes the record carrying the restart, with
+the gap cut to its low 16 bits. The case lies more than 65,535 cycles after
+reset, and the checker's proof ends without an answer. At the top the case
+needs a resync restart that waits while the FIFO stays full for 65,535
+cycles. The top pulses ``lane_restart`` only in wrap mode, where the packer
+does not stop, so this would take a clear of ``CTRL.wrap`` that stops the
+packer before the lane frees a slot after the pulse. Whether the top's ports
+can produce that is not proven, and no run of the testbench produces it.
+
+``make mutant-proofs-bad`` runs the same proof on ``gap_fits`` stuck at 0,
+which drops every record, and passes only when the checker finds the
+difference. In the run at commit a17354a it exited 1 after 23 s, with
+``drop_strobe`` different in frame 10 and every input listed frame by frame.
+``make mutant-witness-bad`` runs the witness on mutant 28, whose outputs
+there are the same, and passes only when the comparison finds no difference.
+
+The times in the table are from ``make mutant-proofs`` at commit a17354a,
+which took 26 minutes, since both proofs run to their limit. It therefore
+runs among the own scripts of ``make signoff`` and not in CI, and ``make
+signoff`` fails on it for as long as the mutants stay unproven.
+
 Limits
 ------
 
