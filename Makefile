@@ -271,7 +271,7 @@ bench-latency-bad:
 test: model bench ci
 
 # CI: every check of the flow
-ci: ci-flow ci-equiv ci-early ci-floorplan ci-spares-bad
+ci: ci-flow ci-equiv ci-early ci-floorplan ci-spares-bad mutant-proofs-bad mutant-witness mutant-witness-bad
 
 # CI: the lane through placement, held to its checks, and reports with faults that must fail
 ci-flow: lane-place ci-flow-bad
@@ -344,6 +344,7 @@ include verify/gate_bist.mk
 include verify/targets.mk
 include verify/scan.mk
 include verify/flat.mk
+include verify/mutants.mk
 
 # Hand-off views and generated documents
 include flow/handoff/handoff.mk
