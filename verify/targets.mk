@@ -7,7 +7,7 @@ comma := ,
 
 .PHONY: targets targets-bad targets-bad-outline targets-bad-area targets-bad-channels targets-bad-corridors \
 	targets-bad-margin targets-good-stack targets-good-turned targets-bad-utilization targets-bad-scan \
-	targets-bad-clock-lane targets-bad-clock-top targets-bad-truncated targets-bad-missing
+	targets-bad-clock-lane targets-bad-clock-top targets-bad-truncated targets-bad-unclocked targets-bad-missing
 
 # Measure both routed levels against the targets
 targets: lane-final top-final
@@ -38,7 +38,7 @@ targets_good = @mkdir -p $(TARGETS_OUT)/good/$(1); \
 # Run the good floorplans with the bad cases, so that a check which refuses every layout is caught too
 targets-bad: targets-bad-outline targets-bad-area targets-bad-channels targets-bad-corridors targets-bad-margin \
 	targets-good-stack targets-good-turned targets-bad-utilization targets-bad-scan targets-bad-clock-lane \
-	targets-bad-clock-top targets-bad-truncated targets-bad-missing
+	targets-bad-clock-top targets-bad-truncated targets-bad-unclocked targets-bad-missing
 
 # The square case has no rows, so the channels are not measured there
 square_outline := area 4,545,936 um2, limit 5,400,000 um2; aspect 1.00:1
@@ -117,6 +117,12 @@ targets-bad-clock-top:
 		'^PASS clock trace_lane' \
 		'^FAIL clock trace_compressor: .*(u_lane2 control$(comma) late launch)$(comma) margin -0.223',a lane control register \
 		at the top clocked 0.45 ns late)
+
+# A register other than a spare flip-flop that no clock reaches
+targets-bad-unclocked:
+	$(call targets_bad,unclocked,--only clock_lane --clock-report trace_lane=$(TARGETS_CASES)/targets_clock_unclocked.txt,\
+		'^FAIL clock trace_lane: not measured: .*register u_core.state_reg\[9\]/CLK has no clock arrival',a register \
+		without a clock)
 
 targets-bad-truncated:
 	$(call targets_bad,truncated,--only clock_lane --clock-report trace_lane=$(TARGETS_CASES)/targets_clock_truncated.txt,\

@@ -711,6 +711,9 @@ def measure_scan(results, layouts, level, path):
                             f"{sum(lengths)} of {flops} scan flip-flops, limit {CHAIN_LIMIT}")
 
 
+SPARE_PREFIX = "spare_flop_"
+
+
 def arrival(text, where):
     value = float(text)
     if not math.isfinite(value):
@@ -720,7 +723,7 @@ def arrival(text, where):
 
 def read_clock_report(path, level):
     """Register clock arrivals and port groups that the timing script wrote."""
-    report = {"sinks": {}, "groups": {}, "lane_clocks": {}}
+    report = {"sinks": {}, "groups": {}, "lane_clocks": {}, "unclocked": []}
     ended = False
     for number, line in enumerate(open(path), 1):
         words = line.split()
@@ -737,6 +740,11 @@ def read_clock_report(path, level):
             report["corner"] = words[1]
         elif kind == "sink" and len(words) == 3:
             report["sinks"][words[1]] = arrival(words[2], where)
+        elif kind == "unclocked" and len(words) == 2:
+            # Only the spare flip-flops, whose clock pins are tied, may stand without a clock
+            if not words[1].startswith(SPARE_PREFIX):
+                raise ValueError(f"{where}: register {words[1]} has no clock arrival")
+            report["unclocked"].append(words[1])
         elif kind == "group" and len(words) == 5 and words[2] in ("in", "out"):
             report["groups"][tuple(words[1:4])] = {"pins": int(words[4]), "registers": []}
         elif kind == "port" and len(words) == 5 and tuple(words[1:4]) in report["groups"]:
@@ -797,7 +805,8 @@ def judge_lane_clock(results, report):
     item = "clock trace_lane"
     sinks = report["sinks"]
     mean = statistics.mean(sinks.values())
-    progress(f"{item}: {len(sinks)} registers, mean arrival {mean:.3f} ns")
+    progress(f"{item}: {len(sinks)} registers, mean arrival {mean:.3f} ns, "
+             f"{len(report['unclocked'])} spare flip-flops without a clock left out")
     worst = None
     port_registers = set()
     for group in LANE_GROUPS:
@@ -828,7 +837,8 @@ def judge_top_clock(results, report, lane_mean):
     item = "clock trace_compressor"
     sinks = report["sinks"]
     mean = statistics.mean(sinks.values())
-    progress(f"{item}: {len(sinks)} registers, mean arrival {mean:.3f} ns")
+    progress(f"{item}: {len(sinks)} registers, mean arrival {mean:.3f} ns, "
+             f"{len(report['unclocked'])} spare flip-flops without a clock left out")
     worst = None
     port_registers = set()
     for group in TOP_GROUPS:

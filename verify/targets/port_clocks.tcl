@@ -36,14 +36,21 @@ if {$level eq "trace_lane"} {
     }
 }
 
-# Collect the registers, leaving out macros and clock gates
+# Collect the registers, leaving out macros and clock gates. A register that no clock reaches, such as a spare
+# flip-flop with its clock tied, is written as unclocked for the check to judge.
 set sinks [dict create]
+set unclocked {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
     set name [get_full_name [get_cells -of_objects $pin]]
     set inst [$block findInst $name]
     if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
     if {[string match "*lgcp*" [[$inst getMaster] getName]]} continue
-    dict set sinks [get_full_name $pin] [get_property $pin arrival_max_rise]
+    set arrival [get_property $pin arrival_max_rise]
+    if {[catch {expr {$arrival > -1e30 && $arrival < 1e30}} finite] || !$finite} {
+        lappend unclocked [get_full_name $pin]
+        continue
+    }
+    dict set sinks [get_full_name $pin] $arrival
 }
 
 set channel [open $report w]
@@ -51,6 +58,9 @@ puts $channel "level $level"
 puts $channel "corner slow"
 dict for {pin arrival} $sinks {
     puts $channel [format "sink %s %.4f" $pin $arrival]
+}
+foreach pin $unclocked {
+    puts $channel "unclocked $pin"
 }
 
 # Find the registers behind each group: fanout of inputs, fanin of outputs
