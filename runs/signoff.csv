@@ -9,18 +9,18 @@ trace_compressor,bench_latency_long_gap_cycles,12
 trace_compressor,bench_latency_restart_cycles,13
 trace_compressor,bench_traffic_end_ns,75451
 trace_compressor,bench_traffic_start_ns,278
-trace_compressor,cell_area_um2,375973
-trace_compressor,core_area_um2,5.62103e+06
-trace_compressor,die_area_um2,5.72747e+06
+trace_compressor,cell_area_um2,390045
+trace_compressor,core_area_um2,5.29802e+06
+trace_compressor,die_area_um2,5.38374e+06
 trace_compressor,excepted_endpoints,0
 trace_compressor,exceptions,7
-trace_compressor,hold_slack_ns,0.071097
+trace_compressor,hold_slack_ns,0.088025
 trace_compressor,period_ns,7.518
-trace_compressor,power_mw,119.739
-trace_compressor,setup_slack_ns,0.115902
+trace_compressor,power_mw,119.788
+trace_compressor,setup_slack_ns,0.290478
 trace_compressor,synth_cells,19273
 trace_compressor,timed_endpoints,22658
-trace_compressor,wire_length_um,2.70365e+06
+trace_compressor,wire_length_um,2.86594e+06
 trace_lane,bench_accesses_per_cycle,2
 trace_lane,bench_bist_cycles,2570
 trace_lane,bench_cycles,26026
@@ -31,15 +31,15 @@ trace_lane,bench_latency_long_gap_cycles,12
 trace_lane,bench_latency_restart_cycles,13
 trace_lane,bench_traffic_end_ns,75451
 trace_lane,bench_traffic_start_ns,278
-trace_lane,cell_area_um2,373329
+trace_lane,cell_area_um2,375490
 trace_lane,core_area_um2,911409
 trace_lane,die_area_um2,955782
 trace_lane,excepted_endpoints,0
 trace_lane,exceptions,7
-trace_lane,hold_slack_ns,0.07643
+trace_lane,hold_slack_ns,0.095394
 trace_lane,period_ns,7.518
-trace_lane,power_mw,22.9071
-trace_lane,setup_slack_ns,0.029752
+trace_lane,power_mw,22.844
+trace_lane,setup_slack_ns,0.603387
 trace_lane,synth_cells,12667
 trace_lane,timed_endpoints,27341
-trace_lane,wire_length_um,1.10621e+06
+trace_lane,wire_length_um,1.11236e+06
