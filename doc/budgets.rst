@@ -170,12 +170,13 @@ Measured slack
 
 The tables give the worst slack of the paths through each port against its
 budget, on the final databases that ``make lane-views top-final`` gives at
-commit 00e0080. Each mode's constraints were read as the flow reads them, on
-the sign-off's own extraction of the routed wires at the slow and the fast
-corner (``build/signoff/LEVEL/parasitics``), with the specification's
-uncertainty and 5% derates. Setup includes recovery, and hold includes
-removal. The top is timed on the lane's Liberty views, so its trace inputs end
-at the lanes' pins. Run ``make budget-slack`` to measure a new layout.
+commit 2fc6706 with local changes to its sources. Each mode's constraints were
+read as the flow reads them, on the sign-off's own extraction of the routed
+wires at the slow and the fast corner (``build/signoff/LEVEL/parasitics``),
+with the specification's uncertainty and 5% derates. Setup includes recovery,
+and hold includes removal. The top is timed on the lane's Liberty views, so
+its trace inputs end at the lanes' pins. Run ``make budget-slack`` to measure
+a new layout.
 
 The sign-off command reports its worst slack over all paths, port paths
 included, but not by port, so the tables time the ports again on its
@@ -189,12 +190,12 @@ extraction. Its worst figures of the same run stand here for comparison.
      - worst hold (ns)
      - run
    * - ``trace_lane``
-     - +0.030
-     - +0.076
+     - +0.603
+     - +0.095
      - the whole sign-off run in ``build/signoff/trace_lane`` (PASS)
    * - ``trace_compressor``
-     - +0.116
-     - +0.071
+     - +0.290
+     - +0.088
      - the whole sign-off run in ``build/signoff/trace_compressor`` (PASS)
 
 Lane ports
@@ -214,211 +215,211 @@ Lane ports
    * - ``bist_addr``
      - in
      - 4
-     - +1.886
-     - +0.131
+     - +1.821
+     - +0.182
      - 12
-     - +26.368
-     - +0.131
+     - +26.303
+     - +0.182
    * - ``bist_clear``
      - in
      - 4
-     - +2.336
-     - +0.118
+     - +2.143
+     - +0.197
      - 12
-     - +26.818
-     - +0.118
+     - +26.625
+     - +0.197
    * - ``bist_data``
      - in
      - 4
-     - +2.083
-     - +0.179
+     - +1.969
+     - +0.220
      - 12
-     - +26.565
-     - +0.179
+     - +26.451
+     - +0.220
    * - ``bist_en``
      - in
      - 4
-     - +2.294
-     - +0.129
+     - +2.003
+     - +0.235
      - 12
-     - +26.776
-     - +0.129
+     - +26.485
+     - +0.235
    * - ``bist_men``
      - in
      - 4
-     - +2.364
-     - +0.137
+     - +2.253
+     - +0.145
      - 12
-     - +26.846
-     - +0.137
+     - +26.735
+     - +0.145
    * - ``bist_ren``
      - in
      - 4
-     - +2.186
-     - +0.169
+     - +2.070
+     - +0.218
      - 12
-     - +26.668
-     - +0.169
+     - +26.552
+     - +0.218
    * - ``bist_wen``
      - in
      - 4
-     - +2.078
-     - +0.197
+     - +2.166
+     - +0.195
      - 12
-     - +26.560
-     - +0.197
+     - +26.648
+     - +0.195
    * - ``lane_enable``
      - in
      - 4
-     - +2.408
-     - +0.129
+     - +2.403
+     - +0.119
      - 12
-     - +26.890
-     - +0.129
+     - +26.885
+     - +0.119
    * - ``lane_restart``
      - in
      - 4
-     - +2.457
-     - +0.121
+     - +2.339
+     - +0.131
      - 12
-     - +26.939
-     - +0.121
+     - +26.821
+     - +0.131
    * - ``rec_ready``
      - in
      - 3.5
-     - +1.933
-     - +0.222
+     - +1.945
+     - +0.180
      - 12
-     - +25.915
-     - +0.222
+     - +25.927
+     - +0.180
    * - ``rst_n``
      - in
      - 5
-     - +0.090
-     - +0.161
+     - +0.643
+     - +0.100
      - 12
-     - +25.572
-     - +0.161
+     - +26.125
+     - +0.100
    * - ``scan_in``
      - in
      - 4.5
-     - +1.305
-     - +0.089
+     - +1.447
+     - +0.095
      - 12
-     - +26.287
-     - +0.089
+     - +26.429
+     - +0.095
    * - ``trace_addr``
      - in
      - 5.25
-     - +0.946
-     - +0.107
+     - +0.926
+     - +0.087
      - 12
-     - +26.678
-     - +0.107
+     - +26.658
+     - +0.087
    * - ``trace_data``
      - in
      - 5.25
-     - +0.967
-     - +0.106
+     - +0.899
+     - +0.096
      - 12
-     - +26.699
-     - +0.106
+     - +26.631
+     - +0.096
    * - ``trace_pc``
      - in
      - 5.25
-     - +0.967
-     - +0.107
+     - +0.912
+     - +0.204
      - 12
-     - +26.699
-     - +0.107
+     - +26.644
+     - +0.204
    * - ``trace_size``
      - in
      - 5.25
-     - +0.980
-     - +0.113
+     - +0.942
+     - +0.100
      - 12
-     - +26.712
-     - +0.113
+     - +26.674
+     - +0.100
    * - ``trace_valid``
      - in
      - 5.25
-     - +1.248
-     - +0.118
+     - +1.212
+     - +0.103
      - 12
-     - +26.980
-     - +0.118
+     - +26.944
+     - +0.103
    * - ``trace_write``
      - in
      - 5.25
-     - +1.226
-     - +0.121
+     - +1.228
+     - +0.101
      - 12
-     - +26.958
-     - +0.121
+     - +26.960
+     - +0.101
    * - ``bist_fail``
      - out
      - 4
-     - +1.964
-     - +0.261
+     - +2.019
+     - +0.223
      - 12
-     - +26.446
-     - +0.261
+     - +26.501
+     - +0.223
    * - ``drop_strobe``
      - out
      - 4
-     - +2.542
-     - +0.149
+     - +2.498
+     - +0.178
      - 12
-     - +27.024
-     - +0.149
+     - +26.980
+     - +0.178
    * - ``lane_idle``
      - out
      - 4
-     - +0.710
-     - +0.351
+     - +0.733
+     - +0.394
      - 12
-     - +25.192
-     - +0.351
+     - +25.215
+     - +0.394
    * - ``rec_data``
      - out
      - 3.5
-     - +0.633
-     - +0.229
+     - +0.806
+     - +0.219
      - 12
-     - +24.616
-     - +0.230
+     - +24.788
+     - +0.219
    * - ``rec_delta``
      - out
      - 3.5
-     - +0.790
-     - +0.241
+     - +0.932
+     - +0.234
      - 12
-     - +24.773
-     - +0.241
+     - +24.913
+     - +0.234
    * - ``rec_len``
      - out
      - 3.5
-     - +0.934
-     - +0.230
+     - +1.098
+     - +0.224
      - 12
-     - +24.916
-     - +0.230
+     - +25.080
+     - +0.224
    * - ``rec_valid``
      - out
      - 3.5
-     - +0.987
-     - +0.272
+     - +1.077
+     - +0.317
      - 12
-     - +24.969
-     - +0.272
+     - +25.060
+     - +0.317
    * - ``scan_out``
      - out
      - 4.5
-     - +1.010
-     - +0.220
+     - +1.183
+     - +0.225
      - 12
-     - +25.992
-     - +0.220
+     - +26.165
+     - +0.225
 
 Without a budget: ``clk``, ``scan_en``, ``test_mode``. The clock has none, and
 ``scan_en`` and ``test_mode`` are held by case analysis in every mode.
@@ -440,163 +441,163 @@ Top ports
    * - ``haddr``
      - in
      - 3
-     - +0.999
-     - +0.209
+     - +1.099
+     - +0.214
      - 10
-     - +26.481
-     - +0.209
+     - +26.581
+     - +0.214
    * - ``hready``
      - in
      - 3
-     - +1.258
-     - +0.430
+     - +1.481
+     - +0.383
      - 10
-     - +26.740
-     - +0.430
+     - +26.963
+     - +0.383
    * - ``hsel``
      - in
      - 3
-     - +1.244
-     - +0.433
+     - +1.473
+     - +0.385
      - 10
-     - +26.726
-     - +0.433
+     - +26.955
+     - +0.385
    * - ``hsize``
      - in
      - 3
-     - +1.402
-     - +0.333
+     - +1.631
+     - +0.334
      - 10
-     - +26.884
-     - +0.333
+     - +27.113
+     - +0.334
    * - ``htrans``
      - in
      - 3
-     - +1.267
-     - +0.428
+     - +1.492
+     - +0.382
      - 10
-     - +26.749
-     - +0.428
+     - +26.974
+     - +0.382
    * - ``hwdata``
      - in
      - 3
-     - +0.923
-     - +0.214
+     - +1.233
+     - +0.237
      - 10
-     - +26.405
-     - +0.214
+     - +26.715
+     - +0.237
    * - ``hwrite``
      - in
      - 3
-     - +1.485
-     - +0.328
+     - +1.797
+     - +0.263
      - 10
-     - +26.967
-     - +0.328
+     - +27.279
+     - +0.263
    * - ``rst_n``
      - in
      - 3
-     - +0.416
-     - +0.142
+     - +1.122
+     - +0.161
      - 10
-     - +25.898
-     - +0.142
+     - +26.604
+     - +0.161
    * - ``scan_in``
      - in
      - 3
-     - +0.991
-     - +0.103
+     - +1.847
+     - +0.128
      - 10
-     - +26.473
-     - +0.103
-   * - ``traceN_addr`` (worst ``trace2_addr``)
+     - +27.329
+     - +0.128
+   * - ``traceN_addr`` (worst ``trace1_addr``)
      - in
      - 3.75
-     - +0.842
-     - +0.182
+     - +1.204
+     - +0.175
      - 10
-     - +27.074
-     - +0.182
-   * - ``traceN_data`` (worst ``trace1_data``)
+     - +27.436
+     - +0.175
+   * - ``traceN_data`` (worst ``trace2_data``)
      - in
      - 3.75
-     - +0.667
-     - +0.169
-     - 10
-     - +26.899
-     - +0.169
-   * - ``traceN_pc`` (worst ``trace1_pc``)
-     - in
-     - 3.75
-     - +0.761
+     - +1.124
      - +0.180
      - 10
-     - +26.993
+     - +27.356
      - +0.180
-   * - ``traceN_size`` (worst ``trace2_size``)
+   * - ``traceN_pc`` (worst ``trace2_pc``)
      - in
      - 3.75
-     - +0.731
-     - +0.173
+     - +1.106
+     - +0.293
      - 10
-     - +26.963
-     - +0.173
+     - +27.338
+     - +0.293
+   * - ``traceN_size`` (worst ``trace1_size``)
+     - in
+     - 3.75
+     - +1.140
+     - +0.190
+     - 10
+     - +27.372
+     - +0.190
    * - ``traceN_valid`` (worst ``trace2_valid``)
      - in
      - 3.75
-     - +1.119
-     - +0.179
+     - +1.611
+     - +0.193
      - 10
-     - +27.351
-     - +0.179
-   * - ``traceN_write`` (worst ``trace2_write``)
+     - +27.843
+     - +0.193
+   * - ``traceN_write`` (worst ``trace1_write``)
      - in
      - 3.75
-     - +0.957
-     - +0.194
+     - +1.599
+     - +0.187
      - 10
-     - +27.189
-     - +0.194
+     - +27.831
+     - +0.187
    * - ``hrdata``
      - out
      - 3
-     - +0.222
-     - +0.377
+     - +0.380
+     - +0.386
      - 10
-     - +25.704
-     - +0.377
+     - +25.862
+     - +0.386
    * - ``hreadyout``
      - out
      - 3
-     - +1.465
-     - +0.538
+     - +1.374
+     - +0.474
      - 10
-     - +26.947
-     - +0.538
+     - +26.856
+     - +0.474
    * - ``hresp``
      - out
      - 3
-     - +2.214
-     - +0.328
+     - +2.175
+     - +0.130
      - 10
-     - +27.696
-     - +0.328
+     - +27.657
+     - +0.130
    * - ``irq``
      - out
      - 3
-     - +1.889
-     - +0.552
+     - +2.290
+     - +0.431
      - 10
-     - +27.371
-     - +0.552
+     - +27.772
+     - +0.431
    * - ``scan_out``
      - out
      - 3
-     - +0.942
-     - +0.236
+     - +1.212
+     - +0.208
      - 10
-     - +26.424
-     - +0.236
+     - +26.694
+     - +0.208
 
 Without a budget: ``clk``, ``scan_en``, ``test_mode``. The clock has none, and
 ``scan_en`` and ``test_mode`` are held by case analysis in every mode.

@@ -174,49 +174,49 @@ guide is a requirement or a design choice.
      - value
      - run
    * - die
-     - 3,036.48 x 1,886.22 um, 5.73 mm2, 1.61:1
-     - ``make top-final``, commit 00e0080
+     - 2,936.64 x 1,833.30 um, 5.38 mm2, 1.60:1
+     - ``make top-final``, commit 2fc6706 with local changes to its sources
    * - lane (``trace_lane``, four placed)
      - 1,344.96 x 710.64 um
-     - ``make top-final``, commit 00e0080
+     - ``make top-final``, commit 2fc6706 with local changes to its sources
    * - rows inside the die edge
-     - west 10.08, east 10.08, south 11.34, north 11.34 um
-     - ``make top-final``, commit 00e0080
+     - west 5.28, east 5.28, south 11.34, north 11.34 um
+     - ``make top-final``, commit 2fc6706 with local changes to its sources
    * - signal pins, north edge
-     - 400 on Metal2, Metal4, 1,055.52 to 1,980.00 um from the west edge
-     - ``make top-final``, commit 00e0080
+     - 400 on Metal2, Metal4, 1,050.72 to 1,884.96 um from the west edge
+     - ``make top-final``, commit 2fc6706 with local changes to its sources
    * - signal pins, south edge
-     - 173 on Metal2, Metal4, 1,363.68 to 1,672.80 um from the west edge
-     - ``make top-final``, commit 00e0080
+     - 173 on Metal2, Metal4, 1,358.88 to 1,577.76 um from the west edge
+     - ``make top-final``, commit 2fc6706 with local changes to its sources
    * - signal pins, east edge
      - none
-     - ``make top-final``, commit 00e0080
+     - ``make top-final``, commit 2fc6706 with local changes to its sources
    * - signal pins, west edge
      - none
-     - ``make top-final``, commit 00e0080
+     - ``make top-final``, commit 2fc6706 with local changes to its sources
    * - supply pin ``VDD``
-     - 49 horizontal TopMetal2 stripes, 2.2 um wide at a 37.8 um pitch, the first centred 40.24 um from the south edge, each from 10.08 to 3,026.40 um from the west edge
-     - ``make top-final``, commit 00e0080
+     - 48 horizontal TopMetal2 stripes, 2.2 um wide at a 37.8 um pitch, the first centred 40.24 um from the south edge, each from 5.28 to 2,931.36 um from the west edge
+     - ``make top-final``, commit 2fc6706 with local changes to its sources
    * - supply pin ``VSS``
-     - 50 horizontal TopMetal2 stripes, 2.2 um wide at a 37.8 um pitch, the first centred 21.34 um from the south edge, each from 10.08 to 3,026.40 um from the west edge
-     - ``make top-final``, commit 00e0080
+     - 48 horizontal TopMetal2 stripes, 2.2 um wide at a 37.8 um pitch, the first centred 21.34 um from the south edge, each from 5.28 to 2,931.36 um from the west edge; a piece centred 1,806.00 um from the south edge, from 5.28 to 1,377.18 um; a piece centred 1,806.00 um from the south edge, from 1,563.98 to 2,931.36 um
+     - ``make top-final``, commit 2fc6706 with local changes to its sources
    * - layers of the top's signal wires
      - Metal1, Metal2, Metal3, Metal4, Metal5
-     - ``make top-final``, commit 00e0080
+     - ``make top-final``, commit 2fc6706 with local changes to its sources
    * - layers of the top's supply grid
      - Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1, TopMetal2
-     - ``make top-final``, commit 00e0080
+     - ``make top-final``, commit 2fc6706 with local changes to its sources
    * - clock arrival at the top's registers, slow corner
-     - mean 1.877 ns, 1.791 to 1.953 ns over 2537 registers
-     - ``make top-final``, commit 00e0080, flow extraction
+     - mean 1.953 ns, 1.869 to 2.030 ns over 2537 registers
+     - ``make top-final``, commit 2fc6706 with local changes to its sources, flow extraction
    * - clock arrival at the top's registers, fast corner
-     - mean 0.813 ns, 0.775 to 0.844 ns over 2537 registers
-     - ``make top-final``, commit 00e0080, flow extraction
+     - mean 0.838 ns, 0.800 to 0.868 ns over 2537 registers
+     - ``make top-final``, commit 2fc6706 with local changes to its sources, flow extraction
    * - power, one lane
-     - 22.91 mW
+     - 22.84 mW
      - sign-off run recorded in ``runs/signoff.csv`` (commit 00e0080), typical corner, testbench workload
    * - power, whole block, four lanes included
-     - 119.74 mW
+     - 119.79 mW
      - sign-off run recorded in ``runs/signoff.csv`` (commit 00e0080), typical corner, testbench workload
 
 .. End of the generated table.

@@ -107,7 +107,7 @@ def layer_order(layers):
 
 
 def stripes(pin, box):
-    """Layer, direction, width, count and pitch of a supply pin's stripes."""
+    """Layer, direction, width, count, pitch, first centre and span of a supply pin's full stripes, and the rest."""
     layers = {shape[0] for shape in pin.shapes}
     if len(layers) != 1:
         raise FigureError(f"supply pin {pin.name} has shapes on {sorted(layers)}")
@@ -116,17 +116,26 @@ def stripes(pin, box):
     if len(widths) != 1 or len(across) != 1:
         raise FigureError(f"supply pin {pin.name} has stripes of widths {sorted(widths)} in {sorted(across)} runs")
     direction = across.pop()
-    centres = sorted(round((shape[2] + shape[4]) / 2 if direction == "horizontal" else (shape[1] + shape[3]) / 2, 3)
-                     for shape in pin.shapes)
+
+    # Take the stripes of the commonest span as the pin's grid, and list the shorter pieces apart
+    def centre(shape):
+        return round((shape[2] + shape[4]) / 2 if direction == "horizontal" else (shape[1] + shape[3]) / 2, 3)
+
+    def span(shape):
+        return (round(shape[1], 3), round(shape[3], 3)) if direction == "horizontal" else \
+            (round(shape[2], 3), round(shape[4], 3))
+
+    spans = {}
+    for shape in pin.shapes:
+        spans.setdefault(span(shape), []).append(centre(shape))
+    full = max(spans, key=lambda key: (len(spans[key]), key[1] - key[0]))
+    centres = sorted(spans[full])
     pitches = {round(b - a, 3) for a, b in zip(centres, centres[1:])}
     if len(pitches) > 1:
-        raise FigureError(f"supply pin {pin.name} has stripes at pitches {sorted(pitches)}")
-    spans = {(round(shape[1], 3), round(shape[3], 3)) if direction == "horizontal" else
-             (round(shape[2], 3), round(shape[4], 3)) for shape in pin.shapes}
-    if len(spans) != 1:
-        raise FigureError(f"supply pin {pin.name} has stripes of different lengths")
+        raise FigureError(f"supply pin {pin.name} has full stripes at pitches {sorted(pitches)}")
+    pieces = sorted((centre_of, key) for key, found in spans.items() if key != full for centre_of in found)
     return layers.pop(), direction, widths.pop(), len(centres), pitches.pop() if pitches else None, centres[0], \
-        spans.pop()
+        full, pieces
 
 
 def run_clock(build, out, command, threads):
@@ -229,13 +238,15 @@ def figures(build, clock, recorded, recorded_commit, commit):
     # Supply pins
     for pin in pins:
         if pin.use in ("POWER", "GROUND"):
-            layer, direction, stripe_width, count, pitch, first, span = stripes(pin, box)
+            layer, direction, stripe_width, count, pitch, first, span, pieces = stripes(pin, box)
             pitch_text = f" at a {pitch:g} um pitch" if pitch else ""
             edges = ("south", "west") if direction == "horizontal" else ("west", "south")
+            piece_text = "".join(f"; a piece centred {where:,.2f} um from the {edges[0]} edge, from {run[0]:,.2f} to "
+                                 f"{run[1]:,.2f} um" for where, run in pieces)
             rows.append([f"supply pin ``{pin.name}``",
                          f"{count} {direction} {layer} stripes, {stripe_width:g} um wide{pitch_text}, the first "
                          f"centred {first:,.2f} um from the {edges[0]} edge, each from {span[0]:,.2f} to "
-                         f"{span[1]:,.2f} um from the {edges[1]} edge", layout])
+                         f"{span[1]:,.2f} um from the {edges[1]} edge{piece_text}", layout])
 
     # Layers in use
     rows.append(["layers of the top's signal wires", ", ".join(layer_order(signal_layers)), layout])
