@@ -10,9 +10,9 @@ made since (valid bits, wrap mode with segments and ``lane_restart``, the
 130 um corridors, the 190 um east column and the budgets), found R16 to
 R22. A fourth review, of the top floorplan that replaced the corridors with
 a band of SRAMs between the north and south lanes, saw only the
-requirements and the floorplan and found R23 to R28. Every fix below is
-carried by
-the Trace compressor specification.
+requirements and the floorplan and found R23 to R28. The findings R29 to
+R35 were raised against release 1.0 and are carried by release 1.1. Every
+fix below is carried by the Trace compressor specification.
 
 Each row names the testbench run or flow run that covers it. A row's
 coverage stands as planned until that run has passed. Where the reference
@@ -311,3 +311,71 @@ of a fault, the status says so.
        stripes that run over the rows outside the lanes.
      - sign-off grid and ir, the placement's supply check
      - stated in the floorplan document
+   * - R29
+     - Neither level has spare cells, so no fault found after tape-out
+       could be mended in metal only.
+     - medium
+     - Both levels place spare inverters, NAND2, NOR2, 2-input muxes and
+       plain flip-flops after the scan chains are stitched, about 1% of
+       their cells on a regular grid, inputs tied low and outputs open. The
+       clock, route and finish stages stop if a spare is lost.
+     - the layout stages' spare check, ``ci-spares-bad``, whole sign-off
+       runs
+     - fixed; 160 spares a lane, 240 at the top
+   * - R30
+     - No level has decoupling cells, and the route scripts said that the
+       kit's decap cells break the Metal1 spacing rule without showing it.
+     - low
+     - Decap cells fill the rows before detailed routing, so that the
+       router routes round them, and plain fill cells take the gaps.
+     - sign-off drc at both levels
+     - fixed; decap after routing gave 0 DRC markers on the 1.0 lane, so
+       the M1.b fault was not reproduced (run record *Spare and decap
+       cells*), and decap before routing gave 0 at both levels of 1.1
+   * - R31
+     - The two surviving mutants, the top's ``gap_fits`` stuck at 1 and
+       the lane's ``hash_bits`` without reset, are argued equivalent and
+       not proven so.
+     - medium
+     - Each is proved equal to the original at the ports from reset with
+       the equivalence checker, by a script that make runs and that fails
+       on a mutant that is not equivalent.
+     - ``mutant-proofs``, ``mutant-proofs-bad``
+     - open; ``gap_fits`` differs at the lane's ports behind a resync
+       restart held through a gap of more than 65,535 cycles, and
+       ``mutant-witness`` kills it there. ``hash_bits`` gets no answer
+       within 900 s. See the verification document, section Mutants
+   * - R32
+     - The integration guide calls the block a hard block for the chip's
+       top level, yet no abstract or timing model of it is handed off.
+     - medium
+     - ``make handoff`` writes the top's LEF and its Liberty view at the
+       slow, typical and fast corners, each corner in a run of its own,
+       and checks them as the lane's are.
+     - ``handoff``, ``handoff-bad``
+     - fixed
+   * - R33
+     - In ``make signoff`` the flat timing run prints "no comparison" for
+       every mode, because the flow's final timing reports of each level
+       are not made there.
+     - low
+     - The flat timing targets make both levels' final reports first, and
+       a comparison that cannot be made fails.
+     - ``flat-timing``, ``flat-timing-bad``
+     - fixed
+   * - R34
+     - The plan gives the top's logic as 12,000 cells, and the RTL has
+       18,177.
+     - low
+     - The plan is corrected to the measured figure, with the units that
+       make it up.
+     - ``unit-counts``
+     - fixed in the floorplan document, section Cell counts
+   * - R35
+     - The top's own cells fill about a third of the rows open to them,
+       and the die is priced per square millimetre.
+     - medium
+     - A narrower spine, three-row strips beside the band and narrower
+       west and east margins take the top to 5,383,742 um2 at 1.60:1.
+     - ``targets`` (outline at most 5,400,000 um2)
+     - fixed; the targets check fails the outline of release 1.0

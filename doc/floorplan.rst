@@ -179,9 +179,10 @@ back half of Metal2 over rows of logic and a fifth of it in the channels,
 15% of Metal3 and a tenth of Metal4 and Metal5. Within a pair, Metal1 to
 Metal4 are blocked over the SRAMs, so a net that leaves the pin channel
 has its Metal3 and Metal5 and the Metal5 over the two SRAMs. The counts
-come from the placed top of the committed floorplan, whose global route
-left 31 gcell edges over their adjusted capacity by 32 tracks, all with
-free tracks.
+come from the placed top at commit 2d65849, before the spare cells. In
+the release run
+of release 1.1 its global route left 17 gcell edges over their adjusted
+capacity by 17 tracks, all with free tracks.
 
 The trace ports are on the north edge in core order. Those of cores 0 and 3
 lie above the trace pins of ``u_lane0`` and ``u_lane3``, and their buffers
@@ -381,3 +382,107 @@ gates of that selection. The merge holds a head and a spare entry for each
 lane, so that a lane's next record waits beside the one being sent, which
 takes 1,249 registers. Neither can shrink without giving up the two
 accesses a cycle that the throughput goal asks for.
+
+Spare cells
+-----------
+
+Both levels carry spare cells, so that you can make a late fix in metal
+only. They come in groups. Each group stands in one row and holds two
+inverters, two NAND2, two NOR2, a 2-input mux and a flip-flop, with two
+tie-low cells that hold every input at 0. The outputs are left open. The
+flip-flop is the plain ``sg13g2_dfrbpq_1``, whose clock, data and reset
+are tied low, so it stays in reset and joins no scan chain. The scan checks
+count only the scan twins, so they neither count it as a flip-flop off the
+chains nor lose a real break in a chain because of it.
+
+The placement script adds the groups after global placement, once the scan
+chains are stitched, as 1% of the cells placed by then, rounded up to whole
+groups. It reads the rows, the placement blockages and the macros from the
+database and puts the groups on a square grid over the core. A grid point
+is used only where the whole group fits in one row, clear of every
+blockage and macro, which leaves out the keep-outs, the top's soft-blocked
+channels and the rows above its north lanes. The pitch starts at the square
+root of the core area over the number of groups and shrinks by 3% until
+enough points are open, so the grid follows any outline. Legalization and
+the later stages moved no spare cell more than 24 um from where it was
+placed in a trial on the layout of release 1.0.
+
+The logic spares and the tie cells are marked dont_touch, so that repair
+leaves them alone. The flip-flops are not, because the clock tree builder
+stops on a flip-flop marked dont_touch. The clock tree, routing and finish
+stages stop with an error if a spare is missing, unplaced or connected to
+anything but its tie cell, and the finish stage lists every spare with its
+master and place in ``reports/spares.rpt`` of its level.
+
+The figures below come from the release run of release 1.1 (``make
+signoff`` in a clean checkout of commit 285e10c). The lane made its spares
+for 15,372 cells after global placement, and the top for 23,828.
+
+.. list-table:: Lane, 20 groups on a grid of 194.8 um
+   :header-rows: 1
+
+   * - kind
+     - master
+     - count
+   * - inverter
+     - ``sg13g2_inv_1``
+     - 40
+   * - NAND2
+     - ``sg13g2_nand2_1``
+     - 40
+   * - NOR2
+     - ``sg13g2_nor2_1``
+     - 40
+   * - 2-input mux
+     - ``sg13g2_mux2_1``
+     - 20
+   * - flip-flop
+     - ``sg13g2_dfrbpq_1``
+     - 20
+   * - all spares
+     -
+     - 160
+   * - tie-low cell
+     - ``sg13g2_tielo``
+     - 40
+
+.. list-table:: Top, 30 groups on a grid of 190.4 um
+   :header-rows: 1
+
+   * - kind
+     - master
+     - count
+   * - inverter
+     - ``sg13g2_inv_1``
+     - 60
+   * - NAND2
+     - ``sg13g2_nand2_1``
+     - 60
+   * - NOR2
+     - ``sg13g2_nor2_1``
+     - 60
+   * - 2-input mux
+     - ``sg13g2_mux2_1``
+     - 30
+   * - flip-flop
+     - ``sg13g2_dfrbpq_1``
+     - 30
+   * - all spares
+     -
+     - 240
+   * - tie-low cell
+     - ``sg13g2_tielo``
+     - 60
+
+A group with its tie cells takes 121.6 um2, so the spares add 2,432 um2 to
+the lane and 3,648 um2 to the top, about 0.65% and 0.9% of their cell area.
+
+Decoupling cells
+----------------
+
+Both levels fill their rows with decap cells (``sg13g2_decap_8`` and
+``sg13g2_decap_4``) before detailed routing, and plain fill cells take the
+gaps, so that the router routes round the decap cells. In the release run
+the lane holds 13,720 of ``sg13g2_decap_8`` and 3,165 of ``sg13g2_decap_4``,
+the top 36,632 and 5,797, and the sign-off's DRC found no marker at either
+level.

@@ -364,6 +364,22 @@ south edges for the wires that reach the signal pins, and keep the chip's
 shapes at the kit's spacing from the block's edge shapes, because the
 block's DRC was run on the block alone.
 
+Spare cells
+-----------
+
+The block holds spare cells for metal-only ECOs: 240 at the top and 160 in
+each lane, as groups of inverters, NAND2, NOR2, 2-input muxes and plain
+flip-flops spread over the rows (*Floorplan*, section *Spare cells*).
+Their instance names are ``spare_<kind>_<n>``, such as ``spare_nand2_7`` or
+``spare_flop_31``, and those of a lane stand below its instance
+(``u_lane2.spare_mux2_4``). Every input is tied low through a tie cell
+``spare_tie_<n>`` on the net ``spare_low_<n>``, and every output is open.
+To use a spare, take its inputs off the tie net and connect them and its
+output in metal. The flip-flops are in no scan chain. The finish stage of
+each level lists its spares with master and place in
+``build/trace_compressor/reports/spares.rpt`` and
+``build/trace_lane/reports/spares.rpt``.
+
 Power
 -----
 

@@ -1,5 +1,118 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 of the trace compressor is commit 2fc6706. It keeps the RTL and
+the testbench of release 1.0 and takes the top's die from 5,727,469 um2 to
+5,383,742 um2 (2,936.64 x 1,833.30 um, 1.60:1), under the release's target
+of 5,400,000 um2. ``make signoff`` from a clean checkout of commit 285e10c
+gave SIGNOFF PASS for ``trace_lane`` and ``trace_compressor`` with the
+locked limits. Commit 2fc6706 changes only the targets check, whose clock
+items could not read the spare flip-flops' tied clocks, and every own script
+then passed in the same build (run record *Release 1.1*).
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - where
+   * - spine of 159.84 um, three-row strips between the lanes and the band,
+       west and east margins of 5.28 um, placement density 0.5, Metal3
+       reserve 0.15 at the top
+     - ``flow/trace_compressor/``, floorplan document
+   * - setup repaired after routing with a margin at both levels, and the
+       smallest buffer and inverter kept out of the top's repairs
+     - ``flow/``
+   * - spare cells at both levels (160 a lane, 240 at the top), with a
+       check in every later stage
+     - ``flow/common/spares.tcl``, integration guide
+   * - decap cells filled before detailed routing at both levels
+     - ``flow/common/platform.tcl``
+   * - the top's abstract and timing views at three corners in the
+       hand-off, and checks of both levels' views
+     - ``flow/handoff/``, integration guide
+   * - flat timing set beside each level's own final report
+     - ``verify/flat.mk``
+   * - the targets check holds the top die to 5,400,000 um2 and reports the
+       top's utilization
+     - ``verify/targets/``
+   * - proofs of the two surviving mutants, and a lane-level witness
+     - ``verify/mutants/``, verification document
+   * - the top's planned cell count corrected to the measured 18,177
+     - floorplan document, section Cell counts
+
+Rebuilding the release
+~~~~~~~~~~~~~~~~~~~~~~
+
+Check out the release commit, make ``build/`` a link to an empty folder
+outside the checkout, and run ``make signoff SIGNOFF_CORES=8``, then
+``make handoff`` and ``make handoff-docs``. The release run took 84 minutes
+on 8 cores beside other runs, and ``make handoff`` wrote 24 views in 37
+seconds.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane
+     - top
+   * - worst setup slack, slow corner (sign-off)
+     - +0.603 ns
+     - +0.290 ns
+   * - worst hold slack, fast corner (sign-off)
+     - +0.095 ns
+     - +0.088 ns
+   * - flat timing on the sign-off's extraction, setup and hold
+     - +0.267 ns and +0.088 ns, both levels together
+     -
+   * - router violations, DRC markers, LVS
+     - 0, 0, clean
+     - 0, 0, clean
+   * - static IR drop, VDD and VSS
+     - 0.043% and 0.046%
+     - 0.190% and 0.124%
+   * - die
+     - 1,344.96 x 710.64 um
+     - 2,936.64 x 1,833.30 um, 1.60:1
+   * - utilization, placed
+     - 56.0%
+     - 46.6% of the rows open to the top's cells
+   * - spare cells
+     - 160
+     - 240
+   * - power, typical corner, bench workload (estimate)
+     - 22.84 mW
+     - 119.79 mW with the four lanes
+
+Open items
+~~~~~~~~~~
+
+Nothing is listed in ``signoff/pending``. The open items of release 1.0
+stay as listed there, except that the lane's setup slack is now +0.603 ns
+and the top's cell plan is corrected, and these are added:
+
+- The two mutants are not proven. The top's ``gap_fits`` mutant is not
+  equivalent at the lane's ports, and a lane-level bench
+  (``make mutant-witness``) kills it. The lane's ``hash_bits`` mutant gets
+  no answer from the equivalence checker within 900 s.
+- No whole run from a clean checkout of 2fc6706 was made. The release run
+  was made at 285e10c, and the own scripts were run again at 2fc6706 in
+  the same build.
+- The decap cells' M1.b fault, which the route scripts had named, was not
+  reproduced: decap filled after routing also gave 0 markers.
+- The top's static drop is 0.190% of VDD, up from 0.058%, at the port rows
+  near the north edge.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of the trace compressor is commit 40cde0c. It is the
 signed-off design: ``make signoff`` from a clean checkout of that commit
@@ -8,7 +121,7 @@ die-area goals of the outline, and every one of the project's own sign-off
 scripts passes.
 
 What the release holds
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +151,7 @@ writes the views listed in the integration guide (section Hand-off views)
 into ``build/handoff/``.
 
 Rebuilding the release
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 Check out the release commit, make ``build/`` a link to an empty folder
 outside the checkout, and run:
@@ -59,7 +172,7 @@ routed levels, which lets you confirm that the committed documents match
 your build.
 
 Figures
--------
+~~~~~~~
 
 The README's table of targets gives every figure of the release run with
 its source. The main ones:
@@ -90,7 +203,7 @@ its source. The main ones:
      - 119.74 mW with the four lanes
 
 Open items
-----------
+~~~~~~~~~~
 
 Nothing is listed in ``signoff/pending``. These items stay open, each with
 its figure and reason:

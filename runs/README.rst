@@ -360,12 +360,76 @@ means the stage did not reach that figure.
      - 5, with free tracks
      - 0 (drc passed)
      - 375,973
+   * - SRAMs turned R90 in two facing columns in the spine, logic 300 to
+       400 um wide, lane east column 300 um
+     - top
+     - 9da9445
+     - global route
+     - -
+     - -
+     - -
+     - 2,693 to 20,490, with free tracks
+     - -
+     - not kept
+   * - band kept, spine 159.84 um, three-row strips, density 0.5, Metal3
+       reserve 0.15
+     - top
+     - 9da9445
+     - global route
+     - -
+     - -
+     - -
+     - 56, with free tracks
+     - -
+     - not kept
+   * - the same floorplan through routing, setup repaired after routing
+       with a 0.3 ns margin
+     - top
+     - 9da9445
+     - detailed route, sign-off slack run
+     - -0.146 (flow +0.297)
+     - not kept
+     - +0.105
+     - 31, with free tracks
+     - 0
+     - not kept
+   * - buf_1 and inv_1 kept out of the top's repairs, margin 0.6 ns
+     - top
+     - 9da9445
+     - detailed route, sign-off slack run
+     - 0.000 (worst +0.227)
+     - 0.000
+     - +0.090
+     - 31, with free tracks
+     - 0
+     - not kept
+   * - release 1.1, make signoff from a clean checkout of 285e10c
+     - lane
+     - 9da9445
+     - GDS, whole sign-off PASS
+     - 0.000 (worst +0.603)
+     - 0.000
+     - +0.095
+     - 1, with free tracks
+     - 0 (drc passed)
+     - 375,490
+   * - the same run
+     - top
+     - 9da9445
+     - GDS, whole sign-off PASS
+     - 0.000 (worst +0.290)
+     - 0.000
+     - +0.088
+     - 17, with free tracks
+     - 0 (drc passed)
+     - 390,045
 
 The records are in this folder: `Lane and top placement`_, `Lane clock
 tree`_, `Lane routing`_, `Lane sign-off`_, `Top clock tree and
 routing`_, `Outline`_, `Layout after the third review's fixes`_, `Whole
-sign-off of both levels`_, `Top floorplan without corridors`_ and `Release
-1.0`_.
+sign-off of both levels`_, `Top floorplan without corridors`_, `Release
+1.0`_, `Top outline of release 1.1`_, `Spare and decap cells`_ and
+`Release 1.1`_.
 
 .. _Lane and top placement: placement.rst
 .. _Lane clock tree: lane_clock_tree.rst
@@ -377,3 +441,6 @@ sign-off of both levels`_, `Top floorplan without corridors`_ and `Release
 .. _Whole sign-off of both levels: signoff.rst
 .. _Top floorplan without corridors: top_band.rst
 .. _Release 1.0: release.rst
+.. _Top outline of release 1.1: top_outline.rst
+.. _Spare and decap cells: spares_decap.rst
+.. _Release 1.1: release11.rst
