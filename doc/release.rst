@@ -11,7 +11,8 @@ of 5,400,000 um2. ``make signoff`` from a clean checkout of commit 285e10c
 gave SIGNOFF PASS for ``trace_lane`` and ``trace_compressor`` with the
 locked limits. Commit 2fc6706 changes only the targets check, whose clock
 items could not read the spare flip-flops' tied clocks, and every own script
-then passed in the same build (run record *Release 1.1*).
+then passed in the same build (run record *Release 1.1*). One whole run of
+``make signoff`` from a clean checkout of 2fc6706 is still to be made.
 
 What changed
 ~~~~~~~~~~~~
