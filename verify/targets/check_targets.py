@@ -479,11 +479,11 @@ def pair_strips(near_name, far_name, boxes, edges, pieces, rows, die):
             beside = [row for row in rows if row[0] < box[2] and row[2] > box[0]]
             low = max((row[3] for row in beside if row[3] <= box[1]), default=die[1])
             high = min((row[1] for row in beside if row[1] >= box[3]), default=die[3])
-            shadows.append((low, high))
+            shadows.append((low, high, box[1], box[3]))
 
     strips = []
     latest = {}
-    for start, end in subtract(span, shadows):
+    for start, end in subtract(span, [shadow[:2] for shadow in shadows]):
         inside = [(max(piece[1], start), min(piece[3], end), max(piece[0], gap_low), min(piece[2], gap_high))
                   for piece in pieces
                   if piece[0] < gap_high and piece[2] > gap_low and piece[1] < end and piece[3] > start]
@@ -514,6 +514,20 @@ def pair_strips(near_name, far_name, boxes, edges, pieces, rows, die):
                 else:
                     latest[key] = len(strips)
                     strips.append((kind, beside, facing, width, piece[0], piece[1]))
+
+    # Measure a channel that is closed at both ends along the gap, and shorter there than the gap, across its run,
+    # from the face of the object or the first open site that closes each end. A channel blocked from one ported die
+    # edge to the other is such a strip. The end of the common span does not close a channel, because the blocked
+    # area may go on past it, but the die's end does.
+    for number, (kind, beside, facing, width, start, end) in enumerate(strips):
+        if kind != "channel" or not (start > span[0] or start == die[1]) or not (end < span[1] or end == die[3]):
+            continue
+        low = max((shadow[3] for shadow in shadows if shadow[0] < start <= shadow[1] and shadow[3] <= start),
+                  default=start)
+        high = min((shadow[2] for shadow in shadows if shadow[0] <= end < shadow[1] and shadow[2] >= end),
+                   default=end)
+        if high - low < width:
+            strips[number] = ("along", beside, facing, high - low, low, high)
     return strips
 
 
@@ -606,12 +620,13 @@ def measure_channels(results, layouts, path):
     # Report every strip, widest first
     def label(strip):
         kind, beside, facing = strip[:3]
-        return f"{beside} to {facing}" if kind == "channel" else f"{beside} to logic toward {facing}"
+        return f"{beside} to logic toward {facing}" if kind == "logic" else f"{beside} to {facing}"
 
     strips.sort(key=lambda strip: (-strip[3], -(strip[5] - strip[4]), label(strip)))
     lines = []
     for kind, beside, facing, width, start, end, axis in strips:
-        what = "no open site between" if kind == "channel" else "to the first open site"
+        what = {"channel": "no open site between", "logic": "to the first open site",
+                "along": "no open site along the gap, width taken across"}[kind]
         lines.append(f"{label((kind, beside, facing))}: {width / units:.2f} um, {what}, {axis} "
                      f"{start / units:.2f} to {end / units:.2f}")
     for line in lines:
