@@ -6,8 +6,8 @@ TARGETS_CASES = tests/cases
 comma := ,
 
 .PHONY: targets targets-bad targets-bad-outline targets-bad-area targets-bad-channels targets-bad-corridors \
-	targets-bad-margin targets-good-stack targets-good-turned targets-bad-utilization targets-bad-scan \
-	targets-bad-clock-lane targets-bad-clock-top targets-bad-truncated targets-bad-unclocked targets-bad-missing
+	targets-bad-margin targets-good-stack targets-good-turned targets-good-through targets-bad-column \
+	targets-bad-utilization targets-bad-scan targets-bad-clock-lane targets-bad-clock-top targets-bad-truncated targets-bad-unclocked targets-bad-missing
 
 # Measure both routed levels against the targets
 targets: lane-final top-final
@@ -37,7 +37,7 @@ targets_good = @mkdir -p $(TARGETS_OUT)/good/$(1); \
 
 # Run the good floorplans with the bad cases, so that a check which refuses every layout is caught too
 targets-bad: targets-bad-outline targets-bad-area targets-bad-channels targets-bad-corridors targets-bad-margin \
-	targets-good-stack targets-good-turned targets-bad-utilization targets-bad-scan targets-bad-clock-lane \
+	targets-good-stack targets-good-turned targets-good-through targets-bad-column targets-bad-utilization targets-bad-scan targets-bad-clock-lane \
 	targets-bad-clock-top targets-bad-truncated targets-bad-unclocked targets-bad-missing
 
 # The square case has no rows, so the channels are not measured there
@@ -96,6 +96,25 @@ targets-good-turned:
 		'^  u_buffer.u_sram2.u_macro to logic toward u_buffer.u_sram1.u_macro: 10.46 um' \
 		'^INFO top utilization: .*(1 tree and 2 repair cells); routed cells 283 um2 in 677649 um2 of rows' \
 		'^targets: 2 passed$(comma) 0 failed$(comma) 1 reported',SRAMs turned in two columns in the spine)
+
+# The channels beside the lanes blocked from the south to the north edge, both with ports. Read across the gap
+# between the two edges, each would be a strip as wide as the die is tall (1969.38 um).
+targets-good-through:
+	$(call targets_good,through,--only channels --top-def $(TARGETS_CASES)/targets_through_top.def \
+		--lane-lef $(TARGETS_CASES)/targets_top_lane.lef,\
+		'^PASS channels: widest 38.4 um' \
+		'^  south edge to north edge: 38.40 um$(comma) no open site along the gap.* x 1014.72' \
+		'^  south edge to north edge: 38.40 um$(comma) no open site along the gap.* x 2097.12',channels \
+		blocked from the south to the north edge)
+
+# The same floorplan with a 60 um column blocked from edge to edge in the spine, with rows open on both sides, which
+# only the strip between the two edges measures
+targets-bad-column:
+	$(call targets_bad,column,--only channels --top-def $(TARGETS_CASES)/targets_through_column_top.def \
+		--lane-lef $(TARGETS_CASES)/targets_top_lane.lef,\
+		'^FAIL channels: widest 60.5 um (south edge to north edge)$(comma) limit 40 um$(comma) 42 strips$(comma) 1 wider' \
+		'^  south edge to north edge: 60.48 um$(comma) no open site along the gap.* x 1092.48',a 60 um \
+		column blocked from the south to the north edge)
 
 targets-bad-utilization:
 	$(call targets_bad,utilization,--only utilization$(comma)scan_lane --lane-def $(TARGETS_CASES)/targets_dense_lane.def,\
