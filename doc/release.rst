@@ -223,6 +223,9 @@ its figure and reason:
 - The reference model stamps a lone marker one cycle before the RTL, with
   the same decoded record times.
 - The target check would misread a blocked strip that runs from one ported
-  die edge to the other. The released floorplan has none.
+  die edge to the other. The released floorplan has none. Commit cb17937,
+  after release 1.1, measures such a strip across its width, and
+  ``make targets-bad`` passes one (``targets-good-through``) and fails one
+  60 um wide (``targets-bad-column``).
 - The top's logic is 18,177 cells, above the planned 12,000 and within the
   24,000 ceiling.

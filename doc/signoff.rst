@@ -138,6 +138,15 @@ hides it up to the nearest row beyond the object, because rows stop a halo
 short of every macro and a row that would reach into the halo is cut
 whole. Otherwise the row-free band below an SRAM, or the gap between two
 stacked SRAMs, would be read as a strip between the lanes on either side.
+
+A channel can also run the length of the gap, as a channel beside the lanes
+would if its blockage reached from the south to the north edge, with ports
+on both. Where such a channel is closed at both ends along the gap, by an
+object, an open site or the die's end, and is shorter there than the gap,
+its width is measured across it, from the object's face or the first open
+site at each end. The end of the two objects' common span does not close a
+channel, because the blocked area may go on past it.
+
 Strips shorter than one row are left out, since they only arise where a
 blockage and a macro end within a site of each other. Every strip is listed
 with its two objects and its width, widest first, in the output and in
@@ -147,10 +156,12 @@ without rows or without placed ports is not measured and fails.
 Each lane and SRAM is taken at its DEF orientation, with its width and
 height swapped when it is turned (W, E, FW and FE), so the SRAMs may stand
 turned anywhere in the die. An orientation that DEF does not define fails
-the item. Besides its bad cases, ``targets-bad`` runs two floorplans that
+the item. Besides its bad cases, ``targets-bad`` runs three floorplans that
 must pass: one with the SRAMs stacked at the south end of the spine and
-38 um channels, and one with the four SRAMs turned in two columns in the
-spine. The routed top of release 1.0 (commit 40cde0c), trimmed to what the
+38 um channels, the same with the channels blocked from the south to the
+north edge, and one with the four SRAMs turned in two columns in the spine.
+A 60 um column blocked from edge to edge in the spine of the second must
+fail. The routed top of release 1.0 (commit 40cde0c), trimmed to what the
 check reads, must fail the outline for its area.
 
 What is not checked
