@@ -4,7 +4,7 @@ MUTANTS := $(BUILD)/verify/mutants
 MUTANT_HARNESS := verify/mutants/macro_operation.sv
 MUTANT_BUDGET_S := 900
 
-.PHONY: mutant-proofs mutant-proofs-bad mutant-witness mutant-witness-bad
+.PHONY: mutant-proofs mutant-proofs-bad mutant-witness mutant-witness-bad mutant-witness-top mutant-witness-top-bad
 
 # Prove each surviving mutant equal to the original at the ports of the smallest unit that holds it
 mutant-proofs:
@@ -56,3 +56,33 @@ mutant-witness-bad:
 	if [ $$status -eq 1 ] && grep -q "^FAIL no difference" $(MUTANTS)/witness_hash_bits.txt; then \
 		echo "PASS mutant-witness-bad: the witness found no difference where the outputs agree"; \
 	else echo "FAIL mutant-witness-bad: the witness reported a difference or did not run (exit $$status)"; exit 1; fi
+
+# Run the top's witness on the original and a mutant, and compare what AHB-Lite reads: $(call mutant_witness_top,name,patch)
+mutant_witness_top = mkdir -p $(MUTANTS)/top_$(1); \
+	rm -rf $(MUTANTS)/top_$(1)/rtl; cp -r rtl $(MUTANTS)/top_$(1)/rtl; \
+	patch -p1 -s -d $(MUTANTS)/top_$(1) < $(2) || { echo "FAIL $(2) does not apply to rtl/"; exit 1; }; \
+	for design in original mutant; do \
+		if [ $$design = original ]; then sources=rtl; else sources=$(MUTANTS)/top_$(1)/rtl; fi; \
+		echo "mutant-witness-top $(1): building the $$design"; \
+		verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module gap_top_tb \
+			--Mdir $(MUTANTS)/top_$(1)/$$design -j 4 $$sources/common/*.sv $$sources/lane/*.sv $$sources/top/*.sv \
+			tb/trace_tb_pkg.sv tb/RM_IHPSG13_1P_256x64_c2_bm_bist.sv tb/sg13g2_slgcp_1.sv verify/mutants/gap_top_tb.sv \
+			> $(MUTANTS)/top_$(1)/$$design.build.log 2>&1 \
+			|| { tail -20 $(MUTANTS)/top_$(1)/$$design.build.log; exit 1; }; \
+		$(MUTANTS)/top_$(1)/$$design/Vgap_top_tb > $(MUTANTS)/top_$(1)/$$design.log 2>&1; \
+		grep "^gap_top:" $(MUTANTS)/top_$(1)/$$design.log | sed "s/^/mutant-witness-top $(1) $$design: /"; \
+	done; \
+	python3 verify/mutants/compare_reads.py $(MUTANTS)/top_$(1)/original.log $(MUTANTS)/top_$(1)/mutant.log
+
+# Show that gap_fits stuck at 1 in lane 1 alone changes the buffer that AHB-Lite reads
+mutant-witness-top:
+	@$(call mutant_witness_top,gap_fits_lane1,tests/cases/mutant_gap_fits_lane1.patch)
+
+# Run the top's witness with the hash_bits mutant in place of gap_fits, which must read the same
+mutant-witness-top-bad:
+	@mkdir -p $(MUTANTS); \
+	( $(call mutant_witness_top,hash_bits,tests/cases/mutant_hash_bits.patch) ) > $(MUTANTS)/top_hash_bits.txt 2>&1; \
+	status=$$?; cat $(MUTANTS)/top_hash_bits.txt; \
+	if [ $$status -eq 1 ] && grep -q "^FAIL no difference" $(MUTANTS)/top_hash_bits.txt; then \
+		echo "PASS mutant-witness-top-bad: the top's witness found no difference without the gap_fits mutant"; \
+	else echo "FAIL mutant-witness-top-bad: the top's witness reported a difference or did not run (exit $$status)"; exit 1; fi
