@@ -101,9 +101,12 @@ stay as listed there, except that the lane's setup slack is now +0.603 ns
 and the top's cell plan is corrected, and these are added:
 
 - The two mutants are not proven. The top's ``gap_fits`` mutant is not
-  equivalent at the lane's ports, and a lane-level bench
-  (``make mutant-witness``) kills it. The lane's ``hash_bits`` mutant gets
-  no answer from the equivalence checker within 900 s.
+  equivalent at the top's ports, so the locked testbench misses a real
+  fault. A bench that drives only the top's ports reads a different lane 1
+  restart time and ``WR_PTR`` from it (``make mutant-witness-top`` at commit
+  a957b24), and a lane-level bench (``make mutant-witness``) kills it too.
+  The lane's ``hash_bits`` mutant gets no answer from the equivalence
+  checker within 900 s.
 - No whole run from a clean checkout of 2fc6706 was made. The release run
   was made at 285e10c, and the own scripts were run again at 2fc6706 in
   the same build.

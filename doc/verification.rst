@@ -413,8 +413,8 @@ stay open.
      - ``gap_fits`` stuck at 1 in ``record_fits`` of ``u_lane1.u_input``
        (``lane_input.sv``, line 172)
      - ``lane_input``
-     - not equivalent at the lane's ports: exit 2 after 730 s, at the
-       900 s limit, and the witness below
+     - exit 2 after 730 s, at the 900 s limit, and not equivalent at the
+       lane's ports and at the top's, by the witnesses below
 
 Each proof synthesizes the mutant's copy of the unit and compares that
 netlist with the original RTL. Both designs start from two cycles with
@@ -465,12 +465,60 @@ entry (``make mutant-witness`` at commit a17354a):
 The original drops the record offered in the first free slot and writes the
 restart on its own. The mutant writes the record carrying the restart, with
 the gap cut to its low 16 bits. The case lies more than 65,535 cycles after
-reset, and the checker's proof ends without an answer. At the top the case
-needs a resync restart that waits while the FIFO stays full for 65,535
-cycles. The top pulses ``lane_restart`` only in wrap mode, where the packer
-does not stop, so this would take a clear of ``CTRL.wrap`` that stops the
-packer before the lane frees a slot after the pulse. Whether the top's ports
-can produce that is not proven, and no run of the testbench produces it.
+reset, and the checker's proof ends without an answer.
+
+The top's ports can produce the case as well. It needs no restart that
+waits through the gap. A resync restart has to reach the lane no later than
+the first slot that its FIFO frees after more than 65,535 cycles without an
+entry, with a record offered in that slot and at most 255 drops pending. In
+queue mode a full buffer stops the packer (``allow_a`` and ``allow_b`` in
+``trace_packer.sv``), and a lane whose outputs wait keeps its FIFO full for
+as long as ``RD_PTR`` stays. A write that sets ``CTRL.wrap`` lets the packer
+write on at once, and the top pulses ``lane_restart`` when the first item of
+the next segment enters the staging ring (``trace_packer.sv``, line 259).
+When the packer has stopped a few words short of a segment start, that item
+is among the first that the merge takes after the write, together with the
+lane's first outputs, so the pulse arrives as the FIFO frees its first slot.
+
+``make mutant-witness-top`` drives this from the top's trace ports and
+AHB-Lite alone, with the mutant in ``u_lane1`` only
+(``tests/cases/mutant_gap_fits_lane1.patch``). Lanes 0 and 1 trace in queue
+mode, and ``RD_PTR`` is written to 120, so that the packer stops at word
+1,144, eight words short of segment 9. Lane 1 fills its FIFO behind the
+stopped packer and then stays idle for 70,000 cycles. It then offers a
+record in every cycle, and ``CTRL.wrap`` is set. After 2,000 more cycles the
+bench reads the ``DROP`` registers, ``WR_PTR``, ``RD_PTR``, ``SYNC`` and all
+1,024 buffer words, and the comparison parses both windows from ``SYNC`` of
+the decode segment (``make mutant-witness-top`` at commit a957b24):
+
+.. list-table::
+   :header-rows: 1
+
+   * - read over AHB-Lite
+     - original
+     - mutant
+   * - lane 1, long marker ahead of the restart
+     - 26 drops, gap 0
+     - 25 drops, gap 0
+   * - lane 1, restart marker
+     - trace time 72,901
+     - trace time 7,364
+   * - lane 1, next items
+     - drop marker of 1 drop, then the record of cycle 72,902 with gap 1
+     - data record with gap 0, at trace time 7,364
+   * - ``WR_PTR``
+     - 0x001904D4, pointer 1,236, 25 bits in the partial word
+     - 0x001404D4, pointer 1,236, 20 bits in the partial word
+
+Of the 1,024 buffer words, 25 differ, all between words 187 and 212. The
+four ``DROP`` registers, ``RD_PTR`` and ``SYNC`` read the same, because the
+original accepts one more of lane 1's later records, and both count 40
+drops. In this run the pulse and the freed slot fall in the same cycle. Had
+the merge taken lane 1's first output one batch earlier, the slot would
+have been free a cycle ahead of the pulse, and the long marker for the gap
+would have taken it in both designs. The mutant survived the mutant check,
+so no run of the testbench produces the case, and the testbench is locked.
+Mutant 27 is therefore a real miss of the testbench.
 
 ``make mutant-proofs-bad`` runs the same proof on ``gap_fits`` stuck at 0,
 which drops every record, and passes only when the checker finds the
@@ -478,6 +526,10 @@ difference. In the run at commit a17354a it exited 1 after 23 s, with
 ``drop_strobe`` different in frame 10 and every input listed frame by frame.
 ``make mutant-witness-bad`` runs the witness on mutant 28, whose outputs
 there are the same, and passes only when the comparison finds no difference.
+``make mutant-witness-top-bad`` does the same with the top's witness. At
+commit a957b24 ``make mutant-witness-top`` and ``make
+mutant-witness-top-bad`` took 47 s and 48 s, mostly for their two Verilator
+builds, and both run in CI.
 
 The times in the table are from ``make mutant-proofs`` at commit a17354a,
 which took 26 minutes, since both proofs run to their limit. It therefore
