@@ -238,7 +238,6 @@ class Lane:
         self.queue = deque()
         self.enabled = False
         self.reference = None
-        self.reference_marker = False
         self.long_waited = False
         self.pending_drops = 0
         self.restart_kind = None
@@ -260,7 +259,6 @@ class Lane:
         self.entries.append(entry)
         self.pending_drops = 0
         self.reference = cycle
-        self.reference_marker = entry.kind != 'record'
 
     def slot(self, cycle, record, enable, restart):
         """Decide the one FIFO write of the slot whose trace time is cycle."""
@@ -275,15 +273,11 @@ class Lane:
         free = len(self.fifo) < self.depth
         gap = cycle - self.reference if self.reference is not None else 0
 
-        # Follow the RTL's long marker, due one slot before this model's
-        # The RTL counts a marker's gap from the cycle after its slot, so it
-        # wants a long marker once the marker's gap would reach 65,535. A
-        # marker that could not be written for want of a free slot takes the
-        # next free one, and a record offered there is dropped, unless a
-        # pending restart travels with the record instead.
-        gap_counted = gap - 1 if self.reference_marker else gap
+        # Want a long marker once a marker written now would have a gap of 65,535
+        # A marker that waited for want of a free slot takes the next free one, and a record offered there is
+        # dropped, unless a pending restart travels with the record instead.
         long_wanted = (self.pending_drops > DROP_FIELD_LIMIT
-                       or (enable and self.reference is not None and gap_counted >= GAP_LIMIT - 1))
+                       or (enable and self.reference is not None and gap >= GAP_LIMIT - 1))
         long_first = long_wanted and self.long_waited and self.restart_kind is None
         self.long_waited = long_wanted and not free
 
@@ -301,16 +295,14 @@ class Lane:
             self.pending_drops += 1
             self.drop_cycles.append(cycle)
 
-        # A pending restart absorbs a due long marker, and both stay pending while the lane is disabled
-        long_due = (self.pending_drops > DROP_FIELD_LIMIT
-                    or (enable and self.reference is not None and gap >= GAP_LIMIT))
-        # Stamp a marker written on its own with its slot's time. The RTL stamps the next cycle and counts the
-        # following gap from there, which decodes to the same record times.
+        # Stamp a marker written on its own with the cycle after its slot, in which it is written
+        # A pending restart absorbs a wanted long marker, and both stay pending while the lane is disabled.
+        written = cycle + 1
         if free and self.restart_kind is not None:
-            self.write(Entry('restart', cycle, self.pending_drops), cycle)
+            self.write(Entry('restart', written, self.pending_drops), written)
             self.restart_kind = None
-        elif free and long_due:
-            self.write(Entry('long', cycle, self.pending_drops, gap), cycle)
+        elif free and long_wanted:
+            self.write(Entry('long', written, self.pending_drops, gap + 1), written)
         return 'dropped' if offered else None
 
     def code(self, entry):
@@ -511,7 +503,7 @@ def simulate(case, order='rotate', limit=2000000):
                     following.append(cycles[position])
             for lane in lanes:
                 if lane.enabled and lane.reference is not None:
-                    following.append(lane.reference + GAP_LIMIT)
+                    following.append(lane.reference + GAP_LIMIT - 1)
             target = min(following)
             if target >= end:
                 break

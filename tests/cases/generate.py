@@ -118,7 +118,7 @@ def stride_patterns():
                    'value': ['miss', 'miss'] + ['lv'] * 10})
 
     for lane in range(4):
-        expect.append({'check': 'restart_times', 'lane': lane, 'values': [2]})
+        expect.append({'check': 'restart_times', 'lane': lane, 'values': [3]})
         expect.append({'check': 'count', 'lane': lane, 'what': 'dropped', 'equals': 0})
     return {
         'name': 'stride_patterns',
@@ -279,7 +279,7 @@ def restart():
     for step in range(20):
         cycle = 10 + 2 * step
         records.append(row(cycle, 0, 0x00005000, 0x20000000 + 4 * step, 9))
-    expect.append({'check': 'restart_times', 'lane': 0, 'values': [2, 31]})
+    expect.append({'check': 'restart_times', 'lane': 0, 'values': [3, 32]})
     expect.append({'check': 'codes', 'lane': 0,
                    'address': stride_codes([4] * 10) + stride_codes([4] * 8),
                    'value': ['miss'] + ['lv'] * 10 + ['miss'] + ['lv'] * 8})
@@ -292,7 +292,7 @@ def restart():
         records.append(row(cycle, 1, 0x00006000, 0x30000000 + 4 * cycle, cycle))
     for cycle in range(44, 72, 2):
         records.append(row(cycle, 1, 0x00006000, 0x30000000 + 4 * cycle, cycle))
-    expect.append({'check': 'restart_times', 'lane': 1, 'values': [2, 44]})
+    expect.append({'check': 'restart_times', 'lane': 1, 'values': [3, 45]})
     expect.append({'check': 'count', 'lane': 1, 'what': 'records', 'equals': 24 + 13})
     expect.append({'check': 'long_markers', 'lane': 1, 'values': [[1, 0]]})
 
@@ -305,7 +305,7 @@ def restart():
     # Enable lane 3 twice within a few cycles
     for cycle in range(10, 62, 2):
         records.append(row(cycle, 3, 0x00008000, 0x50000000 + 4 * cycle, 1))
-    expect.append({'check': 'restart_times', 'lane': 3, 'values': [2, 23, 30]})
+    expect.append({'check': 'restart_times', 'lane': 3, 'values': [3, 24, 31]})
     expect.append({'check': 'count', 'lane': 3, 'what': 'dropped', 'equals': 1})
     return {
         'name': 'restart',
@@ -356,15 +356,17 @@ def long_gap():
     ]
     cycles = 270020
 
-    # Count the markers due between a reference cycle and the next entry
+    # Count the long markers between a reference time and the next entry
+    # Each is written in the slot before its own reference time, so a record
+    # 65,535 cycles after the last entry comes behind one, with gap 0.
     def markers(reference, until):
-        return [[0, 65535]] * ((until - 1 - reference) // 65535)
+        return [[0, 65535]] * ((until - reference) // 65535)
 
     expect = [
         {'check': 'times', 'lane': 0, 'values': [10, 70010, 270010]},
         {'check': 'long_markers', 'lane': 0,
          'values': markers(10, 70010) + markers(70010, 270010) + markers(270010, cycles)},
-        {'check': 'long_markers', 'lane': 1, 'values': markers(2, cycles)},
+        {'check': 'long_markers', 'lane': 1, 'values': markers(3, cycles)},
         {'check': 'times', 'lane': 2, 'values': [100, 65635]},
         {'check': 'long_markers', 'lane': 2,
          'values': markers(100, 65635) + markers(65635, cycles)},
@@ -440,7 +442,7 @@ def long_marker_waits():
     accepted = list(range(200, 254, 2)) + [last, freed + 2]
     expect = [
         {'check': 'times', 'lane': 0, 'values': accepted},
-        {'check': 'long_markers', 'lane': 0, 'values': [[3, 65535]]},
+        {'check': 'long_markers', 'lane': 0, 'values': [[3, freed + 1 - last]]},
         {'check': 'count', 'lane': 0, 'what': 'dropped', 'equals': 4},
     ]
     return {
