@@ -37,6 +37,7 @@ class LaneState:
         self.restarts = []
         self.long_markers = []
         self.drop_markers = []
+        self.outputs = []
         self.records = 0
         self.restart_due = False
         self.after_marker = False
@@ -120,6 +121,7 @@ def decode(words, start_bit=0, end_bit=None, pc_of=None):
         if delta == 0 and not lane.after_marker:
             raise DecodeError(start, 'lane %d data record with gap 0 after no marker' % core)
         lane.after_marker = False
+        lane.outputs.append(['record', delta])
 
         write = reader.bit()
         address_code, address = read_address(reader)
@@ -149,6 +151,7 @@ def decode_marker(reader, lane, core, delta, start, records):
             raise DecodeError(start, 'lane %d long marker with gap 0 not followed by a restart' % core)
         lane.drops += count
         lane.drop_markers.append(count)
+        lane.outputs.append(['drop', count])
     elif kind == MARKER_RESTART:
         time = reader.number(40)
         if delta != 0:
@@ -160,6 +163,7 @@ def decode_marker(reader, lane, core, delta, start, records):
         lane.time = time
         lane.tables.clear()
         lane.restarts.append(time)
+        lane.outputs.append(['restart', time])
         lane.restart_due = False
         lane.after_marker = True
     elif kind == MARKER_LONG:
@@ -173,6 +177,7 @@ def decode_marker(reader, lane, core, delta, start, records):
         lane.after_marker = True
         lane.drops += drops
         lane.long_markers.append((drops, gap))
+        lane.outputs.append(['long', drops, gap])
         if lane.synced:
             lane.time += gap
     else:

@@ -1,6 +1,7 @@
 # Reference model case runner
 
 import argparse
+import copy
 import glob
 import json
 import os
@@ -8,7 +9,7 @@ import sys
 import time
 
 from .decoder import DecodeError, decode, stream_value
-from .trace_model import LANES, WORD_BITS, simulate
+from .trace_model import LANES, WORD_BITS, long_marker, restart_marker, simulate, tag_bits
 from .workload import ADDRESS_MIX, VALUE_MIX, workload
 
 
@@ -100,12 +101,49 @@ def check_window(case, result):
         start, sync, len(got), partial)
 
 
+def slot_output(output, early):
+    """Give an output as the lane would send it with lone markers stamped with their slot's time.
+
+    early tells whether the lane's last reference time moved back a cycle.
+    """
+    fields = output.fields
+    if output.kind == 'restart':
+        if fields['alone']:
+            output = restart_marker(fields['time'] - 1, True)
+        return output, fields['alone']
+    if output.kind == 'long' and fields['gap']:
+        # A gap that begins at a marker moved back too keeps its length
+        return long_marker(fields['drops'], fields['gap'] - (0 if early else 1)), True
+    if output.kind == 'record':
+        if early:
+            output = copy.copy(output)
+            output.delta += 1
+        return output, False
+    return output, early
+
+
+def slot_stamped(stream, lane):
+    """Rebuild the stream with one lane's lone markers stamped with their slot's time."""
+    value = end = 0
+    early = False
+    for item in stream.items:
+        output = item.output
+        if item.core == lane:
+            output, early = slot_output(output, early)
+        tag = tag_bits(item.core, output.delta)
+        value |= (tag.value | (output.data << tag.length)) << end
+        end += tag.length + output.length
+    return value, end
+
+
 def corrupted_stream(case, result):
     spec = case['corrupt']
     stream = result.stream
     value = stream.value
     end = stream.length
-    if spec['kind'] == 'marker_type':
+    if spec['kind'] == 'slot_time':
+        value, end = slot_stamped(stream, spec['lane'])
+    elif spec['kind'] == 'marker_type':
         items = [item for item in stream.items
                  if item.core == spec['lane'] and item.output.kind == spec['marker']]
         item = items[spec.get('occurrence', 0)]
@@ -166,6 +204,9 @@ def check_property(check, case, result, decoded):
     elif kind == 'restart_times':
         require(state.restarts == check['values'], '%s restarts at %s, expected %s'
                 % (label, state.restarts, check['values']))
+    elif kind == 'outputs':
+        require(state.outputs == check['values'], '%s outputs %s, expected %s'
+                % (label, state.outputs, check['values']))
     elif kind == 'long_markers':
         markers = [list(marker) for marker in state.long_markers]
         require(markers == check['values'], '%s long markers %s, expected %s'
@@ -213,13 +254,16 @@ def run_case(case):
     other = simulate(case, order='reverse')
     check_round_trip(case, other, 'reverse merge order')
 
+    # Refuse a corrupted stream in the decoder or in the case's checks
     if case.get('expect_reject'):
         words, end = corrupted_stream(case, result)
         try:
-            decode(words, 0, end, pc_lookup(case))
-        except DecodeError as error:
+            corrupted = decode(words, 0, end, pc_lookup(case))
+            for check in case.get('expect', []):
+                check_property(check, case, result, corrupted)
+        except (CaseFailure, DecodeError) as error:
             return 'rejected as expected (%s)' % error
-        raise CaseFailure('corrupted stream decoded without an error')
+        raise CaseFailure('corrupted stream passed the decoder and the case\'s checks')
 
     for check in case.get('expect', []):
         note = check_property(check, case, result, decoded)

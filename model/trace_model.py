@@ -172,10 +172,10 @@ def drop_marker(count):
     return Output('drop', bits, 0, {'drops': count})
 
 
-def restart_marker(time):
+def restart_marker(time, alone):
     bits = marker_bits(MARKER_RESTART)
     bits.number(time, 40)
-    return Output('restart', bits, 0, {'time': time})
+    return Output('restart', bits, 0, {'time': time, 'alone': alone})
 
 
 def long_marker(drops, gap):
@@ -311,7 +311,7 @@ class Lane:
             if entry.drops:
                 outputs.append(long_marker(entry.drops, 0))
             self.tables.clear()
-            outputs.append(restart_marker(entry.time))
+            outputs.append(restart_marker(entry.time, False))
             codes = self.tables.access(entry.index, entry.address, entry.data)
             outputs.append(record_output(entry, *codes, 0))
         elif entry.kind == 'record':
@@ -323,7 +323,7 @@ class Lane:
             if entry.drops:
                 outputs.append(long_marker(entry.drops, 0))
             self.tables.clear()
-            outputs.append(restart_marker(entry.time))
+            outputs.append(restart_marker(entry.time, True))
         else:
             outputs.append(long_marker(entry.drops, entry.gap))
         return outputs

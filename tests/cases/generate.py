@@ -459,6 +459,53 @@ def long_marker_waits():
     }
 
 
+def marker_times():
+    # Stamp a lone marker with the cycle after its slot and count the next gap from there
+    enabled = 2
+    start = enabled + 1
+    records = []
+    expect = []
+
+    # Resync lane 0 in a cycle with no record
+    resync = 9
+    for cycle in (5, 10, 14):
+        records.append(row(cycle, 0, 0x00060000, 0x1000 + cycle, 1))
+    expect.append({'check': 'outputs', 'lane': 0, 'values': [
+        ['restart', start], ['record', 5 - start], ['restart', resync + 1],
+        ['record', 10 - (resync + 1)], ['record', 14 - 10], ['long', 0, 65535]]})
+
+    # Offer lane 1's record exactly 65,535 cycles after the last, behind the long marker of the slot before
+    for cycle in (4, 4 + 65535):
+        records.append(row(cycle, 1, 0x00061000, 0x2000 + cycle, 2))
+    expect.append({'check': 'outputs', 'lane': 1, 'values': [
+        ['restart', start], ['record', 4 - start], ['long', 0, 65535], ['record', 0]]})
+
+    # Count lane 2's long marker from its start restart
+    records.append(row(start + 65537, 2, 0x00062000, 0x3000, 3))
+    expect.append({'check': 'outputs', 'lane': 2, 'values': [
+        ['restart', start], ['long', 0, 65535], ['record', 65537 - 65535]]})
+
+    # Offer lane 3's record in the first slot that wants the long marker, which the record ends
+    for cycle in (4, 4 + 65534):
+        records.append(row(cycle, 3, 0x00063000, 0x4000 + cycle, 4))
+    expect.append({'check': 'outputs', 'lane': 3, 'values': [
+        ['restart', start], ['record', 4 - start], ['record', 65534]]})
+    return {
+        'name': 'marker_times',
+        'description': 'A restart or long marker written on its own carries the trace time of '
+                       'the cycle after its slot, and the next gap counts from that cycle. '
+                       'Covers a start and a resync restart, long markers after a record and '
+                       'after a restart, a record 65,535 cycles after the last behind a long '
+                       'marker, and a record that ends the gap in the slot that first wants '
+                       'the marker.',
+        'cycles': 65600,
+        'enable': [[enabled, ALL_LANES]],
+        'restart': [[resync, 0x1]],
+        'records': records,
+        'expect': expect,
+    }
+
+
 def wrap_window():
     generator = random.Random(23)
     records = []
@@ -517,11 +564,29 @@ def corrupt_truncated():
     }
 
 
+def corrupt_marker_time():
+    # Stop before lane 0's long marker
+    case = marker_times()
+    lane0 = case['expect'][0]
+    return {
+        'name': 'corrupt_marker_time',
+        'description': 'Lane 0\'s lone restart markers are stamped with their slot\'s time and '
+                       'its next gaps are counted from there, which decodes to the same record '
+                       'times. The check of the marker times must reject the stream.',
+        'cycles': 40,
+        'enable': case['enable'],
+        'restart': case['restart'],
+        'records': [record for record in case['records'] if record[1] == 0],
+        'expect': [dict(lane0, values=lane0['values'][:-1])],
+        'corrupt': {'kind': 'slot_time', 'lane': 0},
+    }
+
+
 def main():
     directory = os.path.dirname(os.path.abspath(__file__))
     makers = [stride_patterns, value_patterns, both_miss, equal_indices, restart,
-              overload_burst, long_gap, drops_over_255, long_stall, long_marker_waits, wrap_window,
-              corrupt_marker_type, corrupt_truncated]
+              overload_burst, long_gap, drops_over_255, long_stall, long_marker_waits, marker_times,
+              wrap_window, corrupt_marker_type, corrupt_truncated, corrupt_marker_time]
     for maker in makers:
         write_case(directory, maker())
 
