@@ -221,7 +221,10 @@ its figure and reason:
 - Each level's SPEF is a single extraction, since the kit's extraction
   rules hold one model.
 - The reference model stamps a lone marker one cycle before the RTL, with
-  the same decoded record times.
+  the same decoded record times. This holds for release 1.1 as well.
+  Commit b13446e, after release 1.1, stamps the marker with the cycle after
+  its slot as the RTL does, and ``make model`` checks its time field from
+  commit 47afa54 on.
 - The target check would misread a blocked strip that runs from one ported
   die edge to the other. The released floorplan has none.
 - The top's logic is 18,177 cells, above the planned 12,000 and within the
