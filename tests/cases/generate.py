@@ -118,7 +118,7 @@ def stride_patterns():
                    'value': ['miss', 'miss'] + ['lv'] * 10})
 
     for lane in range(4):
-        expect.append({'check': 'restart_times', 'lane': lane, 'values': [2]})
+        expect.append({'check': 'restart_times', 'lane': lane, 'values': [3]})
         expect.append({'check': 'count', 'lane': lane, 'what': 'dropped', 'equals': 0})
     return {
         'name': 'stride_patterns',
@@ -279,7 +279,7 @@ def restart():
     for step in range(20):
         cycle = 10 + 2 * step
         records.append(row(cycle, 0, 0x00005000, 0x20000000 + 4 * step, 9))
-    expect.append({'check': 'restart_times', 'lane': 0, 'values': [2, 31]})
+    expect.append({'check': 'restart_times', 'lane': 0, 'values': [3, 32]})
     expect.append({'check': 'codes', 'lane': 0,
                    'address': stride_codes([4] * 10) + stride_codes([4] * 8),
                    'value': ['miss'] + ['lv'] * 10 + ['miss'] + ['lv'] * 8})
@@ -292,7 +292,7 @@ def restart():
         records.append(row(cycle, 1, 0x00006000, 0x30000000 + 4 * cycle, cycle))
     for cycle in range(44, 72, 2):
         records.append(row(cycle, 1, 0x00006000, 0x30000000 + 4 * cycle, cycle))
-    expect.append({'check': 'restart_times', 'lane': 1, 'values': [2, 44]})
+    expect.append({'check': 'restart_times', 'lane': 1, 'values': [3, 45]})
     expect.append({'check': 'count', 'lane': 1, 'what': 'records', 'equals': 24 + 13})
     expect.append({'check': 'long_markers', 'lane': 1, 'values': [[1, 0]]})
 
@@ -305,7 +305,7 @@ def restart():
     # Enable lane 3 twice within a few cycles
     for cycle in range(10, 62, 2):
         records.append(row(cycle, 3, 0x00008000, 0x50000000 + 4 * cycle, 1))
-    expect.append({'check': 'restart_times', 'lane': 3, 'values': [2, 23, 30]})
+    expect.append({'check': 'restart_times', 'lane': 3, 'values': [3, 24, 31]})
     expect.append({'check': 'count', 'lane': 3, 'what': 'dropped', 'equals': 1})
     return {
         'name': 'restart',
@@ -356,15 +356,17 @@ def long_gap():
     ]
     cycles = 270020
 
-    # Count the markers due between a reference cycle and the next entry
+    # Count the long markers between a reference time and the next entry
+    # Each is written in the slot before its own reference time, so a record
+    # 65,535 cycles after the last entry comes behind one, with gap 0.
     def markers(reference, until):
-        return [[0, 65535]] * ((until - 1 - reference) // 65535)
+        return [[0, 65535]] * ((until - reference) // 65535)
 
     expect = [
         {'check': 'times', 'lane': 0, 'values': [10, 70010, 270010]},
         {'check': 'long_markers', 'lane': 0,
          'values': markers(10, 70010) + markers(70010, 270010) + markers(270010, cycles)},
-        {'check': 'long_markers', 'lane': 1, 'values': markers(2, cycles)},
+        {'check': 'long_markers', 'lane': 1, 'values': markers(3, cycles)},
         {'check': 'times', 'lane': 2, 'values': [100, 65635]},
         {'check': 'long_markers', 'lane': 2,
          'values': markers(100, 65635) + markers(65635, cycles)},
@@ -440,7 +442,7 @@ def long_marker_waits():
     accepted = list(range(200, 254, 2)) + [last, freed + 2]
     expect = [
         {'check': 'times', 'lane': 0, 'values': accepted},
-        {'check': 'long_markers', 'lane': 0, 'values': [[3, 65535]]},
+        {'check': 'long_markers', 'lane': 0, 'values': [[3, freed + 1 - last]]},
         {'check': 'count', 'lane': 0, 'what': 'dropped', 'equals': 4},
     ]
     return {
@@ -452,6 +454,53 @@ def long_marker_waits():
         'cycles': freed + 100,
         'enable': [[2, 0x1]],
         'stall': [[100, freed]],
+        'records': records,
+        'expect': expect,
+    }
+
+
+def marker_times():
+    # Stamp a lone marker with the cycle after its slot and count the next gap from there
+    enabled = 2
+    start = enabled + 1
+    records = []
+    expect = []
+
+    # Resync lane 0 in a cycle with no record
+    resync = 9
+    for cycle in (5, 10, 14):
+        records.append(row(cycle, 0, 0x00060000, 0x1000 + cycle, 1))
+    expect.append({'check': 'outputs', 'lane': 0, 'values': [
+        ['restart', start], ['record', 5 - start], ['restart', resync + 1],
+        ['record', 10 - (resync + 1)], ['record', 14 - 10], ['long', 0, 65535]]})
+
+    # Offer lane 1's record exactly 65,535 cycles after the last, behind the long marker of the slot before
+    for cycle in (4, 4 + 65535):
+        records.append(row(cycle, 1, 0x00061000, 0x2000 + cycle, 2))
+    expect.append({'check': 'outputs', 'lane': 1, 'values': [
+        ['restart', start], ['record', 4 - start], ['long', 0, 65535], ['record', 0]]})
+
+    # Count lane 2's long marker from its start restart
+    records.append(row(start + 65537, 2, 0x00062000, 0x3000, 3))
+    expect.append({'check': 'outputs', 'lane': 2, 'values': [
+        ['restart', start], ['long', 0, 65535], ['record', 65537 - 65535]]})
+
+    # Offer lane 3's record in the first slot that wants the long marker, which the record ends
+    for cycle in (4, 4 + 65534):
+        records.append(row(cycle, 3, 0x00063000, 0x4000 + cycle, 4))
+    expect.append({'check': 'outputs', 'lane': 3, 'values': [
+        ['restart', start], ['record', 4 - start], ['record', 65534]]})
+    return {
+        'name': 'marker_times',
+        'description': 'A restart or long marker written on its own carries the trace time of '
+                       'the cycle after its slot, and the next gap counts from that cycle. '
+                       'Covers a start and a resync restart, long markers after a record and '
+                       'after a restart, a record 65,535 cycles after the last behind a long '
+                       'marker, and a record that ends the gap in the slot that first wants '
+                       'the marker.',
+        'cycles': 65600,
+        'enable': [[enabled, ALL_LANES]],
+        'restart': [[resync, 0x1]],
         'records': records,
         'expect': expect,
     }
@@ -515,11 +564,29 @@ def corrupt_truncated():
     }
 
 
+def corrupt_marker_time():
+    # Stop before lane 0's long marker
+    case = marker_times()
+    lane0 = case['expect'][0]
+    return {
+        'name': 'corrupt_marker_time',
+        'description': 'Lane 0\'s lone restart markers are stamped with their slot\'s time and '
+                       'its next gaps are counted from there, which decodes to the same record '
+                       'times. The check of the marker times must reject the stream.',
+        'cycles': 40,
+        'enable': case['enable'],
+        'restart': case['restart'],
+        'records': [record for record in case['records'] if record[1] == 0],
+        'expect': [dict(lane0, values=lane0['values'][:-1])],
+        'corrupt': {'kind': 'slot_time', 'lane': 0},
+    }
+
+
 def main():
     directory = os.path.dirname(os.path.abspath(__file__))
     makers = [stride_patterns, value_patterns, both_miss, equal_indices, restart,
-              overload_burst, long_gap, drops_over_255, long_stall, long_marker_waits, wrap_window,
-              corrupt_marker_type, corrupt_truncated]
+              overload_burst, long_gap, drops_over_255, long_stall, long_marker_waits, marker_times,
+              wrap_window, corrupt_marker_type, corrupt_truncated, corrupt_marker_time]
     for maker in makers:
         write_case(directory, maker())
 
