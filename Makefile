@@ -345,6 +345,7 @@ include verify/targets.mk
 include verify/scan.mk
 include verify/flat.mk
 include verify/mutants.mk
+include verify/antenna.mk
 
 # Hand-off views and generated documents
 include flow/handoff/handoff.mk
