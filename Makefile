@@ -271,7 +271,7 @@ bench-latency-bad:
 test: model bench ci
 
 # CI: every check of the flow
-ci: ci-flow ci-equiv ci-early ci-floorplan ci-spares-bad mutant-proofs-bad mutant-witness mutant-witness-bad
+ci: ci-flow ci-equiv ci-early ci-floorplan ci-spares-bad mutant-proofs-bad mutant-witness mutant-witness-bad antenna-strict-bad
 
 # CI: the lane through placement, held to its checks, and reports with faults that must fail
 ci-flow: lane-place ci-flow-bad
