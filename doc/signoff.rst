@@ -6,8 +6,9 @@ judges each level against its configuration in ``signoff/``, the lane
 first, since the top's run needs a passing run of the lane on the same GDS
 and RTL. The project's own scripts then cover what the command does not
 measure: scan shift, the state after reset, timing across both levels,
-the memory BIST on the routed netlists, the floorplan targets, and proofs
-of the mutants that the mutant check leaves alive. The
+the memory BIST on the routed netlists, the floorplan targets, proofs
+of the mutants that the mutant check leaves alive, and the antenna rules
+under a stricter reading of diodes. The
 design is signed off when one run of ``make signoff`` gives SIGNOFF PASS at
 both levels and every script passes.
 
@@ -30,6 +31,8 @@ Running
      - the own scripts on the routed levels in ``build/``
    * - ``make mutant-proofs mutant-proofs-bad``
      - the mutant proofs, which read only the RTL
+   * - ``make antenna-strict antenna-strict-bad``
+     - the strict antenna check on the top's GDS, about 30 minutes
 
 A whole run on eight cores takes about 20 minutes for the lane and 35 minutes
 for the top, most of it in DRC. Each script on the routed levels takes under
@@ -90,13 +93,20 @@ Own scripts
        listed miss, and runs on its own rather than in ``make signoff``:
        the lane's ``hash_bits`` mutant gets no answer, and the top's
        ``gap_fits`` mutant is not equivalent at the lane's ports
+   * - ``antenna-strict``
+     - runs the kit's antenna deck on the top's GDS with the four lanes,
+       edited at run time so that a diode protects a gate only at the layers
+       that already join it (document *Strict antenna check*)
+     - no marker in any of the 31 antenna categories. It takes about 30
+       minutes and runs on its own, outside ``make signoff``
 
 Each script has a target that runs it on bad inputs (``scan-shift-bad``,
 ``reset-x-bad``, ``flat-timing-bad``, ``gate-bist-bad``, ``targets-bad``,
-``mutant-proofs-bad``),
+``mutant-proofs-bad``, ``antenna-strict-bad``),
 which passes only when the script fails on each of them for the expected
-reason. The bad inputs are in ``tests/cases/`` or are written by the script
-from a copy of the routed netlist.
+reason. The bad inputs are in ``tests/cases/``, are written into ``build/``
+by a generator there, or are written by the script from a copy of the
+routed netlist.
 
 Utilization is judged on the placed lane, after the scan swap and before
 the clock tree, where the floorplan sizes the core for 56%. The routed
