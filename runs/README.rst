@@ -423,13 +423,23 @@ means the stage did not reach that figure.
      - 17, with free tracks
      - 0 (drc passed)
      - 390,045
+   * - strict antenna deck on the release 1.1 top GDS, build of 285e10c
+     - top
+     - 9da9445
+     - GDS, strict antenna check: 0 markers in 31 categories
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - 0 antenna markers (strict deck)
+     - not measured
 
 The records are in this folder: `Lane and top placement`_, `Lane clock
 tree`_, `Lane routing`_, `Lane sign-off`_, `Top clock tree and
 routing`_, `Outline`_, `Layout after the third review's fixes`_, `Whole
 sign-off of both levels`_, `Top floorplan without corridors`_, `Release
-1.0`_, `Top outline of release 1.1`_, `Spare and decap cells`_ and
-`Release 1.1`_.
+1.0`_, `Top outline of release 1.1`_, `Spare and decap cells`_,
+`Release 1.1`_ and `Strict antenna check of release 1.1`_.
 
 .. _Lane and top placement: placement.rst
 .. _Lane clock tree: lane_clock_tree.rst
@@ -444,3 +454,4 @@ sign-off of both levels`_, `Top floorplan without corridors`_, `Release
 .. _Top outline of release 1.1: top_outline.rst
 .. _Spare and decap cells: spares_decap.rst
 .. _Release 1.1: release11.rst
+.. _Strict antenna check of release 1.1: antenna_strict.rst
