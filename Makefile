@@ -272,7 +272,7 @@ test: model bench ci
 
 # CI: every check of the flow
 ci: ci-flow ci-equiv ci-early ci-floorplan ci-spares-bad mutant-proofs-bad mutant-witness mutant-witness-bad \
-	mutant-witness-top mutant-witness-top-bad
+	mutant-witness-top mutant-witness-top-bad antenna-strict-bad
 
 # CI: the lane through placement, held to its checks, and reports with faults that must fail
 ci-flow: lane-place ci-flow-bad
@@ -346,6 +346,7 @@ include verify/targets.mk
 include verify/scan.mk
 include verify/flat.mk
 include verify/mutants.mk
+include verify/antenna.mk
 
 # Hand-off views and generated documents
 include flow/handoff/handoff.mk
