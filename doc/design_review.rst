@@ -341,9 +341,12 @@ of a fault, the status says so.
        the equivalence checker, by a script that make runs and that fails
        on a mutant that is not equivalent.
      - ``mutant-proofs``, ``mutant-proofs-bad``
-     - open; ``gap_fits`` differs at the lane's ports behind a resync
-       restart held through a gap of more than 65,535 cycles, and
-       ``mutant-witness`` kills it there. ``hash_bits`` gets no answer
+     - open; ``gap_fits`` is not equivalent. It differs at the top's
+       ports, in the buffer that AHB-Lite reads, when a wrap-mode write
+       restarts lane 1 as its FIFO frees its first slot after more than
+       65,535 cycles full, so the locked testbench misses a real fault.
+       ``mutant-witness-top`` kills it from the top's ports and
+       ``mutant-witness`` from the lane's. ``hash_bits`` gets no answer
        within 900 s. See the verification document, section Mutants
    * - R32
      - The integration guide calls the block a hard block for the chip's

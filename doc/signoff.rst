@@ -92,7 +92,8 @@ Own scripts
      - the checker exits 0 for every mutant. It fails at present, as a
        listed miss, and runs on its own rather than in ``make signoff``:
        the lane's ``hash_bits`` mutant gets no answer, and the top's
-       ``gap_fits`` mutant is not equivalent at the lane's ports
+       ``gap_fits`` mutant is not equivalent (``mutant-witness-top`` shows
+       it at the top's ports)
    * - ``antenna-strict``
      - runs the kit's antenna deck on the top's GDS with the four lanes,
        edited at run time so that a diode protects a gate only at the layers

@@ -557,11 +557,15 @@ Limits
   ``FIFO_DEPTH`` - 1 entries ahead of the marker, which its figure includes.
 * The bench cannot check the order of items from different lanes within a
   cycle, which the specification leaves free.
-* A resync restart that waits at the fall of ``lane_enable`` behind a
-  stalled FIFO cannot be produced from the ports. The top pulses
-  ``lane_restart`` only in wrap mode, where the buffer never stops the
-  packer, so a resync restart waits at most a few cycles for a free slot.
-  The enable run covers the rule with a waiting start restart instead.
+* The bench produces no resync restart that waits at the fall of
+  ``lane_enable`` behind a stalled FIFO. The top pulses ``lane_restart``
+  only in wrap mode, but a ``CTRL`` write that sets wrap mode after a full
+  buffer has stopped the queue-mode packer pulses it while the lanes'
+  FIFOs are still full. The ``gap_fits`` witness at the top brings the
+  pulse in the very cycle of lane 1's first freed slot, so such a restart
+  can wait, and the case is reachable from the ports in principle. No run
+  has produced it. The enable run covers the rule with a waiting start
+  restart instead.
 * The wrap-mode windows hold the newest seven to eight segments only, so
   the burst phase of the workload run decodes its last 1,000 cycles or so
   exactly and relies on the ``DROP`` registers for the rest.
