@@ -230,14 +230,43 @@ Markers
 ~~~~~~~
 
 A long marker is due while the pending drop count exceeds 255, or while
-the lane is enabled and the gap of the current slot is 65,535 or more. A
-restart is pending as described under Restart below. A due marker is
-written in the first slot that has a free FIFO slot and no record written.
+the lane is enabled and a marker written in the current slot would have a
+gap of 65,535 or more. Because a marker written on its own carries the time
+of the cycle after its slot, a long marker for the gap is due from the slot
+of cycle *r* + 65,534 on, where *r* is the reference time of the lane's
+previous entry. A restart is pending as described under Restart below. A
+due marker is written in the first slot that has a free FIFO slot and no
+record written.
 
-No record can be written while a long marker is due, except in the slot
-whose gap is exactly 65,535. A record offered there is written, it ends the
-gap, and no long marker follows. With no records at all, an enabled lane
+While a long marker is due for the gap, a record can be written only in
+the slot of cycle *r* + 65,534, the first in which the marker is due, or
+when it carries a pending resync restart (see below). A record written in
+that slot has gap 65,534. It ends the gap, and no long marker follows. If
+no record is written there, the marker is written in that slot when the
+FIFO has a free slot. Otherwise it takes the first free FIFO slot after it,
+and every record offered until then, including one in that slot, is
+dropped and counted in the marker. With no records at all, an enabled lane
 therefore writes one long marker every 65,535 cycles.
+
+The table gives the entries written for a record offered in cycle *r* +
+*d*, the first record offered after *r*, with a free FIFO and no drops
+pending.
+
+.. list-table::
+   :header-rows: 1
+
+   * - *d*
+     - long marker (time, gap)
+     - record (time, gap)
+   * - 65,534
+     - none
+     - *r* + 65,534, 65,534
+   * - 65,535
+     - *r* + 65,535, 65,535
+     - *r* + 65,535, 0
+   * - 65,536
+     - *r* + 65,535, 65,535
+     - *r* + 65,536, 1
 
 A resync restart never costs a record. A record that is written while a
 resync restart is pending carries the restart, and the restart is no
@@ -767,8 +796,12 @@ or resource, or states that the order is free.
    * - A drop while a marker is pending
      - The dropped record is counted in that marker, even when it is
        dropped in the marker's own slot.
-   * - A record exactly 65,535 cycles after the previous entry
-     - The record is written and no long marker follows.
+   * - A record 65,534 cycles after the previous entry
+     - The record is written in the first slot in which the long marker is
+       due, and no long marker follows.
+   * - A record 65,535 cycles after the previous entry
+     - The long marker takes the slot before it, and the record follows
+       with gap 0.
    * - A restart while a long marker is due
      - The restart entry absorbs the long marker.
    * - A restart while another restart is pending
