@@ -146,12 +146,18 @@ pending carries the restart in its restart bit, and the restart is no
 longer pending.
 
 A long marker becomes pending when the pending drop count exceeds 255, or,
-while the lane is enabled, when the gap reaches 65,535 cycles without a
-written entry. A marker entry (long or restart) is written in the first
-cycle with a free slot in which no record is accepted. A long marker that
-has already waited one cycle takes the next free slot, and a record offered
-in that cycle is dropped and counted in the marker. A written marker
-carries the whole pending drop count and clears it.
+while the lane is enabled, 65,535 cycles after the previous entry's
+reference cycle, so that a marker written then has gap 65,535. A marker
+entry (long or restart) is written in the first cycle with a free slot in
+which no record is accepted. A record can still be accepted in the cycle in
+which the long marker for the gap becomes pending, because that record was
+presented one cycle earlier, 65,534 cycles after the reference cycle. It is
+written with gap 65,534, it ends the gap, and no long marker follows. A
+record presented one cycle later finds the long marker written ahead of it
+and has gap 0. A long marker that has already waited one cycle takes the
+next free slot, and a record offered in that cycle is dropped and counted
+in the marker. A written marker carries the whole pending drop count and
+clears it.
 
 Under a load of one record every two cycles no record is therefore lost to
 a marker, and bursts of records on consecutive cycles lose none while the
