@@ -170,13 +170,12 @@ Measured slack
 
 The tables give the worst slack of the paths through each port against its
 budget, on the final databases that ``make lane-views top-final`` gives at
-commit 2fc6706 with local changes to its sources. Each mode's constraints were
-read as the flow reads them, on the sign-off's own extraction of the routed
-wires at the slow and the fast corner (``build/signoff/LEVEL/parasitics``),
-with the specification's uncertainty and 5% derates. Setup includes recovery,
-and hold includes removal. The top is timed on the lane's Liberty views, so
-its trace inputs end at the lanes' pins. Run ``make budget-slack`` to measure
-a new layout.
+commit 138776a. Each mode's constraints were read as the flow reads them, on
+the sign-off's own extraction of the routed wires at the slow and the fast
+corner (``build/signoff/LEVEL/parasitics``), with the specification's
+uncertainty and 5% derates. Setup includes recovery, and hold includes
+removal. The top is timed on the lane's Liberty views, so its trace inputs end
+at the lanes' pins. Run ``make budget-slack`` to measure a new layout.
 
 The sign-off command reports its worst slack over all paths, port paths
 included, but not by port, so the tables time the ports again on its
