@@ -415,7 +415,8 @@ anything but its tie cell, and the finish stage lists every spare with its
 master and place in ``reports/spares.rpt`` of its level.
 
 The figures below come from the release run of release 1.1 (``make
-signoff`` in a clean checkout of commit 285e10c). The lane made its spares
+signoff`` in a clean checkout of commit 138776a), and the earlier run of
+285e10c gave the same. The lane made its spares
 for 15,372 cells after global placement, and the top for 23,828.
 
 .. list-table:: Lane, 20 groups on a grid of 194.8 um

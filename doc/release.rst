@@ -4,15 +4,13 @@ Releases
 Release 1.1
 -----------
 
-Release 1.1 of the trace compressor is commit 2fc6706. It keeps the RTL and
-the testbench of release 1.0 and takes the top's die from 5,727,469 um2 to
-5,383,742 um2 (2,936.64 x 1,833.30 um, 1.60:1), under the release's target
-of 5,400,000 um2. ``make signoff`` from a clean checkout of commit 285e10c
-gave SIGNOFF PASS for ``trace_lane`` and ``trace_compressor`` with the
-locked limits. Commit 2fc6706 changes only the targets check, whose clock
-items could not read the spare flip-flops' tied clocks, and every own script
-then passed in the same build (run record *Release 1.1*). One whole run of
-``make signoff`` from a clean checkout of 2fc6706 is still to be made.
+Release 1.1 of the trace compressor is commit 138776a. It keeps the RTL
+and the testbench of release 1.0 and takes the top's die from 5,727,469 um2
+to 5,383,742 um2 (2,936.64 x 1,833.30 um, 1.60:1), under the release's
+target of 5,400,000 um2. ``make signoff`` from a clean checkout of that
+commit gives SIGNOFF PASS for ``trace_lane`` and ``trace_compressor`` with
+the locked limits and the locked testbench, and every one of the project's
+own scripts passes (run record *Release 1.1*).
 
 What changed
 ~~~~~~~~~~~~
@@ -46,15 +44,25 @@ What changed
      - ``verify/mutants/``, verification document
    * - the top's planned cell count corrected to the measured 18,177
      - floorplan document, section Cell counts
+   * - lone markers stamped by the reference model with the cycle after
+       their slot, as the RTL stamps them, and their time field checked
+     - ``model/``, ``tests/cases/``
+   * - blocked strips from one ported die edge to the other measured across
+       their width by the targets check
+     - ``verify/targets/``
+   * - a bench at the top's ports that kills the ``gap_fits`` mutant
+     - ``verify/mutants/``
+   * - the strict antenna check, run on its own
+     - ``verify/antenna/``, sign-off document
 
 Rebuilding the release
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Check out the release commit, make ``build/`` a link to an empty folder
 outside the checkout, and run ``make signoff SIGNOFF_CORES=8``, then
-``make handoff`` and ``make handoff-docs``. The release run took 84 minutes
-on 8 cores beside other runs, and ``make handoff`` wrote 24 views in 37
-seconds.
+``make handoff`` and ``make handoff-docs``. The release run took 69 minutes
+on 8 cores beside other runs, most of it in the top's DRC, and ``make
+handoff`` wrote every view in 35 seconds.
 
 Figures
 ~~~~~~~
@@ -107,9 +115,6 @@ and the top's cell plan is corrected, and these are added:
   a957b24), and a lane-level bench (``make mutant-witness``) kills it too.
   The lane's ``hash_bits`` mutant gets no answer from the equivalence
   checker within 900 s.
-- No whole run from a clean checkout of 2fc6706 was made. The release run
-  was made at 285e10c, and the own scripts were run again at 2fc6706 in
-  the same build.
 - The decap cells' M1.b fault, which the route scripts had named, was not
   reproduced: decap filled after routing also gave 0 markers.
 - The top's static drop is 0.190% of VDD, up from 0.058%, at the port rows
@@ -224,14 +229,15 @@ its figure and reason:
 - Each level's SPEF is a single extraction, since the kit's extraction
   rules hold one model.
 - The reference model stamps a lone marker one cycle before the RTL, with
-  the same decoded record times. This holds for release 1.1 as well.
-  Commit b13446e, after release 1.1, stamps the marker with the cycle after
-  its slot as the RTL does, and ``make model`` checks its time field from
-  commit 47afa54 on.
+  the same decoded record times. Release 1.1 stamps it with the cycle after
+  its slot as the RTL does (commit b13446e), and its ``make model`` checks
+  the marker's time field.
 - The target check would misread a blocked strip that runs from one ported
-  die edge to the other. The released floorplan has none. Commit cb17937,
-  after release 1.1, measures such a strip across its width, and
-  ``make targets-bad`` passes one (``targets-good-through``) and fails one
-  60 um wide (``targets-bad-column``).
+  die edge to the other. The released floorplan has none. Release 1.1
+  measures such a strip across its width (commit cb17937), and ``make
+  targets-bad`` passes one (``targets-good-through``) and fails one 60 um
+  wide (``targets-bad-column``).
+- The sign-off listed its lock check as not applicable in the release run,
+  so the testbench and limits were not compared with the locked copy.
 - The top's logic is 18,177 cells, above the planned 12,000 and within the
   24,000 ceiling.

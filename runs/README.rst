@@ -423,6 +423,27 @@ means the stage did not reach that figure.
      - 17, with free tracks
      - 0 (drc passed)
      - 390,045
+   * - release 1.1, make signoff from a clean checkout of 138776a, lock
+       compared
+     - lane
+     - 9da9445
+     - GDS, whole sign-off PASS
+     - 0.000 (worst +0.603)
+     - 0.000
+     - +0.095
+     - not read
+     - 0 (drc passed)
+     - 375,490
+   * - the same run
+     - top
+     - 9da9445
+     - GDS, whole sign-off PASS
+     - 0.000 (worst +0.290)
+     - 0.000
+     - +0.088
+     - not read
+     - 0 (drc passed)
+     - 390,045
    * - strict antenna deck on the release 1.1 top GDS, build of 285e10c
      - top
      - 9da9445

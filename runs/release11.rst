@@ -1,6 +1,46 @@
 Release 1.1
 ===========
 
+Whole run at 138776a
+--------------------
+
+``make signoff SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record`` ran from a clean
+checkout of commit 138776a, with an empty build folder, and took 69 minutes
+of wall time beside other runs on the same machine. It built both levels
+from the RTL to GDS, in 4 minutes for the layout stages, ran the whole
+sign-off of the lane and then of the top, and then every one of the
+project's own scripts.
+
+.. code-block:: text
+
+   SIGNOFF PASS trace_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS trace_compressor: 30 passed; not applicable: frozen, rebuilt, faults, record
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 2664 s
+   PASS outline: 2936.64 x 1833.30 um, area 5,383,742 um2, limit 5,400,000 um2; aspect 1.60:1, target 1.6:1, band 1.5-1.7
+   PASS channels: widest 38.4 um (u_lane0 to logic toward u_lane3), limit 40 um, 24 strips, 0 wider
+   targets: 7 passed, 0 failed, 1 reported
+   PASS gate bist march: bist_cycles 2570, 16 of 16 macros pass
+   flat timing: 24 passed, 0 failed
+   signoff: both levels and every own script passed
+
+The lock check passed at both levels, so the testbench and the limits were
+compared with the locked copy. In the run of 285e10c below, the sign-off
+listed the lock as not applicable, because that checkout was made where the
+locked copy could not be found. The record option wrote
+``runs/signoff.csv`` again with the same content as the committed file, so
+the recorded figures of both levels equal those of the run of 285e10c, and
+the tables below hold for both runs.
+
+``make handoff`` in the same checkout wrote every view in 35 seconds and
+checked both levels' abstracts and timing views. ``make images`` gave the
+committed pictures byte for byte. ``make handoff-docs`` gave the committed
+documents with the same figures, and changed only their commit line from
+"2fc6706 with local changes to its sources" to 138776a (commit fc75c8b).
+
+Run at 285e10c
+--------------
+
 ``make signoff SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record`` ran from a clean
 checkout of commit 285e10c, with an empty build folder, and took 84 minutes
 of wall time beside other runs on the same machine. It built both levels
