@@ -32,7 +32,7 @@ Running
    * - ``make mutant-proofs mutant-proofs-bad``
      - the mutant proofs, which read only the RTL
    * - ``make antenna-strict antenna-strict-bad``
-     - the strict antenna check on the top's GDS, about 30 minutes
+     - the strict antenna check on the top's GDS, 30 to 36 minutes
 
 A whole run on eight cores takes about 20 minutes for the lane and 35 minutes
 for the top, most of it in DRC. Each script on the routed levels takes under
@@ -98,7 +98,7 @@ Own scripts
      - runs the kit's antenna deck on the top's GDS with the four lanes,
        edited at run time so that a diode protects a gate only at the layers
        that already join it (document *Strict antenna check*)
-     - no marker in any of the 31 antenna categories. It takes about 30
+     - no marker in any of the 31 antenna categories. It takes 30 to 36
        minutes and runs on its own, outside ``make signoff``
 
 Each script has a target that runs it on bad inputs (``scan-shift-bad``,

@@ -454,6 +454,16 @@ means the stage did not reach that figure.
      - not measured
      - 0 antenna markers (strict deck)
      - not measured
+   * - make antenna-strict in the clean checkout of release 1.1, 138776a
+     - top
+     - 9da9445
+     - GDS, strict antenna check: 0 markers in 31 categories
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - 0 antenna markers (strict deck)
+     - not measured
 
 The records are in this folder: `Lane and top placement`_, `Lane clock
 tree`_, `Lane routing`_, `Lane sign-off`_, `Top clock tree and

@@ -55,11 +55,10 @@ antenna-strict-bad`` at the same commit, which passed in 14.4 s in series
    PASS the check refused a run that KLayout ends with an error
    PASS the check refused a kit deck that the edits do not fit
 
-The top was checked once, on ``trace_compressor/6_final.gds`` of the
-release 1.1 build, made by ``make signoff`` from a clean checkout of
-285e10c. The layout stages did not run again for release 1.1 (2fc6706), so
-this is the released layout. The run came before the script, with a deck
-written by the same edits and this command, at 4 threads:
+The top was first checked on ``trace_compressor/6_final.gds`` of the build
+made by ``make signoff`` from a clean checkout of 285e10c. The run came
+before the script, with a deck written by the same edits and this command,
+at 4 threads:
 
 .. code-block:: sh
 
@@ -74,7 +73,17 @@ with ``--report`` at commit ec11fb3 (the report's folder is left out):
    antenna: top285.lyrdb: top cell trace_compressor, 31 categories, 0 markers
    PASS antenna strict: no marker in the 31 antenna categories
 
-Not checked: ``make antenna-strict`` itself has not run on the top, and
-the top has not been checked again after 285e10c. The lane's GDS is covered
-only inside the top. The kit's unedited deck was not run on the top in this
-record.
+``make antenna-strict`` then ran in the clean checkout of release 1.1
+(commit 138776a), on the GDS of its release run, after ``make signoff``
+had passed there. The target found the top up to date and ran the check
+alone, at 4 threads beside other runs:
+
+.. code-block:: text
+
+   antenna: klayout exited 0 after 36:10
+   antenna: .../trace_compressor/antenna.lyrdb: top cell trace_compressor, 31 categories, 0 markers
+   PASS antenna strict: no marker in the 31 antenna categories, report .../trace_compressor/antenna.lyrdb
+
+Not checked: the memory of the second run was not measured. The lane's GDS
+is covered only inside the top. The kit's unedited deck was not run on the
+top in this record.

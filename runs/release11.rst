@@ -86,7 +86,8 @@ flat-timing-signoff gate-bist targets`` then passed in 2 minutes:
 ``make handoff`` in the same checkout wrote 24 views in 37 seconds, and
 checked both levels' abstracts and timing views. ``make handoff-docs`` and
 ``make images`` wrote the generated documents and pictures, committed as
-ea977c4. No whole run from a clean checkout of 2fc6706 was made.
+ea977c4. No whole run from a clean checkout of 2fc6706 was made, and the whole
+run of 138776a above takes its place.
 
 Slack, in ns, worst over all paths. WNS and TNS are 0 in every row.
 
