@@ -25,5 +25,8 @@ flow_checks = sh tools/hooks/flow_checks.sh $(1)
 prove = sh tools/hooks/prove.sh $(1) $(2) "$(3)" $(4) $(5) "$(6)" $(THREADS)
 
 # Prove a mutant of the RTL equal to the original from reset, the named inputs held at 0:
-# $(call mutant_proof,name,patch,unit,folder,harness,budget,held inputs)
-mutant_proof = sh tools/hooks/mutant_proof.sh $(1) $(2) $(3) $(4) $(5) $(THREADS) $(6) "$(7)"
+# $(call mutant_proof,name,patch,unit,folder,harness,budget,held inputs[,relation])
+mutant_proof = sh tools/hooks/mutant_proof.sh $(1) $(2) $(3) $(4) $(5) $(THREADS) $(6) "$(7)" $(8)
+
+# Relation between the lane without the reset of hash bit 136 and the original, for the proof of that mutant
+HASH_BITS_RELATION := tools/hints/hash_bits.lec

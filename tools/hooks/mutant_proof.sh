@@ -9,9 +9,10 @@ harness=$5
 threads=$6
 budget=$7
 held=$8
+relation=$9
 
 # Check the inputs
-for file in "$patch_file" "$harness" tools/hooks/eqcheck_witness.py; do
+for file in "$patch_file" "$harness" tools/hooks/eqcheck_witness.py ${relation:+"$relation"}; do
     if [ ! -f "$file" ]; then
         echo "mutant_proof $name: missing $file"
         exit 1
@@ -27,7 +28,7 @@ done
 # Copy the RTL and apply the mutant, in the real folder since eqcheck refuses links
 mkdir -p "$folder"
 folder=$(readlink -f "$folder")
-rm -rf "$folder/rtl" "$folder/proof" "$folder/link"
+rm -rf "$folder/rtl" "$folder/proof" "$folder/reference" "$folder/link"
 mkdir -p "$folder/proof/in" "$folder/link/in"
 cp -r rtl "$folder/rtl"
 if ! patch -p1 -s -d "$folder" < "$patch_file" > "$folder/patch.log" 2>&1; then
@@ -43,14 +44,18 @@ mutant=$(ls "$folder"/rtl/common/*.sv "$folder"/rtl/lane/*.sv "$folder"/rtl/top/
 kit=$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 lef=$FLOW_HOME/platforms/ihp-sg13g2/lef
 
-# Synthesize the mutant unit, every register kept with its polarity
+# Synthesize a unit from a list of sources, every register kept with its polarity
 # The SRAM macros are replaced by the harness, so that their pins count only in the operations they take.
+synthesize() {
+    gatesyn --top "$unit" --lib "$kit" --lef "$lef/sg13g2_tech.lef" --lef "$lef/sg13g2_stdcell.lef" --period 7518 \
+        --registers keep --same-polarity --provable --reset rst_n --dont-use 'sg13g2_sdf*' --dont-use 'sg13g2_dlygate*' \
+        --blackbox macro_operation --stages "$2/stages" --threads "$threads" \
+        -o "$2/net.v" $1 "$harness" > "$3" 2>&1 \
+        || { tail -20 "$3"; echo "mutant_proof $name: synthesis failed"; exit 1; }
+}
+
 echo "mutant_proof $name: synthesis of $unit with the mutant"
-gatesyn --top "$unit" --lib "$kit" --lef "$lef/sg13g2_tech.lef" --lef "$lef/sg13g2_stdcell.lef" --period 7518 \
-    --registers keep --same-polarity --provable --reset rst_n --dont-use 'sg13g2_sdf*' --dont-use 'sg13g2_dlygate*' \
-    --blackbox macro_operation --stages "$folder/proof/in/stages" --threads "$threads" \
-    -o "$folder/proof/in/net.v" $mutant "$harness" > "$folder/synth.log" 2>&1 \
-    || { tail -20 "$folder/synth.log"; echo "mutant_proof $name: synthesis failed"; exit 1; }
+synthesize "$mutant" "$folder/proof/in" "$folder/synth.log"
 cp "$folder/proof/in/net.v" "$folder/link/in/net.v"
 cp -r "$folder/proof/in/stages" "$folder/link/in/stages"
 
@@ -63,14 +68,27 @@ gatesyn ref --top "$unit" --lib "$kit" --blackbox macro_operation --findings "$f
     -o "$folder/link/in/ref.v" $mutant "$harness" > "$folder/ref_mutant.log" 2>&1 \
     || { tail -20 "$folder/ref_mutant.log"; echo "mutant_proof $name: reference of the mutant failed"; exit 1; }
 
+# With a relation, compare the mutant's netlist with the original's, and the original's with its RTL
+# A relation names registers of both netlists, and both keep the names of the RTL.
+if [ -n "$relation" ]; then
+    echo "mutant_proof $name: synthesis of $unit without the mutant"
+    mkdir -p "$folder/reference/in"
+    synthesize "$original" "$folder/reference/in" "$folder/synth_original.log"
+    mv "$folder/proof/in/ref.v" "$folder/proof/in/ref.v.boxes" "$folder/proof/in/findings.txt" "$folder/reference/in/"
+    rm -rf "$folder/proof/in/stages"
+    cp "$folder/reference/in/net.v" "$folder/proof/in/golden.v"
+    cp "$folder/reference/in/ref.v.boxes" "$folder/proof/in/ref.v.boxes"
+    cp "$relation" "$folder/proof/in/relation.lec"
+fi
+
 # Hold the named inputs at 0
 constants=$(for port in $held; do printf '%s: 0, ' "$port"; done | sed 's/, $//')
 
-# Write a job in a proof's folder
+# Write a job in a proof's folder: $(job folder golden hints)
 job() {
     cat > "$1/job.yaml" <<JOB
 input_paths:
-  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/$2', 'in/ref.v.boxes']
   - ['in/net.v', 'in/ref.v.boxes']
 verilog_design1_top: '$unit'
 verilog_design2_top: '$unit'
@@ -82,7 +100,7 @@ clock: ['clk']
 constants: {$constants}
 reset: {rst_n: 0}
 reset_cycles: 2
-hints: ['in/stages']
+hints: ['in/$3']
 threads: $threads
 budget_wall_s: $budget
 report_json: 'report.json'
@@ -106,17 +124,33 @@ prove() {
     return "$status"
 }
 
-# Prove the netlist equal to the original RTL at the unit's ports, from reset
-job "$folder/proof"
-prove "$folder/proof" "netlist of the mutant against the original RTL at the ports of $unit, from reset"
+# Prove the netlist equal to the original at the unit's ports, from reset
+if [ -n "$relation" ]; then
+    job "$folder/proof" golden.v relation.lec
+    prove "$folder/proof" "netlist of the mutant against the netlist of the original at the ports of $unit, from reset, with $(basename "$relation")"
+else
+    job "$folder/proof" ref.v stages
+    prove "$folder/proof" "netlist of the mutant against the original RTL at the ports of $unit, from reset"
+fi
 proof_status=$?
 if [ "$proof_status" != 0 ]; then
     echo "mutant_proof $name: FAIL not proven equivalent at the ports of $unit (exit $proof_status)"
     exit "$proof_status"
 fi
 
+# Prove the original's netlist equal to its RTL, which closes the chain to the original RTL
+if [ -n "$relation" ]; then
+    job "$folder/reference" ref.v stages
+    prove "$folder/reference" "netlist of the original against the original RTL, from reset"
+    reference_status=$?
+    if [ "$reference_status" != 0 ]; then
+        echo "mutant_proof $name: FAIL the original's netlist is not proven equal to its RTL (exit $reference_status)"
+        exit "$reference_status"
+    fi
+fi
+
 # Prove the netlist equal to the mutant RTL, so that the proof above holds for the mutant itself
-job "$folder/link"
+job "$folder/link" ref.v stages
 prove "$folder/link" "netlist of the mutant against the mutant RTL"
 link_status=$?
 if [ "$link_status" != 0 ]; then
