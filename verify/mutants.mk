@@ -4,12 +4,12 @@ MUTANTS := $(BUILD)/verify/mutants
 MUTANT_HARNESS := verify/mutants/macro_operation.sv
 MUTANT_BUDGET_S := 900
 
-.PHONY: mutant-proofs mutant-proofs-bad mutant-witness mutant-witness-bad mutant-witness-top mutant-witness-top-bad
+.PHONY: mutant-proofs mutant-proofs-bad mutant-proof-hash mutant-proof-hash-bad mutant-witness mutant-witness-bad mutant-witness-top mutant-witness-top-bad
 
 # Prove each surviving mutant equal to the original at the ports of the smallest unit that holds it
 mutant-proofs:
 	@status=0; \
-	$(call mutant_proof,hash_bits,tests/cases/mutant_hash_bits.patch,trace_lane,$(MUTANTS)/hash_bits,$(MUTANT_HARNESS),$(MUTANT_BUDGET_S),scan_en test_mode) \
+	$(call mutant_proof,hash_bits,tests/cases/mutant_hash_bits.patch,trace_lane,$(MUTANTS)/hash_bits,$(MUTANT_HARNESS),$(MUTANT_BUDGET_S),scan_en test_mode,$(HASH_BITS_RELATION)) \
 		|| status=1; \
 	$(call mutant_proof,gap_fits,tests/cases/mutant_gap_fits.patch,lane_input,$(MUTANTS)/gap_fits,$(MUTANT_HARNESS),$(MUTANT_BUDGET_S),test_mode) \
 		|| status=1; \
@@ -26,6 +26,20 @@ mutant-proofs-bad:
 	if [ $$status -eq 1 ] && grep -q "^mutant_proof gap_fits_zero:   difference at" $(MUTANTS)/gap_fits_zero.txt; then \
 		echo "PASS mutant-proofs-bad: the proof refused gap_fits stuck at 0 with a counterexample"; \
 	else echo "FAIL mutant-proofs-bad: the proof missed gap_fits stuck at 0 (exit $$status)"; exit 1; fi
+
+# Prove the hash_bits mutant alone, through the original's netlist and the relation that the proof checks
+mutant-proof-hash:
+	@$(call mutant_proof,hash_bits,tests/cases/mutant_hash_bits.patch,trace_lane,$(MUTANTS)/hash_bits,$(MUTANT_HARNESS),$(MUTANT_BUDGET_S),scan_en test_mode,$(HASH_BITS_RELATION))
+
+# Run the same proof, relation included, on the lane with gap_fits stuck at 0, which must end with a counterexample
+mutant-proof-hash-bad:
+	@mkdir -p $(MUTANTS); \
+	$(call mutant_proof,hash_bad,tests/cases/mutant_gap_fits_zero.patch,trace_lane,$(MUTANTS)/hash_bad,$(MUTANT_HARNESS),$(MUTANT_BUDGET_S),scan_en test_mode,$(HASH_BITS_RELATION)) \
+		> $(MUTANTS)/hash_bad.txt 2>&1; \
+	status=$$?; cat $(MUTANTS)/hash_bad.txt; \
+	if [ $$status -eq 1 ] && grep -q "^mutant_proof hash_bad:   difference at" $(MUTANTS)/hash_bad.txt; then \
+		echo "PASS mutant-proof-hash-bad: the proof with the relation refused gap_fits stuck at 0 with a counterexample"; \
+	else echo "FAIL mutant-proof-hash-bad: the proof with the relation missed gap_fits stuck at 0 (exit $$status)"; exit 1; fi
 
 # Run the lane's witness on the original and a mutant, and compare their outputs: $(call mutant_witness,name,patch)
 mutant_witness = mkdir -p $(MUTANTS)/witness_$(1); \
