@@ -408,7 +408,8 @@ stay open.
      - entry 136 of ``u_clear.hash_bits`` has no reset (``table_clear.sv``,
        line 70)
      - ``trace_lane``
-     - no answer: exit 2 after 850 s, at the 900 s limit
+     - no answer: exit 2 after 850 s, at the 900 s limit, and with a relation
+       through the original's netlist exit 2 after 724 s
    * - 27 of the top's check
      - ``gap_fits`` stuck at 1 in ``record_fits`` of ``u_lane1.u_input``
        (``lane_input.sv``, line 172)
@@ -432,8 +433,13 @@ Mutant 28 cannot be judged at the ports of ``table_clear``, whose
 argument for it is that every record follows a start restart, and the
 restart clears the valid bits before that record's access reads them. The
 checker found no relation between the registers that shows this, in 900 s
-here and in trial runs of up to 2,400 s, so the mutant remains argued and
-not proven.
+here and in trial runs of up to 2,400 s. A second attempt (``make
+mutant-proof-hash`` at commit da94aac) states that argument as a relation,
+which the checker must prove, and compares the mutant's netlist with the
+original's netlist, which a second proof would tie to the RTL. It also
+ended without an answer, so the mutant remains argued and not proven. The
+notes *Mutant proofs* (section Mutant 28 and its relation) give the
+relation, what stayed open and the likely cause.
 
 Mutant 27 is a listed miss. The mutant writes a record whose gap exceeds
 65,535 cycles, which the Trace compressor specification refuses (section
