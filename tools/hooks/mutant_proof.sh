@@ -84,7 +84,7 @@ fi
 # Hold the named inputs at 0
 constants=$(for port in $held; do printf '%s: 0, ' "$port"; done | sed 's/, $//')
 
-# Write a job in a proof's folder: $(job folder golden hints)
+# Write a job in a proof's folder, with the golden's file and the hints in its in/ folder
 job() {
     cat > "$1/job.yaml" <<JOB
 input_paths:
