@@ -29,14 +29,14 @@ Running
      - the top's whole run, after the lane's
    * - ``make scan-shift reset-x reset-x-rtl flat-timing flat-timing-signoff gate-bist targets``
      - the own scripts on the routed levels in ``build/``
-   * - ``make mutant-proofs mutant-proofs-bad``
+   * - ``make mutant-proofs mutant-proofs-bad mutant-proof-hash-bad``
      - the mutant proofs, which read only the RTL
    * - ``make antenna-strict antenna-strict-bad``
      - the strict antenna check on the top's GDS, 30 to 36 minutes
 
 A whole run on eight cores takes about 20 minutes for the lane and 35 minutes
 for the top, most of it in DRC. Each script on the routed levels takes under
-a minute. The mutant proofs take about 26 minutes, since both proofs run
+a minute. The mutant proofs take about 22 minutes, since both proofs run
 close to their 900 s limit (see the verification document, section
 Mutants). The
 results of each script are under ``build/verify/``.
@@ -91,7 +91,8 @@ Own scripts
        from reset, with the equivalence checker
      - the checker exits 0 for every mutant. It fails at present, as a
        listed miss, and runs on its own rather than in ``make signoff``:
-       the lane's ``hash_bits`` mutant gets no answer, and the top's
+       the lane's ``hash_bits`` mutant gets no answer, also with the
+       relation that states why it is equivalent, and the top's
        ``gap_fits`` mutant is not equivalent (``mutant-witness-top`` shows
        it at the top's ports)
    * - ``antenna-strict``
@@ -103,7 +104,7 @@ Own scripts
 
 Each script has a target that runs it on bad inputs (``scan-shift-bad``,
 ``reset-x-bad``, ``flat-timing-bad``, ``gate-bist-bad``, ``targets-bad``,
-``mutant-proofs-bad``, ``antenna-strict-bad``),
+``mutant-proofs-bad``, ``mutant-proof-hash-bad``, ``antenna-strict-bad``),
 which passes only when the script fails on each of them for the expected
 reason. The bad inputs are in ``tests/cases/``, are written into ``build/``
 by a generator there, or are written by the script from a copy of the
