@@ -114,7 +114,9 @@ and the top's cell plan is corrected, and these are added:
   restart time and ``WR_PTR`` from it (``make mutant-witness-top`` at commit
   a957b24), and a lane-level bench (``make mutant-witness``) kills it too.
   The lane's ``hash_bits`` mutant gets no answer from the equivalence
-  checker within 900 s.
+  checker within 900 s. A second attempt after the release, with the
+  argument stated as a relation for the checker to prove (commit da94aac),
+  also ends without an answer.
 - The decap cells' M1.b fault, which the route scripts had named, was not
   reproduced: decap filled after routing also gave 0 markers.
 - The top's static drop is 0.190% of VDD, up from 0.058%, at the port rows
