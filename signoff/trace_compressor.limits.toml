@@ -77,9 +77,8 @@ max = 12
 figure = "bench_bist_cycles"
 max = 5999
 
-# Outline at RTL freeze: four lanes at 56% utilization, channels of at most 40 um between every lane and
-# every buffer SRAM, and a spine no wider than the buffer SRAM with those channels, at about 1.6:1
-# (about 5.7 mm2; the 1.59:1 die of 6.25 mm2 held 130 um logic-free corridors beside the SRAMs)
+# Outline of release 1.1: four lanes at 56% utilization either side of a narrow spine, the buffer SRAMs in a band
+# between the north and south lanes, channels of at most 40 um, at about 1.6:1 (5,383,742 um2 measured)
 [[goal]]
 figure = "die_area_um2"
-max = 5850000
+max = 5400000
