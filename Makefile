@@ -5,6 +5,7 @@ include tools/tools.mk
 BUILD := build
 LANE := $(BUILD)/trace_lane
 TOP := $(BUILD)/trace_compressor
+ECO_TOP := $(BUILD)/trace_compressor_eco
 KIT_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 SRAM_LIB := $(KIT_LIB)/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 SRAM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
@@ -31,7 +32,7 @@ LANE_PARAMETERS ?=
 
 .PHONY: unit-counts model bench bench-trace_lane bench-trace_compressor bench-latency-bad test ci ci-flow-bad all synth lane-synth lane-floorplan lane-place lane-timing lane-views lane-clock lane-clock-timing \
 	lane-route lane-final lane-final-timing top-synth top-floorplan top-place top-timing top-clock top-clock-timing \
-	top-route top-final top-final-timing top-views \
+	top-route top-final top-final-timing top-views top-final-timing-eco top-views-eco \
 	place timing clock route final images clean signoff \
 	ci ci-flow ci-equiv ci-early ci-floorplan ci-floorplan-bad ci-spares-bad FORCE
 
@@ -169,22 +170,37 @@ $(TOP)/6_final.odb: $(TOP)/final.stamp
 $(TOP)/6_final.gds: $(TOP)/6_final.odb $(LANE)/6_final.gds flow/common/stream.py
 	$(call stream,$(TOP)/6_final.def,$(SRAM_LEF) $(LANE)/trace_lane.lef,$(LANE)/6_final.gds $(SRAM_GDS),$@,$(TOP)/logs/6_final_gds.log)
 
-# Top timing after routing, on extracted wires and the lane's slow view, in each mode
+# Top timing after routing, on extracted wires and the lane's slow view, in each mode, for the results in $(1)
+define top_final_timing
+$(1)/reports/final_timing_%.rpt: $(1)/6_final.odb constraints/trace_compressor/%.sdc $$(TOP_SDC)
+	$$(call time_stage,$$<,constraints/trace_compressor/$$*.sdc,$$@,$$(LANE)/trace_lane_slow.lib,1,$(1)/6_final.spef)
+endef
 top-final-timing: $(TOP)/reports/final_timing_func.rpt $(TOP)/reports/final_timing_bist.rpt $(TOP)/reports/final_timing_shift.rpt
 	@grep -h "^mode\|wns\|worst" $^
-$(TOP)/reports/final_timing_%.rpt: $(TOP)/6_final.odb constraints/trace_compressor/%.sdc $(TOP_SDC)
-	$(call time_stage,$<,constraints/trace_compressor/$*.sdc,$@,$(LANE)/trace_lane_slow.lib,1,$(TOP)/6_final.spef)
+$(eval $(call top_final_timing,$(TOP)))
 
-# Top abstract and timing views for the chip, from the routed top and the lane's view of the same corner, one run a corner
-top-views: $(TOP)/trace_compressor.lef
-$(TOP)/views.stamp: $(TOP)/6_final.odb $(LANE)/trace_lane.lef FORCE
-	$(call stamp,$(TOP)/6_final.def $(TOP)/6_final.spef $(LANE)/trace_lane.lef $(foreach corner,slow typ fast,$(LANE)/trace_lane_$(corner).lib) \
-		flow/trace_compressor/setup.tcl flow/trace_compressor/views.tcl $(FLOW_COMMON) $(TOP_SDC))
-$(TOP)/trace_compressor.lef: $(TOP)/views.stamp
+# Top abstract and timing views for the chip, from the routed top in $(1) and the lane's view of the same corner,
+# one run a corner
+define top_views
+$(1)/views.stamp: $(1)/6_final.odb $$(LANE)/trace_lane.lef FORCE
+	$$(call stamp,$(1)/6_final.def $(1)/6_final.spef $$(LANE)/trace_lane.lef $$(foreach corner,slow typ fast,$$(LANE)/trace_lane_$$(corner).lib) \
+		flow/trace_compressor/setup.tcl flow/trace_compressor/views.tcl $$(FLOW_COMMON) $$(TOP_SDC))
+$(1)/trace_compressor.lef: $(1)/views.stamp
 	for corner in slow typ fast; do \
-		export VIEWS_CORNER=$$corner; \
-		$(call layout,flow/trace_compressor/views.tcl,$(TOP),$(TOP)/reports,$(TOP)/logs/views_$$corner.log); \
+		export VIEWS_CORNER=$$$$corner; \
+		$$(call layout,flow/trace_compressor/views.tcl,$(1),$(1)/reports,$(1)/logs/views_$$$$corner.log); \
 	done
+endef
+top-views: $(TOP)/trace_compressor.lef
+$(eval $(call top_views,$(TOP)))
+
+# The same for the top of the ECO, whose routed results the ECO's own stages write into $(ECO_TOP)
+top-final-timing-eco: $(ECO_TOP)/reports/final_timing_func.rpt $(ECO_TOP)/reports/final_timing_bist.rpt \
+	$(ECO_TOP)/reports/final_timing_shift.rpt
+	@grep -h "^mode\|wns\|worst" $^
+$(eval $(call top_final_timing,$(ECO_TOP)))
+top-views-eco: $(ECO_TOP)/trace_compressor.lef
+$(eval $(call top_views,$(ECO_TOP)))
 
 # Cell counts of the top's units, each synthesized alone with the lane as a black box
 TOP_UNITS := trace_merge trace_packer trace_buffer ahb_slave mbist_controller
