@@ -4,15 +4,19 @@ FLAT := $(BUILD)/verify/flat_timing
 FLAT_BAD := $(FLAT)/bad
 FLAT_RUN := python3 verify/flat_timing/run.py --threads $(THREADS)
 
-.PHONY: flat-timing flat-timing-signoff flat-timing-bad flat-timing-bad-setup flat-timing-bad-hold flat-timing-bad-unconstrained \
-	flat-timing-bad-annotation flat-timing-bad-report flat-timing-bad-compare
+.PHONY: flat-timing flat-timing-signoff flat-timing-eco flat-timing-signoff-eco flat-timing-bad flat-timing-bad-setup \
+	flat-timing-bad-hold flat-timing-bad-unconstrained flat-timing-bad-annotation flat-timing-bad-report flat-timing-bad-compare
 
 # Each level's own final timing, which every run with both levels sets beside the flat figures
 FLAT_LEVELS := lane-final top-final lane-final-timing top-final-timing
+FLAT_ECO_LEVELS := lane-final lane-final-timing top-final-timing-eco
+
+# Time a routed top with all four lanes flat: $(call flat_timing,top results,folder,options)
+flat_timing = $(FLAT_RUN) --top $(1) --lane $(LANE) --out $(2) $(3)
 
 # Time the top with all four lanes flat, on extracted wires, in every mode at the slow and the fast corner
 flat-timing: $(FLAT_LEVELS)
-	$(FLAT_RUN) --top $(TOP) --lane $(LANE) --out $(FLAT)
+	$(call flat_timing,$(TOP),$(FLAT))
 
 # Run a bad case at the slow corner in func, which must fail with exactly the named lines:
 # $(call flat_refuses,case,options,failing lines,pattern of the expected ones,lines matching it)
@@ -56,6 +60,13 @@ flat-timing-bad-compare:
 		--lane $(FLAT_COMPARE_BAD)/trace_lane,1,^FAIL slow func comparison: lane: .*no line hold_worst_ns; top: no report,1)
 
 # Time the same on each corner's own extraction, as the whole sign-off runs of both levels wrote it
+FLAT_SIGNOFF_LANE := $(BUILD)/signoff/trace_lane/parasitics
 flat-timing-signoff: lane-final-timing top-final-timing
-	$(FLAT_RUN) --top $(TOP) --lane $(LANE) --out $(FLAT)/signoff \
-		--parasitics $(BUILD)/signoff/trace_compressor/parasitics $(BUILD)/signoff/trace_lane/parasitics
+	$(call flat_timing,$(TOP),$(FLAT)/signoff,--parasitics $(BUILD)/signoff/trace_compressor/parasitics $(FLAT_SIGNOFF_LANE))
+
+# The same two on the ECO's top, whose whole sign-off run writes its extraction under its own name
+flat-timing-eco: $(FLAT_ECO_LEVELS)
+	$(call flat_timing,$(ECO_TOP),$(FLAT)/eco)
+flat-timing-signoff-eco: lane-final-timing top-final-timing-eco
+	$(call flat_timing,$(ECO_TOP),$(FLAT)/eco_signoff,--parasitics $(BUILD)/signoff/trace_compressor_eco/parasitics \
+		$(FLAT_SIGNOFF_LANE))
