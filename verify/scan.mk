@@ -16,21 +16,29 @@ expect_failure = status=$$(cat $(1).status 2>/dev/null || echo missing); \
 	for pattern in $(3); do grep -Eq "$$pattern" $(1) || { echo "missing: $$pattern"; ok=0; }; done; \
 	if [ $$ok = 1 ]; then echo "PASS the check refused $(4)"; else echo "FAIL the check missed $(4) (exit $$status)"; exit 1; fi
 
-.PHONY: scan-shift scan-shift-lane scan-shift-top scan-shift-bad scan-shift-bad-enable scan-shift-bad-open \
-	scan-shift-bad-cut scan-shift-bad-join scan-shift-bad-netlist \
+.PHONY: scan-shift scan-shift-lane scan-shift-top scan-shift-eco scan-shift-bad scan-shift-bad-enable scan-shift-bad-open \
+	scan-shift-bad-cut scan-shift-bad-join scan-shift-bad-netlist scan-shift-bad-chains \
 	reset-x reset-x-lane reset-x-top reset-x-rtl reset-x-bad reset-x-bad-reset reset-x-bad-value \
 	reset-x-bad-output reset-x-bad-run
+
+# Shift through every chain of a routed top with four lanes: $(call scan_shift_top,top results,results name,options)
+scan_shift_top = $(call keep_output,$(SCAN_SHIFT) top --lane-netlist $(LANE)/6_final.v --top-netlist $(1)/6_final.v \
+	--out $(SCAN_RESULTS)/$(2) $(3),$(SCAN_RESULTS)/$(2).txt)
 
 # Shift through every chain of both routed levels
 scan-shift: scan-shift-lane scan-shift-top
 scan-shift-lane: lane-final
 	@$(call keep_output,$(SCAN_SHIFT) lane --lane-netlist $(LANE)/6_final.v --out $(SCAN_RESULTS)/lane,$(SCAN_RESULTS)/lane.txt)
 scan-shift-top: lane-final top-final
-	@$(call keep_output,$(SCAN_SHIFT) top --lane-netlist $(LANE)/6_final.v --top-netlist $(TOP)/6_final.v \
-		--out $(SCAN_RESULTS)/top,$(SCAN_RESULTS)/top.txt)
+	@$(call scan_shift_top,$(TOP),top)
+
+# The ECO's top, whose chains must be those of release 1.1's top
+scan-shift-eco: lane-final top-final $(ECO_TOP)/6_final.v
+	@$(call scan_shift_top,$(ECO_TOP),eco,--same-chains $(TOP)/6_final.v)
 
 # Broken chains that the check must refuse
-scan-shift-bad: scan-shift-bad-enable scan-shift-bad-open scan-shift-bad-cut scan-shift-bad-join scan-shift-bad-netlist
+scan-shift-bad: scan-shift-bad-enable scan-shift-bad-open scan-shift-bad-cut scan-shift-bad-join scan-shift-bad-netlist \
+	scan-shift-bad-chains
 scan-shift-bad-enable: lane-final
 	@$(call keep_output,$(SCAN_SHIFT) lane --lane-netlist $(LANE)/6_final.v --mutate enable-low:5 \
 		--out $(SCAN_RESULTS)/bad_enable,$(SCAN_RESULTS)/bad_enable.txt) || true
@@ -45,8 +53,7 @@ scan-shift-bad-cut: lane-final
 	@$(call expect_failure,$(SCAN_RESULTS)/bad_cut.txt,3,'^FAIL chain 3 .*cannot trace' \
 		'^FAIL chains of trace_lane 7 of 8' '^FAIL scan flip-flops off every chain',lane chain 3 cut at one scan-data pin)
 scan-shift-bad-join: lane-final top-final
-	@$(call keep_output,$(SCAN_SHIFT) top --lane-netlist $(LANE)/6_final.v --top-netlist $(TOP)/6_final.v \
-		--mutate join:32$(comma)0 --out $(SCAN_RESULTS)/bad_join,$(SCAN_RESULTS)/bad_join.txt) || true
+	@$(call scan_shift_top,$(TOP),bad_join,--mutate join:32$(comma)0) || true
 	@$(call expect_failure,$(SCAN_RESULTS)/bad_join.txt,4,'^FAIL chain 32 .*starts at scan_in\[0\].*over 500.*passes through u_lane0' \
 		'^FAIL chain 0 .*shares scan_in\[0\]' '^FAIL chains of trace_compressor alone 7 of 8' \
 		'^FAIL chains 39 of 40',top chain 32 joined behind chain 0)
@@ -54,6 +61,12 @@ scan-shift-bad-netlist:
 	@$(call keep_output,$(SCAN_SHIFT) lane --lane-netlist tests/cases/scan_truncated.v \
 		--out $(SCAN_RESULTS)/bad_netlist,$(SCAN_RESULTS)/bad_netlist.txt) || true
 	@$(call expect_failure,$(SCAN_RESULTS)/bad_netlist.txt,1,'^FAIL netlist: .*text ends',a netlist that ends early)
+
+# The same join set against the unbroken chains, which the comparison must refuse beside the other four lines
+scan-shift-bad-chains: lane-final top-final
+	@$(call scan_shift_top,$(TOP),bad_chains,--mutate join:32$(comma)0 --same-chains $(TOP)/6_final.v) || true
+	@$(call expect_failure,$(SCAN_RESULTS)/bad_chains.txt,5,'^FAIL chains as in .*chain 32 starts at scan_in\[0\]' \
+		'^FAIL chain 32 ' '^FAIL chains 39 of 40',top chain 32 joined behind chain 0 against the chains it had)
 
 # Release reset from an all-X state at both routed levels
 reset-x: reset-x-lane reset-x-top

@@ -152,6 +152,32 @@ def mutate(module, chains, kind, target, path):
     return note
 
 
+def chain_differences(chains, reference):
+    """How each chain differs from the chain of the same output in a reference netlist."""
+    if len(chains) != len(reference):
+        return [f"{len(chains)} chains, not {len(reference)}"]
+    found = []
+    for chain, former in zip(chains, reference):
+        if chain.error or former.error:
+            if chain.error != former.error:
+                found.append(f"chain {chain.output} {'cannot be traced' if chain.error else 'is traced'} here, "
+                             f"{'not' if not former.error else 'but not'} in the reference")
+            continue
+        changes = []
+        if chain.start != former.start:
+            changes.append(f"starts at scan_in[{chain.start}], not scan_in[{former.start}]")
+        if chain.lanes != former.lanes:
+            changes.append(f"passes through {' '.join(chain.lanes) or 'no lane'}, not {' '.join(former.lanes) or 'no lane'}")
+        if chain.length != former.length:
+            changes.append(f"holds {chain.length} flip-flops, not {former.length}")
+        elif chain.steps != former.steps:
+            first = next(index for index, (step, other) in enumerate(zip(chain.steps, former.steps)) if step != other)
+            changes.append(f"differs at stage {first}")
+        if changes:
+            found.append(f"chain {chain.output} {', '.join(changes)}")
+    return found
+
+
 def run_simulation(command, folder, files, bench, cycles, seed, timeout):
     """Run the bench through the simulator hook and return its shift records."""
     list_file = folder / "files.f"
@@ -235,6 +261,8 @@ def main():
     parser.add_argument("--out", required=True, type=Path)
     parser.add_argument("--simulator", required=True, help="the hook that runs the simulator")
     parser.add_argument("--mutate", help="break one chain in a copy: KIND:CHAIN, or join:CHAIN,OTHER")
+    parser.add_argument("--same-chains", type=Path, metavar="NETLIST",
+                        help="require the chains of this netlist of the level, with the same lane netlist")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=900)
     args = parser.parse_args()
@@ -245,7 +273,7 @@ def main():
     top_path = args.top_netlist
     if args.level == "top" and top_path is None:
         parser.error("the top needs --top-netlist")
-    for path in [lane_path, top_path, SRAM_MODEL, BENCH_PACKAGE]:
+    for path in [lane_path, top_path, args.same_chains, SRAM_MODEL, BENCH_PACKAGE]:
         if path is not None and not path.is_file():
             print(f"FAIL input {path} is missing")
             return 1
@@ -287,6 +315,14 @@ def main():
             level = lane
         lane_chains = trace_level(lane, directions)
         chains = trace_level(top, directions, lane_chains) if top else lane_chains
+
+    # Trace the chains of the reference netlist
+    reference = None
+    if args.same_chains:
+        print(f"scan_shift: reading the reference {args.same_chains}", flush=True)
+        former = netlist.Module(args.same_chains, level.name)
+        former.connect(directions)
+        reference = trace_level(former, directions, lane_chains if top else None)
 
     # Hold every chain to the structural rules
     expected = len(LANES) * CHAINS_PER_LEVEL + CHAINS_PER_LEVEL if top else CHAINS_PER_LEVEL
@@ -362,6 +398,13 @@ def main():
         status = "PASS" if len(starts) == expected and len(chains) == expected else "FAIL"
         failed |= status == "FAIL"
         print(f"{status} chains {len(starts)} of {expected}")
+    if reference is not None:
+        differences = chain_differences(chains, reference)
+        status = "FAIL" if differences else "PASS"
+        failed |= status == "FAIL"
+        detail = "; ".join(differences[:4]) + (f"; {len(differences) - 4} more" if len(differences) > 4 else "")
+        print(f"{status} chains as in {args.same_chains}: " +
+              (detail if differences else f"{len(chains)} chains with the same inputs, lanes, lengths and flip-flops"))
     status = "PASS" if not off_chain else "FAIL"
     failed |= status == "FAIL"
     sample = f": {', '.join(off_chain[:3])}" if off_chain else ""
