@@ -18,8 +18,8 @@ expect_failure = status=$$(cat $(1).status 2>/dev/null || echo missing); \
 
 .PHONY: scan-shift scan-shift-lane scan-shift-top scan-shift-eco scan-shift-bad scan-shift-bad-enable scan-shift-bad-open \
 	scan-shift-bad-cut scan-shift-bad-join scan-shift-bad-netlist scan-shift-bad-chains \
-	reset-x reset-x-lane reset-x-top reset-x-rtl reset-x-bad reset-x-bad-reset reset-x-bad-value \
-	reset-x-bad-output reset-x-bad-run
+	reset-x reset-x-lane reset-x-top reset-x-rtl reset-x-eco reset-x-rtl-eco reset-x-bad reset-x-bad-reset \
+	reset-x-bad-value reset-x-bad-output reset-x-bad-run reset-x-bad-register
 
 # Shift through every chain of a routed top with four lanes: $(call scan_shift_top,top results,results name,options)
 scan_shift_top = $(call keep_output,$(SCAN_SHIFT) top --lane-netlist $(LANE)/6_final.v --top-netlist $(1)/6_final.v \
@@ -68,21 +68,31 @@ scan-shift-bad-chains: lane-final top-final
 	@$(call expect_failure,$(SCAN_RESULTS)/bad_chains.txt,5,'^FAIL chains as in .*chain 32 starts at scan_in\[0\]' \
 		'^FAIL chain 32 ' '^FAIL chains 39 of 40',top chain 32 joined behind chain 0 against the chains it had)
 
+# Release reset from an all-X state at a routed top with four lanes: $(call reset_x_top,top results,results name,options)
+reset_x_top = $(call keep_output,$(RESET_X) top --lane-netlist $(LANE)/6_final.v --top-netlist $(1)/6_final.v \
+	--out $(RESET_RESULTS)/$(2) $(3),$(RESET_RESULTS)/$(2).txt)
+
 # Release reset from an all-X state at both routed levels
 reset-x: reset-x-lane reset-x-top
 reset-x-lane: lane-final
 	@$(call keep_output,$(RESET_X) lane --lane-netlist $(LANE)/6_final.v --out $(RESET_RESULTS)/lane,$(RESET_RESULTS)/lane.txt)
 reset-x-top: lane-final top-final
-	@$(call keep_output,$(RESET_X) top --lane-netlist $(LANE)/6_final.v --top-netlist $(TOP)/6_final.v \
-		--out $(RESET_RESULTS)/top,$(RESET_RESULTS)/top.txt)
+	@$(call reset_x_top,$(TOP),top)
 
 # The same on the RTL of both levels
 reset-x-rtl:
 	@$(call keep_output,$(RESET_X) lane --rtl --out $(RESET_RESULTS)/rtl_lane,$(RESET_RESULTS)/rtl_lane.txt)
 	@$(call keep_output,$(RESET_X) top --rtl --out $(RESET_RESULTS)/rtl_top,$(RESET_RESULTS)/rtl_top.txt)
 
+# The ECO's routed top, and its patched RTL, which the ECO's patches write into a copy of rtl/
+ECO_RTL := $(BUILD)/eco/src/rtl
+reset-x-eco: lane-final $(ECO_TOP)/6_final.v
+	@$(call reset_x_top,$(ECO_TOP),eco)
+reset-x-rtl-eco: $(ECO_RTL)/top/ahb_slave.sv
+	@$(call keep_output,$(RESET_X) top --rtl --rtl-folder $(ECO_RTL) --out $(RESET_RESULTS)/rtl_eco,$(RESET_RESULTS)/rtl_eco.txt)
+
 # Reset faults that the check must refuse
-reset-x-bad: reset-x-bad-reset reset-x-bad-value reset-x-bad-output reset-x-bad-run
+reset-x-bad: reset-x-bad-reset reset-x-bad-value reset-x-bad-output reset-x-bad-run reset-x-bad-register
 reset-x-bad-reset: lane-final
 	@$(call keep_output,$(RESET_X) lane --lane-netlist $(LANE)/6_final.v --mutate 'reset:bist_fail[0]' \
 		--out $(RESET_RESULTS)/bad_reset,$(RESET_RESULTS)/bad_reset.txt) || true
@@ -99,3 +109,9 @@ reset-x-bad-run:
 	@$(call keep_output,$(RESET_X) lane --lane-netlist tests/cases/reset_unknown_cell.v \
 		--out $(RESET_RESULTS)/bad_run,$(RESET_RESULTS)/bad_run.txt) || true
 	@$(call expect_failure,$(RESET_RESULTS)/bad_run.txt,1,'^FAIL simulation .*exited',a netlist that the simulator cannot build)
+
+# An enable bit of IRQ_ENABLE without reset, which irq hides while the status bits are 0 and only the read shows
+reset-x-bad-register: lane-final top-final
+	@$(call reset_x_top,$(TOP),bad_register,--mutate 'reset:\u_ahb.irq_enable[1]') || true
+	@$(call expect_failure,$(RESET_RESULTS)/bad_register.txt,1,'^FAIL register IRQ_ENABLE .*X or Z in bit 1',an IRQ_ENABLE \
+		flip-flop without reset)

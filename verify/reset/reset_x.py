@@ -2,6 +2,7 @@
 # Four-state reset check
 
 import argparse
+import re
 import shlex
 import subprocess
 import sys
@@ -36,6 +37,16 @@ CONTROL = {
 for lane in range(4):
     for name, (reason, value) in CONTROL["lane"].items():
         CONTROL["top"][f"u_lane{lane}.{name}"] = (f"the lane's {name}, seen inside the top", value)
+
+# Registers that the top's bench reads after reset, with the reason and the value that the interface gives. A bit of
+# them can sit unknown behind a gate of irq while the other input of that gate is 0, so only a read shows it.
+REGISTERS = {
+    "lane": {},
+    "top": {
+        "IRQ_ENABLE": ("interrupt enables, cleared by reset", "0" * 32),
+        "IRQ_STATUS": ("interrupt status, cleared by reset, threshold off", "0" * 32),
+    },
+}
 
 # Outputs that carry data, with the signal that qualifies them
 DATA = {
@@ -85,12 +96,19 @@ def run_simulation(command, folder, files, bench, reset_cycles, cycles, timeout)
     if not log.is_file():
         return None, "the simulator wrote no log", elapsed
     samples = []
+    reads = {}
     finished = False
     for line in log.read_text(errors="replace").splitlines():
         if line.startswith("RESET DONE"):
             finished = True
         elif line.startswith("RESET START"):
             continue
+        elif line.startswith("READ "):
+            fields = line.split()
+            values = dict(field.split("=", 1) for field in fields[2:] if "=" in field)
+            if len(fields) != 5 or set(values) != {"hreadyout", "hresp", "hrdata"} or fields[1] in reads:
+                return None, f"unreadable line: {line}", elapsed
+            reads[fields[1]] = values
         elif line.startswith("RESET "):
             fields = line.split()
             values = dict(field.split("=", 1) for field in fields[3:] if "=" in field)
@@ -101,7 +119,7 @@ def run_simulation(command, folder, files, bench, reset_cycles, cycles, timeout)
         return None, f"the simulator exited with {status}", elapsed
     if not finished or len(samples) != reset_cycles + cycles:
         return None, f"the run ended after {len(samples)} of {reset_cycles + cycles} samples", elapsed
-    return samples, None, elapsed
+    return (samples, reads), None, elapsed
 
 
 def main():
@@ -110,9 +128,12 @@ def main():
     parser.add_argument("--lane-netlist", type=Path)
     parser.add_argument("--top-netlist", type=Path)
     parser.add_argument("--rtl", action="store_true", help="run the RTL instead of the netlists")
+    parser.add_argument("--rtl-folder", type=Path, default=ROOT / "rtl",
+                        help="folder with the RTL's common, lane and top folders, default rtl/")
     parser.add_argument("--out", required=True, type=Path)
     parser.add_argument("--simulator", required=True, help="the hook that runs the simulator")
-    parser.add_argument("--mutate", help="reset:PORT, a copy in which the flip-flop behind PORT has no reset")
+    parser.add_argument("--mutate", help="reset:PORT, a copy in which the flip-flop behind PORT, or behind a net of the "
+                                         "netlist, has no reset")
     parser.add_argument("--reset-cycles", type=int, default=4)
     parser.add_argument("--cycles", type=int, default=16)
     parser.add_argument("--timeout", type=int, default=900)
@@ -128,11 +149,17 @@ def main():
     if args.rtl:
         if args.mutate:
             parser.error("--mutate works on a netlist")
-        folders = ["rtl/common", "rtl/lane"] + (["rtl/top"] if args.level == "top" else [])
-        design = [path for folder in folders for path in sorted((ROOT / folder).glob("*.sv"))]
+        folders = ["common", "lane"] + (["top"] if args.level == "top" else [])
+        design = []
+        for folder in folders:
+            found = sorted((args.rtl_folder / folder).glob("*.sv"))
+            if not found:
+                print(f"FAIL input {args.rtl_folder / folder} holds no RTL")
+                return 1
+            design += found
         design.append(CLOCK_GATE_MODEL)
         ports = None
-        print(f"reset_x: {args.level} RTL, {len(design)} files", flush=True)
+        print(f"reset_x: {args.level} RTL from {args.rtl_folder}, {len(design)} files", flush=True)
     else:
         if args.lane_netlist is None or (args.level == "top" and args.top_netlist is None):
             parser.error("a netlist level needs --lane-netlist, and the top also --top-netlist")
@@ -155,7 +182,7 @@ def main():
             directions = netlist.read_directions(netlist.kit_models() + [SRAM_MODEL, args.lane_netlist])
             module.connect(directions)
             flop = driving_flop(module, directions, port)
-            copy = args.out / f"{module.name}_reset_{port.replace('[', '_').replace(']', '')}.v"
+            copy = args.out / f"{module.name}_reset_{re.sub(r'[^A-Za-z0-9]+', '_', port).strip('_')}.v"
             copy.write_text(module.substitute({(flop, "RESET_B"): "1'b1"}))
             print(f"reset_x: mutated copy {copy}: RESET_B of {flop}, behind {port}, tied to 1", flush=True)
             design[-1] = copy
@@ -170,10 +197,14 @@ def main():
         print(f"control {name}: {reason}, {value} from reset on", flush=True)
     for name, reason in data.items():
         print(f"data    {name}: {reason}", flush=True)
+    registers = REGISTERS[args.level]
+    for name, (reason, value) in registers.items():
+        print(f"register {name}: {reason}, read as {int(value, 2):#010x} after reset", flush=True)
 
     files = models + [BENCH_PACKAGE, SRAM_MODEL] + design + [Path(__file__).resolve().parent / f"{bench}.sv"]
-    samples, problem, elapsed = run_simulation(args.simulator, args.out, files, bench,
+    results, problem, elapsed = run_simulation(args.simulator, args.out, files, bench,
                                                args.reset_cycles, args.cycles, args.timeout)
+    samples, reads = results if results else (None, {})
 
     # Summarize
     print(f"summary of {level_module}{' RTL' if args.rtl else ''} reset from X:")
@@ -207,6 +238,31 @@ def main():
         width = len(samples[-1][2].get(name, ""))
         print(f"DATA {name} X or Z bits {after[-1]} of {width} in the last cycle, "
               f"{max(after)} at most after release")
+    unexpected = sorted(set(reads) - set(registers))
+    if unexpected:
+        failed = True
+        print(f"FAIL registers read but not listed: {' '.join(unexpected)}")
+    for name, (reason, value) in registers.items():
+        read = reads.get(name)
+        if read is None:
+            failed = True
+            print(f"FAIL register {name} not read by the bench")
+            continue
+        word = read["hrdata"]
+        unknown = [len(word) - 1 - index for index, bit in enumerate(word) if bit not in "01"]
+        problems = []
+        if read["hreadyout"] != "1" or read["hresp"] != "0":
+            problems.append(f"hreadyout {read['hreadyout']} and hresp {read['hresp']}, not an OKAY read")
+        if len(word) != len(value):
+            problems.append(f"{len(word)} bits read")
+        elif unknown:
+            problems.append(f"X or Z in bit{'s' if len(unknown) > 1 else ''} {' '.join(map(str, sorted(unknown)))}")
+        elif word != value:
+            problems.append(f"not {int(value, 2):#010x}")
+        status = "FAIL" if problems else "PASS"
+        failed |= status == "FAIL"
+        shown = f"{int(word, 2):#010x}" if not unknown and len(word) == len(value) else word
+        print(f"{status} register {name} {shown}" + (f": {'; '.join(problems)}" if problems else ""))
     print(f"PASS simulation {len(samples)} samples in {elapsed:.1f} s")
     return 1 if failed else 0
 

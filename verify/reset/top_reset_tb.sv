@@ -7,6 +7,9 @@ module top_reset_tb;
 
   logic        clk;
   logic        rst_n;
+  logic        hsel;
+  logic [1:0]  htrans;
+  logic [13:0] haddr;
   logic [31:0] hrdata;
   logic        hreadyout;
   logic        hresp;
@@ -42,11 +45,11 @@ module top_reset_tb;
     .trace3_data  (32'h0),
     .trace3_size  (2'b00),
     .trace3_write (1'b0),
-    .hsel         (1'b0),
-    .htrans       (2'b00),
+    .hsel         (hsel),
+    .htrans       (htrans),
     .hwrite       (1'b0),
     .hsize        (3'b010),
-    .haddr        (14'h0),
+    .haddr        (haddr),
     .hwdata       (32'h0),
     .hready       (1'b1),
     .hrdata       (hrdata),
@@ -80,12 +83,28 @@ module top_reset_tb;
                      lane, idle, lane, strobe, lane, valid, lane, fail);
   endfunction
 
+  // Read a register in one transfer, and print the data phase at its falling edge
+  task automatic read_register(string name, logic [13:0] address);
+    hsel = 1'b1;
+    htrans = 2'b10;
+    haddr = address;
+    @(negedge clk);
+    hsel = 1'b0;
+    htrans = 2'b00;
+    haddr = 14'h0;
+    $display("READ %s hreadyout=%b hresp=%b hrdata=%b", name, hreadyout, hresp, hrdata);
+    @(negedge clk);
+  endtask
+
   // Hold reset with the clock running, then release it at a falling edge
   initial begin
     if (!$value$plusargs("reset_cycles=%d", reset_cycles))
       reset_cycles = 4;
     if (!$value$plusargs("cycles=%d", cycles))
       cycles = 16;
+    hsel = 1'b0;
+    htrans = 2'b00;
+    haddr = 14'h0;
     rst_n = 1'b0;
     $display("RESET START reset_cycles %0d cycles %0d", reset_cycles, cycles);
     for (int edge_count = 1; edge_count <= reset_cycles; edge_count++) begin
@@ -97,6 +116,10 @@ module top_reset_tb;
       @(negedge clk);
       sample("after", cycle);
     end
+
+    // Read the interrupt registers, whose bits irq can hide while the others are 0
+    read_register("IRQ_ENABLE", 14'h2018);
+    read_register("IRQ_STATUS", 14'h201C);
     $display("RESET DONE");
     $finish;
   end
