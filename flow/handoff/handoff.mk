@@ -5,11 +5,23 @@ HANDOFF_BAD := $(BUILD)/handoff_bad
 HANDOFF_RUN = sh tools/hooks/handoff.sh
 HANDOFF_VIEWS = python3 flow/handoff/views.py --run "$(HANDOFF_RUN)" --threads $(THREADS)
 
-.PHONY: handoff handoff-bad handoff-bad-build handoff-bad-top-view
+.PHONY: handoff handoff-eco handoff-bad handoff-bad-build handoff-bad-top-view handoff-eco-bad
 
 # Write every view of both levels from their final databases, check the abstracts and timing views, and list them
 handoff: lane-views top-final top-views
 	@$(HANDOFF_VIEWS) --build $(BUILD) --out $(HANDOFF)
+
+# Write the views of the ECO's top alone, with the lane's as they are, and hold its abstract to release 1.1's
+HANDOFF_ECO := $(BUILD)/handoff_eco
+LEF_COMPARE := python3 flow/handoff/lef_compare.py
+ECO_LEF_REFERENCE := $(TOP)/trace_compressor.lef
+handoff-eco: lane-views top-views top-views-eco
+	@status=0; \
+	$(HANDOFF_VIEWS) --build $(BUILD) --top-results $(ECO_TOP) --levels trace_compressor --out $(HANDOFF_ECO) || status=1; \
+	$(LEF_COMPARE) --reference $(ECO_LEF_REFERENCE) --lef $(HANDOFF_ECO)/trace_compressor/trace_compressor.lef \
+		| tee $(HANDOFF_ECO)/lef_compare.txt; \
+	grep -q "^lef compare: [1-9][0-9]* passed, 0 failed" $(HANDOFF_ECO)/lef_compare.txt || status=1; \
+	exit $$status
 
 handoff-bad: handoff-bad-build handoff-bad-top-view
 
@@ -38,6 +50,22 @@ handoff-bad-top-view:
 		$(BUILD)/handoff-bad-top-view.txt; then \
 		echo "PASS the view checks refused a fast view with the slow corner's minimum period"; \
 	else echo "FAIL the view checks missed a fast view with the slow corner's minimum period (exit $$status)"; exit 1; fi
+
+# Release 1.1's top abstract under another first comment, which the comparison must pass statement by statement, and
+# the same with pin irq moved 2 um along its edge, which it must refuse at that pin alone
+LEF_CASES := $(BUILD)/handoff_eco_bad
+handoff-eco-bad: top-views
+	@mkdir -p $(LEF_CASES); \
+	python3 tests/cases/lef_pin_moved.py --lef $(ECO_LEF_REFERENCE) --pin irq --header $(LEF_CASES)/header.lef \
+		--moved $(LEF_CASES)/moved.lef || exit 1; \
+	$(LEF_COMPARE) --reference $(ECO_LEF_REFERENCE) --lef $(LEF_CASES)/header.lef > $(LEF_CASES)/header.txt; header=$$?; \
+	$(LEF_COMPARE) --reference $(ECO_LEF_REFERENCE) --lef $(LEF_CASES)/moved.lef > $(LEF_CASES)/moved.txt; moved=$$?; \
+	cat $(LEF_CASES)/header.txt $(LEF_CASES)/moved.txt; \
+	if [ $$header -eq 0 ] && grep -q "^INFO lef bytes: differ" $(LEF_CASES)/header.txt && \
+		[ $$moved -eq 1 ] && [ $$(grep -c "^FAIL" $(LEF_CASES)/moved.txt) -eq 1 ] && \
+		grep -q "^FAIL lef pin irq of trace_compressor: statement [0-9]* is 'RECT " $(LEF_CASES)/moved.txt; then \
+		echo "PASS the LEF comparison passed another header and refused pin irq moved by 2 um"; \
+	else echo "FAIL the LEF comparison missed a case (exit $$header with another header, $$moved with irq moved)"; exit 1; fi
 
 SCAN_MAP = python3 verify/scan/scan_map.py
 SCAN_MAP_BAD := $(BUILD)/verify/scan_map

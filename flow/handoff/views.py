@@ -40,6 +40,7 @@ def module_names(path):
 class Builder:
     def __init__(self, args):
         self.build = args.build
+        self.top_results = args.top_results
         self.out = args.out
         self.run_command = shlex.split(args.run)
         self.threads = args.threads
@@ -47,6 +48,8 @@ class Builder:
         self.failed = []
 
     def results(self, level):
+        if level == TOP and self.top_results:
+            return self.top_results
         return self.build / level
 
     def view(self, level, name):
@@ -200,6 +203,8 @@ def size_text(size):
 def main():
     parser = argparse.ArgumentParser(description="Write the hand-off views of the routed levels.")
     parser.add_argument("--build", required=True, type=Path, help="folder with the results of both levels")
+    parser.add_argument("--top-results", type=Path, help="results of the top, in place of BUILD/trace_compressor")
+    parser.add_argument("--levels", nargs="+", choices=(LANE, TOP), default=[LANE, TOP], help="the levels to write")
     parser.add_argument("--out", required=True, type=Path)
     parser.add_argument("--run", required=True, help="the hook that runs a layout script")
     parser.add_argument("--threads", type=int, default=4)
@@ -208,13 +213,16 @@ def main():
     # Start from an empty folder, so that no view of an earlier build is left
     if args.out.exists():
         shutil.rmtree(args.out)
-    for folder in (LANE, TOP, "logs"):
+    levels = [level for level in (LANE, TOP) if level in args.levels]
+    for folder in levels + ["logs"]:
         (args.out / folder).mkdir(parents=True)
-    print(f"handoff: views of {args.build / LANE} and {args.build / TOP} into {args.out}", flush=True)
-
     builder = Builder(args)
-    builder.lane()
-    builder.top()
+    print(f"handoff: views of {' and '.join(str(builder.results(level)) for level in levels)} into {args.out}", flush=True)
+
+    if LANE in levels:
+        builder.lane()
+    if TOP in levels:
+        builder.top()
 
     # List what was written and what was not
     manifest = []
