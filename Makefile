@@ -33,7 +33,7 @@ LANE_PARAMETERS ?=
 .PHONY: unit-counts model bench bench-trace_lane bench-trace_compressor bench-latency-bad test ci ci-flow-bad all synth lane-synth lane-floorplan lane-place lane-timing lane-views lane-clock lane-clock-timing \
 	lane-route lane-final lane-final-timing top-synth top-floorplan top-place top-timing top-clock top-clock-timing \
 	top-route top-final top-final-timing top-views top-final-timing-eco top-views-eco \
-	place timing clock route final images clean signoff \
+	place timing clock route final images clean signoff signoff-eco-scripts \
 	ci ci-flow ci-equiv ci-early ci-floorplan ci-floorplan-bad ci-spares-bad FORCE
 
 all: place timing
@@ -355,6 +355,13 @@ signoff: lane-views top-final
 	if [ $$status -eq 0 ]; then echo "signoff: both levels and every own script passed"; \
 	else echo "signoff: a level or an own script failed, see above"; fi; \
 	exit $$status
+
+# The own scripts on the ECO's top, with the lane as it is. flat-timing-signoff-eco reads the extraction of the whole
+# sign-off run of the ECO's top, so that run goes first.
+ECO_SCRIPTS := scan-shift-eco reset-x-eco reset-x-rtl-eco flat-timing-eco flat-timing-signoff-eco gate-bist-eco targets-eco
+signoff-eco-scripts:
+	@if $(MAKE) --no-print-directory -k $(ECO_SCRIPTS); then echo "signoff-eco-scripts: every own script passed on the ECO's top"; \
+	else echo "signoff-eco-scripts: an own script failed on the ECO's top, see above"; exit 1; fi
 
 # Own sign-off scripts
 include verify/gate_bist.mk
