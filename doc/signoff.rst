@@ -33,6 +33,9 @@ Running
      - the mutant proofs, which read only the RTL
    * - ``make antenna-strict antenna-strict-bad``
      - the strict antenna check on the top's GDS, 30 to 36 minutes
+   * - ``make signoff-eco-scripts``
+     - the own scripts on the ECO's top of release 1.2 (section *The ECO's
+       top*)
 
 A whole run on eight cores takes about 20 minutes for the lane and 35 minutes
 for the top, most of it in DRC. Each script on the routed levels takes under
@@ -62,7 +65,8 @@ Own scripts
        then releases it, on the routed netlists and the RTL
      - no control output (``lane_idle``, ``drop_strobe``, ``rec_valid``,
        ``bist_fail``, ``hreadyout``, ``hresp``, ``irq``) is unknown in the
-       16 cycles after reset
+       16 cycles after reset, and ``IRQ_ENABLE`` and ``IRQ_STATUS`` then
+       read 0
    * - ``flat-timing``
      - links the top with the lane's netlist in all four lanes, reads each
        lane's parasitics at its instance, and times func, shift and bist at
@@ -104,7 +108,8 @@ Own scripts
 
 Each script has a target that runs it on bad inputs (``scan-shift-bad``,
 ``reset-x-bad``, ``flat-timing-bad``, ``gate-bist-bad``, ``targets-bad``,
-``mutant-proofs-bad``, ``mutant-proof-hash-bad``, ``antenna-strict-bad``),
+``mutant-proofs-bad``, ``mutant-proof-hash-bad``, ``antenna-strict-bad``,
+``handoff-eco-bad``),
 which passes only when the script fails on each of them for the expected
 reason. The bad inputs are in ``tests/cases/``, are written into ``build/``
 by a generator there, or are written by the script from a copy of the
@@ -175,6 +180,74 @@ north edge, and one with the four SRAMs turned in two columns in the spine.
 A 60 um column blocked from edge to edge in the spine of the second must
 fail. The routed top of release 1.0 (commit 40cde0c), trimmed to what the
 check reads, must fail the outline for its area.
+
+The ECO's top
+-------------
+
+Release 1.2 adds the drop interrupt to release 1.1's routed top by a change
+of its metal alone, on spare cells. The ECO's stages write their results
+into ``build/trace_compressor_eco``, with the file names of
+``build/trace_compressor``, and the lane stays as it is. The own scripts
+run on the ECO's top through targets of their own, which use the same
+recipes with the ECO's folder in place of the top's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - runs
+     - passes when
+   * - ``scan-shift-eco``
+     - ``scan-shift`` on the ECO's top with the lane's netlist, and traces
+       release 1.1's top beside it
+     - as ``scan-shift``, and every chain has the input, lanes, flip-flops
+       and order that it had in release 1.1. The two new flip-flops are
+       not scan flip-flops and stay off the chains.
+   * - ``reset-x-eco``, ``reset-x-rtl-eco``
+     - ``reset-x`` on the ECO's top, and on the patched RTL in
+       ``build/eco/src/rtl``
+     - as ``reset-x``, so ``IRQ_STATUS[2]`` and ``IRQ_ENABLE[2]`` read 0
+       after reset
+   * - ``flat-timing-eco``, ``flat-timing-signoff-eco``
+     - flat timing of the ECO's top with the four lanes, in func, bist and
+       shift, on the flow's extraction and on the whole run's
+       (``build/signoff/trace_compressor_eco/parasitics`` and
+       ``build/signoff/trace_lane/parasitics``)
+     - as ``flat-timing``, beside the ECO top's own final timing
+       (``make top-final-timing-eco``)
+   * - ``gate-bist-eco``
+     - the march on the ECO's top and the lane's netlist
+     - as ``gate-bist``
+   * - ``targets-eco``
+     - ``targets`` with the ECO's routed top, and release 1.1's placed top
+       for the placed utilization, since the ECO moves no cell
+     - as ``targets``
+   * - ``handoff-eco``
+     - writes the ECO top's views into ``build/handoff_eco`` and compares
+       its abstract with release 1.1's (the hand-off scripts' README)
+     - every view is written and checked, and the abstract equals release
+       1.1's byte for byte or in every macro, pin and obstruction statement
+
+Run the whole sign-off of the ECO's top first, since
+``flat-timing-signoff-eco`` reads its extraction, then the scripts:
+
+.. code-block:: sh
+
+   signoff run signoff/trace_compressor_eco.toml -j 8
+   make signoff-eco-scripts
+   make handoff-eco
+
+``make signoff-eco-scripts`` runs every target of the table but
+``handoff-eco``, with ``-k``, and ends with one line that says whether all
+passed. make builds nothing of the ECO for these targets. A target fails
+when ``build/trace_compressor_eco`` or, for ``reset-x-rtl-eco``, the patched
+RTL is missing. ``make signoff`` does not run them.
+
+The new bad cases are ``scan-shift-bad-chains`` (in ``scan-shift-bad``), a
+joined chain that the comparison with the unbroken top must refuse,
+``reset-x-bad-register`` (in ``reset-x-bad``), a flip-flop of
+``IRQ_ENABLE[1]`` without reset that ``irq`` hides and only the read shows,
+and ``handoff-eco-bad``.
 
 What is not checked
 -------------------
