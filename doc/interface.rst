@@ -629,7 +629,8 @@ Bits that the table does not list read 0 and ignore writes.
    * - 0x2030 to 0x203C
      - ``DROP0`` to ``DROP3``
      - read, any 32-bit write clears
-     - [31:0] records dropped by lane *N* or discarded by the flush
+     - [31:0] records dropped by lane *N* and outputs of lane *N* discarded
+       by the flush
      - 0x0000_0000
 
 The fill level is ``WR_PTR - RD_PTR`` modulo 2,048, in whole words.
@@ -640,9 +641,13 @@ a write does not change it. ``irq`` is 1 while ``IRQ_STATUS & IRQ_ENABLE``
 is not zero.
 
 Fail flag 3 *N* + *k* is lane *N*'s macro *k* (0 stride, 1 value history,
-2 difference), and flags 12 to 15 are buffer SRAMs 0 to 3. The drop
-counters count one for each ``drop_strobe`` pulse and one for each data
-record that the flush discards. They stop at 0xFFFF_FFFF.
+2 difference), and flags 12 to 15 are buffer SRAMs 0 to 3.
+
+``DROPn`` adds one for each ``drop_strobe`` pulse of lane *N* and one for
+each output of lane *N* that the flush discards, whether a data record or a
+marker. A pulse in cycle *m*, or a discard in cycle *m*, reaches the counter
+at edge *m* + 2, and a pulse and a discard that reach it at the same edge
+add two. The counters wrap from 0xFFFF_FFFF to 0.
 
 Trace buffer
 ------------
@@ -700,9 +705,11 @@ Flush
 
 While ``CTRL.flush`` is 1, the merge discards each output of a lane whose
 ``lane_enable`` is 0 in the cycle in which the merge takes it. Each
-discarded data record adds one to that lane's drop counter, and discarded
-markers add nothing, because their drops were counted when they happened.
-Outputs of enabled lanes wait for buffer room as usual. A lane's
+discarded output, data record or marker, adds one to that lane's ``DROPn``.
+A discarded drop or long marker adds one on top of the drops that it
+carries, which were counted when they happened, so after a flush ``DROPn``
+no longer equals the drops in the lane's markers. Outputs of enabled lanes
+wait for buffer room as usual. A lane's
 ``lane_enable`` cannot rise while the flush is set.
 
 Use the flush to empty disabled lanes when the buffer is full, for example
@@ -846,8 +853,9 @@ or resource, or states that the order is free.
    * - ``lane_enable`` falls while the flush is set
      - The lane's outputs are discarded from the cycle in which its
        ``lane_enable`` is 0.
-   * - ``DROPn`` write and a drop in the same cycle
-     - The counter is cleared and then counts that cycle's drops.
+   * - ``DROPn`` write and a drop or discard in the same cycle
+     - The counter is cleared and then counts the drops and discards that
+       reach it at the edge that ends the write's data phase.
    * - ``IRQ_STATUS[1]`` cleared in the cycle in which BIST finishes
      - The bit is set. The new completion wins over the clear.
    * - ``THRESHOLD`` write while the fill level changes
