@@ -179,7 +179,7 @@ flip-flops' delays and at most that multiplexer.
      - east
      - 8 chains, ``scan_out`` tied to 0 in the RTL
 
-The lane has the parameter ``FIFO_DEPTH`` (8 to 20, 16 in the design).
+The lane has the parameter ``FIFO_DEPTH`` (8 to 20, 15 in the design).
 
 Reset
 -----
@@ -624,7 +624,7 @@ Bits that the table does not list read 0 and ignore writes.
    * - 0x2028
      - ``BIST_CYCLES``
      - read
-     - [31:0] cycles from start to done
+     - [15:0] cycles from start to done
      - 0x0000_0000
    * - 0x2030 to 0x203C
      - ``DROP0`` to ``DROP3``
@@ -636,9 +636,10 @@ Bits that the table does not list read 0 and ignore writes.
 The fill level is ``WR_PTR - RD_PTR`` modulo 2,048, in whole words.
 ``STATUS.buffer full`` is 1 while the fill level is 1,024. ``STATUS.packer
 empty`` is 1 when every bit that the merge has taken is in the buffer SRAMs
-and the merge holds no output. ``IRQ_STATUS[0]`` follows the fill level and
-a write does not change it. ``irq`` is 1 while ``IRQ_STATUS & IRQ_ENABLE``
-is not zero.
+and the merge holds no output. ``IRQ_STATUS[0]`` is a register. In each
+cycle it shows whether the fill level of the cycle before was at or above
+a non-zero ``THRESHOLD``, and a write does not change it. ``irq`` is 1
+while ``IRQ_STATUS & IRQ_ENABLE`` is not zero.
 
 Fail flag 3 *N* + *k* is lane *N*'s macro *k* (0 stride, 1 value history,
 2 difference), and flags 12 to 15 are buffer SRAMs 0 to 3.
@@ -709,8 +710,8 @@ discarded output, data record or marker, adds one to that lane's ``DROPn``.
 A discarded drop or long marker adds one on top of the drops that it
 carries, which were counted when they happened, so after a flush ``DROPn``
 no longer equals the drops in the lane's markers. Outputs of enabled lanes
-wait for buffer room as usual. A lane's
-``lane_enable`` cannot rise while the flush is set.
+wait for buffer room as usual. A lane's ``lane_enable`` cannot rise while
+the flush is set.
 
 Use the flush to empty disabled lanes when the buffer is full, for example
 before a BIST start.
@@ -721,8 +722,8 @@ Lane enable and memory BIST
 ``lane_enable`` of lane *N* follows ``CTRL[N]`` with two holds. It stays 0
 while BIST owns the macros, and it cannot rise while ``CTRL.flush`` is 1.
 An enable written meanwhile takes effect, with its start restart, in the
-first cycle in which BIST no longer owns the macros, or in the cycle after
-the data phase of the write that clears the flush.
+cycle after the first one in which BIST no longer owns the macros, or in
+the cycle after the data phase of the write that clears the flush.
 
 A write of 1 to ``BIST_CTRL[0]`` starts the march when every lane's
 ``lane_enable`` is 0 and ``lane_idle`` is 1, the packer is empty, no buffer
@@ -859,9 +860,10 @@ or resource, or states that the order is free.
    * - ``IRQ_STATUS[1]`` cleared in the cycle in which BIST finishes
      - The bit is set. The new completion wins over the clear.
    * - ``THRESHOLD`` write while the fill level changes
-     - ``IRQ_STATUS[0]`` compares the registers as they stand, so it
-       follows the new threshold from the cycle after the write's data
-       phase.
+     - ``IRQ_STATUS[0]`` compares the fill level with ``THRESHOLD`` one
+       cycle late, so it follows the new threshold from the second cycle
+       after the write's data phase, in time for a read in the next
+       transfer.
    * - AHB-Lite transfer in the first cycle after reset
      - Served normally.
    * - Trace record in the first cycle after reset
