@@ -121,6 +121,12 @@ and the top's cell plan is corrected, and these are added:
   reproduced: decap filled after routing also gave 0 markers.
 - The top's static drop is 0.190% of VDD, up from 0.058%, at the port rows
   near the north edge.
+- The interface document of this release says that a marker discarded by
+  the flush adds nothing to its ``DROPn`` and that the counters stop at
+  0xFFFF_FFFF. The RTL, as the specification gives it, counts every
+  discarded output, marker or data record, and the counters wrap. The
+  interface is corrected after the release (commit 89d32d1), and the RTL
+  is unchanged.
 
 Release 1.0
 -----------
