@@ -586,7 +586,8 @@ response. Other offsets read 0 and ignore writes.
    * - 0x2030 to 0x203C
      - ``DROP0`` to ``DROP3``
      - read, any write clears
-     - records dropped by lane *N* or discarded by the flush
+     - records dropped by lane *N* and outputs of lane *N* discarded by
+       the flush
 
 Fail flag 3 *N* + *k* is lane *N*'s macro *k* (0 stride, 1 value history,
 2 difference), and flags 12 to 15 are buffer SRAMs 0 to 3. ``irq`` is 1
