@@ -566,11 +566,12 @@ response. Other offsets read 0 and ignore writes.
    * - 0x2018
      - ``IRQ_ENABLE``
      - read, write
-     - [0] threshold, [1] BIST done
+     - [0] threshold, [1] BIST done, [2] drop
    * - 0x201C
      - ``IRQ_STATUS``
-     - read, write 1 to clear bit 1
-     - [0] fill level at or above a non-zero ``THRESHOLD``, [1] BIST done
+     - read, write 1 to clear bits 1 and 2
+     - [0] fill level at or above a non-zero ``THRESHOLD``, [1] BIST done,
+       [2] drop
    * - 0x2020
      - ``BIST_CTRL``
      - write
@@ -590,12 +591,51 @@ response. Other offsets read 0 and ignore writes.
        the flush
 
 Fail flag 3 *N* + *k* is lane *N*'s macro *k* (0 stride, 1 value history,
-2 difference), and flags 12 to 15 are buffer SRAMs 0 to 3. ``irq`` is 1
-while ``IRQ_STATUS & IRQ_ENABLE`` is not zero.
+2 difference), and flags 12 to 15 are buffer SRAMs 0 to 3.
 
 A write to ``RD_PTR`` in the cycle in which the packer moves it in wrap
 mode is lost. A write to ``CTRL`` takes effect on the lanes one cycle
 after its data phase.
+
+Interrupts
+~~~~~~~~~~
+
+``irq`` is 1 while ``IRQ_STATUS & IRQ_ENABLE`` is not zero. Bit *k* of
+``IRQ_ENABLE`` enables bit *k* of ``IRQ_STATUS``.
+
+.. list-table:: ``IRQ_STATUS``
+   :header-rows: 1
+
+   * - bit
+     - name
+     - set
+     - cleared
+   * - 0
+     - threshold
+     - while the fill level is at or above a non-zero ``THRESHOLD``
+     - while the fill level is below it, and never by a write
+   * - 1
+     - BIST done
+     - when BIST ends
+     - by a write with bit 1 at 1
+   * - 2
+     - drop
+     - by the edge at which a drop or a flush discard of any lane adds to
+       its ``DROPn`` counter
+     - by a write with bit 2 at 1
+
+When an event that sets bit 1 or 2 and a write that clears it meet at the
+same edge, the bit stays set, so that no completion or loss goes unseen. A
+write with bit 1 or 2 at 0 leaves that bit alone. A write to ``DROPn``
+clears that counter and leaves ``IRQ_STATUS[2]`` alone. A reset clears
+both registers.
+
+The drop interrupt (bit 2 of both registers) is the change of release
+1.2, made as a metal-only ECO on the spare cells of release 1.1. Releases
+1.0 and 1.1 read bit 2 of both registers as 0 and ignore writes to it.
+A read of ``IRQ_STATUS`` or ``IRQ_ENABLE`` returns the bit on
+``hrdata[2]``. Every other read, a buffer read among them, returns on
+``hrdata[2]`` what it returns in release 1.1.
 
 Lane enable
 ~~~~~~~~~~~
