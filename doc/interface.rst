@@ -604,12 +604,13 @@ Bits that the table does not list read 0 and ignore writes.
    * - 0x2018
      - ``IRQ_ENABLE``
      - read, write
-     - [0] threshold, [1] BIST done
+     - [0] threshold, [1] BIST done, [2] drop
      - 0x0000_0000
    * - 0x201C
      - ``IRQ_STATUS``
-     - read, write 1 to clear bit 1
-     - [0] fill level at or above a non-zero ``THRESHOLD``, [1] BIST done
+     - read, write 1 to clear bits 1 and 2
+     - [0] fill level at or above a non-zero ``THRESHOLD``, [1] BIST done,
+       [2] drop
      - 0x0000_0000
    * - 0x2020
      - ``BIST_CTRL``
@@ -636,10 +637,7 @@ Bits that the table does not list read 0 and ignore writes.
 The fill level is ``WR_PTR - RD_PTR`` modulo 2,048, in whole words.
 ``STATUS.buffer full`` is 1 while the fill level is 1,024. ``STATUS.packer
 empty`` is 1 when every bit that the merge has taken is in the buffer SRAMs
-and the merge holds no output. ``IRQ_STATUS[0]`` is a register. In each
-cycle it shows whether the fill level of the cycle before was at or above
-a non-zero ``THRESHOLD``, and a write does not change it. ``irq`` is 1
-while ``IRQ_STATUS & IRQ_ENABLE`` is not zero.
+and the merge holds no output.
 
 Fail flag 3 *N* + *k* is lane *N*'s macro *k* (0 stride, 1 value history,
 2 difference), and flags 12 to 15 are buffer SRAMs 0 to 3.
@@ -649,6 +647,50 @@ each output of lane *N* that the flush discards, whether a data record or a
 marker. A pulse in cycle *m*, or a discard in cycle *m*, reaches the counter
 at edge *m* + 2, and a pulse and a discard that reach it at the same edge
 add two. The counters wrap from 0xFFFF_FFFF to 0.
+
+Interrupts
+~~~~~~~~~~
+
+``irq`` is 1 while ``IRQ_STATUS & IRQ_ENABLE`` is not zero. It is decoded
+from the two registers without a register of its own, so it changes in the
+same cycle as the bits that it follows.
+
+.. list-table:: ``IRQ_STATUS``
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - bit
+     - set at
+     - cleared at
+   * - 0
+     - each edge that ends a cycle in which the fill level is at or above a
+       non-zero ``THRESHOLD``
+     - each edge that ends a cycle in which it is not. A write leaves the
+       bit alone.
+   * - 1
+     - the edge at which BIST ends, together with ``BIST_STATUS.done``
+     - the edge that ends the data phase of a 32-bit write with bit 1 at 1
+   * - 2
+     - the edge at which a ``drop_strobe`` pulse or a flush discard of any
+       lane adds to its ``DROPn``, edge *m* + 2 for a pulse or a discard in
+       cycle *m*
+     - the edge that ends the data phase of a 32-bit write with bit 2 at 1
+
+When a setting event and a clearing write meet at one edge, bit 1 or 2
+stays 1, because the event wins over the clear. A write with bit 1 or 2 at
+0 leaves that bit as it is. Bit 2 is set at the same edge as the counter,
+so a ``DROPn`` read after you find the bit at 1 already holds the event
+that set it. A write to ``DROPn`` clears the counter and leaves
+``IRQ_STATUS[2]`` as it is. A reset clears both registers.
+
+A read of ``IRQ_STATUS`` or ``IRQ_ENABLE`` returns bit 2 on ``hrdata[2]``.
+A buffer read, and a read of any other register, returns on ``hrdata[2]``
+exactly what it returns in release 1.1.
+
+Bit 2 of both registers is new in release 1.2. In releases 1.0 and 1.1 it
+reads 0 and a write to it is ignored, so you can tell whether a block has
+the drop interrupt by writing ``IRQ_ENABLE`` with bit 2 at 1 and reading it
+back.
 
 Trace buffer
 ------------
@@ -859,6 +901,13 @@ or resource, or states that the order is free.
        reach it at the edge that ends the write's data phase.
    * - ``IRQ_STATUS[1]`` cleared in the cycle in which BIST finishes
      - The bit is set. The new completion wins over the clear.
+   * - ``IRQ_STATUS[2]`` cleared at the edge at which a drop or discard
+       reaches a ``DROPn``
+     - The bit is set. The new event wins over the clear.
+   * - ``IRQ_STATUS`` write with bit 1 or bit 2 at 0
+     - That bit keeps its value.
+   * - ``DROPn`` write while ``IRQ_STATUS[2]`` is 1
+     - The counter is cleared, and ``IRQ_STATUS[2]`` stays 1.
    * - ``THRESHOLD`` write while the fill level changes
      - ``IRQ_STATUS[0]`` compares the fill level with ``THRESHOLD`` one
        cycle late, so it follows the new threshold from the second cycle
