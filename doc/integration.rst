@@ -427,6 +427,75 @@ drives ``scan_en``, ``test_mode``, ``scan_in`` and ``clk`` for scan, and
 must hold ``scan_en`` and ``test_mode`` at 0 at all other times. After
 scan, reset the block before functional use.
 
+Interrupts
+----------
+
+``irq`` is a level, 1 while a bit of ``IRQ_STATUS`` is 1 and the same bit
+of ``IRQ_ENABLE`` is set (*Trace compressor interface*, section
+*Interrupts*). Connect it to a level-sensitive input of the chip's
+interrupt controller.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - source
+     - how you clear it
+   * - 0
+     - the fill level is at or above a non-zero ``THRESHOLD``
+     - it falls once the fill level is below ``THRESHOLD``, so read the
+       buffer and advance ``RD_PTR``, or raise ``THRESHOLD``
+   * - 1
+     - BIST is done
+     - write ``IRQ_STATUS`` with bit 1 at 1
+   * - 2
+     - a lane dropped a record, or the flush discarded an output (release
+       1.2)
+     - write ``IRQ_STATUS`` with bit 2 at 1
+
+A write to ``IRQ_ENABLE`` sets all three enables at once, so write the bits
+of every source that you use. A write to ``IRQ_STATUS`` clears exactly the
+bits that it carries at 1, so clear one source by writing its bit alone.
+
+Releases 1.0 and 1.1 have no drop interrupt and read bit 2 of both
+registers as 0. To find out whether a block has it, write ``IRQ_ENABLE``
+with bit 2 at 1 and read it back.
+
+To handle the drop interrupt, follow these steps:
+
+1. Write ``IRQ_ENABLE`` with bit 2 at 1, together with the other sources
+   that you use.
+2. When ``irq`` is raised, read ``IRQ_STATUS``. Bit 2 at 1 means that a
+   lane has lost at least one record, or that the flush has discarded an
+   output, since you last cleared it.
+3. Save the buffer. Read the words from ``RD_PTR`` up to ``WR_PTR`` and, in
+   queue mode, write ``RD_PTR`` past them, so that the packer and the lanes
+   can go on.
+4. Write ``IRQ_STATUS`` with bit 2 at 1 (0x0000_0004) to clear the bit.
+5. Read ``DROP0`` to ``DROP3``, and clear each one by writing it.
+
+Clear the status bit before you read the counters, not after. Every drop
+that reaches a counter before the clear is then in the counters that you
+read next, and every drop after it sets the bit again and keeps ``irq``
+raised, so the next pass reports it. A drop at the very edge of the
+clearing write keeps the bit set, since the event wins over the clear. If
+you cleared the bit after reading the counters, a drop that reached a
+counter between the read and the clear would be counted in ``DROPn`` with
+the bit at 0, and nothing would report it until the next drop. A drop just
+after the clear can also be in this pass's counter reads, so a later pass
+may find every counter at 0, which is harmless.
+
+A drop that reaches a counter between your read of it and your write to it
+is cleared unread. It still sets bit 2 again, so you learn of the loss but
+not its count. Because the counters wrap, you can instead leave them
+running and take the difference from your previous read modulo 2^32, which
+loses no count.
+
+The flush counts each output that it discards, so it sets bit 2 as well.
+Clear ``IRQ_ENABLE[2]`` before a flush that you expect, such as the one
+ahead of a BIST start, and clear ``IRQ_STATUS[2]`` and the counters after
+it.
+
 What is not signed off
 ----------------------
 
