@@ -11,8 +11,9 @@ made since (valid bits, wrap mode with segments and ``lane_restart``, the
 R22. A fourth review, of the top floorplan that replaced the corridors with
 a band of SRAMs between the north and south lanes, saw only the
 requirements and the floorplan and found R23 to R28. The findings R29 to
-R35 were raised against release 1.0 and are carried by release 1.1. Every
-fix below is carried by the Trace compressor specification.
+R35 were raised against release 1.0 and are carried by release 1.1. The
+findings R36 to R40 were raised against the drop interrupt of release 1.2.
+Every fix below is carried by the Trace compressor specification.
 
 Each row names the testbench run or flow run that covers it. A row's
 coverage stands as planned until that run has passed. Where the reference
@@ -382,3 +383,67 @@ of a fault, the status says so.
        west and east margins take the top to 5,383,742 um2 at 1.60:1.
      - ``targets`` (outline at most 5,400,000 um2)
      - fixed; the targets check fails the outline of release 1.0
+   * - R36
+     - The drop-interrupt cases were planned as a thirteenth run of the
+       patched testbench. The testbench already has the twelve runs that the
+       sign-off allows, so its design check would refuse the bench.
+     - medium
+     - The cases go into the existing flush run of the patched testbench,
+       which keeps twelve runs: ``IRQ_STATUS[2]`` set by a drop and by a
+       discard, its clear, an event at the edge of the clear, a ``DROPn``
+       write that leaves the bit, and ``irq`` with and without
+       ``IRQ_ENABLE[2]``.
+     - ``make bench-trace_compressor_eco`` (flush run of the patched
+       testbench)
+     - planned for release 1.2, not yet run
+   * - R37
+     - ``irq`` and ``hrdata[2]`` are combinational outputs. A new term that
+       drives the port past release 1.1's driver or its port buffer changes
+       the port's timing, and a term on ``hrdata[2]`` that is not 0 during a
+       buffer read sets bit 2 of the word read whenever the selected drop
+       bit is 1.
+     - high
+     - Each new term joins as an OR behind release 1.1's driver of the
+       output and ahead of its port buffer. The term of ``hrdata[2]`` is the
+       bit of ``IRQ_STATUS`` or ``IRQ_ENABLE`` that the data phase's index
+       selects, and it is 0 during a buffer read.
+     - ``make bench-trace_compressor_eco`` (buffer reads with both drop
+       bits at 1), ``make eco-spares-bad``
+     - planned for release 1.2, not yet run
+   * - R38
+     - A new flip-flop hung on a clock leaf that already has 8 sinks gives
+       that leaf 9, over the fanout limit of 8 that the tree was built to.
+       One hung on the branch to the lanes' clock pins is clocked early by
+       the lane's insertion delay (1.299 to 1.442 ns in the targets check of
+       release 1.1), against the top's port registers at 1.963 to 2.116 ns.
+     - high
+     - Each new flip-flop goes on a leaf of the top's register tree that has
+       at most 7 sinks and whose arrival lies inside the port registers'
+       window.
+     - ``build/trace_compressor_eco/reports/eco_clock.rpt``, ``make
+       eco-spares-bad``
+     - planned for release 1.2, not yet run
+   * - R39
+     - Release 1.1's flush run discarded only data records, so a marker's
+       discard and its count were never tested. The interface said that a
+       discarded marker adds nothing to ``DROPn`` and that the counters stop
+       at 0xFFFF_FFFF, where the RTL counts every discarded output and
+       wraps.
+     - medium
+     - The interface follows the specification and the RTL. The flush run
+       discards a marker of a disabled lane and checks its count, and the
+       patched testbench checks that the discard sets ``IRQ_STATUS[2]``.
+     - ``make bench-trace_compressor`` (release 1.1's flush run with a
+       marker discard), ``make bench-trace_compressor_eco``
+     - interface corrected (commit 89d32d1); the runs are planned for
+       release 1.2, not yet run
+   * - R40
+     - A comparison of the ECO's GDS with release 1.1's that does not name
+       the layers allowed to differ passes a moved cell or an NWell change
+       as a metal-only change.
+     - medium
+     - The XOR names the layers that may differ, Metal1 to TopMetal2 and
+       the vias between them, each with its drawing, pin, text and fill
+       purposes, and fails on a difference on any other layer.
+     - ``make masks``, ``make masks-bad-moved``, ``make masks-bad-nwell``
+     - planned for release 1.2, not yet run
