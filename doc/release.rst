@@ -1,6 +1,45 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 adds a drop interrupt at the top, so that software learns of a
+lost record without polling the ``DROP`` registers. ``IRQ_STATUS[2]`` is
+set at the edge at which a lane's drop or a flush discard adds to its
+``DROPn`` counter, and ``IRQ_ENABLE[2]`` lets it raise ``irq``. Every other
+bit, register and port stays as in release 1.1, and releases 1.0 and 1.1
+read both new bits as 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - bit
+     - access
+     - behaviour
+   * - ``IRQ_STATUS`` (0x201C)
+     - [2] drop
+     - read, write 1 to clear
+     - set by each drop or flush discard that adds to a ``DROPn`` counter,
+       and kept set when that event meets the clearing write at one edge
+   * - ``IRQ_ENABLE`` (0x2018)
+     - [2] drop
+     - read, write
+     - enables ``IRQ_STATUS[2]`` into ``irq``
+
+The specification (section Interrupts) and the interface (section
+Interrupts) give the behaviour, and the integration guide (section
+Interrupts) gives the software sequence.
+
+The change is a metal-only ECO of release 1.1's routed top, made on the
+top's spare cells. No cell is added, removed, moved or resized, and only
+the metal and via layers differ from release 1.1's GDS. The lane is
+untouched, so its layout, netlist and views are those of release 1.1. The
+RTL and scripts of release 1.1 stay as they are, and ``make`` still
+rebuilds release 1.1. The ECO's changes to the RTL and the testbench are
+patches that ``make`` applies to a copy under ``build/``.
+
 Release 1.1
 -----------
 
