@@ -33,12 +33,12 @@ Interrupts) give the behaviour, and the integration guide (section
 Interrupts) gives the software sequence.
 
 The change is a metal-only ECO of release 1.1's routed top, made on the
-top's spare cells. No cell is added, removed, moved or resized, and only
-the metal and via layers differ from release 1.1's GDS. The lane is
-untouched, so its layout, netlist and views are those of release 1.1. The
-RTL and scripts of release 1.1 stay as they are, and ``make`` still
-rebuilds release 1.1. The ECO's changes to the RTL and the testbench are
-patches that ``make`` applies to a copy under ``build/``.
+top's spare cells. Such an ECO adds, removes, moves and resizes no cell,
+and may change only the metal and via layers of release 1.1's GDS. The
+lane is untouched, so its layout, netlist and views are those of release
+1.1. The RTL and scripts of release 1.1 stay as they are, and ``make``
+still rebuilds release 1.1. The ECO's changes to the RTL and the testbench
+are patches that ``make`` applies to a copy under ``build/``.
 
 Release 1.1
 -----------
