@@ -14,7 +14,8 @@ SRAM_GDS := $(FLOW_HOME)/platforms/ihp-sg13g2/gds/RM_IHPSG13_1P_256x64_c2_bm_bis
 RTL_COMMON := $(sort $(wildcard rtl/common/*.sv))
 RTL_LANE := $(sort $(wildcard rtl/lane/*.sv))
 RTL_TOP := $(sort $(wildcard rtl/top/*.sv))
-FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl))
+# The ECO's own steps stay out of the stamps of release 1.1's stages, which they do not change
+FLOW_COMMON := $(filter-out flow/common/eco.tcl,$(sort $(wildcard flow/common/*.tcl)))
 LANE_SDC := $(sort $(wildcard constraints/trace_lane/*.sdc))
 TOP_SDC := $(sort $(wildcard constraints/trace_compressor/*.sdc))
 
@@ -33,7 +34,7 @@ LANE_PARAMETERS ?=
 .PHONY: unit-counts model bench bench-trace_lane bench-trace_compressor bench-latency-bad test ci ci-flow-bad all synth lane-synth lane-floorplan lane-place lane-timing lane-views lane-clock lane-clock-timing \
 	lane-route lane-final lane-final-timing top-synth top-floorplan top-place top-timing top-clock top-clock-timing \
 	top-route top-final top-final-timing top-views top-final-timing-eco top-views-eco \
-	place timing clock route final images clean signoff signoff-eco-scripts \
+	place timing clock route final images clean signoff signoff-eco-scripts top-eco eco-spares-bad \
 	ci ci-flow ci-equiv ci-early ci-floorplan ci-floorplan-bad ci-spares-bad FORCE
 
 all: place timing
@@ -194,6 +195,31 @@ endef
 top-views: $(TOP)/trace_compressor.lef
 $(eval $(call top_views,$(TOP)))
 
+# Top ECO of release 1.2 on release 1.1's routed top: the drop interrupt on spare cells, with every other net held
+top-eco: $(ECO_TOP)/6_final.gds
+$(ECO_TOP)/eco.stamp: $(TOP)/6_final.odb $(LANE)/trace_lane.lef FORCE
+	$(call stamp,$(TOP)/6_final.def $(TOP)/6_final.spef $(LANE)/trace_lane_slow.lib $(LANE)/trace_lane_fast.lib \
+		flow/trace_compressor/setup.tcl flow/trace_compressor/eco.tcl flow/common/eco.tcl flow/common/eco_check.py \
+		$(FLOW_COMMON) $(TOP_SDC))
+$(ECO_TOP)/6_final.odb: $(ECO_TOP)/eco.stamp
+	export ECO_START=$(TOP); \
+	$(call layout,flow/trace_compressor/eco.tcl,$(ECO_TOP),$(ECO_TOP)/reports,$(ECO_TOP)/logs/6_eco.log)
+$(ECO_TOP)/6_final.def $(ECO_TOP)/6_final.v $(ECO_TOP)/6_final_power.v $(ECO_TOP)/6_final.sdc $(ECO_TOP)/6_final.spef: \
+	$(ECO_TOP)/6_final.odb
+$(ECO_TOP)/6_final.gds: $(ECO_TOP)/6_final.odb $(LANE)/6_final.gds flow/common/stream.py
+	$(call stream,$(ECO_TOP)/6_final.def,$(SRAM_LEF) $(LANE)/trace_lane.lef,$(LANE)/6_final.gds $(SRAM_GDS),$@,$(ECO_TOP)/logs/6_final_gds.log)
+
+# The ECO's connection check on a database with one pin moved beyond the patch, which it must refuse
+ECO_CASES := tests/cases/eco_connections
+eco-spares-bad:
+	@mkdir -p $(BUILD); python3 flow/common/eco_check.py --start $(ECO_CASES)/start.txt --final $(ECO_CASES)/final.txt \
+		--used $(ECO_CASES)/used.txt > $(BUILD)/eco-spares-bad.txt; status=$$?; cat $(BUILD)/eco-spares-bad.txt; \
+	python3 flow/common/eco_check.py --start $(ECO_CASES)/start.txt --final $(ECO_CASES)/final.txt \
+		--used $(ECO_CASES)/used_all.txt > $(BUILD)/eco-spares-good.txt; good=$$?; \
+	if [ $$status -ne 0 ] && [ $$good -eq 0 ] && grep -q "^FAIL pin _1234_/A moved" $(BUILD)/eco-spares-bad.txt; then \
+		echo "PASS the ECO check refused a pin moved beyond the patch, and passed it once declared"; \
+	else echo "FAIL the ECO check missed a pin moved beyond the patch (exit $$status, declared $$good)"; exit 1; fi
+
 # The same for the top of the ECO, whose routed results the ECO's own stages write into $(ECO_TOP)
 top-final-timing-eco: $(ECO_TOP)/reports/final_timing_func.rpt $(ECO_TOP)/reports/final_timing_bist.rpt \
 	$(ECO_TOP)/reports/final_timing_shift.rpt
@@ -287,7 +313,7 @@ bench-latency-bad:
 test: model bench ci
 
 # CI: every check of the flow
-ci: ci-flow ci-equiv ci-early ci-floorplan ci-spares-bad mutant-proofs-bad mutant-witness mutant-witness-bad \
+ci: ci-flow ci-equiv ci-early ci-floorplan ci-spares-bad eco-spares-bad mutant-proofs-bad mutant-witness mutant-witness-bad \
 	mutant-witness-top mutant-witness-top-bad antenna-strict-bad
 
 # CI: the lane through placement, held to its checks, and reports with faults that must fail
