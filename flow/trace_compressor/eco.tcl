@@ -192,7 +192,6 @@ puts $channel "before detailed routing, on global routes"
 eco_report_clock_pins [dict values $flops] $channel
 
 # Route the touched nets in detail, every other net held
-if {[info exists ::env(ECO_STOP)]} { close $channel; exit }
 eco_detailed_route $reports/eco_route_drc.rpt {0 1 2}
 save_stage $results 6_1_route
 
