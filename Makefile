@@ -347,6 +347,7 @@ include verify/scan.mk
 include verify/flat.mk
 include verify/mutants.mk
 include verify/antenna.mk
+include verify/masks.mk
 
 # Hand-off views and generated documents
 include flow/handoff/handoff.mk
