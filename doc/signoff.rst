@@ -33,6 +33,9 @@ Running
      - the mutant proofs, which read only the RTL
    * - ``make antenna-strict antenna-strict-bad``
      - the strict antenna check on the top's GDS, 30 to 36 minutes
+   * - ``make masks masks-bad``
+     - the mask comparison of the ECO's top with release 1.1's, and its
+       cases on copies of release 1.1's top, 3 to 5 minutes each
 
 A whole run on eight cores takes about 20 minutes for the lane and 35 minutes
 for the top, most of it in DRC. Each script on the routed levels takes under
@@ -175,6 +178,172 @@ north edge, and one with the four SRAMs turned in two columns in the spine.
 A 60 um column blocked from edge to edge in the spine of the second must
 fail. The routed top of release 1.0 (commit 40cde0c), trimmed to what the
 check reads, must fail the outline for its area.
+
+Mask comparison
+---------------
+
+Release 1.2 is a metal-only change of release 1.1's top, so its top GDS may
+differ from release 1.1's only on the metal and via layers. ``make masks``
+shows this. It reads both files, flattens every layer that either file
+holds from the top cell down, and compares the two by an XOR of KLayout's
+deep (hierarchical) regions with 4 threads. Texts are compared by position
+and string. For each layer that differs, the check prints its layer and
+datatype, its name in the kit, the area and polygon count of the XOR or the
+number of texts that differ, and the box that holds the differences. The
+layers that differ are listed again at the end of the report. They are the
+masks that the change needs.
+
+The allowed layers are Metal1 to TopMetal2 with their drawing, pin, text
+and filler purposes, and the six vias with their drawing purpose, which is
+the only purpose that the kit defines for a via. The numbers are looked up
+by name at run time in the kit's KLayout layer properties
+(``ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp`` under ``$PDK_ROOT``) and
+printed at the start of the report. The runs below used these numbers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - drawing
+     - pin
+     - text
+     - filler
+   * - Metal1
+     - 8/0
+     - 8/2
+     - 8/25
+     - 8/22
+   * - Metal2
+     - 10/0
+     - 10/2
+     - 10/25
+     - 10/22
+   * - Metal3
+     - 30/0
+     - 30/2
+     - 30/25
+     - 30/22
+   * - Metal4
+     - 50/0
+     - 50/2
+     - 50/25
+     - 50/22
+   * - Metal5
+     - 67/0
+     - 67/2
+     - 67/25
+     - 67/22
+   * - TopMetal1
+     - 126/0
+     - 126/2
+     - 126/25
+     - 126/22
+   * - TopMetal2
+     - 134/0
+     - 134/2
+     - 134/25
+     - 134/22
+   * - Via1, Via2, Via3, Via4
+     - 19/0, 29/0, 49/0, 66/0
+     -
+     -
+     -
+   * - TopVia1, TopVia2
+     - 125/0, 133/0
+     -
+     -
+     -
+
+The check fails, with exit status 1 and a last line that begins with FAIL,
+when a layer outside this list differs. It also fails when an allowed name
+is missing from the layer properties, when a file cannot be read or does not
+hold exactly one top cell, when the top cells' names or the database units
+differ, when a layer cannot be compared, and when the run stops with an
+error or passes its time limit (1,800 s for the top). The last line counts
+the layers compared, those that differ and those outside the list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - compares
+   * - ``masks``
+     - ``MASKS_REFERENCE`` (release 1.1's top, ``build/trace_compressor/6_final.gds``)
+       with ``MASKS_ECO`` (the ECO's top, ``build/trace_compressor_eco/6_final.gds``),
+       report in ``build/masks/masks.rpt``
+   * - ``masks-bad-moved``
+     - the reference with a copy in which one scan flip-flop of the top cell
+       is moved east by one site (0.48 um), which must fail on Activ, GatPoly
+       and Cont
+   * - ``masks-bad-nwell``
+     - the reference with a copy in which a 2 um NWell square is added to the
+       top cell, which must fail on NWell alone
+   * - ``masks-good-metal3``
+     - the reference with a copy in which a 2 um Metal3 square is added to
+       the top cell, which must pass with Metal3 listed
+   * - ``masks-bad-small``
+     - small layouts of a few cells, run by CI in under two seconds: a gate
+       moved by a site, which must fail, a via added and a Metal2 strap
+       moved, which must pass with Metal2 and Via1 listed, a renamed top
+       cell, a truncated file, a layer file without the vias and a time
+       limit of 0
+
+``masks-bad`` runs the three cases on copies of the top. The copies are
+written into ``build/masks/cases`` by ``tests/cases/mask_cases.py``, which
+also writes the small layouts with the kit's layer numbers. The targets
+read the GDS files as they are in ``build/`` and never build them, so you
+must build release 1.1's top first, and you can point either variable at
+another file.
+
+The runs below were made at commit c75b8c5 on release 1.1's routed top
+(2.94 by 1.83 mm, 231 cells, 38 layers, SHA-256 beginning 721e6ef7). The
+ECO's top has not been built yet, so ``make masks`` has not been run on it.
+Release 1.1 was compared with itself by ``make masks`` with ``MASKS_ECO``
+set to a copy of the same file. Times are those of the make target, with
+the copy of the case written, and memory is the comparison's peak resident
+size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - last line
+     - layers that differ
+     - time
+     - peak memory
+   * - release 1.1 with itself
+     - ``PASS 38 layers compared, 0 differ, 0 outside the allowed layers, 0 not compared``
+     - none
+     - 150 s
+     - 531 MB
+   * - Metal3 square
+     - ``PASS 38 layers compared, 1 differ, 0 outside the allowed layers, 0 not compared``
+     - 30/0 Metal3.drawing, 4.000 um2 in 1 polygon
+     - 234 s
+     - 546 MB
+   * - NWell square
+     - ``FAIL 38 layers compared, 1 differ, 1 outside the allowed layers, 0 not compared``
+     - 31/0 NWell.drawing, 4.000 um2 in 1 polygon
+     - 214 s
+     - 540 MB
+   * - flip-flop moved
+     - ``FAIL 38 layers compared, 8 differ, 5 outside the allowed layers, 0 not compared``
+     - Activ, GatPoly, Cont, pSD and NWell drawing, and the allowed Metal1
+       drawing, pin and text
+     - 278 s
+     - 575 MB
+
+A layer takes 3 to 5 s where the two files agree, and up to 30 s on Metal2
+and Metal3, which carry most of the top's routing, and on the layers of a
+cell that has moved. The comparison runs on one core for most of the time,
+since most of the work lies in the top cell, so the 4 threads shorten it
+little.
+
+The comparison looks only at the flattened shapes of each layer and
+datatype. Cell names, the hierarchy, GDS properties and the size,
+orientation and font of texts are not compared, and a shape moved from one
+allowed layer to another passes. A layer that KLayout cannot compare fails
+the run, but no input has been found that makes it do so.
 
 What is not checked
 -------------------
