@@ -314,7 +314,7 @@ test: model bench ci
 
 # CI: every check of the flow
 ci: ci-flow ci-equiv ci-early ci-floorplan ci-spares-bad eco-spares-bad mutant-proofs-bad mutant-witness mutant-witness-bad \
-	mutant-witness-top mutant-witness-top-bad antenna-strict-bad
+	mutant-witness-top mutant-witness-top-bad antenna-strict-bad masks-bad-small
 
 # CI: the lane through placement, held to its checks, and reports with faults that must fail
 ci-flow: lane-place ci-flow-bad
@@ -396,6 +396,7 @@ include verify/scan.mk
 include verify/flat.mk
 include verify/mutants.mk
 include verify/antenna.mk
+include verify/masks.mk
 
 # Hand-off views and generated documents
 include flow/handoff/handoff.mk
