@@ -16,6 +16,7 @@ package trace_bench_pkg;
   localparam int POSITION_MASK      = 'h1_FFFF;
   localparam int FILL_FIRST         = 40;
   localparam int FILL_RECORDS       = 960;
+  localparam int FLUSH_OVERFLOW     = 300;
 
   typedef struct {
     bit        write;
@@ -1988,6 +1989,28 @@ package trace_bench_pkg;
       check(decoder.data_records[0] >= 220, $sformatf("offsets: only %0d lane 0 records", decoder.data_records[0]));
     endtask
 
+    // Offer records from the chosen lanes until the queue-mode buffer is full
+    task fill_buffer(bit [3:0] lanes, string what);
+      bit [31:0] status;
+      longint    start;
+      longint    at;
+      start = vif.cycle;
+      forever begin
+        at = vif.cycle + 10;
+        for (int core = 0; core < 4; core++)
+          if (lanes[core])
+            plan_records(core, at, 16, 2, GENERATE_BOTH_MISS);
+        wait_plans_done();
+        read_status(status);
+        if (status[5])
+          break;
+        check(vif.cycle - start < 3000, $sformatf("%s: buffer never full", what));
+        if (vif.cycle - start >= 3000)
+          break;
+      end
+      note($sformatf("%s: buffer full", what));
+    endtask
+
     // Run drain
     task run_drain();
       longint    at;
@@ -2001,8 +2024,12 @@ package trace_bench_pkg;
       bit [3:0]  stalled_marker;
       bit        long_gap;
       longint    drops [4];
-      longint    fill_start;
       int        idle_last;
+      int        stall_pointer;
+      longint    release_cycle;
+      int        restart_item;
+      int        marker;
+      longint    slot;
 
       start_run();
       reg_set(THRESHOLD, 512);
@@ -2069,49 +2096,66 @@ package trace_bench_pkg;
       check(vif.irq === 1'b0, "drain: threshold irq still raised below the threshold");
       reg_expect(IRQ_STATUS, 32'h1, 32'h0, "drain");
 
-      // Leave every core idle beyond the gap limit
-      at = vif.cycle + 70000;
-      plan_record(1, at, generate_record(1, GENERATE_WORKLOAD, -1));
-      plan_record(2, at + 3, generate_record(2, GENERATE_WORKLOAD, -1));
-      note("drain: all cores idle for 70000 cycles");
+      // Stall lanes 0, 2 and 3 against a full buffer beyond the gap limit while lane 1 idles
+      // Fewer than 256 records are dropped here, so only the gap forces the
+      // long marker of a stalled lane. The records offered after the stall
+      // have gaps above 65,535 cycles until that marker is written, and must
+      // not be traced in the 16-bit gap of a record entry. Lane 1 keeps room
+      // in its FIFO and writes its long marker for the idle gap on time.
+      stop_draining();
+      fill_buffer(4'b1101, "drain");
+      at = vif.cycle + 10;
+      for (int core = 0; core < 4; core++)
+        if (core != 1)
+          plan_records(core, at, 100, 1, GENERATE_WORKLOAD);
+      plan_record(1, at + 70000, generate_record(1, GENERATE_WORKLOAD, -1));
+      note("drain: lanes 0, 2 and 3 stalled and lane 1 idle for 70000 cycles");
       wait_plans_done();
       idle_last = logs[1].records.size() - 1;
+      start_draining();
+      wait_idle(4'b1111, 20000, "drain");
 
-      // Fill the buffer again
+      // Fill the buffer again, up to eight words short of a segment start
+      // RD_PTR moves back to word 120 of its segment, below the words already
+      // read, so that the packer stops at word 1,144 of a segment with the
+      // staging ring full up to the next segment's first item.
       stop_draining();
-      fill_start = vif.cycle;
-      forever begin
-        at = vif.cycle + 10;
-        for (int core = 0; core < 4; core++)
-          plan_records(core, at, 16, 2, GENERATE_BOTH_MISS);
-        wait_plans_done();
-        read_status(status);
-        if (status[5])
-          break;
-        check(vif.cycle - fill_start < 3000, "drain: buffer never full again");
-        if (vif.cycle - fill_start >= 3000)
-          break;
-      end
-      note("drain: buffer full again");
+      drain_all();
+      stall_pointer = (stream_pointer + 2048 - 120) % 2048;
+      stall_pointer = (stall_pointer - stall_pointer % 128 + 120) % 2048;
+      reg_set(RD_PTR, stall_pointer);
+      fill_buffer(4'b1111, "drain again");
 
-      // Hold every FIFO full beyond the gap limit
-      // Fewer than 256 records are dropped here, so only the gap forces the
-      // long marker. The records offered after the stall have gaps above
-      // 65,535 cycles until that marker is written, and must not be traced
-      // in the 16-bit gap of a record entry.
+      // Hold every FIFO full beyond the gap limit, and read the buffer meanwhile
       at = vif.cycle + 10;
       for (int core = 0; core < 4; core++)
         plan_records(core, at, 100, 1, GENERATE_WORKLOAD);
       wait_plans_done();
       note("drain: all cores idle for 70000 cycles against the full buffer");
-      wait_until_cycle(at + 70000);
-      start_draining();
-      wait_idle(4'b1111, 20000, "drain");
+      reg_read(WR_PTR, pointer);
+      check(pointer[10:0] == (stall_pointer + 1024) % 2048,
+            $sformatf("drain: packer stopped at word %0d, not at %0d", pointer[10:0], (stall_pointer + 1024) % 2048));
+      read_words(stream_pointer, (int'(pointer[10:0]) - stream_pointer + 2048) % 2048, stream);
+      stream_pointer = int'(pointer[10:0]);
+
+      // Release the stall by setting CTRL.wrap while every core offers a record in every cycle
+      // The next segment's first item is among the first that the merge
+      // takes, so its restart pulse reaches each lane before the lane's FIFO
+      // frees a slot. The record offered in that slot has a gap above 65,535
+      // cycles, so it must be dropped, and the restart written on its own
+      // with the lane's own trace time and the drops of the stall.
+      release_cycle = at + 70000;
+      for (int core = 0; core < 4; core++)
+        plan_records(core, release_cycle, 40, 1, GENERATE_WORKLOAD);
+      wait_until_cycle(release_cycle + 2);
+      write_ctrl(4'b1111, 0, 1);
+      wait_plans_done();
+      wait_idle(4'b1111, 2000, "drain wrap");
+      drain_step(1024);
+      write_ctrl(4'b1111, 0, 0);
       at = vif.cycle + 10;
       for (int core = 0; core < 4; core++)
         plan_record(core, at + core, generate_record(core, GENERATE_WORKLOAD, -1));
-      wait_plans_done();
-      stop_draining();
       finish_stream(4'b1111, "drain");
       decode_stream("drain");
 
@@ -2141,11 +2185,38 @@ package trace_bench_pkg;
       check(big_marker == 4'b1111, $sformatf("drain: long markers with more than 255 drops only from lanes %b", big_marker));
       check(long_gap, "drain: no long marker for the idle gap of lane 1");
       check(logs[1].records[idle_last].decoded, "drain: record after the long gap not decoded");
-      check(stalled_marker == 4'b1111, $sformatf("drain: long markers with a gap above 65535 only from lanes %b", stalled_marker));
+      check(stalled_marker == 4'b1101, $sformatf("drain: long markers with a gap above 65535 from lanes %b, not 1101",
+                                                 stalled_marker));
       for (int core = 0; core < 4; core++)
         check(logs[core].records[logs[core].records.size() - 1].decoded,
               $sformatf("drain: lane %0d record after the stall not decoded", core));
       check_drops(4'b1111, "drain");
+
+      // Check the restart that each lane wrote in its first free slot after the wrap release
+      for (int lane = 0; lane < 4; lane++) begin
+        restart_item = -1;
+        marker = -1;
+        foreach (decoder.items[i])
+          if (decoder.items[i].lane == lane && restart_item < 0) begin
+            if (decoder.items[i].kind == ITEM_RESTART && decoder.items[i].cycle > release_cycle)
+              restart_item = i;
+            else
+              marker = i;
+          end
+        if (restart_item < 0 || marker < 0) begin
+          fail($sformatf("drain wrap: lane %0d has no restart marker after the release in cycle %0d", lane, release_cycle));
+          continue;
+        end
+        slot = decoder.items[restart_item].cycle - 1;
+        note($sformatf("drain wrap: lane %0d restart at trace time %0d behind a long marker of gap %0d and %0d drops",
+                       lane, slot + 1, decoder.items[marker].gap, decoder.items[marker].count));
+        check(decoder.items[marker].kind == ITEM_LONG && decoder.items[marker].gap == 0 && decoder.items[marker].count > 0
+              && decoder.items[marker].count < 256,
+              $sformatf("drain wrap: lane %0d restart does not carry the drops of the stall", lane));
+        check(slot < release_cycle + 40 && logs[lane].exists(slot) && !logs[lane].records[logs[lane].position[slot]].decoded,
+              $sformatf("drain wrap: lane %0d restart at trace time %0d follows no dropped record of the release", lane,
+                        slot + 1));
+      end
 
       // Clear each drop counter by its own write alone
       read_drops(drops);
@@ -2874,7 +2945,9 @@ package trace_bench_pkg;
       longint    at;
       bit [31:0] status;
       bit [31:0] data;
+      longint    dropped;
       longint    discarded;
+      int        queued;
       longint    rise;
       int        first;
       int        decoded;
@@ -2906,12 +2979,23 @@ package trace_bench_pkg;
       keep_queue_sync(0, sync, 1024 * 64);
       note($sformatf("flush: full buffer, RD_PTR %0d, SYNC %0d", pointer, sync));
 
-      // Queue eight records in lanes 1 and 2, then disable and flush lane 1
+      // Queue eight records in lanes 1 and 2, and let lane 1 drop more than 255 behind them
+      // Lane 1's long marker for the drops waits for a free FIFO slot, which
+      // only the flush below gives it, so the flush discards that marker with
+      // the queued records.
       first = logs[1].records.size();
       plan_records(1, vif.cycle + 10, 8, 2, GENERATE_PATTERN);
       plan_records(2, vif.cycle + 11, 8, 2, GENERATE_PATTERN);
-      wait_cycles(60);
+      plan_records(1, vif.cycle + 30, FLUSH_OVERFLOW, 1, GENERATE_PATTERN);
+      wait_plans_done();
+      wait_cycles(10);
       reg_expect(STATUS, 32'h26, 32'h20, "flush: lanes 1 and 2 with records waiting");
+      reg_read(DROP0 + 4, data);
+      dropped = data;
+      check(dropped > 255 && dropped < 8 + FLUSH_OVERFLOW,
+            $sformatf("flush: DROP1 counts %0d drops of %0d records behind the full buffer", dropped, 8 + FLUSH_OVERFLOW));
+
+      // Disable and flush lane 1
       write_ctrl(4'b1101, 0, 0);
       write_ctrl(4'b1101, 1, 0);
       at = vif.cycle;
@@ -2924,8 +3008,8 @@ package trace_bench_pkg;
           break;
       end
       reg_read(DROP0 + 4, data);
-      discarded = data;
-      logs[1].mark_unsure(logs[1].records[first].cycle, logs[1].records[first + 7].cycle);
+      discarded = data - dropped;
+      logs[1].mark_unsure(logs[1].records[first].cycle, logs[1].records[first + 7 + FLUSH_OVERFLOW].cycle);
 
       // Enable lane 1 while the flush holds it
       write_ctrl(4'b1111, 1, 0, 4'b0010);
@@ -2960,15 +3044,19 @@ package trace_bench_pkg;
       note($sformatf("flush: first items of segments 0 and 8 at bits %0d and %0d", decoder.first_item(0),
                      decoder.first_item(8 * 8192)));
 
+      // Count one discard for each queued record not traced and one for the long marker
       decoded = 0;
-      for (int i = first; i < first + 8; i++) begin
+      for (int i = first; i < first + 8 + FLUSH_OVERFLOW; i++) begin
         if (logs[1].records[i].decoded) begin
           check(decoded == i - first, "flush: lane 1 records in the stream are not the oldest ones");
           decoded++;
         end
       end
-      note($sformatf("flush: lane 1 had %0d of 8 queued records traced and %0d discarded", decoded, discarded));
-      check(discarded == 8 - decoded, $sformatf("flush: DROP1 counts %0d discards, %0d of 8 records traced", discarded, decoded));
+      queued = 8 + FLUSH_OVERFLOW - int'(dropped);
+      note($sformatf("flush: lane 1 had %0d records queued, %0d traced, and %0d discards counted with its long marker",
+                     queued, decoded, discarded));
+      check(discarded == queued - decoded + 1,
+            $sformatf("flush: DROP1 counts %0d discards, expected %0d records and the long marker", discarded, queued - decoded));
       check(decoder.restarts[1] == 2, $sformatf("flush: lane 1 has %0d restarts", decoder.restarts[1]));
 
       // Decode the wrap-mode window from SYNC
