@@ -348,5 +348,8 @@ include verify/flat.mk
 include verify/mutants.mk
 include verify/antenna.mk
 
+# Drop interrupt change on release 1.1
+include eco/eco.mk
+
 # Hand-off views and generated documents
 include flow/handoff/handoff.mk
