@@ -272,7 +272,7 @@ test: model bench ci
 
 # CI: every check of the flow
 ci: ci-flow ci-equiv ci-early ci-floorplan ci-spares-bad mutant-proofs-bad mutant-witness mutant-witness-bad \
-	mutant-witness-top mutant-witness-top-bad antenna-strict-bad
+	mutant-witness-top mutant-witness-top-bad antenna-strict-bad eco-sources bench-trace_compressor_eco eco-patch-bad
 
 # CI: the lane through placement, held to its checks, and reports with faults that must fail
 ci-flow: lane-place ci-flow-bad
