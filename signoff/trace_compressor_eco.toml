@@ -31,6 +31,11 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# Drop-interrupt cases of the patched bench's flush run, each of which must pass
+[[goal]]
+figure = "bench_drop_irq_cases"
+min = 18
+
 [[mode]]
 name = "func"
 sdc = ["constraints/trace_compressor/func.sdc"]
