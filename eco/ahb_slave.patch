@@ -53,8 +53,8 @@ Drop interrupt of release 1.2: IRQ_STATUS[2] set by a drop or a flush discard, I
      end
  
 -    assign hrdata = phase_buffer ? read_data : register_value;
-+    // OR bit 2 of IRQ_STATUS or IRQ_ENABLE into the read, which a buffer read's index never selects
++    // OR bit 2 of IRQ_STATUS or IRQ_ENABLE into the register read
 +    assign drop_read = ((phase_index == IRQ_STATUS) & drop_irq) | ((phase_index == IRQ_ENABLE) & drop_irq_enable);
-+    assign hrdata = (phase_buffer ? read_data : register_value) | {29'd0, drop_read, 2'd0};
++    assign hrdata = phase_buffer ? read_data : (register_value | {29'd0, drop_read, 2'd0});
  
  endmodule

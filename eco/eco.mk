@@ -2,10 +2,9 @@
 
 ECO := $(BUILD)/eco
 ECO_SRC := $(ECO)/src
-ECO_TOP := $(BUILD)/trace_compressor_eco
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_SOURCES := $(sort $(wildcard rtl/*/*.sv tb/*))
-ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL_COMMON) $(RTL_LANE) $(RTL_TOP))
+ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_COMMON) $(RTL_LANE) $(RTL_TOP))
 
 .PHONY: eco-sources eco-synth bench-trace_compressor_eco eco-patch-bad
 
@@ -27,9 +26,9 @@ $(ECO)/patched.txt: $(ECO)/sources.stamp
 # Synthesis of the patched top, as top-synth does for the original
 eco-synth: $(ECO_TOP)/1_synth.v
 $(ECO_TOP)/synth.stamp: $(ECO)/patched.txt FORCE
-	$(call stamp,$(ECO_RTL) tools/synth.tcl tools/tools.mk $(TOP_SDC))
+	$(call stamp,$(ECO_RTL_FILES) tools/synth.tcl tools/tools.mk $(TOP_SDC))
 $(ECO_TOP)/1_synth.v: $(ECO_TOP)/synth.stamp
-	$(call synthesize,trace_compressor,$(ECO_TOP)/synth,$(ECO_RTL),trace_lane,,constraints/trace_compressor/func.sdc,$(SRAM_LIB))
+	$(call synthesize,trace_compressor,$(ECO_TOP)/synth,$(ECO_RTL_FILES),trace_lane,,constraints/trace_compressor/func.sdc,$(SRAM_LIB))
 	cp $(ECO_TOP)/synth/synth.v $@
 	cp $(ECO_TOP)/synth/counts.rpt $(ECO_TOP)/counts.rpt
 	cat $(ECO_TOP)/counts.rpt
