@@ -373,13 +373,15 @@ FORCE:
 # Give SIGNOFF_FLAGS=--record after a change that moves the recorded figures, and commit runs/signoff.csv
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
-signoff: lane-views top-final
+signoff: lane-views top-final eco-synth top-eco
 	@status=0; \
 	signoff run signoff/trace_lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/trace_compressor.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/trace_compressor_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k scan-shift reset-x reset-x-rtl flat-timing flat-timing-signoff gate-bist targets \
 		|| status=1; \
-	if [ $$status -eq 0 ]; then echo "signoff: both levels and every own script passed"; \
+	$(MAKE) --no-print-directory -k signoff-eco-scripts masks masks-bad || status=1; \
+	if [ $$status -eq 0 ]; then echo "signoff: every level, the ECO and every own script passed"; \
 	else echo "signoff: a level or an own script failed, see above"; fi; \
 	exit $$status
 

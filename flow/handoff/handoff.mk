@@ -7,9 +7,11 @@ HANDOFF_VIEWS = python3 flow/handoff/views.py --run "$(HANDOFF_RUN)" --threads $
 
 .PHONY: handoff handoff-eco handoff-bad handoff-bad-build handoff-bad-top-view handoff-eco-bad
 
-# Write every view of both levels from their final databases, check the abstracts and timing views, and list them
+# Write every view of both levels from their final databases, check the abstracts and timing views, and list them,
+# then the views of the ECO's top
 handoff: lane-views top-final top-views
 	@$(HANDOFF_VIEWS) --build $(BUILD) --out $(HANDOFF)
+	@$(MAKE) --no-print-directory handoff-eco
 
 # Write the views of the ECO's top alone, with the lane's as they are, and hold its abstract to release 1.1's
 HANDOFF_ECO := $(BUILD)/handoff_eco
