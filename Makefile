@@ -34,7 +34,7 @@ LANE_PARAMETERS ?=
 .PHONY: unit-counts model bench bench-trace_lane bench-trace_compressor bench-latency-bad test ci ci-flow-bad all synth lane-synth lane-floorplan lane-place lane-timing lane-views lane-clock lane-clock-timing \
 	lane-route lane-final lane-final-timing top-synth top-floorplan top-place top-timing top-clock top-clock-timing \
 	top-route top-final top-final-timing top-views top-final-timing-eco top-views-eco \
-	place timing clock route final images clean signoff signoff-eco-scripts top-eco eco-spares-bad \
+	place timing clock route final images clean signoff signoff-eco-scripts top-eco eco-spares-bad images-eco \
 	ci ci-flow ci-equiv ci-early ci-floorplan ci-floorplan-bad ci-spares-bad FORCE
 
 all: place timing
@@ -276,6 +276,12 @@ doc/images/trace_compressor_congestion.png: $(TOP)/5_route.odb flow/common/conge
 	$(PYTHON_EXE) flow/common/congestion_map.py --guides $(TOP)/5_1_global.guide --def $(TOP)/5_1_global.def \
 		--setup flow/trace_compressor/setup.tcl --lef $(LANE)/trace_lane.lef --lef $(SRAM_LEF) --output $@
 	pngquant --force --quality=60-85 --output $@ $@
+
+# The nets that the ECO routed, over the lanes, the SRAMs and the spare cells, with the spares it took in red
+images-eco: doc/images/trace_compressor_eco_nets.png
+doc/images/trace_compressor_eco_nets.png: $(ECO_TOP)/6_final.odb flow/common/eco_map.py
+	python3 flow/common/eco_map.py --def $(ECO_TOP)/6_final.def --nets $(ECO_TOP)/reports/eco_nets.txt \
+		--used $(ECO_TOP)/reports/eco_used.txt --lef $(LANE)/trace_lane.lef --lef $(SRAM_LEF) --output $@
 
 # Reference model on the project's own cases
 model:

@@ -204,6 +204,11 @@ foreach name $eco_moved {
     puts $channel_used "moved $name"
 }
 close $channel_used
+set channel_nets [open $reports/eco_nets.txt w]
+foreach name [lsort $eco_touched] {
+    puts $channel_nets $name
+}
+close $channel_nets
 eco_write_connections $reports/eco_final.txt
 exec python3 flow/common/eco_check.py --start $reports/eco_start.txt --final $reports/eco_final.txt \
     --used $reports/eco_used.txt > $reports/eco_check.rpt
