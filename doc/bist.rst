@@ -289,7 +289,10 @@ these steps:
    can drain.
 3. Poll ``STATUS`` until bits [4:0] are all 1, that is, every lane is idle
    and the packer is empty.
-4. To be interrupted at the end, write ``IRQ_ENABLE`` with bit 1 set.
+4. To be interrupted at the end, set bit 1 of ``IRQ_ENABLE`` and keep its
+   other bits as read (read-modify-write). In release 1.2 a write also sets
+   ``IRQ_ENABLE[2]``, the drop interrupt's enable, to bit 2 of the data, so
+   a write of bit 1 alone turns the drop interrupt off.
 5. Write 1 to ``BIST_CTRL``.
 6. Read ``BIST_STATUS``. Bit 18 (running) shows that the start was
    accepted. Bit 17 (refused) shows that a lane was enabled or busy or the
