@@ -89,7 +89,11 @@ bench check of ``make bench-trace_compressor`` at commit 14f4703 the twelve
 runs took 15 s together in Verilator, of which the drain run took 4.8 s for
 its 140,000 idle cycles, the latency run 4.5 s for its stall of 65,535
 cycles and its ``WR_PTR`` reads, and the enable run 2.9 s for its 128
-restarts behind bursts.
+restarts behind bursts. The drain and flush runs changed at commit 8b75247,
+where the twelve runs took 15.5 s together (``rtl_simulation_s`` of
+``signoff run signoff/trace_compressor.toml --only
+lock,design,bench,coverage,mutants -j 4``). The time of each run was not
+measured again there.
 
 Runs
 ----
@@ -160,16 +164,26 @@ The ID column refers to the rows of the Design review.
      - Queue mode: the buffer fills, the packer stops, the threshold
        interrupt rises and falls, and the buffer is drained while tracing
        goes on. A stall against the full buffer drops more than 255 records
-       in every lane, and every core then stays idle for 70,000 cycles, so
-       that each lane sends a long marker after exactly 65,535 cycles. Then
-       every lane fills the buffer again and stalls with a full FIFO and
-       fewer than 256 drops for another 70,000 idle cycles. Once the buffer
-       is read, each lane sends a long marker with its drops and the whole
-       gap above 65,535 cycles, and the record offered after it decodes at
-       its own cycle. The whole stream decodes. Each ``DROP`` register is
-       cleared by a write to itself and by no other write. ``SYNC`` is read
-       while the full buffer holds the next segment's first item back.
-     - R2, R5, R12, R16
+       in every lane. For the next 70,000 cycles lanes 0, 2 and 3 stall
+       against a full buffer with a full FIFO and fewer than 256 drops,
+       while lane 1 idles and must send its long marker after exactly
+       65,535 cycles. Once the buffer is read, lanes 0, 2 and 3 must each
+       send a long marker with their drops and the whole gap above 65,535
+       cycles, and the record offered after it decodes at its own cycle.
+       Then ``RD_PTR`` is moved back to word 120 of its segment, so that the
+       packer stops eight words short of a segment start, and every lane
+       stalls for another 70,000 cycles while the bench reads the buffer.
+       ``CTRL.wrap`` is set to release the stall while every core offers a
+       record in every cycle, and the restart pulse reaches every lane
+       before its FIFO frees a slot. Each lane must drop the record offered
+       in that slot and write its restart on its own, behind a long marker
+       of gap 0 with the drops of the stall. The run checks the restart's
+       time, that marker and the dropped record in every lane, which kills
+       mutant 27 (section Mutants). The whole stream decodes. Each ``DROP``
+       register is cleared by a write to itself and by no other write.
+       ``SYNC`` is read while the full buffer holds the next segment's first
+       item back.
+     - R2, R5, R12, R16, R31
    * - ``overload``
      - One core offers a record every cycle for 1,000 cycles: one in two is
        accepted in the second half, every decoded record pairs with its PC,
@@ -221,18 +235,24 @@ The ID column refers to the rows of the Design review.
      - R6, R10, R17
    * - ``flush``
      - Queue mode with the buffer full: lanes with records waiting are not
-       idle, and once lane 1 is disabled its queued records are discarded
-       and counted in ``DROP1`` while the enabled lanes wait and
-       decode exactly, and the lane's enable cannot rise until the flush is
-       cleared. ``SYNC`` is read with the buffer full from reset. Then a
-       wrap-mode window after ``RD_PTR`` moved is decoded from ``SYNC``, and
-       again after a software write of ``RD_PTR`` into the middle of the next
-       segment, from the start of the segment after it. Last, ``RD_PTR`` is
-       put on a segment start and ``CTRL.wrap`` is cleared while all four
-       lanes trace, so that the packer stops 1,024 words on with the first
-       item of the segment eight ahead waiting. ``SYNC`` must still give the
-       first item of ``RD_PTR``'s segment, and the frozen window decodes.
-     - R11, R15, R16, R17
+       idle. Lane 1 is offered eight records and then 300 more in
+       consecutive cycles, so that its queue fills and it drops more than
+       255, and its long marker waits for a free slot. Once lane 1 is
+       disabled, the flush discards its queued records and the long marker,
+       which is written into the first slot that the flush frees. ``DROP1``
+       must count one for each discarded record and one for the marker (at
+       commit 8b75247, 25 records queued, none traced and 26 discards). The
+       enabled lanes wait and decode exactly, and the lane's enable cannot
+       rise until the flush is cleared. ``SYNC`` is read with the buffer
+       full from reset. Then a wrap-mode window after ``RD_PTR`` moved is
+       decoded from ``SYNC``, and again after a software write of ``RD_PTR``
+       into the middle of the next segment, from the start of the segment
+       after it. Last, ``RD_PTR`` is put on a segment start and
+       ``CTRL.wrap`` is cleared while all four lanes trace, so that the
+       packer stops 1,024 words on with the first item of the segment eight
+       ahead waiting. ``SYNC`` must still give the first item of
+       ``RD_PTR``'s segment, and the frozen window decodes.
+     - R11, R15, R16, R17, R39
 
 Figures
 -------
