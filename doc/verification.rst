@@ -410,157 +410,96 @@ Mutants
 -------
 
 The sign-off's mutant check changes the RTL at one point at a time and runs
-the testbench on each mutant. In ``make bench`` at commit 8ca394e, whose RTL
-and testbench are those of release 1.0, two mutants survived, one at each
-level. ``make mutant-proofs`` tries to prove each of them equal to the
-original design from reset with the equivalence checker, at the ports of the
-smallest unit that holds it. Both proofs fail at present, so the two mutants
-stay open.
+the testbench on each mutant. Since the drain run produces the ``gap_fits``
+case (commit 8b75247), the check catches every mutant of the top, and one
+mutant of the lane survives:
 
 .. list-table::
    :header-rows: 1
 
-   * - mutant
-     - change
-     - unit compared
-     - result
-   * - 28 of the lane's check
-     - entry 136 of ``u_clear.hash_bits`` has no reset (``table_clear.sv``,
-       line 70)
-     - ``trace_lane``
-     - no answer: exit 2 after 850 s, at the 900 s limit, and with a relation
-       through the original's netlist exit 2 after 724 s
-   * - 27 of the top's check
-     - ``gap_fits`` stuck at 1 in ``record_fits`` of ``u_lane1.u_input``
-       (``lane_input.sv``, line 172)
-     - ``lane_input``
-     - exit 2 after 730 s, at the 900 s limit, and not equivalent at the
-       lane's ports and at the top's, by the witnesses below
+   * - figure
+     - top
+     - lane
+   * - mutants caught
+     - 30 of 30 (100%)
+     - 29 of 30 (96.667%), mutant 28 survives
+   * - control mutants caught
+     - 20 of 20
+     - 20 of 20
+   * - lines covered
+     - 824 of 824
+     - 332 of 332
+   * - branches covered
+     - 341 of 341
+     - 179 of 179
+   * - all runs (``rtl_simulation_s``)
+     - 15.5 s
+     - 17.0 s
 
-Each proof synthesizes the mutant's copy of the unit and compares that
-netlist with the original RTL. Both designs start from two cycles with
-``rst_n`` at 0, and ``test_mode`` and, where the unit has it, ``scan_en``
-are held at 0. Registers are free, so a register without a reset in the
-mutant may power up at any value, and the proof claims that every such
-power-up, after the reset, shows at the unit's ports what some power-up of
-the original shows. The SRAM macros are black boxes that see only the
-operation they perform. A proof at a module's ports implies the ports of the
-level that holds it. The notes *Mutant proofs* (section How a mutant is
-proven) give the details.
+The top's figures are from ``signoff run signoff/trace_compressor.toml
+--only lock,design,bench,coverage,mutants -j 4`` at commit 8b75247, and the
+lane's from the same checks of ``signoff/trace_lane.toml`` at that commit.
+The same command at commit d2a87b8, before the change, caught 29 of 30
+(96.667%), with mutant 27 alive.
 
-Mutant 28 cannot be judged at the ports of ``table_clear``, whose
-``hash_valid`` reads entry 136 in every cycle, so the lane is compared. The
-argument for it is that every record follows a start restart, and the
-restart clears the valid bits before that record's access reads them. The
-checker found no relation between the registers that shows this, in 900 s
-here and in trial runs of up to 2,400 s. A second attempt (``make
-mutant-proof-hash`` at commit da94aac) states that argument as a relation,
-which the checker must prove, and compares the mutant's netlist with the
-original's netlist, which a second proof would tie to the RTL. It also
-ended without an answer, so the mutant remains argued and not proven. The
-notes *Mutant proofs* (section Mutant 28 and its relation) give the
-relation, what stayed open and the likely cause.
+Mutant 27 of the top's check is ``gap_fits`` stuck at 1 in
+``record_fits`` of ``u_lane1.u_input`` (``lane_input.sv``, line 172). It
+writes a record whose gap exceeds 65,535 cycles, which the Trace compressor
+specification refuses (section Input FIFO). This needs a resync restart that is pending when the
+lane's FIFO frees its first slot after more than 65,535 cycles without an
+entry, with a record offered in that slot and at most 255 drops pending. A
+long marker due for the gap would take the slot, but the pending restart
+holds it back. The original then drops the record and writes the restart on
+its own, and the mutant writes the record carrying the restart, with the
+gap cut to its low 16 bits.
 
-Mutant 27 is a listed miss. The mutant writes a record whose gap exceeds
-65,535 cycles, which the Trace compressor specification refuses (section
-Input FIFO). The argument in release 1.0, that a long marker due for a cycle
-takes the slot, fails while a resync restart is pending, since a pending
-restart holds the long marker back and travels with the record. ``make
-mutant-witness`` shows the difference at the lane's ports: the lane is
-enabled with its output held, its FIFO fills, and a resync restart is pulsed
-70,000 cycles later, with the FIFO still full. When the output is released
-and a record is offered in every cycle, the two designs part at the restart
-entry (``make mutant-witness`` at commit a17354a):
+The top's ports produce the case because a full buffer in queue mode stops
+the packer (``allow_a`` and ``allow_b`` in ``trace_packer.sv``), and a lane
+whose outputs wait keeps its FIFO full for as long as ``RD_PTR`` stays. A
+write that sets ``CTRL.wrap`` lets the packer write on at once, and the top
+pulses ``lane_restart`` when the first item of the next segment enters the
+staging ring (``trace_packer.sv``, line 259). When the packer has stopped a
+few words short of a segment start, that item is among the first that the
+merge takes after the write, so the pulse reaches the lanes before their
+FIFOs free a slot. The drain run sets this up at its second stall (section
+Runs). With mutant 27 in lane 1 the run fails at commit 8b75247 with
+``lane 1 record at trace time 91556 (bit 211722) matches no presented
+record``.
 
-.. list-table::
-   :header-rows: 1
+Until then mutant 27 was a listed miss. Its proof of equivalence at the
+ports of ``lane_input`` got no answer (exit 2 after 730 s, ``make
+mutant-proofs`` at commit a17354a). Two witnesses showed that it is not
+equivalent: ``make mutant-witness`` at the lane's ports (commit a17354a),
+and ``make mutant-witness-top`` from the top's trace ports and AHB-Lite
+alone (commit a957b24), where lane 1's restart marker in the buffer carries
+trace time 72,901 in the original and 7,364 in the mutant. The drain run
+follows the top's witness. The notes *Mutant proofs* (sections The witness
+and The top's witness) describe both benches.
 
-   * - output
-     - original
-     - mutant
-   * - 23
-     - long marker, 20 drops, gap 0
-     - long marker, 19 drops, gap 0
-   * - 24
-     - restart marker, trace time 70,049
-     - restart marker, trace time 4,512
-   * - 25
-     - drop marker, 1 drop
-     - data record, gap 0
+Mutant 28 of the lane's check is entry 136 of ``u_clear.hash_bits`` without
+a reset (``table_clear.sv``, line 70). The argument for it is that every
+record follows a start restart, and the restart clears the valid bits
+before that record's access reads them. ``hash_valid`` of ``table_clear``
+reads entry 136 in every cycle, so the mutant is compared at the lane's
+ports, from reset, with the equivalence checker. Two attempts got no answer
+within the 900 s limit: the proof of ``make mutant-proofs`` (exit 2 after
+850 s at commit a17354a), and ``make mutant-proof-hash``, which states the
+argument as a relation for the checker to prove and compares with the
+original's netlist (exit 2 after 724 s at commit da94aac). The mutant
+therefore stays undecided. The notes *Mutant proofs* (sections How a
+mutant is proven, and Mutant 28 and its relation) give the method, the
+relation and what stayed open.
 
-The original drops the record offered in the first free slot and writes the
-restart on its own. The mutant writes the record carrying the restart, with
-the gap cut to its low 16 bits. The case lies more than 65,535 cycles after
-reset, and the checker's proof ends without an answer.
-
-The top's ports can produce the case as well. It needs no restart that
-waits through the gap. A resync restart has to reach the lane no later than
-the first slot that its FIFO frees after more than 65,535 cycles without an
-entry, with a record offered in that slot and at most 255 drops pending. In
-queue mode a full buffer stops the packer (``allow_a`` and ``allow_b`` in
-``trace_packer.sv``), and a lane whose outputs wait keeps its FIFO full for
-as long as ``RD_PTR`` stays. A write that sets ``CTRL.wrap`` lets the packer
-write on at once, and the top pulses ``lane_restart`` when the first item of
-the next segment enters the staging ring (``trace_packer.sv``, line 259).
-When the packer has stopped a few words short of a segment start, that item
-is among the first that the merge takes after the write, together with the
-lane's first outputs, so the pulse arrives as the FIFO frees its first slot.
-
-``make mutant-witness-top`` drives this from the top's trace ports and
-AHB-Lite alone, with the mutant in ``u_lane1`` only
-(``tests/cases/mutant_gap_fits_lane1.patch``). Lanes 0 and 1 trace in queue
-mode, and ``RD_PTR`` is written to 120, so that the packer stops at word
-1,144, eight words short of segment 9. Lane 1 fills its FIFO behind the
-stopped packer and then stays idle for 70,000 cycles. It then offers a
-record in every cycle, and ``CTRL.wrap`` is set. After 2,000 more cycles the
-bench reads the ``DROP`` registers, ``WR_PTR``, ``RD_PTR``, ``SYNC`` and all
-1,024 buffer words, and the comparison parses both windows from ``SYNC`` of
-the decode segment (``make mutant-witness-top`` at commit a957b24):
-
-.. list-table::
-   :header-rows: 1
-
-   * - read over AHB-Lite
-     - original
-     - mutant
-   * - lane 1, long marker ahead of the restart
-     - 26 drops, gap 0
-     - 25 drops, gap 0
-   * - lane 1, restart marker
-     - trace time 72,901
-     - trace time 7,364
-   * - lane 1, next items
-     - drop marker of 1 drop, then the record of cycle 72,902 with gap 1
-     - data record with gap 0, at trace time 7,364
-   * - ``WR_PTR``
-     - 0x001904D4, pointer 1,236, 25 bits in the partial word
-     - 0x001404D4, pointer 1,236, 20 bits in the partial word
-
-Of the 1,024 buffer words, 25 differ, all between words 187 and 212. The
-four ``DROP`` registers, ``RD_PTR`` and ``SYNC`` read the same, because the
-original accepts one more of lane 1's later records, and both count 40
-drops. In this run the pulse and the freed slot fall in the same cycle. Had
-the merge taken lane 1's first output one batch earlier, the slot would
-have been free a cycle ahead of the pulse, and the long marker for the gap
-would have taken it in both designs. The mutant survived the mutant check,
-so no run of the testbench produces the case, and the testbench is locked.
-Mutant 27 is therefore a real miss of the testbench.
-
-``make mutant-proofs-bad`` runs the same proof on ``gap_fits`` stuck at 0,
-which drops every record, and passes only when the checker finds the
-difference. In the run at commit a17354a it exited 1 after 23 s, with
-``drop_strobe`` different in frame 10 and every input listed frame by frame.
-``make mutant-witness-bad`` runs the witness on mutant 28, whose outputs
-there are the same, and passes only when the comparison finds no difference.
-``make mutant-witness-top-bad`` does the same with the top's witness. At
-commit a957b24 ``make mutant-witness-top`` and ``make
-mutant-witness-top-bad`` took 47 s and 48 s, mostly for their two Verilator
-builds, and both run in CI.
-
-The times in the table are from ``make mutant-proofs`` at commit a17354a,
-which took 26 minutes, since both proofs run to their limit. It therefore
-runs among the own scripts of ``make signoff`` and not in CI, and ``make
-signoff`` fails on it for as long as the mutants stay unproven.
+``make mutant-proofs`` still runs the proofs of both mutants and fails on
+both. It took 26 minutes at commit a17354a, since both proofs run to their
+limit, so it runs on its own, outside ``make signoff`` and CI. ``make
+mutant-proofs-bad`` runs the proof on ``gap_fits`` stuck at 0, which drops
+every record, and passes only when the checker finds the difference (exit
+1 after 23 s at commit a17354a). ``make mutant-witness-bad`` and ``make
+mutant-witness-top-bad`` run the two witnesses with mutant 28, whose
+outputs there are the same, and pass only when the comparison finds no
+difference. These three targets, ``make mutant-witness`` and ``make
+mutant-witness-top`` run in CI.
 
 Limits
 ------
@@ -583,15 +522,12 @@ Limits
   ``FIFO_DEPTH`` - 1 entries ahead of the marker, which its figure includes.
 * The bench cannot check the order of items from different lanes within a
   cycle, which the specification leaves free.
-* The bench produces no resync restart that waits at the fall of
-  ``lane_enable`` behind a stalled FIFO. The top pulses ``lane_restart``
-  only in wrap mode, but a ``CTRL`` write that sets wrap mode after a full
-  buffer has stopped the queue-mode packer pulses it while the lanes'
-  FIFOs are still full. The ``gap_fits`` witness at the top brings the
-  pulse in the very cycle of lane 1's first freed slot, so such a restart
-  can wait, and the case is reachable from the ports in principle. No run
-  has produced it. The enable run covers the rule with a waiting start
-  restart instead.
+* A resync restart waits behind a full FIFO only in the drain run, where
+  ``CTRL.wrap`` is set after a full buffer has stopped the queue-mode
+  packer (section Mutants). No run lets ``lane_enable`` fall while such a
+  restart waits. The rule that a pending restart is written in the first
+  free slot after that fall is covered by the enable run with a waiting
+  start restart instead.
 * The wrap-mode windows hold the newest seven to eight segments only, so
   the burst phase of the workload run decodes its last 1,000 cycles or so
   exactly and relies on the ``DROP`` registers for the rest.
