@@ -501,6 +501,131 @@ outputs there are the same, and pass only when the comparison finds no
 difference. These three targets, ``make mutant-witness`` and ``make
 mutant-witness-top`` run in CI.
 
+Patched testbench of release 1.2
+--------------------------------
+
+Release 1.2 adds the drop interrupt as a metal-only change on release 1.1,
+whose RTL and testbench stay as they are in ``rtl/`` and ``tb/``. The
+change of the AHB-Lite slave and the change of the testbench are patches,
+``eco/ahb_slave.patch`` and ``eco/testbench.patch``. ``make eco-sources``
+copies ``rtl/`` and ``tb/`` to ``build/eco/src/`` and applies every
+``eco/*.patch`` there in name order with ``patch -p1`` and no fuzz. It
+stops at the first patch that does not apply cleanly, and it is redone when
+a patch or a source file changes. ``designs/trace_compressor_eco.json``
+names the patched files, and ``make bench-trace_compressor_eco`` runs the
+design, testbench, coverage and mutant checks of
+``signoff/trace_compressor_eco.toml`` on them, so coverage and mutants are
+measured on the patched RTL.
+
+The patched testbench keeps the twelve runs and adds 18 cases of the drop
+interrupt to the flush run. The first three follow the reset at the start
+of the run, and a march then sets ``IRQ_STATUS[1]``. The others run at the
+end, when every lane's FIFO is full behind the full buffer, so that a
+record offered is dropped at once and a disabled lane's outputs wait until
+the flush discards them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 60 10
+
+   * - case
+     - what must hold
+     - cases
+   * - reset
+     - ``IRQ_STATUS[2]`` and ``IRQ_ENABLE[2]`` read 0 and ``irq`` is 0
+       after reset, and again after a reset with both bits set
+     - 2
+   * - ``IRQ_ENABLE`` writes
+     - each value written to bits [2:0] reads back
+     - 1
+   * - a drop in each lane alone
+     - the drop sets ``IRQ_STATUS[2]`` and adds one to that lane's
+       ``DROPn`` only
+     - 4
+   * - a flush discard of each lane's records
+     - the discard sets the bit and adds to that lane's ``DROPn`` only
+     - 4
+   * - a flush discard of a restart marker alone
+     - lane 3 is enabled for one cycle without a record and then disabled
+       with the flush set. The discard of its start markers sets the bit
+       and adds one or two to ``DROP3``
+     - 1
+   * - clear
+     - a write with bit 2 at 0 and a write to ``DROP0`` leave the bit set,
+       and a write of 1 to bit 2 clears it
+     - 1
+   * - set edge
+     - the bit reads 1 from the same cycle after a drop as ``DROP0`` reads
+       the new count
+     - 1
+   * - clear at a drop
+     - a clear in the cycle of a new drop leaves the bit set, and a clear
+       one cycle later clears it
+     - 1
+   * - writes of bit 1 and of bit 2
+     - each clears its own bit and leaves the other set
+     - 2
+   * - ``irq``
+     - ``irq`` follows ``IRQ_STATUS & IRQ_ENABLE`` with the drop enable on
+       and off, alone and with the other enables
+     - 1
+
+A failed check fails the run as in any other run. The flush run also
+prints ``FIGURE drop_irq_cases`` with the number of cases that passed, and
+the ECO's sign-off configuration requires at least 18 (goal
+``bench_drop_irq_cases``), so that a case lost from the patch fails as
+well. ``make bench-trace_compressor_eco`` reports the figure, and the
+ECO's whole sign-off run, which ``make signoff`` makes, checks the goal.
+
+The figures of ``make -j4 -O eco-sources bench-trace_compressor_eco
+eco-patch-bad`` are below, beside those of the unpatched testbench at
+commit 8b75247 (section Mutants). The first patched run is at commit
+b2e76c2 (merged as 5ff3b3b). ``eco/ahb_slave.patch`` changed after it, at
+commit e1b913b, which ORs the drop bit into a register read alone and
+never into a buffer read, and the second run is at commit ee6602f, with
+that patch. The machine's load average was about 22 on its 15 cores
+during the second run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - testbench at 8b75247
+     - patched at b2e76c2
+     - patched at ee6602f
+   * - ``drop_irq_cases``
+     - not printed
+     - 18
+     - 18
+   * - mutants caught
+     - 30 of 30
+     - 30 of 30
+     - 30 of 30, and one further mutant proven equivalent
+   * - control mutants caught
+     - 20 of 20
+     - 20 of 20
+     - 20 of 20
+   * - lines covered
+     - 824 of 824
+     - 834 of 834
+     - 835 of 835
+   * - branches covered
+     - 341 of 341
+     - 346 of 346
+     - 348 of 348
+   * - all runs (``rtl_simulation_s``)
+     - 15.5 s
+     - 16.3 s
+     - 17.1 s
+
+``make eco-patch-bad`` first swaps the two terms of the ``irq`` line in a
+copy of ``ahb_slave.sv`` (``tests/cases/eco_ahb_slave_changed.patch``),
+as a later edit of ``rtl/`` might, and then applies the patches to that
+copy. It passes only when they are refused with a failed hunk, as in both
+runs above (``Hunk #3 FAILED``). CI runs ``make eco-sources``, ``make
+bench-trace_compressor_eco`` and ``make eco-patch-bad``, so a change of
+``rtl/`` or ``tb/`` that a patch no longer fits fails CI at once.
+
 Limits
 ------
 
