@@ -341,14 +341,15 @@ of a fault, the status says so.
      - Each is proved equal to the original at the ports from reset with
        the equivalence checker, by a script that make runs and that fails
        on a mutant that is not equivalent.
-     - ``mutant-proofs``, ``mutant-proofs-bad``
-     - open; ``gap_fits`` is not equivalent. It differs at the top's
-       ports, in the buffer that AHB-Lite reads, when a wrap-mode write
-       restarts lane 1 as its FIFO frees its first slot after more than
-       65,535 cycles full, so the locked testbench misses a real fault.
-       ``mutant-witness-top`` kills it from the top's ports and
-       ``mutant-witness`` from the lane's. ``hash_bits`` gets no answer
-       within 900 s. See the verification document, section Mutants
+     - ``mutant-proofs``, ``mutant-proofs-bad``, and for ``gap_fits``
+       bench run drain
+     - ``gap_fits`` closed: it is not equivalent, since it differs at the
+       top's ports when a wrap-mode write restarts a lane as its FIFO frees
+       its first slot after more than 65,535 cycles full, and from commit
+       8b75247 the drain run produces that case and kills it (30 of 30
+       mutants at the top). ``hash_bits`` stays open, with no answer from
+       the checker in two attempts. See the verification document, section
+       Mutants
    * - R32
      - The integration guide calls the block a hard block for the chip's
        top level, yet no abstract or timing model of it is handed off.
@@ -407,8 +408,10 @@ of a fault, the status says so.
        output and ahead of its port buffer. The term of ``hrdata[2]`` is the
        bit of ``IRQ_STATUS`` or ``IRQ_ENABLE`` that the data phase's index
        selects, and it is 0 during a buffer read.
-     - ``make bench-trace_compressor_eco`` (buffer reads with both drop
-       bits at 1), ``make eco-spares-bad``
+     - the patched testbench's case of buffer reads between reads of both
+       drop bits at 1 and at 0 (``make bench-trace_compressor_eco``), and
+       the equivalence of the ECO's netlist with the patched RTL's
+       synthesis in the ECO's sign-off
      - planned for release 1.2, not yet run
    * - R38
      - A new flip-flop hung on a clock leaf that already has 8 sinks gives
@@ -420,8 +423,8 @@ of a fault, the status says so.
      - Each new flip-flop goes on a leaf of the top's register tree that has
        at most 7 sinks and whose arrival lies inside the port registers'
        window.
-     - ``build/trace_compressor_eco/reports/eco_clock.rpt``, ``make
-       eco-spares-bad``
+     - ``build/trace_compressor_eco/reports/eco_clock.rpt``, and the
+       clocks and electrical checks of the ECO's sign-off
      - planned for release 1.2, not yet run
    * - R39
      - Release 1.1's flush run discarded only data records, so a marker's
@@ -442,8 +445,9 @@ of a fault, the status says so.
        the layers allowed to differ passes a moved cell or an NWell change
        as a metal-only change.
      - medium
-     - The XOR names the layers that may differ, Metal1 to TopMetal2 and
-       the vias between them, each with its drawing, pin, text and fill
-       purposes, and fails on a difference on any other layer.
+     - The XOR names the layers that may differ, Metal1 to TopMetal2 with
+       their drawing, pin, text and fill purposes and the vias between them
+       with their drawing purpose, the only one that the kit gives them, and
+       fails on a difference on any other layer.
      - ``make masks``, ``make masks-bad-moved``, ``make masks-bad-nwell``
      - planned for release 1.2, not yet run

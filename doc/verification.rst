@@ -517,7 +517,7 @@ design, testbench, coverage and mutant checks of
 ``signoff/trace_compressor_eco.toml`` on them, so coverage and mutants are
 measured on the patched RTL.
 
-The patched testbench keeps the twelve runs and adds 18 cases of the drop
+The patched testbench keeps the twelve runs and adds 19 cases of the drop
 interrupt to the flush run. The first three follow the reset at the start
 of the run, and a march then sets ``IRQ_STATUS[1]``. The others run at the
 end, when every lane's FIFO is full behind the full buffer, so that a
@@ -569,10 +569,15 @@ the flush discards them.
      - ``irq`` follows ``IRQ_STATUS & IRQ_ENABLE`` with the drop enable on
        and off, alone and with the other enables
      - 1
+   * - buffer reads between the drop bits
+     - 16 buffer reads, each between reads of ``IRQ_STATUS`` and
+       ``IRQ_ENABLE``, give the same data with both drop bits at 1 as with
+       both at 0, and some of them have bit 2 at 0
+     - 1
 
 A failed check fails the run as in any other run. The flush run also
 prints ``FIGURE drop_irq_cases`` with the number of cases that passed, and
-the ECO's sign-off configuration requires at least 18 (goal
+the ECO's sign-off configuration requires at least 19 (goal
 ``bench_drop_irq_cases``), so that a case lost from the patch fails as
 well. ``make bench-trace_compressor_eco`` reports the figure, and the
 ECO's whole sign-off run, which ``make signoff`` makes, checks the goal.

@@ -2,7 +2,7 @@ Drop interrupt cases of release 1.2 in the flush run, counted in the figure drop
 
 --- a/tb/trace_bench_pkg.sv
 +++ b/tb/trace_bench_pkg.sv
-@@ -2940,6 +2940,218 @@
+@@ -2940,6 +2940,261 @@
        wait_bist_released("contention");
      endtask
  
@@ -85,6 +85,9 @@ Drop interrupt cases of release 1.2 in the flush run, counted in the figure drop
 +      bit          seen;
 +      bus_op_t     ops[$];
 +      bus_result_t results[$];
++      bit [31:0]   buffer_high[$];
++      bit [31:0]   buffer_low[$];
++      int          zero_bits;
 +
 +      wait_plans_done();
 +      for (int core = 0; core < 4; core++)
@@ -174,6 +177,46 @@ Drop interrupt cases of release 1.2 in the flush run, counted in the figure drop
 +      reg_set(IRQ_ENABLE, 0);
 +      end_drop_case("irq with the enable on and off");
 +
++      // Read buffer words between reads of both drop bits, at 1 and then at 0
++      // The buffer is full and the packer stopped, so each word must read the
++      // same both times, bit 2 of each half included.
++      begin_drop_case();
++      plan_record(1, vif.cycle + 4, generate_record(1, GENERATE_BOTH_MISS, -1));
++      wait_plans_done();
++      wait_cycles(6);
++      reg_set(IRQ_ENABLE, 4);
++      for (int pass = 0; pass < 2; pass++) begin
++        ops.delete();
++        for (int place = 0; place < 16; place++) begin
++          ops.push_back(read_op(IRQ_STATUS));
++          ops.push_back(read_op(14'(8 * place + 4 * (place % 2))));
++          ops.push_back(read_op(IRQ_ENABLE));
++        end
++        bus_run(ops, results);
++        for (int place = 0; place < 16; place++) begin
++          check(results[3 * place].data[2] == !pass && results[3 * place + 2].data[2] == !pass,
++                $sformatf("drop interrupt: IRQ_STATUS %h and IRQ_ENABLE %h around buffer read %0d, pass %0d",
++                          results[3 * place].data, results[3 * place + 2].data, place, pass));
++          if (pass == 0)
++            buffer_high.push_back(results[3 * place + 1].data);
++          else
++            buffer_low.push_back(results[3 * place + 1].data);
++        end
++        if (pass == 0) begin
++          reg_set(IRQ_ENABLE, 0);
++          reg_set(IRQ_STATUS, 4);
++        end
++      end
++      zero_bits = 0;
++      foreach (buffer_low[i]) begin
++        check(buffer_high[i] == buffer_low[i], $sformatf("drop interrupt: buffer read %0d gave %h with both drop bits at 1 and %h at 0",
++                                                         i, buffer_high[i], buffer_low[i]));
++        zero_bits += !buffer_low[i][2];
++      end
++      note($sformatf("drop interrupt: %0d of %0d buffer reads have bit 2 at 0", zero_bits, buffer_low.size()));
++      check(zero_bits > 0, "drop interrupt: no buffer read with bit 2 at 0");
++      end_drop_case("buffer reads between reads of both drop bits");
++
 +      // Discard the waiting records of each lane alone
 +      enables = 4'b1111;
 +      for (int lane = 0; lane < 4; lane++) begin
@@ -221,7 +264,7 @@ Drop interrupt cases of release 1.2 in the flush run, counted in the figure drop
      // Run flush
      task run_flush();
        longint    at;
-@@ -2956,8 +3168,49 @@
+@@ -2956,8 +3211,49 @@
        int        pointer;
        int        sync;
        int        target;
@@ -271,7 +314,7 @@ Drop interrupt cases of release 1.2 in the flush run, counted in the figure drop
        write_ctrl(4'b1111, 0, 0);
        wait_cycles(20);
  
-@@ -3114,6 +3367,8 @@
+@@ -3114,6 +3410,8 @@
        decoder.cut_allowed = 0;
        for (int lane = 0; lane < 4; lane++)
          check(decoder.data_records[lane] > 50, $sformatf("flush freeze: lane %0d has %0d decodable records", lane, decoder.data_records[lane]));

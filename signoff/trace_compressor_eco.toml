@@ -34,7 +34,7 @@ max = 0
 # Drop-interrupt cases of the patched bench's flush run, each of which must pass
 [[goal]]
 figure = "bench_drop_irq_cases"
-min = 18
+min = 19
 
 [[mode]]
 name = "func"
