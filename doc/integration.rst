@@ -380,6 +380,50 @@ each level lists its spares with master and place in
 ``build/trace_compressor/reports/spares.rpt`` and
 ``build/trace_lane/reports/spares.rpt``.
 
+Release 1.2 takes 21 of the top's spares for the drop interrupt, so 219
+are left at the top and all 160 in each lane. The table gives what is left
+by kind. ``build/trace_compressor_eco/reports/eco_used.txt`` names the
+spares taken, and the release notes give them by group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - top, release 1.1
+     - taken by release 1.2
+     - top, left
+     - each lane, left
+   * - ``sg13g2_inv_1``
+     - 60
+     - 2
+     - 58
+     - 40
+   * - ``sg13g2_nand2_1``
+     - 60
+     - 10
+     - 50
+     - 40
+   * - ``sg13g2_nor2_1``
+     - 60
+     - 6
+     - 54
+     - 40
+   * - ``sg13g2_mux2_1``
+     - 30
+     - 1
+     - 29
+     - 20
+   * - ``sg13g2_dfrbpq_1``
+     - 30
+     - 2
+     - 28
+     - 20
+
+In release 1.2 two spare flip-flops hold ``IRQ_STATUS[2]`` and
+``IRQ_ENABLE[2]`` (``spare_flop_10`` and ``spare_flop_3``). They are no
+scan cells, so they stay outside the chains, and the top's chains keep the
+2,533 flip-flops of release 1.1.
+
 Power
 -----
 

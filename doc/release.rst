@@ -40,6 +40,122 @@ lane is untouched, so its layout, netlist and views are those of release
 still rebuilds release 1.1. The ECO's changes to the RTL and the testbench
 are patches that ``make`` applies to a copy under ``build/``.
 
+How the ECO is made
+~~~~~~~~~~~~~~~~~~~
+
+``make top-eco`` runs ``flow/trace_compressor/eco.tcl`` on release 1.1's
+routed top, ``build/trace_compressor/6_final.odb``, which ``make`` rebuilds
+from the frozen sources, and writes ``build/trace_compressor_eco``. The
+steps shared with a later lane ECO are in ``flow/common/eco.tcl``.
+
+#. The patch reads nets that release 1.1 already has, found by query from
+   the registers of the AHB-Lite slave: the ``IRQ_ENABLE`` and
+   ``IRQ_STATUS`` write decodes, the read selects of those two registers
+   (which are low during a buffer read), buffered ``hwdata[2]``, the
+   ``drop_seen`` and ``discard`` registers of each lane, and the nets that
+   release 1.1's logic drives into ``irq`` and ``hrdata[2]``.
+#. Each new flip-flop takes the leaf of the top's register tree nearest
+   the interrupt registers that reaches ``clk`` through buffers alone,
+   feeds no lane, has at most seven sinks, and whose sinks arrive inside
+   the port registers' window at both corners. The spare flip-flop nearest
+   that leaf is taken, and its reset comes from the nearest reset buffer
+   with at most seven loads.
+#. Each of the 19 gates goes to a named spare group beside its inputs. A
+   spare is passed over when one of its inputs, or an input at the common
+   edge of a tied spare beside it, has no Metal2 track above it free of
+   other nets' wires.
+#. ``irq`` and ``hrdata[2]`` get their new terms as ORs behind release
+   1.1's drivers and ahead of the port buffers.
+#. The touched nets are routed globally and in detail with every other net
+   held as special wiring, and the router cures antennas with metal alone.
+#. A connection check compares every cell and pin with the start and
+   accepts only the spares of the patch and the two loads that it moves
+   (``make eco-spares-bad`` shows it refusing a pin moved beyond them).
+#. The database, netlists, constraints, SPEF and, with the lane's GDS, the
+   top GDS are written as for release 1.1.
+
+Spare cells used
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - place (um)
+     - spares taken
+     - for
+   * - 0
+     - 1,417, 106
+     - ``spare_inv_0``, ``spare_nand2_0``
+     - ``irq``'s OR, beside its port buffer
+   * - 2
+     - 1,417, 480
+     - ``spare_nand2_4``
+     - status and enable for ``irq``
+   * - 3
+     - 1,417, 677
+     - ``spare_mux2_3``, ``spare_flop_3``
+     - ``IRQ_ENABLE[2]`` and its write
+   * - 8
+     - 844, 862
+     - ``spare_nor2_17``, ``spare_nand2_17``
+     - events of lanes 1 and 2
+   * - 9
+     - 1,033, 862
+     - ``spare_nor2_18``, ``spare_nor2_19``, ``spare_nand2_18``,
+       ``spare_nand2_19``, ``spare_inv_19``
+     - lane 2's event, the read of both bits and ``hrdata[2]``'s OR
+   * - 10
+     - 1,223, 869
+     - ``spare_nor2_20``, ``spare_nand2_20``, ``spare_nand2_21``,
+       ``spare_flop_10``
+     - ``IRQ_STATUS[2]`` and its set and clear
+   * - 20
+     - 1,036, 1,058
+     - ``spare_nor2_40``, ``spare_nor2_41``, ``spare_nand2_40``
+     - events of lanes 0 and 3
+   * - 21
+     - 1,222, 1,055
+     - ``spare_nand2_42``, ``spare_nand2_43``
+     - the clear decode and the read of ``IRQ_ENABLE[2]``
+
+21 of the top's 240 spares are taken, and 219 are left (58 inverters, 50
+NAND2, 54 NOR2, 29 muxes and 28 flip-flops). Each lane keeps all 160.
+The reachability rule passed over ``spare_nand2_5`` in group 2, and the
+trials (run record *Release 1.2*, section ECO of the drop interrupt) found
+``spare_nand2_6``, ``spare_nand2_7`` and ``spare_nand2_22`` unreachable as
+well. No spare was
+needed for timing, hold included.
+
+Rerouted nets and masks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The router routed 52 nets and no other: the 21 new nets of the patch and
+31 nets of release 1.1 whose pins changed. These are the four decode and
+select nets, buffered ``hwdata[2]``, the eight ``drop_seen`` and
+``discard`` register nets, the two nets behind ``irq`` and ``hrdata[2]``,
+the two clock leaves and two reset nets that gained a sink, and the 12 tie
+nets that lost inputs. A comparison of both DEFs found every other net's
+wiring unchanged. ``build/trace_compressor_eco/reports/eco_nets.txt`` lists
+them, and ``make images-eco`` draws them.
+
+.. image:: images/trace_compressor_eco_nets.png
+   :width: 600
+   :alt: The nets that the ECO routed, over the lanes and the SRAM band, with the spares it took in red
+
+``make masks`` compared release 1.1's top GDS with the ECO's, layer by
+layer, and found differences on Metal1 to Metal5 and Via1 to Via4 only.
+TopMetal1, TopMetal2, their vias and every base layer are the same. Those
+nine layers are the masks that release 1.2 changes.
+
+Test
+~~~~
+
+The two new flip-flops are spare cells without scan, so they are outside
+the chains. The top's chains keep release 1.1's 2,533 flip-flops, and the
+two registers (2 of 2,535 at the top) and the 19 gates in front of them are
+tested only by functional patterns. This is a loss of scan test.
+
 Release 1.1
 -----------
 
