@@ -101,7 +101,9 @@ Own scripts
        the lane's ``hash_bits`` mutant gets no answer, also with the
        relation that states why it is equivalent, and the top's
        ``gap_fits`` mutant is not equivalent (``mutant-witness-top`` shows
-       it at the top's ports)
+       it at the top's ports). Since commit 8b75247 the testbench's drain
+       run kills ``gap_fits`` in the sign-off's mutant check, so only
+       ``hash_bits`` survives there
    * - ``antenna-strict``
      - runs the kit's antenna deck on the top's GDS with the four lanes,
        edited at run time so that a diode protects a gate only at the layers
