@@ -464,13 +464,55 @@ means the stage did not reach that figure.
      - not measured
      - 0 antenna markers (strict deck)
      - not measured
+   * - ECO of the drop interrupt, stock incremental route with every other
+       net free
+     - top ECO
+     - 9da9445 with the ECO's patch
+     - detailed route: 16 untouched nets rerouted
+     - not measured
+     - not measured
+     - not measured
+     - not read
+     - 0 (router)
+     - unchanged
+   * - ECO with every untouched net held, each gate on the nearest spare
+     - top ECO
+     - 9da9445 with the ECO's patch
+     - detailed route: 1 violation left at spare_nand2_6
+     - not measured
+     - not measured
+     - not measured
+     - not read
+     - 1 (router)
+     - unchanged
+   * - ECO with the OR of irq placed near its inputs
+     - top ECO
+     - 9da9445 with the ECO's patch
+     - final, flow's extraction
+     - -0.408 (irq)
+     - -0.690
+     - +0.102
+     - not read
+     - 0 (router)
+     - unchanged
+   * - ECO with named spare groups and the reachability rule, ecb9029
+     - top ECO
+     - 9da9445 with the ECO's patch
+     - final, flow's extraction
+     - 0.000 (worst +0.579)
+     - 0.000
+     - +0.102
+     - not read
+     - 0 (router)
+     - unchanged
 
 The records are in this folder: `Lane and top placement`_, `Lane clock
 tree`_, `Lane routing`_, `Lane sign-off`_, `Top clock tree and
 routing`_, `Outline`_, `Layout after the third review's fixes`_, `Whole
 sign-off of both levels`_, `Top floorplan without corridors`_, `Release
 1.0`_, `Top outline of release 1.1`_, `Spare and decap cells`_,
-`Release 1.1`_ and `Strict antenna check of release 1.1`_.
+`Release 1.1`_, `Strict antenna check of release 1.1`_ and `Release
+1.2`_.
 
 .. _Lane and top placement: placement.rst
 .. _Lane clock tree: lane_clock_tree.rst
@@ -486,3 +528,4 @@ sign-off of both levels`_, `Top floorplan without corridors`_, `Release
 .. _Spare and decap cells: spares_decap.rst
 .. _Release 1.1: release11.rst
 .. _Strict antenna check of release 1.1: antenna_strict.rst
+.. _Release 1.2: release12.rst
