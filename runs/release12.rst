@@ -6,8 +6,10 @@ ECO of the drop interrupt
 
 The drop interrupt of release 1.2 was added to release 1.1's routed top by
 ``flow/trace_compressor/eco.tcl``, which reads the top's final database of
-release 1.1 as ``make`` rebuilds it from commit 138776a's sources, whose
-top GDS had the SHA-256 sum 721e6ef743c6...21ab in these trials. The stage maps the
+release 1.1 as ``make`` rebuilds it from commit 138776a's sources. The
+rebuilt DEFs of both levels were the same byte for byte in every build of
+this release, while the GDS files differ from build to build in the dates
+that the stream writes into them. The stage maps the
 patch onto the spare cells, hangs the two new flip-flops on the register
 tree, holds every net that the patch does not touch and routes the rest.
 Five trials were made on that database before the script took its final
@@ -93,3 +95,177 @@ figures come from ``build/trace_compressor_eco/reports/eco_clock.rpt``.
    skew spare_flop_3 to the leaf's other 7 sinks 0.002 to 0.003 ns, hold slack at D 0.271 ns, setup 2.715 ns
 
 No hold or setup repair was needed, so no spare went to timing.
+
+Whole run at 9418b18
+--------------------
+
+``make signoff SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record`` ran from a clean
+checkout of commit 9418b18, with an empty build folder, and took 133
+minutes of wall time (user time 612 minutes). It built both levels of
+release 1.1 from their sources, made the patched copy and its synthesis
+and the ECO on the routed top, ran the whole sign-off of the lane, of
+release 1.1's top and of the ECO's top, and then every one of the project's
+own scripts, those on the ECO's top and the mask comparison with its cases
+included. The rebuilt DEFs of both levels equal those of the trials byte
+for byte. The record option added the ECO's figures to
+``runs/signoff.csv`` and left those of both levels as they were.
+
+.. code-block:: text
+
+   SIGNOFF PASS trace_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS trace_compressor: 30 passed; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF PASS trace_compressor_eco: 31 passed; not applicable: rebuilt, faults, record
+   flat timing: 24 passed, 0 failed
+   targets: 7 passed, 0 failed, 1 reported
+   signoff-eco-scripts: every own script passed on the ECO's top
+   PASS 38 layers compared, 9 differ, 0 outside the allowed layers, 0 not compared
+   PASS the check refused a standard cell moved by one site
+   PASS the check refused an NWell square added to the top cell
+   PASS the check passed a Metal3 square added to the top cell and listed Metal3
+   signoff: every level, the ECO and every own script passed
+
+The lock check passed at every level. The ECO's frozen check passed on all
+eight items against release 1.1's routed top, with the two new sinks of
+the register tree excepted, and gave 0 cells added, removed, moved and
+resized and 52 nets rerouted. Its bench gave ``bench_drop_irq_cases`` 19,
+and its mutant check caught 100% of the mutants of the patched RTL and
+100% of the control mutants. The top's mutant check of release 1.1's RTL
+caught 100%, the lane's 96.7% (``hash_bits`` survives).
+
+``make handoff`` in the same checkout then wrote every view of both levels
+and of the ECO's top in 60 seconds, and the ECO's abstract is equal to
+release 1.1's byte for byte:
+
+.. code-block:: text
+
+   handoff: every view written
+   PASS lef bytes: equal to build/trace_compressor/trace_compressor.lef, 305044 bytes, 1 macro with 575 pins
+
+Timing before and after
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Worst slack in ns, WNS and TNS 0 in every row. Release 1.1's top and the
+ECO's top come from the same run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - timing
+     - mode
+     - setup, slow
+     - hold, slow
+     - setup, fast
+     - hold, fast
+   * - release 1.1's top (sign-off)
+     - ``func``, ``bist``
+     - +0.290
+     - +0.286
+     - +2.611
+     - +0.088
+   * - ECO's top (sign-off)
+     - ``func``, ``bist``
+     - +0.265
+     - +0.286
+     - +2.609
+     - +0.088
+   * - release 1.1's top (sign-off)
+     - ``shift``
+     - +25.971
+     - +0.286
+     - +28.262
+     - +0.088
+   * - ECO's top (sign-off)
+     - ``shift``
+     - +25.931
+     - +0.286
+     - +28.224
+     - +0.088
+   * - flat, lane and release 1.1's top (sign-off's extraction)
+     - ``func``, ``bist``
+     - +0.267
+     - +0.263
+     - +2.663
+     - +0.088
+   * - flat, lane and ECO's top (sign-off's extraction)
+     - ``func``, ``bist``
+     - +0.220
+     - +0.263
+     - +2.662
+     - +0.088
+   * - flat, lane and release 1.1's top (sign-off's extraction)
+     - ``shift``
+     - +25.749
+     - +0.263
+     - +28.198
+     - +0.088
+   * - flat, lane and ECO's top (sign-off's extraction)
+     - ``shift``
+     - +25.702
+     - +0.263
+     - +28.158
+     - +0.088
+
+The ECO's top's worst setup path in its own run is the packer's
+``u_packer.ring_end[0]`` to ``u_packer.ring[454]``, 25 ps worse than in
+release 1.1, whose two clock leaves each gained a sink. In flat timing the
+worst is now ``u_buffer.read_sram[1]`` to ``hrdata[2]`` through the new OR,
+at +0.220 ns. The two changed ports, in the sign-off's ``func`` mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - setup, slow
+     - hold, slow
+     - setup, fast
+     - hold, fast
+   * - ``hrdata[2]``, release 1.1
+     - +0.743
+     - +1.164
+     - +2.850
+     - +0.446
+   * - ``hrdata[2]``, ECO
+     - +0.449
+     - +1.389
+     - +2.742
+     - +0.530
+   * - ``irq``, release 1.1
+     - +2.398
+     - +1.333
+     - +3.579
+     - +0.491
+   * - ``irq``, ECO
+     - +1.170
+     - +1.620
+     - +3.259
+     - +0.570
+
+Other figures
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1's top
+     - ECO's top
+   * - power, typical corner, workload (estimate)
+     - 119.79 mW
+     - 119.83 mW
+   * - static IR drop
+     - 0.190%
+     - 0.190%
+   * - port skew (sign-off)
+     - 0.088 ns
+     - 0.085 ns
+   * - router violations, DRC markers, LVS
+     - 0, 0, clean
+     - 0, 0, clean
+   * - registers
+     - 2,533
+     - 2,535
+
+Not run: ``make mutant-proofs``, which stays a listed miss for
+``hash_bits`` and runs on its own, and ``make antenna-strict`` on the ECO's
+GDS, which takes over half an hour. The sign-off's antenna check passed on
+the ECO's routed wires.
