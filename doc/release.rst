@@ -156,6 +156,109 @@ the chains. The top's chains keep release 1.1's 2,533 flip-flops, and the
 two registers (2 of 2,535 at the top) and the 19 gates in front of them are
 tested only by functional patterns. This is a loss of scan test.
 
+Sign-off
+~~~~~~~~
+
+One run of ``make signoff`` from a clean checkout of commit 9418b18, with
+an empty build folder, gave SIGNOFF PASS for ``trace_lane``, for release
+1.1's ``trace_compressor`` and for the ECO's top, and every own script
+passed (run record *Release 1.2*, section Whole run at 9418b18). The ECO's
+configuration, ``signoff/trace_compressor_eco.toml``, includes the locked
+top limits unchanged and reads the lane's views of release 1.1. Its
+``[frozen]`` table holds the base layers, placement, ports, pins, pin
+order, outline and clock tree of release 1.1's routed top, with the two new
+flip-flops excepted as new sinks of the tree, and its goals give 0 cells
+added, removed, moved and resized and all 19 drop-interrupt cases passed.
+Equivalence compares the ECO's netlist with the synthesis of the patched
+RTL, and mutants, coverage and gate-level simulation run on the patched
+RTL and the ECO's netlist.
+
+.. list-table:: Slack in ns, worst over all paths, before and after
+   :header-rows: 1
+
+   * - timing
+     - mode
+     - setup, slow
+     - hold, slow
+     - setup, fast
+     - hold, fast
+   * - release 1.1's top (sign-off)
+     - ``func``, ``bist``
+     - +0.290
+     - +0.286
+     - +2.611
+     - +0.088
+   * - ECO's top (sign-off)
+     - ``func``, ``bist``
+     - +0.265
+     - +0.286
+     - +2.609
+     - +0.088
+   * - release 1.1's top (sign-off)
+     - ``shift``
+     - +25.971
+     - +0.286
+     - +28.262
+     - +0.088
+   * - ECO's top (sign-off)
+     - ``shift``
+     - +25.931
+     - +0.286
+     - +28.224
+     - +0.088
+   * - flat with release 1.1's top (sign-off's extraction)
+     - ``func``, ``bist``
+     - +0.267
+     - +0.263
+     - +2.663
+     - +0.088
+   * - flat with the ECO's top (sign-off's extraction)
+     - ``func``, ``bist``
+     - +0.220
+     - +0.263
+     - +2.662
+     - +0.088
+   * - flat with release 1.1's top (sign-off's extraction)
+     - ``shift``
+     - +25.749
+     - +0.263
+     - +28.198
+     - +0.088
+   * - flat with the ECO's top (sign-off's extraction)
+     - ``shift``
+     - +25.702
+     - +0.263
+     - +28.158
+     - +0.088
+
+At ``hrdata[2]`` the setup slack at the slow corner fell from +0.743 ns to
++0.449 ns in the ECO's own run, and at ``irq`` from +2.398 ns to +1.170
+ns. Flat timing's worst path is now ``hrdata[2]`` at +0.220 ns.
+
+The new flip-flops take leaves of 7 sinks each. After routing their clocks
+arrive at 2.086 ns (``spare_flop_10``, ``IRQ_STATUS[2]``) and 2.113 ns
+(``spare_flop_3``, ``IRQ_ENABLE[2]``) at the slow corner and 0.808 and
+0.817 ns at the fast one, inside the port registers' window of 1.963 to
+2.132 ns and 0.760 to 0.825 ns, within 3 ps of their leaves' other sinks,
+with clock slews of 0.128 and 0.143 ns. Hold at their inputs is +0.389 and
++0.271 ns on the flow's extraction.
+
+The ECO's top draws 119.83 mW at the typical corner on the workload with
+the four lanes (release 1.1: 119.79 mW), an estimate, and its static drop
+is 0.190% of VDD and 0.124% of VSS as in release 1.1. DRC finds no marker,
+LVS is clean and the router left no violation. ``make handoff`` writes the
+ECO's GDS, netlists, SPEF, constraints, abstract and Liberty at the three
+corners into ``build/handoff_eco``, and its abstract equals release 1.1's
+byte for byte.
+
+``IRQ_STATUS[2]`` is set at the edge that adds the event to ``DROPn``, one
+cycle after the edge that registers ``drop_strobe`` in the AHB-Lite slave,
+so that a ``DROPn`` read after the interrupt already holds the event.
+
+What was not run: ``make antenna-strict`` on the ECO's GDS (the sign-off's
+antenna check passed on its routed wires), and ``make mutant-proofs``,
+which fails on the lane's ``hash_bits`` mutant as in release 1.1.
+
 Release 1.1
 -----------
 
