@@ -396,7 +396,7 @@ of a fault, the status says so.
        ``IRQ_ENABLE[2]``.
      - ``make bench-trace_compressor_eco`` (flush run of the patched
        testbench)
-     - planned for release 1.2, not yet run
+     - the runs pass in the whole run of release 1.2 (commit 9418b18)
    * - R37
      - ``irq`` and ``hrdata[2]`` are combinational outputs. A new term that
        drives the port past release 1.1's driver or its port buffer changes
@@ -412,7 +412,7 @@ of a fault, the status says so.
        drop bits at 1 and at 0 (``make bench-trace_compressor_eco``), and
        the equivalence of the ECO's netlist with the patched RTL's
        synthesis in the ECO's sign-off
-     - planned for release 1.2, not yet run
+     - the runs pass in the whole run of release 1.2 (commit 9418b18)
    * - R38
      - A new flip-flop hung on a clock leaf that already has 8 sinks gives
        that leaf 9, over the fanout limit of 8 that the tree was built to.
@@ -425,7 +425,7 @@ of a fault, the status says so.
        window.
      - ``build/trace_compressor_eco/reports/eco_clock.rpt``, and the
        clocks and electrical checks of the ECO's sign-off
-     - planned for release 1.2, not yet run
+     - the runs pass in the whole run of release 1.2 (commit 9418b18)
    * - R39
      - Release 1.1's flush run discarded only data records, so a marker's
        discard and its count were never tested. The interface said that a
@@ -438,8 +438,8 @@ of a fault, the status says so.
        patched testbench checks that the discard sets ``IRQ_STATUS[2]``.
      - ``make bench-trace_compressor`` (release 1.1's flush run with a
        marker discard), ``make bench-trace_compressor_eco``
-     - interface corrected (commit 89d32d1); the runs are planned for
-       release 1.2, not yet run
+     - interface corrected (commit 89d32d1); the runs pass in the whole run
+       of release 1.2 (commit 9418b18)
    * - R40
      - A comparison of the ECO's GDS with release 1.1's that does not name
        the layers allowed to differ passes a moved cell or an NWell change
@@ -450,4 +450,4 @@ of a fault, the status says so.
        with their drawing purpose, the only one that the kit gives them, and
        fails on a difference on any other layer.
      - ``make masks``, ``make masks-bad-moved``, ``make masks-bad-nwell``
-     - planned for release 1.2, not yet run
+     - the runs pass in the whole run of release 1.2 (commit 9418b18)

@@ -372,7 +372,11 @@ another file.
 
 The runs below were made at commit c75b8c5 on release 1.1's routed top
 (2.94 by 1.83 mm, 231 cells, 38 layers, SHA-256 beginning 721e6ef7). The
-ECO's top has not been built yet, so ``make masks`` has not been run on it.
+ECO's top had not been built then. In the whole run of release 1.2 at
+commit 9418b18, ``make masks`` found Metal1 to Metal5 and Via1 to Via4
+different and every other of the 38 layers the same, and the three cases
+on copies of release 1.1's top gave the expected verdicts (run record
+*Release 1.2*).
 Release 1.1 was compared with itself by ``make masks`` with ``MASKS_ECO``
 set to a copy of the same file. Times are those of the make target, with
 the copy of the case written, and memory is the comparison's peak resident

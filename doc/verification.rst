@@ -575,6 +575,11 @@ the flush discards them.
        both at 0, and some of them have bit 2 at 0
      - 1
 
+The nineteenth case, the buffer reads between reads of both drop bits, was
+added at commit 9418b18, and the whole run of release 1.2 at that commit
+gave ``bench_drop_irq_cases`` 19, with 100% of the mutants and control
+mutants of the patched RTL caught.
+
 A failed check fails the run as in any other run. The flush run also
 prints ``FIGURE drop_irq_cases`` with the number of cases that passed, and
 the ECO's sign-off configuration requires at least 19 (goal
