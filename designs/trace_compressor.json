@@ -69,7 +69,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/trace_compressor/func.sdc"
+      "constraints/trace_compressor/func_150.sdc"
     ]
   },
   "goal": {

@@ -69,7 +69,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/trace_lane/func.sdc"
+      "constraints/trace_lane/func_150.sdc"
     ]
   },
   "goal": {

@@ -1,4 +1,4 @@
-# Top port budgets at 133 MHz
+# Top port budgets in nanoseconds, the same at 133 MHz and at 150 MHz
 
 # Budgets count from the mean clock arrival at the top's registers
 source /opt/signoff/sdc.tcl

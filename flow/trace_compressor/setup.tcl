@@ -8,7 +8,7 @@ set design trace_compressor
 set results $::env(FLOW_RESULTS)
 set reports $::env(FLOW_REPORTS)
 file mkdir $results $reports
-set constraints constraints/trace_compressor/func.sdc
+set constraints constraints/trace_compressor/func_150.sdc
 
 # Views of the routed lane
 set lane_views [file normalize $results/../trace_lane]

@@ -8,7 +8,7 @@ set design trace_lane
 set results $::env(FLOW_RESULTS)
 set reports $::env(FLOW_REPORTS)
 file mkdir $results $reports
-set constraints constraints/trace_lane/func.sdc
+set constraints constraints/trace_lane/func_150.sdc
 
 # Routing layers of the lane, with the supply grid on TopMetal1 above them
 set signal_layers Metal1-Metal5
