@@ -5,7 +5,6 @@ include tools/tools.mk
 BUILD := build
 LANE := $(BUILD)/trace_lane
 TOP := $(BUILD)/trace_compressor
-ECO_TOP := $(BUILD)/trace_compressor_eco
 KIT_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 SRAM_LIB := $(KIT_LIB)/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 SRAM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
@@ -14,10 +13,13 @@ SRAM_GDS := $(FLOW_HOME)/platforms/ihp-sg13g2/gds/RM_IHPSG13_1P_256x64_c2_bm_bis
 RTL_COMMON := $(sort $(wildcard rtl/common/*.sv))
 RTL_LANE := $(sort $(wildcard rtl/lane/*.sv))
 RTL_TOP := $(sort $(wildcard rtl/top/*.sv))
-# The ECO's own steps stay out of the stamps of release 1.1's stages, which they do not change
+# The metal-only ECO's own steps stay out of the layout stages' stamps, which they do not change
 FLOW_COMMON := $(filter-out flow/common/eco.tcl,$(sort $(wildcard flow/common/*.tcl)))
 LANE_SDC := $(sort $(wildcard constraints/trace_lane/*.sdc))
 TOP_SDC := $(sort $(wildcard constraints/trace_compressor/*.sdc))
+# One layout serves both speed grades, so synthesis and layout work to the 150 MHz constraints
+LANE_FLOW_SDC := constraints/trace_lane/func_150.sdc
+TOP_FLOW_SDC := constraints/trace_compressor/func_150.sdc
 
 # Merge a routed level's DEF with the layouts of its cells: $(call stream,def,block LEFs,block GDS,output,log)
 # Read a partition's GDS ahead of the kit's, since it carries copies of kit cells that a later read would rename
@@ -33,8 +35,8 @@ LANE_PARAMETERS ?=
 
 .PHONY: unit-counts model bench bench-trace_lane bench-trace_compressor bench-latency-bad test ci ci-flow-bad all synth lane-synth lane-floorplan lane-place lane-timing lane-views lane-clock lane-clock-timing \
 	lane-route lane-final lane-final-timing top-synth top-floorplan top-place top-timing top-clock top-clock-timing \
-	top-route top-final top-final-timing top-views top-final-timing-eco top-views-eco \
-	place timing clock route final images clean signoff signoff-eco-scripts top-eco eco-spares-bad images-eco \
+	top-route top-final top-final-timing top-views \
+	place timing clock route final images clean signoff signoff-scripts eco-spares-bad \
 	ci ci-flow ci-equiv ci-early ci-floorplan ci-floorplan-bad ci-spares-bad FORCE
 
 all: place timing
@@ -48,7 +50,7 @@ lane-synth: $(LANE)/1_synth.v
 $(LANE)/synth.stamp: FORCE
 	$(call stamp,$(RTL_COMMON) $(RTL_LANE) tools/synth.tcl tools/tools.mk $(LANE_SDC),$(LANE_PARAMETERS))
 $(LANE)/1_synth.v: $(LANE)/synth.stamp
-	$(call synthesize,trace_lane,$(LANE)/synth,$(RTL_COMMON) $(RTL_LANE),,$(LANE_PARAMETERS),constraints/trace_lane/func.sdc,$(SRAM_LIB))
+	$(call synthesize,trace_lane,$(LANE)/synth,$(RTL_COMMON) $(RTL_LANE),,$(LANE_PARAMETERS),$(LANE_FLOW_SDC),$(SRAM_LIB))
 	cp $(LANE)/synth/synth.v $@
 	cat $(LANE)/synth/counts.rpt
 
@@ -77,7 +79,7 @@ top-synth: $(TOP)/1_synth.v
 $(TOP)/synth.stamp: FORCE
 	$(call stamp,$(RTL_COMMON) $(RTL_LANE) $(RTL_TOP) tools/synth.tcl tools/tools.mk $(TOP_SDC))
 $(TOP)/1_synth.v: $(TOP)/synth.stamp
-	$(call synthesize,trace_compressor,$(TOP)/synth,$(RTL_COMMON) $(RTL_LANE) $(RTL_TOP),trace_lane,,constraints/trace_compressor/func.sdc,$(SRAM_LIB))
+	$(call synthesize,trace_compressor,$(TOP)/synth,$(RTL_COMMON) $(RTL_LANE) $(RTL_TOP),trace_lane,,$(TOP_FLOW_SDC),$(SRAM_LIB))
 	cp $(TOP)/synth/synth.v $@
 	cat $(TOP)/synth/counts.rpt
 
@@ -195,21 +197,7 @@ endef
 top-views: $(TOP)/trace_compressor.lef
 $(eval $(call top_views,$(TOP)))
 
-# Top ECO of release 1.2 on release 1.1's routed top: the drop interrupt on spare cells, with every other net held
-top-eco: $(ECO_TOP)/6_final.gds
-$(ECO_TOP)/eco.stamp: $(TOP)/6_final.odb $(LANE)/trace_lane.lef FORCE
-	$(call stamp,$(TOP)/6_final.def $(TOP)/6_final.spef $(LANE)/trace_lane_slow.lib $(LANE)/trace_lane_fast.lib \
-		flow/trace_compressor/setup.tcl flow/trace_compressor/eco.tcl flow/common/eco.tcl flow/common/eco_check.py \
-		$(FLOW_COMMON) $(TOP_SDC))
-$(ECO_TOP)/6_final.odb: $(ECO_TOP)/eco.stamp
-	export ECO_START=$(TOP); \
-	$(call layout,flow/trace_compressor/eco.tcl,$(ECO_TOP),$(ECO_TOP)/reports,$(ECO_TOP)/logs/6_eco.log)
-$(ECO_TOP)/6_final.def $(ECO_TOP)/6_final.v $(ECO_TOP)/6_final_power.v $(ECO_TOP)/6_final.sdc $(ECO_TOP)/6_final.spef: \
-	$(ECO_TOP)/6_final.odb
-$(ECO_TOP)/6_final.gds: $(ECO_TOP)/6_final.odb $(LANE)/6_final.gds flow/common/stream.py
-	$(call stream,$(ECO_TOP)/6_final.def,$(SRAM_LEF) $(LANE)/trace_lane.lef,$(LANE)/6_final.gds $(SRAM_GDS),$@,$(ECO_TOP)/logs/6_final_gds.log)
-
-# The ECO's connection check on a database with one pin moved beyond the patch, which it must refuse
+# The metal-only ECO's connection check on a database with one pin moved beyond the patch, which it must refuse
 ECO_CASES := tests/cases/eco_connections
 eco-spares-bad:
 	@mkdir -p $(BUILD); python3 flow/common/eco_check.py --start $(ECO_CASES)/start.txt --final $(ECO_CASES)/final.txt \
@@ -220,19 +208,11 @@ eco-spares-bad:
 		echo "PASS the ECO check refused a pin moved beyond the patch, and passed it once declared"; \
 	else echo "FAIL the ECO check missed a pin moved beyond the patch (exit $$status, declared $$good)"; exit 1; fi
 
-# The same for the top of the ECO, whose routed results the ECO's own stages write into $(ECO_TOP)
-top-final-timing-eco: $(ECO_TOP)/reports/final_timing_func.rpt $(ECO_TOP)/reports/final_timing_bist.rpt \
-	$(ECO_TOP)/reports/final_timing_shift.rpt
-	@grep -h "^mode\|wns\|worst" $^
-$(eval $(call top_final_timing,$(ECO_TOP)))
-top-views-eco: $(ECO_TOP)/trace_compressor.lef
-$(eval $(call top_views,$(ECO_TOP)))
-
 # Cell counts of the top's units, each synthesized alone with the lane as a black box
 TOP_UNITS := trace_merge trace_packer trace_buffer ahb_slave mbist_controller
 unit-counts:
 	@for unit in $(TOP_UNITS); do \
-		$(call synthesize,$$unit,$(BUILD)/units/$$unit,$(RTL_COMMON) $(RTL_LANE) $(RTL_TOP),trace_lane,,constraints/trace_compressor/func.sdc,$(SRAM_LIB)); \
+		$(call synthesize,$$unit,$(BUILD)/units/$$unit,$(RTL_COMMON) $(RTL_LANE) $(RTL_TOP),trace_lane,,$(TOP_FLOW_SDC),$(SRAM_LIB)); \
 		grep logic $(BUILD)/units/$$unit/counts.rpt; \
 	done
 
@@ -277,12 +257,6 @@ doc/images/trace_compressor_congestion.png: $(TOP)/5_route.odb flow/common/conge
 		--setup flow/trace_compressor/setup.tcl --lef $(LANE)/trace_lane.lef --lef $(SRAM_LEF) --output $@
 	pngquant --force --quality=60-85 --output $@ $@
 
-# The nets that the ECO routed, over the lanes, the SRAMs and the spare cells, with the spares it took in red
-images-eco: doc/images/trace_compressor_eco_nets.png
-doc/images/trace_compressor_eco_nets.png: $(ECO_TOP)/6_final.odb flow/common/eco_map.py
-	python3 flow/common/eco_map.py --def $(ECO_TOP)/6_final.def --nets $(ECO_TOP)/reports/eco_nets.txt \
-		--used $(ECO_TOP)/reports/eco_used.txt --lef $(LANE)/trace_lane.lef --lef $(SRAM_LEF) --output $@
-
 # Reference model on the project's own cases
 model:
 	python3 -m model.run tests/cases
@@ -320,8 +294,8 @@ test: model bench ci
 
 # CI: every check of the flow
 ci: ci-flow ci-equiv ci-early ci-floorplan ci-spares-bad eco-spares-bad mutant-proofs-bad mutant-witness mutant-witness-bad \
-	mutant-witness-top mutant-witness-top-bad antenna-strict-bad masks-bad-small eco-sources bench-trace_compressor_eco \
-	eco-patch-bad
+	mutant-witness-top mutant-witness-top-bad antenna-strict-bad masks-bad-small top-pins-bad flat-timing-bad-report \
+	flat-timing-bad-compare flat-timing-bad-grade flat-timing-good-grade
 
 # CI: the lane through placement, held to its checks, and reports with faults that must fail
 ci-flow: lane-place ci-flow-bad
@@ -375,28 +349,29 @@ clean:
 
 FORCE:
 
-# Sign-off of both levels from their sources: the command at each level, then the project's own scripts
+# Sign-off of both levels at both speed grades from their sources: the command on each configuration, the lane's
+# before its top and the 150 MHz grade's before the 133 MHz one, then the project's own scripts
 # Give SIGNOFF_FLAGS=--record after a change that moves the recorded figures, and commit runs/signoff.csv
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
-signoff: lane-views top-final eco-synth top-eco
+SIGNOFF_CONFIGS := trace_lane_150 trace_lane trace_compressor_150 trace_compressor
+signoff: lane-views top-final
 	@status=0; \
-	signoff run signoff/trace_lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/trace_compressor.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/trace_compressor_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory -k scan-shift reset-x reset-x-rtl flat-timing flat-timing-signoff gate-bist targets \
-		|| status=1; \
-	$(MAKE) --no-print-directory -k signoff-eco-scripts masks masks-bad || status=1; \
-	if [ $$status -eq 0 ]; then echo "signoff: every level, the ECO and every own script passed"; \
-	else echo "signoff: a level or an own script failed, see above"; fi; \
+	for config in $(SIGNOFF_CONFIGS); do \
+		signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory -k signoff-scripts || status=1; \
+	if [ $$status -eq 0 ]; then echo "signoff: every configuration and every own script passed"; \
+	else echo "signoff: a configuration or an own script failed, see above"; fi; \
 	exit $$status
 
-# The own scripts on the ECO's top, with the lane as it is. flat-timing-signoff-eco reads the extraction of the whole
-# sign-off run of the ECO's top, so that run goes first.
-ECO_SCRIPTS := scan-shift-eco reset-x-eco reset-x-rtl-eco flat-timing-eco flat-timing-signoff-eco gate-bist-eco targets-eco
-signoff-eco-scripts:
-	@if $(MAKE) --no-print-directory -k $(ECO_SCRIPTS); then echo "signoff-eco-scripts: every own script passed on the ECO's top"; \
-	else echo "signoff-eco-scripts: an own script failed on the ECO's top, see above"; exit 1; fi
+# The own scripts at both grades. Scan shift, the reset checks and the targets do not depend on the period, so they
+# run once. The flat timing on the sign-off's extraction reads the whole runs above.
+SIGNOFF_SCRIPTS := scan-shift reset-x reset-x-rtl targets flat-timing flat-timing-signoff gate-bist flat-timing-150 \
+	flat-timing-signoff-150 gate-bist-150 top-pins
+signoff-scripts:
+	@if $(MAKE) --no-print-directory -k $(SIGNOFF_SCRIPTS); then echo "signoff-scripts: every own script passed"; \
+	else echo "signoff-scripts: an own script failed, see above"; exit 1; fi
 
 # Own sign-off scripts
 include verify/gate_bist.mk
@@ -406,9 +381,6 @@ include verify/flat.mk
 include verify/mutants.mk
 include verify/antenna.mk
 include verify/masks.mk
-
-# Drop interrupt change on release 1.1
-include eco/eco.mk
 
 # Hand-off views and generated documents
 include flow/handoff/handoff.mk

@@ -4,12 +4,14 @@ FLAT := $(BUILD)/verify/flat_timing
 FLAT_BAD := $(FLAT)/bad
 FLAT_RUN := python3 verify/flat_timing/run.py --threads $(THREADS)
 
-.PHONY: flat-timing flat-timing-signoff flat-timing-eco flat-timing-signoff-eco flat-timing-bad flat-timing-bad-setup \
-	flat-timing-bad-hold flat-timing-bad-unconstrained flat-timing-bad-annotation flat-timing-bad-report flat-timing-bad-compare
+.PHONY: flat-timing flat-timing-signoff flat-timing-150 flat-timing-signoff-150 flat-timing-bad flat-timing-bad-setup \
+	flat-timing-bad-hold flat-timing-bad-unconstrained flat-timing-bad-annotation flat-timing-bad-report flat-timing-bad-compare \
+	flat-timing-bad-grade flat-timing-good-grade
 
 # Each level's own final timing, which every run with both levels sets beside the flat figures
 FLAT_LEVELS := lane-final top-final lane-final-timing top-final-timing
-FLAT_ECO_LEVELS := lane-final lane-final-timing top-final-timing-eco
+FLAT_150_REPORTS := $(foreach level,$(LANE) $(TOP),$(foreach mode,func_150 bist_150 shift,$(level)/reports/final_timing_$(mode).rpt))
+FLAT_150_LEVELS := lane-final top-final $(FLAT_150_REPORTS)
 
 # Time a routed top with all four lanes flat: $(call flat_timing,top results,folder,options)
 flat_timing = $(FLAT_RUN) --top $(1) --lane $(LANE) --out $(2) $(3)
@@ -29,7 +31,7 @@ flat_refuses = @mkdir -p $(FLAT_BAD); \
 	else echo "FAIL flat timing missed the bad case $(1)"; exit 1; fi
 
 flat-timing-bad: flat-timing-bad-setup flat-timing-bad-hold flat-timing-bad-unconstrained flat-timing-bad-annotation \
-	flat-timing-bad-report flat-timing-bad-compare
+	flat-timing-bad-report flat-timing-bad-compare flat-timing-bad-grade flat-timing-good-grade
 
 # Clock at 200 MHz, which setup must refuse
 flat-timing-bad-setup: $(FLAT_LEVELS)
@@ -59,14 +61,33 @@ flat-timing-bad-compare:
 	$(call flat_refuses,compare,--collect $(FLAT_COMPARE_BAD) --top $(FLAT_COMPARE_BAD)/trace_compressor \
 		--lane $(FLAT_COMPARE_BAD)/trace_lane,1,^FAIL slow func comparison: lane: .*no line hold_worst_ns; top: no report,1)
 
+# A whole flat report and level reports of the 133 MHz grade, judged at 150 MHz, which must refuse the flat
+# report's constraints and find no level report of the grade
+FLAT_GRADE_BAD := tests/cases/flat_grade_bad
+flat_grade_case = --collect $(FLAT_COMPARE_BAD) --top $(FLAT_GRADE_BAD)/trace_compressor --lane $(FLAT_GRADE_BAD)/trace_lane
+FLAT_GRADE_FAILS := ^FAIL slow func (report: timed with .*/func.sdc. not .*/func_150.sdc|comparison: lane: no report \
+	.*_func_150.rpt; top: no report .*_func_150.rpt)
+flat-timing-bad-grade:
+	$(call flat_refuses,grade,$(flat_grade_case) --grade 150,6,$(FLAT_GRADE_FAILS),2)
+
+# The same files at 133 MHz, which must pass
+flat-timing-good-grade:
+	@mkdir -p $(FLAT_BAD); $(FLAT_RUN) --corners slow --modes func --out $(FLAT_BAD)/grade_133 $(flat_grade_case) \
+		> $(FLAT_BAD)/grade_133.txt 2>&1; \
+	status=$$?; cat $(FLAT_BAD)/grade_133.txt; \
+	if [ $$status -eq 0 ] && grep -q '^func   setup flat .* lane .* top ' $(FLAT_BAD)/grade_133.txt \
+		&& grep -q '^flat timing: 4 passed, 0 failed' $(FLAT_BAD)/grade_133.txt; then \
+		echo "PASS flat timing passed the case at 133 MHz, beside both level reports"; \
+	else echo "FAIL flat timing refused the case at 133 MHz or compared nothing (exit $$status)"; exit 1; fi
+
 # Time the same on each corner's own extraction, as the whole sign-off runs of both levels wrote it
 FLAT_SIGNOFF_LANE := $(BUILD)/signoff/trace_lane/parasitics
 flat-timing-signoff: lane-final-timing top-final-timing
 	$(call flat_timing,$(TOP),$(FLAT)/signoff,--parasitics $(BUILD)/signoff/trace_compressor/parasitics $(FLAT_SIGNOFF_LANE))
 
-# The same two on the ECO's top, whose whole sign-off run writes its extraction under its own name
-flat-timing-eco: $(FLAT_ECO_LEVELS)
-	$(call flat_timing,$(ECO_TOP),$(FLAT)/eco)
-flat-timing-signoff-eco: lane-final-timing top-final-timing-eco
-	$(call flat_timing,$(ECO_TOP),$(FLAT)/eco_signoff,--parasitics $(BUILD)/signoff/trace_compressor_eco/parasitics \
-		$(FLAT_SIGNOFF_LANE))
+# Both at 150 MHz, with func_150.sdc and bist_150.sdc and each level's final timing on the same
+flat-timing-150: $(FLAT_150_LEVELS)
+	$(call flat_timing,$(TOP),$(FLAT)/150,--grade 150)
+flat-timing-signoff-150: $(FLAT_150_LEVELS)
+	$(call flat_timing,$(TOP),$(FLAT)/signoff_150,--grade 150 --parasitics $(BUILD)/signoff/trace_compressor_150/parasitics \
+		$(BUILD)/signoff/trace_lane_150/parasitics)

@@ -16,9 +16,9 @@ expect_failure = status=$$(cat $(1).status 2>/dev/null || echo missing); \
 	for pattern in $(3); do grep -Eq "$$pattern" $(1) || { echo "missing: $$pattern"; ok=0; }; done; \
 	if [ $$ok = 1 ]; then echo "PASS the check refused $(4)"; else echo "FAIL the check missed $(4) (exit $$status)"; exit 1; fi
 
-.PHONY: scan-shift scan-shift-lane scan-shift-top scan-shift-eco scan-shift-bad scan-shift-bad-enable scan-shift-bad-open \
+.PHONY: scan-shift scan-shift-lane scan-shift-top scan-shift-bad scan-shift-bad-enable scan-shift-bad-open \
 	scan-shift-bad-cut scan-shift-bad-join scan-shift-bad-netlist scan-shift-bad-chains \
-	reset-x reset-x-lane reset-x-top reset-x-rtl reset-x-eco reset-x-rtl-eco reset-x-bad reset-x-bad-reset \
+	reset-x reset-x-lane reset-x-top reset-x-rtl reset-x-bad reset-x-bad-reset \
 	reset-x-bad-value reset-x-bad-output reset-x-bad-run reset-x-bad-register
 
 # Shift through every chain of a routed top with four lanes: $(call scan_shift_top,top results,results name,options)
@@ -31,10 +31,6 @@ scan-shift-lane: lane-final
 	@$(call keep_output,$(SCAN_SHIFT) lane --lane-netlist $(LANE)/6_final.v --out $(SCAN_RESULTS)/lane,$(SCAN_RESULTS)/lane.txt)
 scan-shift-top: lane-final top-final
 	@$(call scan_shift_top,$(TOP),top)
-
-# The ECO's top, whose chains must be those of release 1.1's top
-scan-shift-eco: lane-final top-final $(ECO_TOP)/6_final.v
-	@$(call scan_shift_top,$(ECO_TOP),eco,--same-chains $(TOP)/6_final.v)
 
 # Broken chains that the check must refuse
 scan-shift-bad: scan-shift-bad-enable scan-shift-bad-open scan-shift-bad-cut scan-shift-bad-join scan-shift-bad-netlist \
@@ -72,7 +68,7 @@ scan-shift-bad-chains: lane-final top-final
 reset_x_top = $(call keep_output,$(RESET_X) top --lane-netlist $(LANE)/6_final.v --top-netlist $(1)/6_final.v \
 	--out $(RESET_RESULTS)/$(2) $(3),$(RESET_RESULTS)/$(2).txt)
 
-# Release reset from an all-X state at both routed levels
+# Release reset from an all-X state at both routed levels, and read both interrupt registers at the top
 reset-x: reset-x-lane reset-x-top
 reset-x-lane: lane-final
 	@$(call keep_output,$(RESET_X) lane --lane-netlist $(LANE)/6_final.v --out $(RESET_RESULTS)/lane,$(RESET_RESULTS)/lane.txt)
@@ -83,13 +79,6 @@ reset-x-top: lane-final top-final
 reset-x-rtl:
 	@$(call keep_output,$(RESET_X) lane --rtl --out $(RESET_RESULTS)/rtl_lane,$(RESET_RESULTS)/rtl_lane.txt)
 	@$(call keep_output,$(RESET_X) top --rtl --out $(RESET_RESULTS)/rtl_top,$(RESET_RESULTS)/rtl_top.txt)
-
-# The ECO's routed top, and its patched RTL, which the ECO's patches write into a copy of rtl/
-ECO_RTL := $(BUILD)/eco/src/rtl
-reset-x-eco: lane-final $(ECO_TOP)/6_final.v
-	@$(call reset_x_top,$(ECO_TOP),eco)
-reset-x-rtl-eco: $(ECO_RTL)/top/ahb_slave.sv
-	@$(call keep_output,$(RESET_X) top --rtl --rtl-folder $(ECO_RTL) --out $(RESET_RESULTS)/rtl_eco,$(RESET_RESULTS)/rtl_eco.txt)
 
 # Reset faults that the check must refuse
 reset-x-bad: reset-x-bad-reset reset-x-bad-value reset-x-bad-output reset-x-bad-run reset-x-bad-register

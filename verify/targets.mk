@@ -5,17 +5,13 @@ TARGETS_CHECK = python3 verify/targets/check_targets.py
 TARGETS_CASES = tests/cases
 comma := ,
 
-.PHONY: targets targets-eco targets-bad targets-bad-outline targets-bad-area targets-bad-channels targets-bad-corridors \
+.PHONY: targets targets-bad targets-bad-outline targets-bad-area targets-bad-channels targets-bad-corridors \
 	targets-bad-margin targets-good-stack targets-good-turned targets-good-through targets-bad-column \
 	targets-bad-utilization targets-bad-scan targets-bad-clock-lane targets-bad-clock-top targets-bad-truncated targets-bad-unclocked targets-bad-missing
 
 # Measure both routed levels against the targets
 targets: lane-final top-final
 	$(TARGETS_CHECK) --lane $(LANE) --top $(TOP) --out $(TARGETS_OUT)
-
-# The same with the ECO's routed top. The ECO moves no cell, so its placed top is that of release 1.1.
-targets-eco: lane-final top-place $(ECO_TOP)/6_final.odb
-	$(TARGETS_CHECK) --lane $(LANE) --top $(ECO_TOP) --top-placed $(TOP)/3_place.def --out $(TARGETS_OUT)/eco
 
 # Run the check on a bad case, and pass only when it exits 1 with every expected line:
 # $(call targets_bad,case,options,expected lines,what was refused)

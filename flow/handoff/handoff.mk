@@ -5,25 +5,26 @@ HANDOFF_BAD := $(BUILD)/handoff_bad
 HANDOFF_RUN = sh tools/hooks/handoff.sh
 HANDOFF_VIEWS = python3 flow/handoff/views.py --run "$(HANDOFF_RUN)" --threads $(THREADS)
 
-.PHONY: handoff handoff-eco handoff-bad handoff-bad-build handoff-bad-top-view handoff-eco-bad
+.PHONY: handoff handoff-bad handoff-bad-build handoff-bad-top-view top-pins top-pins-bad
+
+# Hold an abstract's outline and pins to release 1.2's top: $(call compare_pins,abstract,report)
+LEF_COMPARE := python3 flow/handoff/lef_compare.py
+TOP_PINS_REFERENCE := flow/handoff/release12_pins.lef
+compare_pins = { mkdir -p $(dir $(2)); $(LEF_COMPARE) --pins --reference $(TOP_PINS_REFERENCE) --lef $(1) > $(2); \
+	pins=$$?; cat $(2); [ $$pins -eq 0 ] && grep -q "^lef pins: \([0-9]*\) of \1 reference pins compared" $(2) && \
+	grep -q "^lef compare: [1-9][0-9]* passed, 0 failed$$" $(2); }
 
 # Write every view of both levels from their final databases, check the abstracts and timing views, and list them,
-# then the views of the ECO's top
+# then hold the top's abstract to release 1.2's pins
 handoff: lane-views top-final top-views
-	@$(HANDOFF_VIEWS) --build $(BUILD) --out $(HANDOFF)
-	@$(MAKE) --no-print-directory handoff-eco
-
-# Write the views of the ECO's top alone, with the lane's as they are, and hold its abstract to release 1.1's
-HANDOFF_ECO := $(BUILD)/handoff_eco
-LEF_COMPARE := python3 flow/handoff/lef_compare.py
-ECO_LEF_REFERENCE := $(TOP)/trace_compressor.lef
-handoff-eco: lane-views top-views top-views-eco
 	@status=0; \
-	$(HANDOFF_VIEWS) --build $(BUILD) --top-results $(ECO_TOP) --levels trace_compressor --out $(HANDOFF_ECO) || status=1; \
-	$(LEF_COMPARE) --reference $(ECO_LEF_REFERENCE) --lef $(HANDOFF_ECO)/trace_compressor/trace_compressor.lef \
-		| tee $(HANDOFF_ECO)/lef_compare.txt; \
-	grep -q "^lef compare: [1-9][0-9]* passed, 0 failed" $(HANDOFF_ECO)/lef_compare.txt || status=1; \
+	$(HANDOFF_VIEWS) --build $(BUILD) --out $(HANDOFF) || status=1; \
+	$(call compare_pins,$(HANDOFF)/trace_compressor/trace_compressor.lef,$(HANDOFF)/top_pins.txt) || status=1; \
 	exit $$status
+
+# Hold the top's abstract to release 1.2's pins
+top-pins: top-views
+	@$(call compare_pins,$(TOP)/trace_compressor.lef,$(BUILD)/top_pins/top_pins.txt)
 
 handoff-bad: handoff-bad-build handoff-bad-top-view
 
@@ -32,11 +33,13 @@ handoff-bad-build:
 	@rm -rf $(HANDOFF_BAD); mkdir -p $(HANDOFF_BAD)/build; cp -r tests/cases/handoff_broken/. $(HANDOFF_BAD)/build/; \
 	$(HANDOFF_VIEWS) --build $(HANDOFF_BAD)/build --out $(HANDOFF_BAD)/views > $(HANDOFF_BAD)/views.txt 2>&1; \
 	status=$$?; cat $(HANDOFF_BAD)/views.txt; \
-	if [ $$status -eq 1 ] && [ $$(grep -c "^FAIL" $(HANDOFF_BAD)/views.txt) -eq 24 ] && \
+	if [ $$status -eq 1 ] && [ $$(grep -c "^FAIL" $(HANDOFF_BAD)/views.txt) -eq 28 ] && \
 		grep -q "^FAIL trace_lane/trace_lane_func.sdc: exit [1-9].*ERROR" $(HANDOFF_BAD)/views.txt && \
+		grep -q "^FAIL trace_lane/trace_lane_func_150.sdc: exit [1-9].*ERROR" $(HANDOFF_BAD)/views.txt && \
+		grep -q "^FAIL trace_compressor/trace_compressor_bist_150.sdc: exit [1-9]" $(HANDOFF_BAD)/views.txt && \
 		grep -q "^FAIL trace_compressor/trace_compressor.gds: the flow has not written" $(HANDOFF_BAD)/views.txt && \
 		grep -q "^FAIL trace_compressor/trace_compressor_fast.lib: the flow has not written" $(HANDOFF_BAD)/views.txt; then \
-		echo "PASS the hand-off refused all 24 views of a broken build, with the router's message"; \
+		echo "PASS the hand-off refused all 28 views of a broken build, with the router's message"; \
 	else echo "FAIL the hand-off missed a view that it could not write (exit $$status)"; exit 1; fi
 
 # A top whose fast timing view has the slow corner's minimum period, as the router writes it with both corners loaded,
@@ -53,21 +56,22 @@ handoff-bad-top-view:
 		echo "PASS the view checks refused a fast view with the slow corner's minimum period"; \
 	else echo "FAIL the view checks missed a fast view with the slow corner's minimum period (exit $$status)"; exit 1; fi
 
-# Release 1.1's top abstract under another first comment, which the comparison must pass statement by statement, and
-# the same with pin irq moved 2 um along its edge, which it must refuse at that pin alone
-LEF_CASES := $(BUILD)/handoff_eco_bad
-handoff-eco-bad: top-views
-	@mkdir -p $(LEF_CASES); \
-	python3 tests/cases/lef_pin_moved.py --lef $(ECO_LEF_REFERENCE) --pin irq --header $(LEF_CASES)/header.lef \
-		--moved $(LEF_CASES)/moved.lef || exit 1; \
-	$(LEF_COMPARE) --reference $(ECO_LEF_REFERENCE) --lef $(LEF_CASES)/header.lef > $(LEF_CASES)/header.txt; header=$$?; \
-	$(LEF_COMPARE) --reference $(ECO_LEF_REFERENCE) --lef $(LEF_CASES)/moved.lef > $(LEF_CASES)/moved.txt; moved=$$?; \
-	cat $(LEF_CASES)/header.txt $(LEF_CASES)/moved.txt; \
-	if [ $$header -eq 0 ] && grep -q "^INFO lef bytes: differ" $(LEF_CASES)/header.txt && \
-		[ $$moved -eq 1 ] && [ $$(grep -c "^FAIL" $(LEF_CASES)/moved.txt) -eq 1 ] && \
-		grep -q "^FAIL lef pin irq of trace_compressor: statement [0-9]* is 'RECT " $(LEF_CASES)/moved.txt; then \
-		echo "PASS the LEF comparison passed another header and refused pin irq moved by 2 um"; \
-	else echo "FAIL the LEF comparison missed a case (exit $$header with another header, $$moved with irq moved)"; exit 1; fi
+# Release 1.2's pins with obstructions over the die, which the comparison must pass, and with pin irq moved 2 um along
+# its edge, which it must refuse at that pin alone
+TOP_PINS_BAD := $(BUILD)/top_pins_bad
+top-pins-bad:
+	@mkdir -p $(TOP_PINS_BAD); \
+	python3 tests/cases/lef_pin_moved.py --lef $(TOP_PINS_REFERENCE) --pin irq \
+		--obstructed $(TOP_PINS_BAD)/obstructed.lef --moved $(TOP_PINS_BAD)/moved.lef || exit 1; \
+	$(call compare_pins,$(TOP_PINS_BAD)/obstructed.lef,$(TOP_PINS_BAD)/obstructed.txt); obstructed=$$?; \
+	$(call compare_pins,$(TOP_PINS_BAD)/moved.lef,$(TOP_PINS_BAD)/moved.txt); moved=$$?; \
+	if [ $$obstructed -eq 0 ] && grep -q "^INFO lef obstructions of trace_compressor: [1-9][0-9]* statements, .* differ" \
+		$(TOP_PINS_BAD)/obstructed.txt && \
+		[ $$moved -ne 0 ] && [ $$(grep -c "^FAIL" $(TOP_PINS_BAD)/moved.txt) -eq 1 ] && \
+		grep -q "^FAIL lef pin irq of trace_compressor: port shapes differ, 1 missing" $(TOP_PINS_BAD)/moved.txt; then \
+		echo "PASS the pin comparison passed release 1.2's pins under obstructions and refused pin irq moved by 2 um"; \
+	else echo "FAIL the pin comparison missed a case (exit $$obstructed with obstructions, $$moved with irq moved)"; \
+		exit 1; fi
 
 SCAN_MAP = python3 verify/scan/scan_map.py
 SCAN_MAP_BAD := $(BUILD)/verify/scan_map

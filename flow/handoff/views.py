@@ -15,7 +15,8 @@ from view_checks import CORNERS, CheckError, check_level, kit_views
 
 LANE = "trace_lane"
 TOP = "trace_compressor"
-MODES = ("func", "shift", "bist")
+# Modes of the 133 MHz grade, then the 150 MHz grade's own, which shares the scan shift and the timing views
+MODES = ("func", "shift", "bist", "func_150", "bist_150")
 RULES = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/ihp-sg13g2/rcx_patterns.rules"
 
 
@@ -31,6 +32,17 @@ def extraction_models(rules):
     if not models:
         raise ViewError(f"{rules} holds no DensityModel")
     return models
+
+
+def flow_constraints(level):
+    """The constraints that the level's layout and timing views are made with, as its setup names them."""
+    setup = Path("flow") / level / "setup.tcl"
+    if not setup.is_file():
+        raise ViewError(f"no {setup}")
+    found = re.findall(r"^set constraints (\S+)\s*$", setup.read_text(errors="replace"), flags=re.M)
+    if len(found) != 1:
+        raise ViewError(f"{setup} does not name the level's constraints once")
+    return Path(found[0])
 
 
 def module_names(path):
@@ -109,10 +121,10 @@ class Builder:
         if not written:
             return
         results = self.results(level)
-        sdc = Path("constraints") / level / "func.sdc"
         try:
+            sdc = flow_constraints(level)
             verdicts, corners = check_level(level, self.out / level, results, sdc, kit_views(), blocks)
-        except CheckError as problem:
+        except (ViewError, CheckError) as problem:
             for view in written:
                 self.refuse(view, f"cannot be checked: {problem}")
             return

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Abstracts for the LEF comparison's cases
+# Abstracts for the pin comparison's cases
 
 import argparse
 import re
@@ -21,12 +21,16 @@ def with_note(lines):
     return [NOTE] + lines
 
 
-def moved(lines, pin, step):
-    """Move every shape of one pin along the edge that it stands on, and say how far."""
+def die_size(lines):
     size = next((line.split() for line in lines if line.split()[:1] == ["SIZE"]), None)
     if size is None or len(size) < 4:
         raise SystemExit("lef_pin_moved: the abstract has no SIZE")
-    width = float(size[1])
+    return float(size[1]), float(size[3])
+
+
+def moved(lines, pin, step):
+    """Move every shape of one pin along the edge that it stands on, and say how far."""
+    width, _ = die_size(lines)
     inside = False
     shifted = 0
     result = []
@@ -50,20 +54,40 @@ def moved(lines, pin, step):
     return result, shifted
 
 
+def obstructed(lines):
+    """Cover the die on every layer that the pins use, as the router's abstract does, just ahead of the macro's END."""
+    width, height = die_size(lines)
+    macro = next((line.split()[1] for line in lines if line.split()[:1] == ["MACRO"]), None)
+    layers = []
+    for line in lines:
+        words = line.split()
+        if words[:1] == ["LAYER"] and words[1] not in layers:
+            layers.append(words[1])
+    end = next((index for index, line in enumerate(lines) if line.split() == ["END", macro]), None)
+    if end is None or not layers:
+        raise SystemExit("lef_pin_moved: the abstract has no macro END or no pin layer")
+    block = ["  OBS"]
+    for layer in layers:
+        block += [f"    LAYER {layer} ;", f"      RECT 0 0 {number(width)} {number(height)} ;"]
+    block.append("  END")
+    return lines[:end] + block + lines[end:], len(layers)
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Write a reference abstract with another header, and with one pin moved.")
+    parser = argparse.ArgumentParser(description="Write a pin reference with obstructions, and with one pin moved.")
     parser.add_argument("--lef", required=True, type=Path, help="the reference abstract")
     parser.add_argument("--pin", required=True)
     parser.add_argument("--step", type=float, default=2.0, help="how far to move the pin, in um")
-    parser.add_argument("--header", required=True, type=Path, help="the copy with another first comment")
-    parser.add_argument("--moved", required=True, type=Path, help="the same with the pin moved")
+    parser.add_argument("--obstructed", required=True, type=Path, help="the copy with obstructions over the die")
+    parser.add_argument("--moved", required=True, type=Path, help="the copy with the pin moved")
     args = parser.parse_args()
 
-    lines = args.lef.read_text().splitlines()
-    header = with_note(lines)
-    args.header.write_text("\n".join(header) + "\n")
-    print(f"lef_pin_moved: wrote {args.header}, the first comment replaced")
-    shifted, count = moved(header, args.pin, args.step)
+    # Write both copies under another first comment
+    lines = with_note(args.lef.read_text().splitlines())
+    covered, count = obstructed(lines)
+    args.obstructed.write_text("\n".join(covered) + "\n")
+    print(f"lef_pin_moved: wrote {args.obstructed}, the first comment replaced and the die covered on {count} layers")
+    shifted, count = moved(lines, args.pin, args.step)
     args.moved.write_text("\n".join(shifted) + "\n")
     print(f"lef_pin_moved: wrote {args.moved}, {count} shapes of {args.pin} moved {number(args.step)} um along its edge")
     return 0

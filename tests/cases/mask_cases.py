@@ -20,49 +20,6 @@ def kit_layer(layout, numbers, name):
     return layout.layer(*numbers[name])
 
 
-def read(path):
-    layout = db.Layout()
-    layout.read(path)
-    return layout
-
-
-def move_cell(arguments, numbers):
-    layout = read(arguments.gds)
-    top = layout.top_cell()
-    instances = [instance for instance in top.each_inst() if instance.cell.name == arguments.cell]
-    if not instances:
-        raise SystemExit(f"mask_cases: no {arguments.cell} in {top.name}")
-
-    # Move the lowest, then leftmost, instance east by the step
-    instance = min(instances, key=lambda item: (item.dcplx_trans.disp.y, item.dcplx_trans.disp.x))
-    before = instance.dcplx_trans.disp
-    instance.transform(db.DTrans(arguments.step, 0.0))
-    print(f"mask_cases: moved {arguments.cell} at ({before.x:.3f}, {before.y:.3f}) um east by {arguments.step} um")
-    layout.write(arguments.out)
-
-
-def free_spot(layout, layer, size):
-    """Lower-left corner of the first square on a 10 um grid, from the die's centre outwards, that the layer leaves empty."""
-    top = layout.top_cell()
-    die = top.dbbox()
-    centre = die.center()
-    spots = [(centre.x + 10.0 * column, centre.y + 10.0 * row) for row in range(-20, 21) for column in range(-20, 21)]
-    for x, y in sorted(spots, key=lambda spot: (spot[0] - centre.x) ** 2 + (spot[1] - centre.y) ** 2):
-        square = db.DBox(x, y, x + size, y + size)
-        if top.begin_shapes_rec_touching(layer, square).at_end():
-            return square
-    raise SystemExit("mask_cases: no free spot near the die's centre")
-
-
-def add_shape(arguments, numbers):
-    layout = read(arguments.gds)
-    layer = kit_layer(layout, numbers, arguments.layer)
-    square = free_spot(layout, layer, arguments.size)
-    layout.top_cell().shapes(layer).insert(square)
-    print(f"mask_cases: added {arguments.layer} {square} um to {layout.top_cell().name}")
-    layout.write(arguments.out)
-
-
 def box(cell, layer, left, bottom, right, top):
     cell.shapes(layer).insert(db.DBox(left, bottom, right, top))
 
@@ -151,25 +108,13 @@ def main():
     parser.add_argument("--kit-layers", help="the kit's KLayout layer properties (default: from $PDK_ROOT)")
     commands = parser.add_subparsers(dest="command", required=True)
 
-    moved = commands.add_parser("moved", help="a copy of a layout with one cell instance of the top moved")
-    moved.add_argument("--gds", required=True)
-    moved.add_argument("--out", required=True)
-    moved.add_argument("--cell", default="sg13g2_sdfrbpq_1")
-    moved.add_argument("--step", type=float, default=SITE_WIDTH, help="distance east in um")
-
-    shape = commands.add_parser("shape", help="a copy of a layout with one square added to the top cell")
-    shape.add_argument("--gds", required=True)
-    shape.add_argument("--out", required=True)
-    shape.add_argument("--layer", required=True, help="the kit's name of the layer, such as NWell.drawing")
-    shape.add_argument("--size", type=float, default=2.0, help="side in um")
-
     small = commands.add_parser("small", help="small layouts of a few cells")
     small.add_argument("--out", required=True)
 
     arguments = parser.parse_args()
     kit_layers = arguments.kit_layers or os.path.join(os.environ.get("PDK_ROOT", ""), KIT_LAYERS)
     numbers = {name: key for key, name in read_kit_layers(kit_layers).items()}
-    {"moved": move_cell, "shape": add_shape, "small": small_cases}[arguments.command](arguments, numbers)
+    small_cases(arguments, numbers)
 
 
 if __name__ == "__main__":

@@ -15,6 +15,11 @@ MODES = ("func", "shift", "bist")
 CORNERS = ("slow", "fast")
 CHECKS = ("setup", "hold")
 
+# Speed grades and the suffix of their constraints and level reports. Scan shift runs at 25 MHz in both grades, so
+# its files carry no suffix.
+GRADES = {"133": "", "150": "_150"}
+GRADED_MODES = ("func", "bist")
+
 TEXT_KEYS = ("design", "corner", "mode", "sdc", "lanes", "budget_reference")
 NUMBER_KEYS = tuple(f"{check}_{figure}" for check in CHECKS for figure in ("worst_ns", "wns_ns", "tns_ns")) + ("runtime_s",)
 COUNT_KEYS = ("setup_violations", "hold_violations", "unannotated_allowed", "unannotated_other",
@@ -33,7 +38,10 @@ def parse_args():
     parser.add_argument("--out", required=True, help="folder for the reports and logs")
     parser.add_argument("--modes", nargs="+", choices=MODES, default=list(MODES))
     parser.add_argument("--corners", nargs="+", choices=CORNERS, default=list(CORNERS))
-    parser.add_argument("--sdc", help="constraints to read in place of the mode's own")
+    parser.add_argument("--grade", choices=GRADES, default="133",
+                        help="speed grade: 150 reads func_150.sdc and bist_150.sdc and sets the flat figures beside "
+                             "each level's final_timing_MODE_150.rpt, default 133")
+    parser.add_argument("--sdc", help="constraints to read in place of the mode's own, in every mode")
     parser.add_argument("--parasitics", nargs=2, metavar=("TOP_FOLDER", "LANE_FOLDER"),
                         help="read each corner's own extraction, CORNER_*.spef, from these folders in place of the "
                              "flow's single 6_final.spef")
@@ -75,6 +83,16 @@ def corner_spef(folder, corner):
     return str(found[0])
 
 
+def graded(mode, grade):
+    """The name of a mode's constraints and level reports at a speed grade."""
+    return mode + (GRADES[grade] if mode in GRADED_MODES else "")
+
+
+def mode_sdc(args, mode):
+    """The constraints that a mode is timed with."""
+    return args.sdc or f"constraints/trace_compressor/{graded(mode, args.grade)}.sdc"
+
+
 def run_one(args, corner, mode, top_spef, lane_spef, out):
     """Time one corner and mode, returning the exit status and the wall time."""
     report = out / f"flat_{corner}_{mode}.rpt"
@@ -83,7 +101,7 @@ def run_one(args, corner, mode, top_spef, lane_spef, out):
     environment = dict(os.environ,
                        FLAT_CORNER=corner, FLAT_MODE=mode, FLAT_TOP=args.top, FLAT_LANE=args.lane,
                        FLAT_TOP_SPEF=top_spef, FLAT_LANE_SPEF=lane_spef, FLAT_REPORT=str(report),
-                       FLAT_SDC=args.sdc or f"constraints/trace_compressor/{mode}.sdc")
+                       FLAT_SDC=mode_sdc(args, mode))
     print(f"flat: {corner} {mode} running", flush=True)
     started = time.monotonic()
     process = subprocess.Popen(["sh", HOOK, SCRIPT, str(log), str(args.threads)], env=environment,
@@ -99,7 +117,7 @@ def run_one(args, corner, mode, top_spef, lane_spef, out):
     return status, elapsed
 
 
-def read_report(path):
+def read_report(path, sdc):
     """Read a summary report into figures and lists, with every problem found."""
     problems = []
     figures = {}
@@ -127,6 +145,10 @@ def read_report(path):
     for check in CHECKS:
         if not lists[f"{check}_path"]:
             problems.append(f"no {check} paths")
+
+    # Refuse figures timed at another grade
+    if "sdc" in figures and figures["sdc"] != sdc:
+        problems.append(f"timed with {figures['sdc']}, not {sdc}")
     return figures, lists, problems
 
 
@@ -203,6 +225,8 @@ def main():
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     collected = Path(args.collect) if args.collect else out
+    for mode in args.modes:
+        print(f"flat: {args.grade} MHz grade, {mode} timed with {mode_sdc(args, mode)}", flush=True)
 
     # Take the flow's extraction for both corners, or each corner's own from the sign-off runs
     spefs = {}
@@ -229,7 +253,7 @@ def main():
             status, elapsed = 0, None
             if not args.collect:
                 status, elapsed = run_one(args, corner, mode, *spefs[corner], out)
-            figures, lists, problems = read_report(collected / f"flat_{corner}_{mode}.rpt")
+            figures, lists, problems = read_report(collected / f"flat_{corner}_{mode}.rpt", mode_sdc(args, mode))
             results[corner, mode] = (figures, lists, problems, status, elapsed)
 
     # Tabulate the figures
@@ -257,8 +281,8 @@ def main():
         table.append("slow corner, worst slack ns: flat against each level alone (lane on its budgets, top on the lane's view)")
         for mode in args.modes:
             figures = results["slow", mode][0]
-            lane, lane_problem = flow_figures(args.lane, mode)
-            top, top_problem = flow_figures(args.top, mode)
+            lane, lane_problem = flow_figures(args.lane, graded(mode, args.grade))
+            top, top_problem = flow_figures(args.top, graded(mode, args.grade))
             problems = [f"{level}: {problem}" for level, problem in (("lane", lane_problem), ("top", top_problem))
                         if problem]
             if "setup_worst_ns" not in figures or "hold_worst_ns" not in figures:

@@ -11,6 +11,7 @@ FLAG_LINE = re.compile(r"^(PASS|FAIL) flag (\d+) (\S+)$")
 FIGURE_LINE = re.compile(r"^(PASS|FAIL) (bist_cycles|done_seen_cycles|whole_marches) (\d+)$")
 VERDICT_LINE = re.compile(r"^GATE BIST (PASS|FAIL)\b")
 BENCH_FAILURE = re.compile(r"^BENCH FAIL: (.*)$")
+PERIOD_LINE = re.compile(r"^gate bist: clock period (\d+\.\d+) ns$")
 
 
 def letters(name):
@@ -33,9 +34,14 @@ def parse_log(path):
     verdicts = []
     failures = []
     unparsed = []
+    periods = []
     with open(path, errors="replace") as log:
         for line in log:
             line = line.rstrip("\n")
+            period = PERIOD_LINE.match(line)
+            if period:
+                periods.append(period.group(1))
+                continue
             flag = FLAG_LINE.match(line)
             figure = FIGURE_LINE.match(line)
             verdict = VERDICT_LINE.match(line)
@@ -53,7 +59,7 @@ def parse_log(path):
                 failures.append(failure.group(1))
             elif line.startswith(("PASS", "FAIL")):
                 unparsed.append(line)
-    return flags, figures, verdicts, failures, unparsed
+    return flags, figures, verdicts, failures, unparsed, periods
 
 
 def main():
@@ -61,6 +67,7 @@ def main():
     parser.add_argument("log")
     parser.add_argument("status", type=int)
     parser.add_argument("--fault", metavar="CASE")
+    parser.add_argument("--period", required=True, metavar="NS", help="the clock period that the run must have used")
     arguments = parser.parse_args()
 
     results = []
@@ -83,7 +90,7 @@ def main():
             return 1
     print(f"check: reading {arguments.log}")
     try:
-        flags, figures, verdicts, failures, unparsed = parse_log(arguments.log)
+        flags, figures, verdicts, failures, unparsed, periods = parse_log(arguments.log)
     except OSError as error:
         print(f"FAIL log unreadable: {error}")
         return 1
@@ -96,6 +103,11 @@ def main():
     for name in ("bist_cycles", "done_seen_cycles", "whole_marches"):
         item(name in figures, f"{name} line present")
     item(len(verdicts) == 1, f"verdict lines {len(verdicts)}")
+
+    # Check that the clock ran at the period asked for
+    period = f"{periods[0]} ns" if len(periods) == 1 else f"on {len(periods)} lines"
+    item(len(periods) == 1 and float(periods[0]) == float(arguments.period),
+         f"clock period {period}, asked for {arguments.period} ns")
 
     # Check the march length and the march order
     cycles = figures.get("bist_cycles", ("FAIL", -1))[1]
@@ -125,7 +137,8 @@ def main():
     passed = all(results)
     passing = sum(1 for result, _ in flags.values() if result == "PASS")
     what = "fault in " + fault_macro if fault_macro else "march"
-    print(f"{'PASS' if passed else 'FAIL'} gate bist {what}: bist_cycles {cycles}, {passing} of {MACROS} macros pass")
+    print(f"{'PASS' if passed else 'FAIL'} gate bist {what} at {arguments.period} ns: bist_cycles {cycles}, "
+          f"{passing} of {MACROS} macros pass")
     return 0 if passed else 1
 
 

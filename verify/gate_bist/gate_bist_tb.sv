@@ -205,6 +205,7 @@ module gate_bist_tb;
     name_flags();
     #0.1;
     bench = new(bus, period_ns);
+    $display("gate bist: clock period %0.3f ns", period_ns);
     fork
       bench.drive_traces();
     join_none

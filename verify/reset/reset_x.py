@@ -14,6 +14,7 @@ sys.path.insert(0, str(ROOT / "verify/scan"))
 
 import netlist  # noqa: E402
 
+RTL = ROOT / "rtl"
 SRAM_MODEL = ROOT / "tb/RM_IHPSG13_1P_256x64_c2_bm_bist.sv"
 CLOCK_GATE_MODEL = ROOT / "tb/sg13g2_slgcp_1.sv"
 BENCH_PACKAGE = ROOT / "tb/trace_tb_pkg.sv"
@@ -128,8 +129,6 @@ def main():
     parser.add_argument("--lane-netlist", type=Path)
     parser.add_argument("--top-netlist", type=Path)
     parser.add_argument("--rtl", action="store_true", help="run the RTL instead of the netlists")
-    parser.add_argument("--rtl-folder", type=Path, default=ROOT / "rtl",
-                        help="folder with the RTL's common, lane and top folders, default rtl/")
     parser.add_argument("--out", required=True, type=Path)
     parser.add_argument("--simulator", required=True, help="the hook that runs the simulator")
     parser.add_argument("--mutate", help="reset:PORT, a copy in which the flip-flop behind PORT, or behind a net of the "
@@ -152,14 +151,14 @@ def main():
         folders = ["common", "lane"] + (["top"] if args.level == "top" else [])
         design = []
         for folder in folders:
-            found = sorted((args.rtl_folder / folder).glob("*.sv"))
+            found = sorted((RTL / folder).glob("*.sv"))
             if not found:
-                print(f"FAIL input {args.rtl_folder / folder} holds no RTL")
+                print(f"FAIL input {RTL / folder} holds no RTL")
                 return 1
             design += found
         design.append(CLOCK_GATE_MODEL)
         ports = None
-        print(f"reset_x: {args.level} RTL from {args.rtl_folder}, {len(design)} files", flush=True)
+        print(f"reset_x: {args.level} RTL from {RTL}, {len(design)} files", flush=True)
     else:
         if args.lane_netlist is None or (args.level == "top" and args.top_netlist is None):
             parser.error("a netlist level needs --lane-netlist, and the top also --top-netlist")
