@@ -300,6 +300,9 @@ module ahb_slave (
 
     // OR bit 2 of IRQ_STATUS or IRQ_ENABLE into the register read
     assign drop_read = ((phase_index == IRQ_STATUS) & drop_irq) | ((phase_index == IRQ_ENABLE) & drop_irq_enable);
-    assign hrdata = phase_buffer ? read_data : (register_value | {29'd0, drop_read, 2'd0});
+
+    // Merge the buffer's word and the register read without a select, since a buffer read's data phase has no register
+    // index and the buffer drives 0 outside that phase
+    assign hrdata = read_data | register_value | {29'd0, drop_read, 2'd0};
 
 endmodule

@@ -29,7 +29,7 @@ module trace_buffer (
     logic             read_issued;
     logic [1:0]       read_sram;
     logic [7:0]       read_row;
-    logic             read_half;
+    logic [7:0]       read_view;
     logic             read_grant;
     logic [3:0]       read_enable;
     logic [3:0]       sram_men;
@@ -52,7 +52,7 @@ module trace_buffer (
             read_ready <= 1'b0;
             read_sram <= 2'd0;
             read_row <= 8'd0;
-            read_half <= 1'b0;
+            read_view <= 8'd0;
         end else begin
             read_pending <= read_request | (read_pending & ~read_grant);
             read_waited <= read_pending & ~read_grant;
@@ -61,7 +61,11 @@ module trace_buffer (
             if (read_request) begin
                 read_sram <= read_address[2:1];
                 read_row <= read_address[10:3];
-                read_half <= read_address[0];
+            end
+            if (read_request) begin
+                read_view <= 8'd1 << read_address[2:0];
+            end else if (read_ready) begin
+                read_view <= 8'd0;
             end
         end
     end
@@ -153,7 +157,15 @@ module trace_buffer (
         data_out <= sram_dout;
     end
 
-    assign read_data = read_half ? data_out[read_sram][63:32] : data_out[read_sram][31:0];
+    // Select the word of the read's data phase, one bit of read_view for each SRAM half, and 0 outside that phase.
+    // The one-hot select keeps the select's decode off the read data's path to the south pins.
+    always_comb begin
+        read_data = '0;
+        for (int half = 0; half < 8; half++) begin
+            read_data |= {32{read_view[half]}} & data_out[half / 2][32 * (half % 2) +: 32];
+        end
+    end
+
     assign read_busy = read_pending | read_issued | read_ready;
 
 endmodule
