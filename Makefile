@@ -381,6 +381,7 @@ include verify/flat.mk
 include verify/mutants.mk
 include verify/antenna.mk
 include verify/masks.mk
+include verify/grade.mk
 
 # Hand-off views and generated documents
 include flow/handoff/handoff.mk

@@ -1,0 +1,115 @@
+Release 1.3
+===========
+
+Release 1.2 at 6.666 ns
+-----------------------
+
+Release 1.2's routed databases, as commit 9418b18 rebuilds them, were timed
+at 6.666 ns before anything was changed for the 150 MHz grade. The lane ran
+``signoff run signoff/trace_lane_150.toml --only timing`` and the ECO's top
+ran the same group under a copy of its configuration that included the
+150 MHz limits. Both runs extracted the wires themselves, and every mode
+and corner was timed. ``verify/grade/path_classes.tcl`` then sorted every
+endpoint's worst path at the slow corner in ``func`` on that extraction
+into the classes below, at each level alone and with the four lanes flat in
+the top. ``bist`` gave the same figures as ``func``, hold passed at every
+corner (lane +0.095 ns, top +0.088 ns), and ``shift`` keeps its 40 ns
+period.
+
+.. code-block:: text
+
+   lane  setup/func/slow   -0.14153 ns  u_input.gap_count[5] to u_input.marker_time[39]; 22 of 8253 endpoints miss
+   lane  recovery/func/slow -0.24861 ns rst_n to u_input.gap_count[32]; 208 of 752 endpoints miss
+   lane  output_setup/func/slow -0.011275 ns  u_input.fifo_count[0] to lane_idle
+   top   setup/func/slow   -0.58677 ns  u_packer.ring_end[0] to u_packer.ring[454]; 366 of 6420 endpoints miss
+   top   output_setup/func/slow -0.40281 ns  u_buffer.read_sram[1] to hrdata[2]; 18 of 75 endpoints miss
+   top   min_period/func/slow -0.08626 ns  u_lane0/clk, from the lane's view
+   flat  slow func setup: -0.632 ns, TNS -87.545 ns, 493 violating endpoints
+
+The table is the plan of the 150 MHz grade. Each change for the grade
+names its row. Counts are failing endpoints, and the worst slack is the
+sign-off's where it reported the class, else the class script's on the
+sign-off's extraction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 18 9 9 30 29
+
+   * - row
+     - class
+     - failing
+     - worst ns
+     - cause
+     - planned fix
+   * - P1
+     - lane reset recovery, ``rst_n`` to the lane's registers
+     - 208 (lane)
+     - -0.249
+     - The lane's budget of 5.0 ns leaves 1.441 ns inside the lane, which
+       needs 1.69 ns. Flat, the same paths pass by +0.367 ns, so the top
+       uses about 4.39 ns of the 6.441 ns, its 3.0 ns budget included.
+     - Derive the lane's ``rst_n`` budget at 150 MHz again (4.6 ns) and
+       leave the logic alone.
+   * - P2
+     - lane input counters, ``gap_count`` through the marker entry and the
+       FIFO bypass to ``marker_time``
+     - 23 (lane), 92 (flat)
+     - -0.141
+     - A 40-bit increment, the entry multiplexer and the bypass of an empty
+       FIFO, sized by repair at 7.518 ns.
+     - Synthesize and repair at 6.666 ns. If that is short, precompute the
+       incremented count.
+   * - P3
+     - lane outputs, ``lane_idle`` and the record port
+     - 4 (lane)
+     - -0.098
+     - ``lane_idle`` has 4.0 ns of budget, where flat it passes by 2.878 ns.
+       ``rec_data`` misses by 0.025 ns on 3.5 ns.
+     - Give the status outputs 3.0 ns at 150 MHz, and repair the record
+       port at 6.666 ns.
+   * - P4
+     - packer ring, ``ring_end`` through each item's start to the ring and
+       the buffer SRAMs' inputs
+     - 353 (top)
+     - -0.587
+     - The item start adder and the slot decode were sized at 7.518 ns. A
+       ``sg13g2_nor3_1`` on the worst path drives 78 fF with a 1.52 ns
+       slew, 1.40 ns of the path.
+     - Synthesize and repair at 6.666 ns. Then duplicate or precompute the
+       ring end's decode, off the trace path's cycle count.
+   * - P5
+     - AHB-Lite read data, ``read_sram`` and ``phase_buffer`` through the
+       read multiplexer to ``hrdata`` at the south pins
+     - 23 (top), 32 (flat)
+     - -0.403 (sign-off), -0.632 (flat)
+     - The path runs from the ``data_out`` registers beside the buffer
+       SRAMs at both ends of the band to the middle of the spine and down to
+       the south edge, about 4.07 ns against a window of 3.441 ns. The
+       select fans out to 256 inputs through 0.7 ns of buffers.
+     - Synthesize at 6.666 ns, duplicate the read select, place the read
+       multiplexer's last stage at the spine, and buffer the bus on the upper
+       layers. Planned skew stays inside the 500 ps port window.
+   * - P6
+     - buffer BIST comparison, ``pattern_returned`` to ``bist_fail``
+     - 13 (top)
+     - -0.380
+     - The 64-bit comparison of each macro's data was sized at 7.518 ns.
+     - Synthesize and repair at 6.666 ns.
+   * - P7
+     - record buses, ``head_pointer`` in a lane to the merge's
+       ``head_units_q``
+     - 3 (flat)
+     - -0.121
+     - Lane 3's record port alone; each level passes on its budget.
+     - Re-lay out the lane at 6.666 ns and check flat.
+   * - P8
+     - the lane's minimum period in its Liberty view
+     - 4 (top)
+     - -0.086
+     - The view carries the lane's own worst internal path.
+     - Closes with P2 and P3 once the lane's views are written again.
+
+The rest passed at 6.666 ns on release 1.2's layout: the SRAM capture
+registers (lane +1.122 ns, top +0.125 ns, ``u_buffer.u_sram1`` to
+``data_out``), the predictors' loop (+0.178 ns), reset recovery at the top
+(+0.283 ns) and BIST into the lanes' macros.
