@@ -275,6 +275,12 @@ the sources of that commit, ``make gate-bist`` gave 2,570 cycles again,
 and ``make gate-bist-bad``, with one stuck bit in
 ``u_lane2/u_history_sram.u_macro``, set flag 7 alone.
 
+The gate-level testbench takes the clock period from ``+period_ns``
+(7.518 ns by default). For the 150 MHz speed grade of release 1.3 the run
+is also made at 6.666 ns, against the same limit of 6,000 cycles. It has
+not been run at that period yet, and its figures will come from the
+release run.
+
 Running the test
 ----------------
 
@@ -290,16 +296,16 @@ these steps:
 3. Poll ``STATUS`` until bits [4:0] are all 1, that is, every lane is idle
    and the packer is empty.
 4. To be interrupted at the end, set bit 1 of ``IRQ_ENABLE`` and keep its
-   other bits as read (read-modify-write). In release 1.2 a write also sets
-   ``IRQ_ENABLE[2]``, the drop interrupt's enable, to bit 2 of the data, so
-   a write of bit 1 alone turns the drop interrupt off.
+   other bits as read (read-modify-write). From release 1.2 on a write
+   also sets ``IRQ_ENABLE[2]``, the drop interrupt's enable, to bit 2 of the
+   data, so a write of bit 1 alone turns the drop interrupt off.
 5. Write 1 to ``BIST_CTRL``.
 6. Read ``BIST_STATUS``. Bit 18 (running) shows that the start was
    accepted. Bit 17 (refused) shows that a lane was enabled or busy or the
    packer held data, and you then return to step 3.
 7. Wait until ``BIST_STATUS[16]`` (done) is 1, by polling or for ``irq``
    with ``IRQ_STATUS[1]`` set. This takes 2,570 cycles, about 19.3 us at
-   133 MHz.
+   133 MHz and 17.1 us at 150 MHz.
 8. Read ``BIST_STATUS[15:0]``. A value of 0 means that every macro passed,
    and each bit at 1 names the failing macro in the table above.
    ``BIST_CYCLES`` gives the length of the run.

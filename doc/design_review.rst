@@ -12,8 +12,12 @@ R22. A fourth review, of the top floorplan that replaced the corridors with
 a band of SRAMs between the north and south lanes, saw only the
 requirements and the floorplan and found R23 to R28. The findings R29 to
 R35 were raised against release 1.0 and are carried by release 1.1. The
-findings R36 to R40 were raised against the drop interrupt of release 1.2.
-Every fix below is carried by the Trace compressor specification.
+findings R36 to R40 were raised against the drop interrupt of release 1.2,
+and R41 to R45 against the 150 MHz speed grade of release 1.3. Every fix
+of the architecture below is carried by the Trace compressor
+specification. R41 and R42 also limit how the 150 MHz grade's timing may
+be closed, and the fixes of R43 to R45 stand in its sign-off
+configurations, design files and run records.
 
 Each row names the testbench run or flow run that covers it. A row's
 coverage stands as planned until that run has passed. Where the reference
@@ -451,3 +455,93 @@ of a fault, the status says so.
        fails on a difference on any other layer.
      - ``make masks``, ``make masks-bad-moved``, ``make masks-bad-nwell``
      - the runs pass in the whole run of release 1.2 (commit 9418b18)
+   * - R41
+     - The specification's latency bound is 12 cycles at the worst bit
+       offset, and release 1.2 measures 12. The bounds behind a restart
+       marker, a long marker for the gap and a long marker for drops (13,
+       12 and 38 cycles) equal the measured figures too. A register added
+       to the lane's read-predict-update loop, at an SRAM capture, on the
+       record buses or in the packer's ring (about -0.59 ns at 6.666 ns,
+       taken from release 1.2's slack less 0.852 ns) breaks these bounds,
+       and a third cycle in the loop breaks the specification's throughput
+       of two accesses a cycle. The lane's chains hold 3,901 flip-flops of
+       8 x 500, so a lane can take at most 99 more.
+     - high
+     - The 150 MHz grade keeps every cycle of the trace path. Its paths are
+       closed by moving logic across existing registers, precomputing,
+       duplicating registers off the trace path, placement, buffering,
+       sizing and the clock tree, and every added flip-flop fits the
+       existing chains.
+     - the testbench's latency, throughput and marker figures, and the
+       scan targets, at both grades
+     - open: the run has not been made
+   * - R42
+     - The port budgets count from the mean clock arrival at the top's
+       registers, so the top's insertion delay of about 2.0 ns is not
+       charged to ``hrdata``, and a shorter clock tree gains nothing. A
+       wait state fails the testbench, since register accesses have none
+       and buffer reads two to four, and the latency run counts them. The
+       path from ``u_buffer.read_sram`` and the register multiplexer to the
+       south pins takes about 4.07 ns against a window of 3.441 ns
+       (6.666 - 0.225 - 3.0).
+     - high
+     - The path's length is the cause. No wait state is added and the
+       clock tree is not shortened for it. The path is closed by
+       placement, buffering, sizing and duplicated selects, with planned
+       skew only inside the clocks check's 500 ps window at the port
+       registers. The specification's AHB-Lite output budget of 3.0 ns
+       stays.
+     - ``trace_compressor_150`` timing, flat timing at 6.666 ns
+     - open: the run has not been made
+   * - R43
+     - The sign-off's levels check accepts a run of the lane under the
+       build folder on the same GDS and RTL, and the 133 MHz run of
+       ``trace_lane`` is one. The top is timed on the lane's Liberty views,
+       so ``trace_compressor_150`` could pass while ``trace_lane_150``
+       fails.
+     - high
+     - The lane's macro in ``trace_compressor_150`` names the report of
+       ``trace_lane_150``, and the lane's 150 MHz run is made first.
+     - the levels check of ``trace_compressor_150``, whose lane macro names
+       ``build/signoff/trace_lane_150/report.json``
+     - open: the run has not been made
+   * - R44
+     - The testbench takes its clock period from the design file, and the
+       power analysis takes its activity from that workload. With the
+       133 MHz design files, the 150 MHz configurations would run the
+       testbench, power and IR drop at 7.518 ns, about 13% low on the
+       dynamic part, and still pass.
+     - medium
+     - ``designs/trace_lane_150.json`` and
+       ``designs/trace_compressor_150.json`` give the period and target at
+       6.666 ns, with the same files as the 133 MHz design files.
+     - the power and IR figures of the 150 MHz runs, from
+       ``designs/*_150.json`` with period 6.666, against the 133 MHz runs
+       of the same layout
+     - open: the run has not been made
+   * - R45
+     - The sign-off's record check compares each configuration with
+       ``runs/signoff.csv``. The file has no rows for the two 150 MHz
+       configurations, the 133 MHz rows move with the new RTL and layout,
+       the rows of the ECO's top are retired, and CI cannot record, so the
+       release run would fail the check.
+     - medium
+     - On the final commit all four configurations run with ``--record``,
+       and ``runs/signoff.csv`` is committed before the release run from a
+       clean checkout.
+     - the record check of the release run, after ``--record`` runs of all
+       four configurations
+     - open: the run has not been made
+
+The review of the 150 MHz grade also made five lesser remarks. At the slow
+corner the SRAM's setup is negative on ``A_ADDR``, ``A_DIN`` and ``A_BM``
+and up to about 1 ns on ``A_WEN`` and ``A_MEN``, while its hold on
+``A_ADDR``, ``A_DIN`` and ``A_BM`` is 0.7 to 1.4 ns, a minimum delay into
+the macros that upsizing for setup must keep. The top's timing ECO is to
+take the place of the metal-only ECO in ``flow/trace_compressor/eco.tcl``,
+and the metal-only ECO stays at release 1.2's commit 9418b18. The lane's
+reset recovery may be an artifact of its ``rst_n`` budget, which must be
+derived again before any logic is changed for it. One layout has one set of timing models, so the 150 MHz grade
+adds constraints and budgets and no second copy of the Liberty views. The
+testbench's pending list keeps its one row ``*``, since SIGNOFF PASS, which
+the release needs, already excludes open items.

@@ -254,10 +254,38 @@ the supply at the block's stripes high enough that the cells still see
 Clock
 -----
 
-``clk`` is the only clock. It runs at 133 MHz (7.518 ns) in functional and
-BIST operation and at 25 MHz (40 ns) or slower in scan shift. The AHB-Lite
-slave runs on the same clock, so the chip's AHB-Lite fabric must run on
-``clk`` too, since the block has no clock-domain crossing.
+``clk`` is the only clock. It runs at the speed grade's frequency in
+functional and BIST operation and at 25 MHz (40 ns) or slower in scan
+shift. The AHB-Lite slave runs on the same clock, so the chip's AHB-Lite
+fabric must run on ``clk`` too, since the block has no clock-domain
+crossing.
+
+From release 1.3 on the block comes in two speed grades, both from one
+layout at each level. The grades have the same outline, the same pins and
+the same port budgets in nanoseconds (section *Port budgets*), and they
+share one set of Liberty views. The 150 MHz grade adds its own constraints
+of the functional and BIST modes at each level
+(``constraints/trace_compressor/func_150.sdc`` and ``bist_150.sdc``,
+``constraints/trace_lane/func_150.sdc`` and ``bist_150.sdc``) and the
+lane's port budgets at that period
+(``constraints/trace_lane/budgets_150.sdc``). Scan shift uses the same
+constraints in both grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - ``clk`` period
+     - sign-off configurations
+     - status
+   * - 150 MHz
+     - 6.666 ns
+     - ``trace_lane_150``, ``trace_compressor_150``
+     - pending, not yet signed off
+   * - 133 MHz
+     - 7.518 ns
+     - ``trace_lane``, ``trace_compressor`` (the specification's)
+     - signed off in release 1.2, pending for the layout of release 1.3
 
 The block has its own clock tree from the ``clk`` pin to every register,
 the lanes' registers included. Every port budget counts from the mean
@@ -285,10 +313,12 @@ all of it. The lanes share ``rst_n`` with the top.
 Port budgets
 ------------
 
-The block was signed off against these budgets, each counted from the
-mean clock arrival at the top's registers. An input delay is the latest
-time at which the chip's signal may arrive at the pin after that clock
-edge, and an output delay is the time that the chip needs after the pin
+Release 1.2 was signed off against these budgets, each counted from the
+mean clock arrival at the top's registers. Both speed grades of release
+1.3 keep them in nanoseconds, so the chip's side of each port path does
+not change with the grade. An input delay is the latest time at which the
+chip's signal may arrive at the pin after that clock edge, and an output
+delay is the time that the chip needs after the pin
 before its capturing edge. Minimum delays are 0 ns, so the chip must hold
 each input until the clock edge and may capture each output at the edge.
 Inputs were timed as driven by ``sg13g2_buf_4`` and outputs with 20 fF, so
@@ -367,23 +397,28 @@ block's DRC was run on the block alone.
 Spare cells
 -----------
 
-The block holds spare cells for metal-only ECOs: 240 at the top and 160 in
-each lane, as groups of inverters, NAND2, NOR2, 2-input muxes and plain
-flip-flops spread over the rows (*Floorplan*, section *Spare cells*).
-Their instance names are ``spare_<kind>_<n>``, such as ``spare_nand2_7`` or
-``spare_flop_31``, and those of a lane stand below its instance
-(``u_lane2.spare_mux2_4``). Every input is tied low through a tie cell
-``spare_tie_<n>`` on the net ``spare_low_<n>``, and every output is open.
-To use a spare, take its inputs off the tie net and connect them and its
-output in metal. The flip-flops are in no scan chain. The finish stage of
-each level lists its spares with master and place in
-``build/trace_compressor/reports/spares.rpt`` and
-``build/trace_lane/reports/spares.rpt``.
+The block holds spare cells for metal-only ECOs, as groups of inverters,
+NAND2, NOR2, 2-input muxes and plain flip-flops spread over the rows
+(*Floorplan*, section *Spare cells*). Their instance names are
+``spare_<kind>_<n>``, such as ``spare_nand2_7`` or ``spare_flop_31``, and
+those of a lane stand below its instance (``u_lane2.spare_mux2_4``). Every
+input is tied low through a tie cell ``spare_tie_<n>`` on the net
+``spare_low_<n>``, and every output is open. To use a spare, take its
+inputs off the tie net and connect them and its output in metal. The
+flip-flops are in no scan chain. The finish stage of each level lists its
+spares with master and place in ``build/trace_compressor/reports/spares.rpt``
+and ``build/trace_lane/reports/spares.rpt``.
+
+Release 1.3 is a new layout of both levels, and its spare-cell counts are
+given in the release notes. The counts below are those of the layout of
+releases 1.1 and 1.2, which holds 240 spares at the top and 160 in each
+lane.
 
 Release 1.2 takes 21 of the top's spares for the drop interrupt, so 219
 are left at the top and all 160 in each lane. The table gives what is left
-by kind. ``build/trace_compressor_eco/reports/eco_used.txt`` names the
-spares taken, and the release notes give them by group.
+by kind. In a build of release 1.2,
+``build/trace_compressor_eco/reports/eco_used.txt`` names the spares taken,
+and the release notes give them by group.
 
 .. list-table::
    :header-rows: 1
@@ -422,7 +457,9 @@ spares taken, and the release notes give them by group.
 In release 1.2 two spare flip-flops hold ``IRQ_STATUS[2]`` and
 ``IRQ_ENABLE[2]`` (``spare_flop_10`` and ``spare_flop_3``). They are no
 scan cells, so they stay outside the chains, and the top's chains keep the
-2,533 flip-flops of release 1.1.
+2,533 flip-flops of release 1.1. In release 1.3 both bits are ordinary
+flip-flops of the RTL, which become scan flip-flops in the top's chains,
+and the drop interrupt takes no spare cell.
 
 Power
 -----
@@ -432,7 +469,9 @@ lanes included. Both are the sign-off's estimates at the typical corner
 (1.20 V, 25 C), in functional mode, with the switching activity of the
 testbench's sustained workload, which traces all four cores at the
 specification's 60% field hits. They leave out glitches. Scan shift and
-the BIST march were not estimated.
+the BIST march were not estimated. The figures are at 133 MHz. The 150 MHz
+grade's power comes from its own sign-off runs, which take the workload at
+6.666 ns, and has not been measured yet.
 
 Modes
 -----
@@ -446,13 +485,13 @@ Modes
      - ``test_mode``
      - how you enter it
    * - ``func``
-     - 133 MHz
+     - 150 MHz or 133 MHz, by grade
      - 0
      - 0
      - release ``rst_n`` and enable the lanes through ``CTRL`` over
        AHB-Lite (*Trace compressor interface*, section *Registers*)
    * - ``bist``
-     - 133 MHz
+     - 150 MHz or 133 MHz, by grade
      - 0
      - 0
      - from ``func``, with the lanes disabled and idle, write
@@ -493,8 +532,8 @@ interrupt controller.
      - BIST is done
      - write ``IRQ_STATUS`` with bit 1 at 1
    * - 2
-     - a lane dropped a record, or the flush discarded an output (release
-       1.2)
+     - a lane dropped a record, or the flush discarded an output (from
+       release 1.2)
      - write ``IRQ_STATUS`` with bit 2 at 1
 
 A write to ``IRQ_ENABLE`` sets all three enables at once, so write the bits
@@ -557,4 +596,5 @@ are left to the chip or were not checked:
 - The block's timing views against flat timing or the sign-off's own
   extraction. The checks of ``make handoff`` cover their pins, arcs and
   corners, not their delays.
+- The 150 MHz speed grade, whose sign-off is pending.
 - The open items of the release, listed in the release notes.

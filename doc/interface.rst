@@ -683,14 +683,17 @@ so a ``DROPn`` read after you find the bit at 1 already holds the event
 that set it. A write to ``DROPn`` clears the counter and leaves
 ``IRQ_STATUS[2]`` as it is. A reset clears both registers.
 
-A read of ``IRQ_STATUS`` or ``IRQ_ENABLE`` returns bit 2 on ``hrdata[2]``.
-A buffer read, and a read of any other register, returns on ``hrdata[2]``
-exactly what it returns in release 1.1.
+A read of ``IRQ_STATUS`` or ``IRQ_ENABLE`` returns that register's bit 2
+on ``hrdata[2]``. The drop bits add nothing to the read data of any other
+register or of a buffer read, so those reads return on ``hrdata[2]`` what
+they return in release 1.1.
 
-Bit 2 of both registers is new in release 1.2. In releases 1.0 and 1.1 it
-reads 0 and a write to it is ignored, so you can tell whether a block has
-the drop interrupt by writing ``IRQ_ENABLE`` with bit 2 at 1 and reading it
-back.
+Bit 2 of both registers was added in release 1.2 as a metal-only ECO on
+the spare cells of release 1.1. From release 1.3 on it is part of the RTL,
+and both bits are scan flip-flops in the top's chains, with the behaviour
+at the ports described above. In releases 1.0 and 1.1 it reads 0 and a
+write to it is ignored, so you can tell whether a block has the drop
+interrupt by writing ``IRQ_ENABLE`` with bit 2 at 1 and reading it back.
 
 Trace buffer
 ------------

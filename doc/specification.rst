@@ -630,12 +630,16 @@ write with bit 1 or 2 at 0 leaves that bit alone. A write to ``DROPn``
 clears that counter and leaves ``IRQ_STATUS[2]`` alone. A reset clears
 both registers.
 
-The drop interrupt (bit 2 of both registers) is the change of release
-1.2, made as a metal-only ECO on the spare cells of release 1.1. Releases
-1.0 and 1.1 read bit 2 of both registers as 0 and ignore writes to it.
-A read of ``IRQ_STATUS`` or ``IRQ_ENABLE`` returns the bit on
-``hrdata[2]``. Every other read, a buffer read among them, returns on
-``hrdata[2]`` what it returns in release 1.1.
+A read of ``IRQ_STATUS`` or ``IRQ_ENABLE`` returns that register's drop
+bit on ``hrdata[2]``. The drop bits enter the read data in these two reads
+alone and never during a buffer read, so every other read returns on
+``hrdata[2]`` what it returned before the drop interrupt.
+
+The drop interrupt (bit 2 of both registers) is the change of release 1.2,
+which made it as a metal-only ECO on the spare cells of release 1.1. From
+release 1.3 on it is part of the RTL of the AHB-Lite slave, and its two
+registers are scan flip-flops in the top's chains. Releases 1.0 and 1.1
+read bit 2 of both registers as 0 and ignore writes to it.
 
 Lane enable
 ~~~~~~~~~~~

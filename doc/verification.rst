@@ -71,7 +71,9 @@ test by name from the repository's root:
    /var/cache/$USER/bench/Vtrace_compressor_tb +test=workload
 
 ``+period_ns=N`` sets the clock period (7.518 ns by default) and ``+seed=N``
-changes the random stimulus (1 by default). ``make bench`` runs the sign-off
+changes the random stimulus (1 by default). The sign-off takes the period
+from the design file, so the 150 MHz configurations run the testbench at
+6.666 ns. ``make bench`` runs the sign-off
 checks of the testbench, which build it the same way and run all twelve
 tests. The same file list also runs in the project's simulator, whose
 command line is kept with the other tool commands under Tools.
@@ -251,8 +253,10 @@ The ID column refers to the rows of the Design review.
        ``CTRL.wrap`` is cleared while all four lanes trace, so that the
        packer stops 1,024 words on with the first item of the segment eight
        ahead waiting. ``SYNC`` must still give the first item of
-       ``RD_PTR``'s segment, and the frozen window decodes.
-     - R11, R15, R16, R17, R39
+       ``RD_PTR``'s segment, and the frozen window decodes. The run also
+       holds the 19 cases of the drop interrupt (section Drop-interrupt
+       cases).
+     - R11, R15, R16, R17, R36, R37, R39
 
 Figures
 -------
@@ -289,6 +293,9 @@ Figures
    * - ``FIGURE bist_cycles``
      - bist
      - ``BIST_CYCLES`` after the march
+   * - ``FIGURE drop_irq_cases``
+     - flush
+     - drop-interrupt cases that passed, of 19
    * - ``FIGURE traffic_start_ns``, ``FIGURE traffic_end_ns``
      - workload
      - the window of full-load traffic, for the power analysis
@@ -501,28 +508,15 @@ outputs there are the same, and pass only when the comparison finds no
 difference. These three targets, ``make mutant-witness`` and ``make
 mutant-witness-top`` run in CI.
 
-Patched testbench of release 1.2
---------------------------------
+Drop-interrupt cases
+--------------------
 
-Release 1.2 adds the drop interrupt as a metal-only change on release 1.1,
-whose RTL and testbench stay as they are in ``rtl/`` and ``tb/``. The
-change of the AHB-Lite slave and the change of the testbench are patches,
-``eco/ahb_slave.patch`` and ``eco/testbench.patch``. ``make eco-sources``
-copies ``rtl/`` and ``tb/`` to ``build/eco/src/`` and applies every
-``eco/*.patch`` there in name order with ``patch -p1`` and no fuzz. It
-stops at the first patch that does not apply cleanly, and it is redone when
-a patch or a source file changes. ``designs/trace_compressor_eco.json``
-names the patched files, and ``make bench-trace_compressor_eco`` runs the
-design, testbench, coverage and mutant checks of
-``signoff/trace_compressor_eco.toml`` on them, so coverage and mutants are
-measured on the patched RTL.
-
-The patched testbench keeps the twelve runs and adds 19 cases of the drop
-interrupt to the flush run. The first three follow the reset at the start
-of the run, and a march then sets ``IRQ_STATUS[1]``. The others run at the
-end, when every lane's FIFO is full behind the full buffer, so that a
-record offered is dropped at once and a disabled lane's outputs wait until
-the flush discards them.
+The flush run holds 19 cases of the drop interrupt (bit 2 of
+``IRQ_STATUS`` and ``IRQ_ENABLE``). The first three follow the reset at the
+start of the run, and a march then sets ``IRQ_STATUS[1]``. The others run
+at the end, when every lane's FIFO is full behind the full buffer, so that
+a record offered is dropped at once and a disabled lane's outputs wait
+until the flush discards them.
 
 .. list-table::
    :header-rows: 1
@@ -575,26 +569,32 @@ the flush discards them.
        both at 0, and some of them have bit 2 at 0
      - 1
 
-The nineteenth case, the buffer reads between reads of both drop bits, was
-added at commit 9418b18, and the whole run of release 1.2 at that commit
-gave ``bench_drop_irq_cases`` 19, with 100% of the mutants and control
-mutants of the patched RTL caught.
-
 A failed check fails the run as in any other run. The flush run also
-prints ``FIGURE drop_irq_cases`` with the number of cases that passed, and
-the ECO's sign-off configuration requires at least 19 (goal
-``bench_drop_irq_cases``), so that a case lost from the patch fails as
-well. ``make bench-trace_compressor_eco`` reports the figure, and the
-ECO's whole sign-off run, which ``make signoff`` makes, checks the goal.
+prints ``FIGURE drop_irq_cases`` with the number of cases that passed. The
+top's 150 MHz configuration (``signoff/trace_compressor_150.toml``)
+requires at least 19 (goal ``bench_drop_irq_cases``), so that a case lost
+from the run fails as well.
 
-The figures of ``make -j4 -O eco-sources bench-trace_compressor_eco
-eco-patch-bad`` are below, beside those of the unpatched testbench at
-commit 8b75247 (section Mutants). The first patched run is at commit
-b2e76c2 (merged as 5ff3b3b). ``eco/ahb_slave.patch`` changed after it, at
-commit e1b913b, which ORs the drop bit into a register read alone and
-never into a buffer read, and the second run is at commit ee6602f, with
-that patch. The machine's load average was about 22 on its 15 cores
-during the second run.
+Release 1.2 made the drop interrupt as a metal-only ECO on release 1.1, so
+its RTL change and these cases were patches in ``eco/``, applied to copies
+of ``rtl/`` and ``tb/`` and run as the patched testbench (``make
+bench-trace_compressor_eco``). Release 1.3 folds both patches into the
+sources. ``tb/`` is now release 1.2's signed-off testbench, and the cases
+run in the flush run of the testbench itself. No run of the testbench on
+the sources of release 1.3 is recorded yet.
+
+The nineteenth case, the buffer reads between reads of both drop bits, was
+added at commit 9418b18. The whole run of release 1.2 at that commit gave
+``bench_drop_irq_cases`` 19 on the patched testbench, with 100% of the
+mutants and control mutants of the patched RTL caught. The earlier figures
+below come from ``make -j4 -O eco-sources bench-trace_compressor_eco
+eco-patch-bad`` at two commits of release 1.2, beside those of the
+unpatched testbench at commit 8b75247 (section Mutants). The first patched
+run is at commit b2e76c2 (merged as 5ff3b3b). ``eco/ahb_slave.patch``
+changed after it, at commit e1b913b, which ORs the drop bit into a register
+read alone and never into a buffer read, and the second run is at commit
+ee6602f, with that patch. The machine's load average was about 22 on its
+15 cores during the second run.
 
 .. list-table::
    :header-rows: 1
@@ -628,13 +628,14 @@ during the second run.
      - 16.3 s
      - 17.1 s
 
-``make eco-patch-bad`` first swaps the two terms of the ``irq`` line in a
-copy of ``ahb_slave.sv`` (``tests/cases/eco_ahb_slave_changed.patch``),
-as a later edit of ``rtl/`` might, and then applies the patches to that
-copy. It passes only when they are refused with a failed hunk, as in both
-runs above (``Hunk #3 FAILED``). CI runs ``make eco-sources``, ``make
+In release 1.2, ``make eco-patch-bad`` swapped the two terms of the
+``irq`` line in a copy of ``ahb_slave.sv``
+(``tests/cases/eco_ahb_slave_changed.patch``), as a later edit of ``rtl/``
+might, and then applied the patches to that copy. It passed only when they
+were refused with a failed hunk, as in both runs above (``Hunk #3
+FAILED``). CI ran ``make eco-sources``, ``make
 bench-trace_compressor_eco`` and ``make eco-patch-bad``, so a change of
-``rtl/`` or ``tb/`` that a patch no longer fits fails CI at once.
+``rtl/`` or ``tb/`` that a patch no longer fitted failed CI at once.
 
 Limits
 ------
