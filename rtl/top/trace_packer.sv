@@ -61,7 +61,9 @@ module trace_packer (
     logic [1:0]  sram_b;
     logic        go_a;
     logic        go_b;
-    logic [63:0] partial_mask;
+    logic [5:0]  end_bits_next;
+    logic [63:0] partial_mask_west;
+    logic [63:0] partial_mask_east;
     logic        move_read;
     logic [3:0]  last_segment;
     logic [10:0] moved_pointer;
@@ -160,18 +162,31 @@ module trace_packer (
         write_enable[sram_b] = go_b;
     end
 
+    // Decode the partial word's bit mask a cycle ahead from the next ring end, one copy for each pair of buffer SRAMs.
+    // A single decode drove each mask bit across the whole band to both pairs of SRAMs.
+    assign end_bits_next = ring_end[5:0] + batch_length[5:0];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            partial_mask_west <= '0;
+            partial_mask_east <= '0;
+        end else begin
+            partial_mask_west <= ~(64'hFFFF_FFFF_FFFF_FFFF << end_bits_next);
+            partial_mask_east <= ~(64'hFFFF_FFFF_FFFF_FFFF << end_bits_next);
+        end
+    end
+
     // Drive each SRAM from the ring slot of its word
     always_comb begin
-        partial_mask = ~(64'hFFFF_FFFF_FFFF_FFFF << partial_bits);
         for (int sram = 0; sram < 4; sram++) begin
             if (2'(sram) == sram_a) begin
                 write_row[sram] = written_word[9:2];
                 write_data[sram] = ring[{written_word[2], 2'(sram)}];
-                write_mask[sram] = full_a ? 64'hFFFF_FFFF_FFFF_FFFF : partial_mask;
+                write_mask[sram] = full_a ? 64'hFFFF_FFFF_FFFF_FFFF : (sram < 2 ? partial_mask_west : partial_mask_east);
             end else begin
                 write_row[sram] = word_next[9:2];
                 write_data[sram] = ring[{word_next[2], 2'(sram)}];
-                write_mask[sram] = full_b ? 64'hFFFF_FFFF_FFFF_FFFF : partial_mask;
+                write_mask[sram] = full_b ? 64'hFFFF_FFFF_FFFF_FFFF : (sram < 2 ? partial_mask_west : partial_mask_east);
             end
         end
     end
