@@ -13,7 +13,7 @@ SRAM_GDS := $(FLOW_HOME)/platforms/ihp-sg13g2/gds/RM_IHPSG13_1P_256x64_c2_bm_bis
 RTL_COMMON := $(sort $(wildcard rtl/common/*.sv))
 RTL_LANE := $(sort $(wildcard rtl/lane/*.sv))
 RTL_TOP := $(sort $(wildcard rtl/top/*.sv))
-# The metal-only ECO's own steps stay out of the layout stages' stamps, which they do not change
+# The ECO steps enter only the ECO stages' stamps
 FLOW_COMMON := $(filter-out flow/common/eco.tcl,$(sort $(wildcard flow/common/*.tcl)))
 LANE_SDC := $(sort $(wildcard constraints/trace_lane/*.sdc))
 TOP_SDC := $(sort $(wildcard constraints/trace_compressor/*.sdc))
@@ -123,8 +123,8 @@ $(LANE)/5_route.odb: $(LANE)/route.stamp
 
 # Lane final database, netlists, constraints, parasitics and GDS
 lane-final: $(LANE)/6_final.gds
-$(LANE)/final.stamp: $(LANE)/5_route.odb FORCE
-	$(call stamp,$(LANE)/5_route.def flow/trace_lane/setup.tcl flow/trace_lane/finish.tcl $(FLOW_COMMON) $(LANE_SDC))
+$(LANE)/final.stamp: $(LANE)/5_eco.odb FORCE
+	$(call stamp,$(LANE)/5_eco.def flow/trace_lane/setup.tcl flow/trace_lane/finish.tcl $(FLOW_COMMON) $(LANE_SDC))
 $(LANE)/6_final.odb: $(LANE)/final.stamp
 	$(call layout,flow/trace_lane/finish.tcl,$(LANE),$(LANE)/reports,$(LANE)/logs/6_final.log)
 $(LANE)/6_final.gds: $(LANE)/6_final.odb flow/common/stream.py
@@ -166,8 +166,8 @@ $(TOP)/5_route.odb: $(TOP)/route.stamp
 
 # Top final database, netlists, constraints, parasitics and GDS, with the lane's GDS
 top-final: $(TOP)/6_final.gds
-$(TOP)/final.stamp: $(TOP)/5_route.odb FORCE
-	$(call stamp,$(TOP)/5_route.def flow/trace_compressor/setup.tcl flow/trace_compressor/finish.tcl $(FLOW_COMMON) $(TOP_SDC))
+$(TOP)/final.stamp: $(TOP)/5_eco.odb FORCE
+	$(call stamp,$(TOP)/5_eco.def flow/trace_compressor/setup.tcl flow/trace_compressor/finish.tcl $(FLOW_COMMON) $(TOP_SDC))
 $(TOP)/6_final.odb: $(TOP)/final.stamp
 	$(call layout,flow/trace_compressor/finish.tcl,$(TOP),$(TOP)/reports,$(TOP)/logs/6_final.log)
 $(TOP)/6_final.gds: $(TOP)/6_final.odb $(LANE)/6_final.gds flow/common/stream.py
@@ -372,6 +372,9 @@ SIGNOFF_SCRIPTS := scan-shift reset-x reset-x-rtl targets flat-timing flat-timin
 signoff-scripts:
 	@if $(MAKE) --no-print-directory -k $(SIGNOFF_SCRIPTS); then echo "signoff-scripts: every own script passed"; \
 	else echo "signoff-scripts: an own script failed, see above"; exit 1; fi
+
+# Timing ECO stages between routing and the final databases
+include flow/eco.mk
 
 # Own sign-off scripts
 include verify/gate_bist.mk

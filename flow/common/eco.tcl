@@ -1,4 +1,6 @@
-# Metal-only ECO on spare cells
+# ECO steps
+
+# Metal-only patches on spare cells
 
 # Spares taken by the patch, load pins moved onto its nets, and nets whose pins changed
 set eco_used {}
@@ -543,4 +545,310 @@ proc eco_detailed_route {report seeds} {
     if {$left != 0} {
         error "eco: violations remain after detailed routing from seeds $seeds"
     }
+}
+
+# Timing repair on a routed level
+
+# Extract the routed wires, and read a copy of the SPEF at each corner whose capacitance unit carries the corner's
+# scale. Sign-off scales the capacitance of its extraction by 1.12 at the slow corner and 0.88 at the fast one, so
+# setup and hold are judged here on wires scaled alike and need no margin for them.
+set eco_wire_scales {slow 1.12 fast 0.88}
+proc eco_extract {stem} {
+    global platform_dir eco_wire_scales
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $stem.spef
+    dict for {corner scale} $eco_wire_scales {
+        set input [open $stem.spef]
+        set output [open ${stem}_$corner.spef w]
+        set scaled 0
+        while {[gets $input line] >= 0} {
+            if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)$} $line -> value unit]} {
+                puts $output "*C_UNIT [expr {$value * $scale}] $unit"
+                set scaled 1
+                break
+            }
+            puts $output $line
+        }
+        fcopy $input $output
+        close $input
+        close $output
+        if {!$scaled} {
+            error "eco: $stem.spef gives no capacitance unit"
+        }
+        read_spef -corner $corner ${stem}_$corner.spef
+        file delete ${stem}_$corner.spef
+    }
+}
+
+# Endpoints whose slack on one side lies under a margin, worst first, with their slack
+proc eco_failing_ends {side margin} {
+    set ends [dict create]
+    foreach path [find_timing_paths -path_delay $side -slack_max $margin -group_path_count 1000000 \
+            -endpoint_path_count 1 -sort_by_slack] {
+        set pin [get_full_name [get_property $path endpoint]]
+        if {![dict exists $ends $pin]} {
+            dict set ends $pin [get_property $path slack]
+        }
+    }
+    return $ends
+}
+
+# Write the worst setup and hold slack at each corner and the endpoints under each margin. Gives the worst slack,
+# the count of endpoints under the margin and the margin, for each side.
+proc eco_timing {channel label setup_margin hold_margin} {
+    set figures [dict create]
+    foreach {name side margin} [list setup max $setup_margin hold min $hold_margin] {
+        set ends [eco_failing_ends $side $margin]
+        set worst [worst_slack -$side]
+        dict set figures $name [list $worst [dict size $ends] $margin]
+        set corners [lmap corner {slow fast} {format "%s %.3f" $corner [worst_slack -$side -corner $corner]}]
+        set line [format "eco: %s, %s worst %.3f ns (%s), %d endpoints under %.3f ns" $label $name $worst \
+            [join $corners ", "] [dict size $ends] $margin]
+        puts $line
+        puts $channel $line
+        foreach pin [lrange [dict keys $ends] 0 19] {
+            puts $channel [format "    %7.3f  %s" [dict get $ends $pin] $pin]
+        }
+    }
+    return $figures
+}
+
+proc eco_failing {figures} {
+    return [expr {[lindex [dict get $figures setup] 1] + [lindex [dict get $figures hold] 1] > 0}]
+}
+
+# Stop if the repair left either side further short of its margin than it found it
+proc eco_compare {before after} {
+    foreach side {setup hold} {
+        lassign [dict get $before $side] worst_before count_before margin
+        lassign [dict get $after $side] worst_after count_after
+        set short_before [expr {max(0.0, $margin - $worst_before)}]
+        set short_after [expr {max(0.0, $margin - $worst_after)}]
+        if {$short_after > $short_before} {
+            error [format "eco: the repair left %s worse, %.3f ns against %.3f ns before" $side $worst_after \
+                $worst_before]
+        }
+        if {$count_after} {
+            puts [format "eco: %s still misses its margin at %d endpoints, worst %.3f ns" $side $count_after \
+                $worst_after]
+        }
+    }
+}
+
+# Die area and the shape of every pin
+proc eco_outline {} {
+    set die [[eco_block] getDieArea]
+    set shapes [list [list die [$die xMin] [$die yMin] [$die xMax] [$die yMax]]]
+    foreach bterm [[eco_block] getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                lappend shapes [list [$bterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] \
+                    [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    return [lsort $shapes]
+}
+
+proc eco_check_outline {start} {
+    set now [eco_outline]
+    if {$now ne $start} {
+        set moved {}
+        foreach {one other} [list $start $now $now $start] {
+            foreach shape $one {
+                if {$shape ni $other} {
+                    lappend moved [lindex $shape 0]
+                }
+            }
+        }
+        error "eco: the outline or pins changed: [lrange [lsort -unique $moved] 0 9]"
+    }
+    puts "eco: outline and [expr {[llength $now] - 1}] pin shapes unchanged"
+}
+
+# Master, place and orientation of a cell, and the pins on a net
+proc eco_cell_state {inst} {
+    return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+proc eco_net_pins {net} {
+    return [lsort [lmap iterm [$net getITerms] {eco_pin_name $iterm}]]
+}
+
+# State of every cell but the fill, and the pins of every signal net
+proc eco_snapshot {} {
+    set cells [dict create]
+    foreach inst [[eco_block] getInsts] {
+        if {[$inst getSourceType] ne "DIST"} {
+            dict set cells [$inst getName] [eco_cell_state $inst]
+        }
+    }
+    set nets [dict create]
+    foreach net [[eco_block] getNets] {
+        if {![$net isSpecial]} {
+            dict set nets [$net getName] [eco_net_pins $net]
+        }
+    }
+    return [list $cells $nets]
+}
+
+# Lock every placed cell that the repair left as it was, so that legalization moves only new and resized cells
+proc eco_lock_unchanged {cells} {
+    set locked {}
+    foreach inst [[eco_block] getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells $name]} continue
+        if {[dict get $cells $name] eq [eco_cell_state $inst]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    return $locked
+}
+
+# Nets that are new, whose pins changed, or that reach a cell that moved or took another master
+proc eco_changed_nets {cells nets} {
+    set moved [dict create]
+    foreach inst [[eco_block] getInsts] {
+        set name [$inst getName]
+        if {[$inst getSourceType] eq "DIST"} continue
+        if {![dict exists $cells $name] || [dict get $cells $name] ne [eco_cell_state $inst]} {
+            dict set moved $name 1
+        }
+    }
+    set changed {}
+    foreach net [[eco_block] getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        set touched [expr {![dict exists $nets $name] || [dict get $nets $name] ne [eco_net_pins $net]}]
+        foreach iterm [$net getITerms] {
+            if {$touched} break
+            set touched [dict exists $moved [[$iterm getInst] getName]]
+        }
+        if {$touched} {
+            lappend changed $net
+        }
+    }
+    return $changed
+}
+
+# Write the cells that the ECO added, resized and removed, and give their counts
+proc eco_cell_changes {cells channel} {
+    set added [dict create]
+    set resized {}
+    set present [dict create]
+    foreach inst [[eco_block] getInsts] {
+        if {[$inst getSourceType] eq "DIST"} continue
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        dict set present $name 1
+        if {![dict exists $cells $name]} {
+            dict incr added $master
+        } elseif {[lindex [dict get $cells $name] 0] ne $master} {
+            lappend resized [list $name [lindex [dict get $cells $name] 0] $master]
+        }
+    }
+    set removed [dict create]
+    dict for {name state} $cells {
+        if {![dict exists $present $name]} {
+            dict incr removed [lindex $state 0]
+        }
+    }
+    set counts {}
+    foreach {label kinds} [list added $added removed $removed] {
+        set count 0
+        dict for {master number} $kinds {
+            puts $channel [format "%-8s %4d %s" $label $number $master]
+            incr count $number
+        }
+        lappend counts $count
+    }
+    foreach change $resized {
+        puts $channel [format "resized  %s %s -> %s" {*}$change]
+    }
+    lassign $counts added_count removed_count
+    set line "eco: $added_count cells added, [llength $resized] resized, $removed_count removed"
+    puts $line
+    puts $channel $line
+    return [list $added_count [llength $resized] $removed_count]
+}
+
+proc eco_markers {report} {
+    set channel [open $report]
+    set count [regexp -all -line {^violation type:} [read $channel]]
+    close $channel
+    return $count
+}
+
+# Signal nets with more than one pin and no wire
+proc eco_unrouted {} {
+    set names {}
+    foreach net [[eco_block] getNets] {
+        if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend names [$net getName]
+        }
+    }
+    return $names
+}
+
+# Route in detail, and stop on a violation that the router or the rule check finds, on a net left without a wire,
+# or on an antenna violation
+proc eco_route {reports} {
+    detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+    drt::check_drc -output_file $reports/eco_drc.rpt
+    set unrouted [eco_unrouted]
+    set faults {}
+    foreach {count label} [list [eco_markers $reports/eco_route_drc.rpt] "router violations" \
+            [eco_markers $reports/eco_drc.rpt] "rule check violations" [llength $unrouted] "nets unrouted" \
+            [check_antennas -report_file $reports/eco_antennas.rpt] "antenna violations"] {
+        puts "eco: $count $label"
+        if {$count} {
+            lappend faults "$count $label"
+        }
+    }
+    if {[llength $faults]} {
+        error "eco: [join $faults {, }] [lrange $unrouted 0 9]"
+    }
+}
+
+# Repair setup and then hold on the extracted wires, each only where it fails, with every cell where it stands and
+# the clock tree as it is. Legalize the new and resized cells with all others locked, fill the rows again, clear the
+# wires of the nets that changed and route them.
+proc eco_repair {setup_margin hold_margin reports channel} {
+    lassign [eco_snapshot] cells nets
+    remove_fillers
+    global_route -start_incremental
+
+    # Repair only a side with failing endpoints. Either repair also resizes or pads paths that already meet their
+    # margin when it runs, which an ECO has no use for.
+    if {[dict size [eco_failing_ends max $setup_margin]]} {
+        repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+    }
+    if {[dict size [eco_failing_ends min $hold_margin]]} {
+        repair_timing -hold -hold_margin $hold_margin
+    }
+
+    # Legalize the repairs alone
+    set locked [eco_lock_unchanged $cells]
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    fill_rows
+    check_placement -verbose
+
+    # Route the changed nets again
+    set changed [eco_changed_nets $cells $nets]
+    foreach net $changed {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "eco: [llength $changed] nets changed, [llength [eco_unrouted]] nets to route"
+    global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+    eco_route $reports
+    global_connect
+    eco_cell_changes $cells $channel
 }

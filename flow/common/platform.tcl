@@ -42,11 +42,14 @@ proc read_platform_corners {{block_views {}}} {
 
 # Set the wire values and the cells that layout may not add
 proc set_platform_rules {} {
-    global platform_dir level_dont_use
+    global platform_dir level_dont_use level_max_slew
     source $platform_dir/setRC.tcl
     set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
     if {[info exists level_dont_use]} {
         set_dont_use $level_dont_use
+    }
+    if {[info exists level_max_slew]} {
+        set_max_transition $level_max_slew [current_design]
     }
 }
 

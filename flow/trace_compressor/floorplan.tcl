@@ -136,20 +136,36 @@ foreach {left bottom right top} $wire_areas {
 # Swap the flip-flops for their scan twins
 scan_swap scan_en
 
-# Place the trace ports on the north edge in core order, those of cores 1 and 2 over the spine, and the rest on the
-# south edge under the spine
-set half [expr {$spine_x + $spine / 2}]
-set trace_regions [list \
-    [expr {$lane0_end - 300.0}] [expr {$lane0_end - 10.0}] \
-    [expr {$spine_x - 20.0}] [expr {$half - 2.0}] \
-    [expr {$half + 2.0}] [expr {$spine_end + 20.0}] \
-    [expr {$east_x + 10.0}] [expr {$east_x + 300.0}]]
-foreach {begin end} $trace_regions core {0 1 2 3} {
-    set_io_pin_constraint -pin_names [get_ports trace${core}_*] -region top:$begin-$end
+# Place every signal pin where release 1.2's abstract has it, so that the chip's floorplan does not change. Release
+# 1.2 placed the trace ports of cores 1 and 2 on the north edge over the spine, those of cores 0 and 3 over their
+# lanes, and the rest on the south edge under the spine; the pin placer's own choice follows the netlist and moved 365
+# of them in release 1.3's first layout.
+set reference [open flow/handoff/release12_pins.lef]
+set pin_name {}
+set placed_pins 0
+foreach line [split [read $reference] \n] {
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+        set pin_name $name
+        set pin_layer {}
+        set pin_signal 0
+    } elseif {[regexp {^\s*USE\s+SIGNAL} $line]} {
+        set pin_signal 1
+    } elseif {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+        set pin_layer $layer
+    } elseif {$pin_name ne {} && $pin_signal && $pin_layer ne {} &&
+            [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x0 y0 x1 y1]} {
+        place_pin -pin_name $pin_name -layer $pin_layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+            -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+        incr placed_pins
+        set pin_name {}
+    }
 }
-set_io_pin_constraint -pin_names [get_ports {clk rst_n h* irq scan_* test_mode}] \
-    -region bottom:[expr {$spine_x - 30.0}]-[expr {$spine_end + 30.0}]
-place_pins -hor_layers {Metal3} -ver_layers {Metal2 Metal4} -corner_avoidance 15 -min_distance 2 -min_distance_in_tracks
+close $reference
+set signal_ports [llength [lsearch -all -inline -not -regexp [lmap port [get_ports *] {get_full_name $port}] {^(VDD|VSS)$}]]
+if {$placed_pins != $signal_ports} {
+    error "placed $placed_pins pins from release 1.2's abstract, but the top has $signal_ports signal ports"
+}
+puts "pins placed from release 1.2's abstract: $placed_pins"
 
 # Build the grid of Metal1 rails and TopMetal1 stripes in the spine and channels, and TopMetal2 over the whole die
 connect_supplies
@@ -162,7 +178,12 @@ add_pdn_connect -grid top_grid -layers {Metal1 TopMetal1}
 add_pdn_connect -grid top_grid -layers [list TopMetal1 $grid_layer]
 
 # Join the lanes' TopMetal1 supply pins from TopMetal2, and the buffer SRAMs through Metal5 straps
-define_pdn_grid -macro -name lane_grid -cells trace_lane -voltage_domains CORE
+# A 3 um halo over the lanes' north edge starts the TopMetal1 stripes above the north lanes 1.1 um clear of the VSS
+# strap at y 1797.94, which they otherwise overlapped by 0.26 um, too little for a TopVia2 (1.9 um). They connect to
+# the next VSS strap up.
+# PDN-0110 warns 28 times where the first VSS strap overlaps 14 VSS pins of each south lane by 0.39 um. The strap is a
+# supply pin of the abstract, and each of those pins has vias to 18 other VSS straps.
+define_pdn_grid -macro -name lane_grid -cells trace_lane -voltage_domains CORE -halo {0 0 0 3.0}
 add_pdn_connect -grid lane_grid -layers [list TopMetal1 $grid_layer]
 define_pdn_grid -macro -name sram_grid -cells $sram_master -voltage_domains CORE -halo [list $macro_halo $macro_halo]
 add_pdn_stripe -grid sram_grid -layer Metal5 -width 2.0 -pitch 10.0 -offset 5.0

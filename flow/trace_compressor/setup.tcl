@@ -21,6 +21,10 @@ set lane_view $lane_views/trace_lane
 # flow did.
 set level_dont_use {sg13g2_buf_1 sg13g2_inv_1}
 
+# Hold repairs to a slew of 0.6 ns, far under the kit's 2.5 ns. At 6.666 ns, gates that drove the packer's masks
+# across the band's SRAMs with 1.7 ns of slew read 1.5 ns each at sign-off's slow corner, 0.4 ns worse than the flow.
+set level_max_slew 0.6
+
 # Routing layers of the top, with its grid on TopMetal2 over the lanes' TopMetal1
 set signal_layers Metal1-Metal5
 set grid_layer TopMetal2

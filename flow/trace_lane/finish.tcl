@@ -5,7 +5,7 @@ source flow/common/spares.tcl
 
 # Read the routed lane at the slow and the fast corner
 read_platform_corners
-read_db $results/5_route.odb
+read_db $results/5_eco.odb
 set clock_tree_built 1
 read_sdc $constraints
 set_platform_rules
