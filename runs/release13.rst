@@ -113,3 +113,63 @@ The rest passed at 6.666 ns on release 1.2's layout: the SRAM capture
 registers (lane +1.122 ns, top +0.125 ns, ``u_buffer.u_sram1`` to
 ``data_out``), the predictors' loop (+0.178 ns), reset recovery at the top
 (+0.283 ns) and BIST into the lanes' macros.
+
+Closing the 150 MHz grade
+-------------------------
+
+Both levels were laid out to ``func_150.sdc`` from the first run on, with
+synthesis working to the same constraints. The lane closed in its first
+run: sign-off's timing group passed at 6.666 ns with setup +0.001 ns on a
+clock gate's enable (``u_input.read_pointer[1]`` to ``g_entry[10]``) and
+hold +0.059 ns. The lane's ECO stage later resized two cells on that path,
+and the lane's margin rose to +0.079 ns.
+
+The top needed the trials below. Figures are the worst setup slack at the
+slow corner in ``func``, at global route unless the row says otherwise, from
+``verify/grade/path_classes.tcl`` on the stage's own estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - trial
+     - result
+     - what followed
+   * - release 1.3's RTL laid out at 6.666 ns, no other change
+     - -0.624 ns, 19 endpoints. Read data -0.734 ns (an ``inv_2`` driving
+       a 1 mm wire out of the west SRAMs' pin channel took 1.43 ns), packer
+       ring -0.524 ns, SRAM capture -0.110 ns. The repairs' nets detoured
+       round 53 overflowing gcell edges at the west channel's mouth.
+     - read the congestion map: the west pin channel was full of the
+       packer's registers, where release 1.2 had held the slave there
+   * - placement regions for the packer's and the slave's registers
+     - global routing overflowed (up to 461%). The placer closes a region
+       to every other cell, so the rest was packed outside.
+     - regions dropped
+   * - the pin channels limited to 50% cell density
+     - -0.259 ns on release 1.3's first netlist, -0.485 ns at 30%, and
+       -0.429 ns with the read-port change below. The data outputs'
+       registers were pushed away from their SRAMs: capture -0.659 ns.
+     - each SRAM's output register placed at its data pin
+   * - P5 in the RTL: one-hot read select, no select at ``hrdata``
+     - read data -0.046 ns, from -0.734 ns
+     - kept
+   * - output registers at their pins, no density limit
+     - SRAM capture +0.560 ns; -0.611 ns overall, read data -0.435 ns on
+       one net rerouted through the channel's mouth
+     - a second round of repair on the repaired routes
+   * - second setup repair after the slew repair, and a second round after
+       the antenna diodes
+     - -0.093 ns at global route; the flow's final timing -0.002 ns. At
+       sign-off, -0.402 ns on the packer's paths to ``A_BM``, through gates
+       that drove 270 to 340 fF with 1.1 to 1.7 ns of slew, and -0.137 ns on
+       ``hrdata``
+     - a slew limit of 0.6 ns for the top's repairs, under the kit's
+       2.5 ns
+   * - slew limit; P4 in the RTL: the partial word's mask registered, one
+       copy for each pair of SRAMs
+     - global route -0.091 ns. The lane's ECO stage resized 2 cells, and
+       the top's found nothing under 0 ns. At sign-off, one endpoint short:
+       ``ring_end[1]`` to ``partial_mask_west[1]`` -0.125 ns, a chain of
+       inverters on a 1.5 mm wire that the stage read 0.27 ns better
+     - the top's ECO stage repairs everything under 0.3 ns
