@@ -505,14 +505,134 @@ means the stage did not reach that figure.
      - not read
      - 0 (router)
      - unchanged
+   * - release 1.2 at 6.666 ns, timing only
+     - lane
+     - 9418b18
+     - sign-off timing
+     - -0.249
+     - -12.29
+     - +0.095
+     - -
+     - -
+     - not read
+   * - release 1.2 at 6.666 ns, timing only
+     - top
+     - 9418b18
+     - sign-off timing
+     - -0.587
+     - -76.16
+     - +0.088
+     - -
+     - -
+     - not read
+   * - first layout at 6.666 ns
+     - lane
+     - b7221b6
+     - sign-off timing
+     - +0.001
+     - 0.000
+     - +0.059
+     - 0
+     - 0 (router)
+     - not read
+   * - first layout at 6.666 ns
+     - top
+     - b7221b6
+     - global route
+     - -0.624
+     - not kept
+     - +0.061
+     - 53 edges after repair
+     - -
+     - not read
+   * - placement regions for packer and slave
+     - top
+     - b7221b6
+     - global route
+     - -
+     - -
+     - -
+     - up to 461%
+     - -
+     - not read
+   * - pin channels at 50% density
+     - top
+     - b7221b6
+     - global route
+     - -0.259
+     - not kept
+     - -0.028
+     - 64 edges after repair
+     - -
+     - not read
+   * - P5, pin channels at 50% density
+     - top
+     - af57367
+     - global route
+     - -0.429
+     - not kept
+     - +0.077
+     - 50 edges after repair
+     - -
+     - not read
+   * - SRAM output registers at their pins
+     - top
+     - af57367
+     - global route
+     - -0.611
+     - not kept
+     - +0.049
+     - 24 edges after repair
+     - -
+     - not read
+   * - a second round of repairs
+     - top
+     - af57367
+     - detailed route, sign-off timing
+     - -0.402 (sign-off)
+     - -8.88
+     - +0.082
+     - 0
+     - 0 (router)
+     - not read
+   * - slew limit 0.6 ns, P4
+     - top
+     - 32fa1ec
+     - sign-off timing
+     - -0.125 (sign-off)
+     - -0.125
+     - +0.082
+     - 0
+     - 0 (router)
+     - not read
+   * - ECO stage under 0.3 ns, pins from release 1.2
+     - top
+     - 32fa1ec
+     - whole sign-off, 150 MHz
+     - +0.216
+     - 0.000
+     - +0.082
+     - 0
+     - 0 (KLayout deck)
+     - 440,772
+   * - ECO stage resized 2 cells
+     - lane
+     - 32fa1ec
+     - whole sign-off, 150 MHz
+     - +0.079
+     - 0.000
+     - +0.059
+     - 0
+     - 0 (KLayout deck)
+     - 375,327
 
 The records are in this folder: `Lane and top placement`_, `Lane clock
 tree`_, `Lane routing`_, `Lane sign-off`_, `Top clock tree and
 routing`_, `Outline`_, `Layout after the third review's fixes`_, `Whole
 sign-off of both levels`_, `Top floorplan without corridors`_, `Release
 1.0`_, `Top outline of release 1.1`_, `Spare and decap cells`_,
-`Release 1.1`_, `Strict antenna check of release 1.1`_ and `Release
-1.2`_.
+`Release 1.1`_, `Strict antenna check of release 1.1`_, `Release
+1.2`_ and `Release 1.3`_.
 
 .. _Lane and top placement: placement.rst
 .. _Lane clock tree: lane_clock_tree.rst
@@ -529,3 +649,4 @@ sign-off of both levels`_, `Top floorplan without corridors`_, `Release
 .. _Release 1.1: release11.rst
 .. _Strict antenna check of release 1.1: antenna_strict.rst
 .. _Release 1.2: release12.rst
+.. _Release 1.3: release13.rst

@@ -173,3 +173,75 @@ slow corner in ``func``, at global route unless the row says otherwise, from
        ``ring_end[1]`` to ``partial_mask_west[1]`` -0.125 ns, a chain of
        inverters on a 1.5 mm wire that the stage read 0.27 ns better
      - the top's ECO stage repairs everything under 0.3 ns
+   * - the top's ECO stage repairing everything under 0.3 ns, and every
+       signal pin placed from release 1.2's abstract, since the pin placer
+       had moved 365 of them with the new netlist
+     - global route +0.033 ns; the stage resized 102 cells, from +0.163 ns
+       to +0.242 ns on its own extraction. Sign-off's timing group passed
+       at both periods: setup +0.216 ns at 6.666 ns and +1.068 ns at
+       7.518 ns, hold +0.082 ns. All 575 pins equal release 1.2's.
+     - the recording runs of all four configurations
+
+The grid's 100 PDN-0110 warnings were read in the same floorplan log. 72
+were TopMetal1 stripes over the north lanes, which restarted 3.28 um above
+the lanes' edge and overlapped the VSS strap at y 1797.94 um by 0.26 um,
+less than the 1.9 um that a TopVia2 needs. Each had its vias at the next
+VSS strap up. A 3 um halo over the lanes' north edge starts them clear of
+that strap, and the 72 warnings went, with no other supply wire changed.
+The other 28 lie where the first VSS strap overlaps 14 VSS pins of each
+south lane by 0.39 um. The strap is one of release 1.2's supply pins, and
+every such lane pin has vias to 18 other straps, so they stay with that
+reason in the floorplan script.
+
+Recording runs
+--------------
+
+At commit 7427276, in a working checkout with the build of commit 4cca36f's
+flow, each configuration ran whole with ``--record``, the lanes' first:
+
+.. code-block:: text
+
+   SIGNOFF PASS trace_lane_150: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS trace_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS trace_compressor_150: 30 passed; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF PASS trace_compressor: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - setup (ns)
+     - hold (ns)
+     - power (mW)
+     - IR drop
+   * - ``trace_lane_150``
+     - +0.079
+     - +0.059
+     - 25.58
+     - 0.065%
+   * - ``trace_lane``
+     - +0.275
+     - +0.059
+     - 22.68
+     - 0.058%
+   * - ``trace_compressor_150``
+     - +0.216
+     - +0.082
+     - 137.56 with the lanes
+     - 0.202%
+   * - ``trace_compressor``
+     - +1.068
+     - +0.082
+     - 121.98 with the lanes
+     - 0.179%
+
+On the same build, flat timing on the sign-off's extraction passed at
+both periods (24 passed, 0 failed each): setup +0.079 ns at 6.666 ns and
++0.931 ns at 7.518 ns, hold +0.060 ns at the fast corner. The gate-level
+BIST, scan shift, reset checks, targets check and pin comparison passed,
+and ``make handoff`` wrote all 28 views.
+
+The ECO's rows were taken out of ``runs/signoff.csv`` before these runs,
+since its configuration left main with the metal-only ECO. ``make
+path-classes`` then found no failing endpoint in any class at 6.666 ns, at
+either level alone or flat (release notes, section *Release 1.3*).
