@@ -1,8 +1,156 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 folds release 1.2's drop interrupt into the RTL and adds a
+150 MHz speed grade. One layout of each level serves both grades. It is
+signed off at 6.666 ns by ``signoff/trace_lane_150.toml`` and
+``signoff/trace_compressor_150.toml``, and at 7.518 ns by the
+specification's ``signoff/trace_lane.toml`` and
+``signoff/trace_compressor.toml``. The outline, the pins' names, layers
+and positions, the port budgets in nanoseconds, and the Liberty views are
+the same for both grades. The 150 MHz grade adds its own constraints
+(``func_150.sdc`` and ``bist_150.sdc`` at each level) and the lane's
+budgets at 150 MHz (*Port budgets*, section *Lane budgets at 150 MHz*).
+
+``IRQ_STATUS[2]`` and ``IRQ_ENABLE[2]`` behave as in release 1.2. They are
+ordinary flip-flops of the AHB-Lite slave now, and scan swaps them into the
+top's chains like every other register, so release 1.2's test loss is
+closed. Release 1.2 stays buildable from commit 9418b18, where ``make
+signoff`` still makes the metal-only ECO.
+
+The figures below come from the whole sign-off runs of the four
+configurations made with ``--record`` at commit 7427276 in a working
+checkout, which wrote the committed ``runs/signoff.csv``. The release's run
+from a clean checkout has not been made yet.
+
+What changed for 150 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's databases were timed at 6.666 ns first, and the failing paths
+were sorted by class into the plan P1 to P8 (run record *Release 1.3*).
+Every change names its row. The trace path keeps every cycle: the
+testbench's latency of 12, throughput of 2.000 with none dropped, and the
+marker figures of 13, 12 and 38 cycles are unchanged at both grades.
+
+* P1, P3: the lane's budgets at 150 MHz give reset release 4.6 ns and the
+  status outputs 3.0 ns, where flat timing showed that the top used less.
+* P5: the buffer's read word is selected by a one-hot register that is 0
+  outside a buffer read's data phase, and ``hrdata`` ORs it with the
+  register read without a select. ``hrdata`` is the same in every cycle.
+* P4: the partial word's mask is decoded a cycle ahead from the next ring
+  end into one register for each pair of buffer SRAMs. It always equals the
+  old decode.
+* Each buffer SRAM's output register is placed at its data pin.
+* The top's repairs keep slews under 0.6 ns, and repeat after the slew
+  repair and after the antenna diodes.
+* A timing ECO stage at each level (``flow/trace_lane/eco.tcl``,
+  ``flow/trace_compressor/eco.tcl``) repairs the routed database before
+  the final stage. The lane's resized 2 cells, the top's 102.
+* Every signal pin of the top is placed from release 1.2's abstract, and a
+  halo over the lanes' north edge gives the TopMetal1 stripes there their
+  vias to TopMetal2.
+
+.. list-table:: Path classes at 6.666 ns, worst setup slack in ns (failing endpoints), slow corner, ``func``, sign-off's extraction
+   :header-rows: 1
+
+   * - row
+     - class
+     - release 1.2
+     - release 1.3
+   * - P1
+     - lane reset recovery
+     - -0.249 (208), flat +0.367
+     - +0.079 (0), flat +0.372
+   * - P2
+     - lane input counters
+     - -0.141 (23), flat (92)
+     - +0.079 (0)
+   * - P3
+     - lane outputs
+     - -0.098 (4)
+     - +0.257 (0)
+   * - P4
+     - packer ring and the buffer SRAMs' inputs
+     - -0.587 (353)
+     - +0.215 (0)
+   * - P5
+     - AHB-Lite read data to ``hrdata``
+     - -0.403 (18), flat -0.632 (32)
+     - +0.133 (0), flat +0.089
+   * - P6
+     - buffer BIST comparison
+     - -0.380 (13)
+     - passes, in the class of other paths (worst +0.268)
+   * - P7
+     - record buses, flat
+     - -0.121 (3)
+     - +0.253 (0)
+   * - P8
+     - lane view's minimum period at the top
+     - -0.086
+     - passes
+
+Release 1.2's figures come from ``signoff run --only timing`` on its
+databases under the 150 MHz limits, and the class script on that
+extraction. Release 1.3's come from ``make path-classes`` after the
+150 MHz runs. Hold passed at every corner before and after.
+
+.. list-table:: Layout before and after, at 150 MHz
+   :header-rows: 1
+
+   * - figure
+     - lane, release 1.2
+     - lane, release 1.3
+     - top, release 1.2
+     - top, release 1.3
+   * - repair buffers after placement
+     - 3,478
+     - 3,563
+     - 5,844
+     - 8,198
+   * - repair buffers in the final database
+     - 3,670
+     - 3,951
+     - 5,853
+     - 9,337
+   * - clock insertion delay, slow corner
+     - 1.408 ns
+     - 1.430 ns
+     - 2.079 ns
+     - 2.016 ns
+   * - clock skew
+     - 0.200 ns
+     - 0.147 ns
+     - 0.150 ns
+     - 0.179 ns
+   * - utilization, placed with repair buffers
+     - 56.0%
+     - 56.4%
+     - 46.6%
+     - 51.7%
+   * - power, typical corner, workload at 150 MHz
+     - 25.761 mW
+     - 25.577 mW
+     - 32.08 mW of the top's own logic
+     - 35.25 mW of the top's own logic, 137.56 mW with the lanes
+
+Repair buffers are the cells that the repairs name (``rebuffer``,
+``fanout``, ``hold``, ``load_slew``, ``max_cap``, ``max_length``), counted
+in each DEF. Clock figures are the sign-off's clocks check at 6.666 ns.
+Utilization is the targets check's. Release 1.2's power at 150 MHz comes
+from ``signoff run --only power`` on its databases with the 150 MHz design
+files. That run counted only the top's own logic, since the lanes' runs
+were partial, so the top's own power of release 1.3 is its whole power less
+four times the lane's.
+
 Release 1.2
 -----------
+
+Release 1.2 is commit 9418b18. The commands of this section are those of
+that commit; main has folded the change into its RTL.
 
 Release 1.2 adds a drop interrupt at the top, so that software learns of a
 lost record without polling the ``DROP`` registers. ``IRQ_STATUS[2]`` is
