@@ -35,6 +35,7 @@ set classes {
     lane_predict_loop     {^(u_lane[0-3]/)?u_(value|stride)} {^(u_lane[0-3]/)?u_(value|stride)}
     lane_input            {^(u_lane[0-3]/)?u_input\.}        {^(u_lane[0-3]/)?u_input\.}
     lane_outputs          {.*}                               {^(lane_|rec_|drop_strobe|bist_fail)}
+    lane_other            {^u_lane[0-3]/}                    {^u_lane[0-3]/}
     lane_to_top           {^u_lane[0-3]/}                    {.*}
     top_to_lane           {.*}                               {^u_lane[0-3]/}
     other                 {.*}                               {.*}
