@@ -53,6 +53,11 @@ marker figures of 13, 12 and 38 cycles are unchanged at both grades.
   halo over the lanes' north edge gives the TopMetal1 stripes there their
   vias to TopMetal2.
 
+The new layout holds 272 spare cells at the top in 34 groups (release 1.2's
+layout held 240, of which its ECO took 21) and 160 in each lane, and
+release 1.3 takes none of them. The top's scan chains hold 2,670
+flip-flops, 8 chains of at most 334.
+
 .. list-table:: Path classes at 6.666 ns, worst setup slack in ns (failing endpoints), slow corner, ``func``, sign-off's extraction
    :header-rows: 1
 
