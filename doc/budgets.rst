@@ -257,7 +257,7 @@ Measured slack
 
 The tables give the worst slack of the paths through each port against its
 budget, on the final databases that ``make lane-views top-final`` gives at
-commit 138776a. Each mode's constraints were read as the flow reads them, on
+commit e9cce7e. Each mode's constraints were read as the flow reads them, on
 the sign-off's own extraction of the routed wires at the slow and the fast
 corner (``build/signoff/LEVEL/parasitics``), with the specification's
 uncertainty and 5% derates. Setup includes recovery, and hold includes
@@ -276,12 +276,12 @@ extraction. Its worst figures of the same run stand here for comparison.
      - worst hold (ns)
      - run
    * - ``trace_lane``
-     - +0.603
-     - +0.095
+     - +0.275
+     - +0.059
      - the whole sign-off run in ``build/signoff/trace_lane`` (PASS)
    * - ``trace_compressor``
-     - +0.290
-     - +0.088
+     - +1.068
+     - +0.082
      - the whole sign-off run in ``build/signoff/trace_compressor`` (PASS)
 
 Lane ports
@@ -301,211 +301,211 @@ Lane ports
    * - ``bist_addr``
      - in
      - 4
-     - +1.821
-     - +0.182
+     - +2.073
+     - +0.117
      - 12
-     - +26.303
-     - +0.182
+     - +26.555
+     - +0.117
    * - ``bist_clear``
      - in
      - 4
-     - +2.143
-     - +0.197
+     - +2.049
+     - +0.205
      - 12
-     - +26.625
-     - +0.197
+     - +26.531
+     - +0.205
    * - ``bist_data``
      - in
      - 4
-     - +1.969
-     - +0.220
+     - +1.995
+     - +0.198
      - 12
-     - +26.451
-     - +0.220
+     - +26.477
+     - +0.198
    * - ``bist_en``
      - in
      - 4
-     - +2.003
-     - +0.235
+     - +2.107
+     - +0.172
      - 12
-     - +26.485
-     - +0.235
+     - +26.589
+     - +0.172
    * - ``bist_men``
      - in
      - 4
-     - +2.253
-     - +0.145
+     - +1.962
+     - +0.227
      - 12
-     - +26.735
-     - +0.145
+     - +26.444
+     - +0.227
    * - ``bist_ren``
      - in
      - 4
-     - +2.070
-     - +0.218
+     - +2.202
+     - +0.168
      - 12
-     - +26.552
-     - +0.218
+     - +26.684
+     - +0.168
    * - ``bist_wen``
      - in
      - 4
-     - +2.166
-     - +0.195
+     - +2.085
+     - +0.196
      - 12
-     - +26.648
-     - +0.195
+     - +26.567
+     - +0.196
    * - ``lane_enable``
      - in
      - 4
-     - +2.403
-     - +0.119
+     - +2.510
+     - +0.088
      - 12
-     - +26.885
-     - +0.119
+     - +26.992
+     - +0.088
    * - ``lane_restart``
      - in
      - 4
-     - +2.339
-     - +0.131
+     - +2.424
+     - +0.122
      - 12
-     - +26.821
-     - +0.131
+     - +26.906
+     - +0.122
    * - ``rec_ready``
      - in
      - 3.5
-     - +1.945
-     - +0.180
+     - +1.798
+     - +0.226
      - 12
-     - +25.927
-     - +0.180
+     - +25.780
+     - +0.226
    * - ``rst_n``
      - in
      - 5
-     - +0.643
-     - +0.100
+     - +0.534
+     - +0.209
      - 12
-     - +26.125
-     - +0.100
+     - +26.016
+     - +0.209
    * - ``scan_in``
      - in
      - 4.5
-     - +1.447
+     - +1.438
      - +0.095
      - 12
-     - +26.429
+     - +26.420
      - +0.095
    * - ``trace_addr``
      - in
      - 5.25
-     - +0.926
-     - +0.087
+     - +0.938
+     - +0.099
      - 12
-     - +26.658
-     - +0.087
+     - +26.670
+     - +0.099
    * - ``trace_data``
      - in
      - 5.25
-     - +0.899
-     - +0.096
+     - +1.195
+     - +0.103
      - 12
-     - +26.631
-     - +0.096
+     - +26.927
+     - +0.103
    * - ``trace_pc``
      - in
      - 5.25
-     - +0.912
-     - +0.204
+     - +1.210
+     - +0.102
      - 12
-     - +26.644
-     - +0.204
+     - +26.942
+     - +0.102
    * - ``trace_size``
      - in
      - 5.25
-     - +0.942
-     - +0.100
+     - +1.220
+     - +0.109
      - 12
-     - +26.674
-     - +0.100
+     - +26.952
+     - +0.109
    * - ``trace_valid``
      - in
      - 5.25
-     - +1.212
-     - +0.103
+     - +1.232
+     - +0.106
      - 12
-     - +26.944
-     - +0.103
+     - +26.964
+     - +0.106
    * - ``trace_write``
      - in
      - 5.25
-     - +1.228
-     - +0.101
+     - +1.242
+     - +0.103
      - 12
-     - +26.960
-     - +0.101
+     - +26.974
+     - +0.103
    * - ``bist_fail``
      - out
      - 4
-     - +2.019
-     - +0.223
+     - +1.955
+     - +0.265
      - 12
-     - +26.501
-     - +0.223
+     - +26.437
+     - +0.265
    * - ``drop_strobe``
      - out
      - 4
-     - +2.498
-     - +0.178
+     - +2.552
+     - +0.130
      - 12
-     - +26.980
-     - +0.178
+     - +27.034
+     - +0.130
    * - ``lane_idle``
      - out
      - 4
-     - +0.733
-     - +0.394
+     - +0.197
+     - +0.375
      - 12
-     - +25.215
-     - +0.394
+     - +24.679
+     - +0.375
    * - ``rec_data``
      - out
      - 3.5
-     - +0.806
-     - +0.219
+     - +1.186
+     - +0.187
      - 12
-     - +24.788
-     - +0.219
+     - +25.168
+     - +0.187
    * - ``rec_delta``
      - out
      - 3.5
-     - +0.932
-     - +0.234
+     - +1.223
+     - +0.190
      - 12
-     - +24.913
-     - +0.234
+     - +25.205
+     - +0.190
    * - ``rec_len``
      - out
      - 3.5
-     - +1.098
-     - +0.224
+     - +1.106
+     - +0.276
      - 12
-     - +25.080
-     - +0.224
+     - +25.088
+     - +0.276
    * - ``rec_valid``
      - out
      - 3.5
-     - +1.077
-     - +0.317
+     - +1.463
+     - +0.336
      - 12
-     - +25.060
-     - +0.317
+     - +25.445
+     - +0.336
    * - ``scan_out``
      - out
      - 4.5
-     - +1.183
-     - +0.225
+     - +1.439
+     - +0.200
      - 12
-     - +26.165
-     - +0.225
+     - +26.421
+     - +0.200
 
 Without a budget: ``clk``, ``scan_en``, ``test_mode``. The clock has none, and
 ``scan_en`` and ``test_mode`` are held by case analysis in every mode.
@@ -527,163 +527,163 @@ Top ports
    * - ``haddr``
      - in
      - 3
-     - +1.099
-     - +0.214
+     - +1.440
+     - +0.200
      - 10
-     - +26.581
-     - +0.214
+     - +26.922
+     - +0.200
    * - ``hready``
      - in
      - 3
-     - +1.481
-     - +0.383
+     - +1.286
+     - +0.271
      - 10
-     - +26.963
-     - +0.383
+     - +26.768
+     - +0.271
    * - ``hsel``
      - in
      - 3
-     - +1.473
-     - +0.385
+     - +1.279
+     - +0.273
      - 10
-     - +26.955
-     - +0.385
+     - +26.761
+     - +0.273
    * - ``hsize``
      - in
      - 3
-     - +1.631
-     - +0.334
+     - +2.130
+     - +0.389
      - 10
-     - +27.113
-     - +0.334
+     - +27.612
+     - +0.389
    * - ``htrans``
      - in
      - 3
-     - +1.492
-     - +0.382
+     - +1.302
+     - +0.269
      - 10
-     - +26.974
-     - +0.382
+     - +26.784
+     - +0.269
    * - ``hwdata``
      - in
      - 3
-     - +1.233
-     - +0.237
+     - +1.347
+     - +0.233
      - 10
-     - +26.715
-     - +0.237
+     - +26.829
+     - +0.233
    * - ``hwrite``
      - in
      - 3
-     - +1.797
-     - +0.263
+     - +1.807
+     - +0.174
      - 10
-     - +27.279
-     - +0.263
+     - +27.289
+     - +0.174
    * - ``rst_n``
      - in
      - 3
-     - +1.122
-     - +0.161
+     - +1.186
+     - +0.173
      - 10
-     - +26.604
-     - +0.161
+     - +26.668
+     - +0.173
    * - ``scan_in``
      - in
      - 3
-     - +1.847
-     - +0.128
+     - +1.921
+     - +0.107
      - 10
-     - +27.329
-     - +0.128
+     - +27.403
+     - +0.107
    * - ``traceN_addr`` (worst ``trace1_addr``)
      - in
      - 3.75
-     - +1.204
-     - +0.175
+     - +1.389
+     - +0.165
      - 10
-     - +27.436
-     - +0.175
-   * - ``traceN_data`` (worst ``trace2_data``)
+     - +27.621
+     - +0.165
+   * - ``traceN_data`` (worst ``trace1_data``)
      - in
      - 3.75
-     - +1.124
-     - +0.180
+     - +1.440
+     - +0.140
      - 10
-     - +27.356
-     - +0.180
-   * - ``traceN_pc`` (worst ``trace2_pc``)
+     - +27.672
+     - +0.140
+   * - ``traceN_pc`` (worst ``trace1_pc``)
      - in
      - 3.75
-     - +1.106
-     - +0.293
+     - +1.439
+     - +0.165
      - 10
-     - +27.338
-     - +0.293
+     - +27.671
+     - +0.165
    * - ``traceN_size`` (worst ``trace1_size``)
      - in
      - 3.75
-     - +1.140
-     - +0.190
-     - 10
-     - +27.372
-     - +0.190
-   * - ``traceN_valid`` (worst ``trace2_valid``)
-     - in
-     - 3.75
-     - +1.611
+     - +1.541
      - +0.193
      - 10
-     - +27.843
+     - +27.773
      - +0.193
-   * - ``traceN_write`` (worst ``trace1_write``)
+   * - ``traceN_valid`` (worst ``trace1_valid``)
      - in
      - 3.75
-     - +1.599
-     - +0.187
+     - +1.447
+     - +0.185
      - 10
-     - +27.831
-     - +0.187
+     - +27.679
+     - +0.185
+   * - ``traceN_write`` (worst ``trace2_write``)
+     - in
+     - 3.75
+     - +1.576
+     - +0.174
+     - 10
+     - +27.808
+     - +0.174
    * - ``hrdata``
      - out
      - 3
-     - +0.380
-     - +0.386
+     - +1.022
+     - +0.410
      - 10
-     - +25.862
-     - +0.386
+     - +26.504
+     - +0.410
    * - ``hreadyout``
      - out
      - 3
-     - +1.374
-     - +0.474
+     - +2.071
+     - +0.460
      - 10
-     - +26.856
-     - +0.474
+     - +27.553
+     - +0.460
    * - ``hresp``
      - out
      - 3
-     - +2.175
-     - +0.130
+     - +2.618
+     - +0.144
      - 10
-     - +27.657
-     - +0.130
+     - +28.100
+     - +0.144
    * - ``irq``
      - out
      - 3
-     - +2.290
-     - +0.431
+     - +2.003
+     - +0.592
      - 10
-     - +27.772
-     - +0.431
+     - +27.485
+     - +0.592
    * - ``scan_out``
      - out
      - 3
-     - +1.212
-     - +0.208
+     - +1.623
+     - +0.171
      - 10
-     - +26.694
-     - +0.208
+     - +27.105
+     - +0.171
 
 Without a budget: ``clk``, ``scan_en``, ``test_mode``. The clock has none, and
 ``scan_en`` and ``test_mode`` are held by case analysis in every mode.

@@ -175,49 +175,49 @@ guide is a requirement or a design choice.
      - run
    * - die
      - 2,936.64 x 1,833.30 um, 5.38 mm2, 1.60:1
-     - ``make top-final``, commit 138776a
+     - ``make top-final``, commit e9cce7e
    * - lane (``trace_lane``, four placed)
      - 1,344.96 x 710.64 um
-     - ``make top-final``, commit 138776a
+     - ``make top-final``, commit e9cce7e
    * - rows inside the die edge
      - west 5.28, east 5.28, south 11.34, north 11.34 um
-     - ``make top-final``, commit 138776a
+     - ``make top-final``, commit e9cce7e
    * - signal pins, north edge
      - 400 on Metal2, Metal4, 1,050.72 to 1,884.96 um from the west edge
-     - ``make top-final``, commit 138776a
+     - ``make top-final``, commit e9cce7e
    * - signal pins, south edge
      - 173 on Metal2, Metal4, 1,358.88 to 1,577.76 um from the west edge
-     - ``make top-final``, commit 138776a
+     - ``make top-final``, commit e9cce7e
    * - signal pins, east edge
      - none
-     - ``make top-final``, commit 138776a
+     - ``make top-final``, commit e9cce7e
    * - signal pins, west edge
      - none
-     - ``make top-final``, commit 138776a
+     - ``make top-final``, commit e9cce7e
    * - supply pin ``VDD``
      - 48 horizontal TopMetal2 stripes, 2.2 um wide at a 37.8 um pitch, the first centred 40.24 um from the south edge, each from 5.28 to 2,931.36 um from the west edge
-     - ``make top-final``, commit 138776a
+     - ``make top-final``, commit e9cce7e
    * - supply pin ``VSS``
      - 48 horizontal TopMetal2 stripes, 2.2 um wide at a 37.8 um pitch, the first centred 21.34 um from the south edge, each from 5.28 to 2,931.36 um from the west edge; a piece centred 1,806.00 um from the south edge, from 5.28 to 1,377.18 um; a piece centred 1,806.00 um from the south edge, from 1,563.98 to 2,931.36 um
-     - ``make top-final``, commit 138776a
+     - ``make top-final``, commit e9cce7e
    * - layers of the top's signal wires
      - Metal1, Metal2, Metal3, Metal4, Metal5
-     - ``make top-final``, commit 138776a
+     - ``make top-final``, commit e9cce7e
    * - layers of the top's supply grid
      - Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1, TopMetal2
-     - ``make top-final``, commit 138776a
+     - ``make top-final``, commit e9cce7e
    * - clock arrival at the top's registers, slow corner
-     - mean 1.953 ns, 1.869 to 2.030 ns over 2537 registers
-     - ``make top-final``, commit 138776a, flow extraction
+     - mean 1.904 ns, 1.823 to 1.970 ns over 2674 registers
+     - ``make top-final``, commit e9cce7e, flow extraction
    * - clock arrival at the top's registers, fast corner
-     - mean 0.838 ns, 0.800 to 0.868 ns over 2537 registers
-     - ``make top-final``, commit 138776a, flow extraction
+     - mean 0.815 ns, 0.776 to 0.852 ns over 2674 registers
+     - ``make top-final``, commit e9cce7e, flow extraction
    * - power, one lane
-     - 22.84 mW
-     - sign-off run recorded in ``runs/signoff.csv`` (commit e2b46d5), typical corner, testbench workload
+     - 22.68 mW
+     - sign-off run recorded in ``runs/signoff.csv`` (commit 1fdbd12), typical corner, testbench workload
    * - power, whole block, four lanes included
-     - 119.79 mW
-     - sign-off run recorded in ``runs/signoff.csv`` (commit e2b46d5), typical corner, testbench workload
+     - 121.98 mW
+     - sign-off run recorded in ``runs/signoff.csv`` (commit 1fdbd12), typical corner, testbench workload
 
 .. End of the generated table.
 
