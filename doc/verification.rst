@@ -61,14 +61,14 @@ simulation.
 Running the testbench
 ---------------------
 
-Build once with Verilator in a folder outside the repository, then run each
+Build once with Verilator under the build folder, then run each
 test by name from the repository's root:
 
 .. code-block:: sh
 
    verilator --binary --timing -Wno-fatal --top-module trace_compressor_tb \
-       -f tb/files.f --Mdir /var/cache/$USER/bench -j 4
-   /var/cache/$USER/bench/Vtrace_compressor_tb +test=workload
+       -f tb/files.f --Mdir build/bench -j 4
+   build/bench/Vtrace_compressor_tb +test=workload
 
 ``+period_ns=N`` sets the clock period (7.518 ns by default) and ``+seed=N``
 changes the random stimulus (1 by default). The sign-off takes the period
