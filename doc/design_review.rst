@@ -477,7 +477,7 @@ of a fault, the status says so.
      - the runs pass in the recording runs at commit 7427276: latency 12,
        throughput 2.000 with none dropped, markers 13, 12 and 38 cycles at
        both grades; each level keeps 8 chains of at most 488 flip-flops;
-       the release run has not been made
+       the release run at commit 004e727 passes
    * - R42
      - The port budgets count from the mean clock arrival at the top's
        registers, so the top's insertion delay of about 2.0 ns is not
@@ -497,7 +497,7 @@ of a fault, the status says so.
      - ``trace_compressor_150`` timing, flat timing at 6.666 ns
      - the runs pass in the recording runs at commit 7427276: the top's
        150 MHz setup +0.216 ns, flat +0.079 ns, ``hrdata`` +0.133 ns with
-       no wait state added; the release run has not been made
+       no wait state added; the release run at commit 004e727 passes
    * - R43
      - The sign-off's levels check accepts a run of the lane under the
        build folder on the same GDS and RTL, and the 133 MHz run of
@@ -511,7 +511,7 @@ of a fault, the status says so.
        ``build/signoff/trace_lane_150/report.json``
      - the levels check of ``trace_compressor_150`` passed on
        ``trace_lane_150``'s report in the recording runs at commit 7427276;
-       the release run has not been made
+       the release run at commit 004e727 passes
    * - R44
      - The testbench takes its clock period from the design file, and the
        power analysis takes its activity from that workload. With the
@@ -527,8 +527,7 @@ of a fault, the status says so.
        of the same layout
      - at 150 MHz the lane reads 25.58 mW and the top 137.56 mW with IR
        drop 0.202%, against 22.68 mW, 121.98 mW and 0.179% at 133 MHz, in
-       the recording runs at commit 7427276; the release run has not been
-       made
+       the recording runs at commit 7427276; the release run at commit 004e727 passes
    * - R45
      - The sign-off's record check compares each configuration with
        ``runs/signoff.csv``. The file has no rows for the two 150 MHz
@@ -541,9 +540,8 @@ of a fault, the status says so.
        clean checkout.
      - the record check of the release run, after ``--record`` runs of all
        four configurations
-     - open: the recording runs at commit 7427276 wrote
-       ``runs/signoff.csv``, and the release run's record check has not
-       been made
+     - the recording runs at commit 7427276 wrote ``runs/signoff.csv``,
+       and the record check of the release run at commit 004e727 passes
 
 The review of the 150 MHz grade also made five lesser remarks. At the slow
 corner the SRAM's setup is negative on ``A_ADDR``, ``A_DIN`` and ``A_BM``

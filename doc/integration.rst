@@ -281,11 +281,11 @@ constraints in both grades.
    * - 150 MHz
      - 6.666 ns
      - ``trace_lane_150``, ``trace_compressor_150``
-     - pending, not yet signed off
+     - signed off in release 1.3 (commit 004e727)
    * - 133 MHz
      - 7.518 ns
      - ``trace_lane``, ``trace_compressor`` (the specification's)
-     - signed off in release 1.2, pending for the layout of release 1.3
+     - signed off in release 1.3 (commit 004e727) on the same layout
 
 The block has its own clock tree from the ``clk`` pin to every register,
 the lanes' registers included. Every port budget counts from the mean
@@ -471,7 +471,8 @@ testbench's sustained workload, which traces all four cores at the
 specification's 60% field hits. They leave out glitches. Scan shift and
 the BIST march were not estimated. The figures are at 133 MHz. The 150 MHz
 grade's power comes from its own sign-off runs, which take the workload at
-6.666 ns, and has not been measured yet.
+6.666 ns: 25.58 mW a lane and 137.56 mW for the whole block, four lanes
+included, in the run of release 1.3 at commit 004e727.
 
 Modes
 -----
@@ -596,5 +597,4 @@ are left to the chip or were not checked:
 - The block's timing views against flat timing or the sign-off's own
   extraction. The checks of ``make handoff`` cover their pins, arcs and
   corners, not their delays.
-- The 150 MHz speed grade, whose sign-off is pending.
 - The open items of the release, listed in the release notes.

@@ -21,10 +21,13 @@ top's chains like every other register, so release 1.2's test loss is
 closed. Release 1.2 stays buildable from commit 9418b18, where ``make
 signoff`` still makes the metal-only ECO.
 
-The figures below come from the whole sign-off runs of the four
-configurations made with ``--record`` at commit 7427276 in a working
-checkout, which wrote the committed ``runs/signoff.csv``. The release's run
-from a clean checkout has not been made yet.
+Release 1.3 is commit 004e727. One run of ``make signoff`` from a clean
+checkout of it, with an empty build folder, gave SIGNOFF PASS for all four
+configurations and passed every own script, in 117 minutes. The figures
+below come from the whole runs of the four configurations made with
+``--record`` at commit 7427276 in a working checkout, which wrote the
+committed ``runs/signoff.csv``, and the release run's record check found
+them again.
 
 What changed for 150 MHz
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -245,3 +245,34 @@ The ECO's rows were taken out of ``runs/signoff.csv`` before these runs,
 since its configuration left main with the metal-only ECO. ``make
 path-classes`` then found no failing endpoint in any class at 6.666 ns, at
 either level alone or flat (release notes, section *Release 1.3*).
+
+Release run
+-----------
+
+A clean clone of commit 004e727 with an empty build folder ran ``make
+signoff SIGNOFF_CORES=12`` once. It built both levels from the sources,
+with the same figures as the recording runs, and ended with rc=0 in 117
+minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS trace_lane_150: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS trace_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS trace_compressor_150: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS trace_compressor: 31 passed; not applicable: frozen, rebuilt, faults
+   flat timing: 24 passed, 0 failed        (each of the four flat runs, both periods)
+   PASS gate bist march at 6.666 ns: bist_cycles 2570, 16 of 16 macros pass
+   PASS gate bist march at 7.518 ns: bist_cycles 2570, 16 of 16 macros pass
+   lef compare: 3 passed, 0 failed         (575 of 575 pins equal to release 1.2's)
+   signoff-scripts: every own script passed
+   signoff: every configuration and every own script passed
+
+The record check passed in every configuration: setup, hold, power and IR
+drop came out as in the recording runs (lane +0.079 and +0.275 ns, top
++0.216 and +1.068 ns, hold +0.059 and +0.082 ns, top power 137.56 and
+121.98 mW, IR drop 0.202% and 0.179%).
+
+``make handoff`` in the same checkout wrote all 28 views, the 150 MHz
+grade's ``func_150`` and ``bist_150`` constraints of both levels beside the
+133 MHz ones, with one set of Liberty views, and the pin comparison found
+all 575 pins of the top equal to release 1.2's.
