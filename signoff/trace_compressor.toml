@@ -26,6 +26,7 @@ model = ["tb/RM_IHPSG13_1P_256x64_c2_bm_bist.sv"]
 name = "trace_lane"
 lef = "build/trace_lane/trace_lane.lef"
 gds = "build/trace_lane/6_final.gds"
+report = "build/signoff/trace_lane/report.json"
 lib = { slow = "build/trace_lane/trace_lane_slow.lib", typical = "build/trace_lane/trace_lane_typ.lib", fast = "build/trace_lane/trace_lane_fast.lib" }
 
 [[inserted]]

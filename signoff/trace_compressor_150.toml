@@ -49,3 +49,8 @@ reason = "NONSEQ and SEQ are served alike, and IDLE and BUSY alike, so htrans[1]
 what = "unread_input"
 names = ["hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
 reason = "no register has a writable bit above bit 10; the widest writable fields, the threshold and the read pointer, hold 11 bits"
+
+# Power of the top with its four lanes on the workload run at the typical corner, at least a tenth below release 1.3's at 150 MHz
+[[goal]]
+figure = "power_mw"
+max = 123.8

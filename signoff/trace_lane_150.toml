@@ -75,3 +75,8 @@ load_ff = 20
 what = "unread_input"
 names = ["trace_pc[0]", "trace_pc[1]"]
 reason = "the PC hash folds pc[31:2], since loads and stores come from word-aligned instructions; the port keeps the plan's 32 bits"
+
+# Power of the lane on the workload run at the typical corner, at least a tenth below release 1.3's at 150 MHz
+[[goal]]
+figure = "power_mw"
+max = 23.0
