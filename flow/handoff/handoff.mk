@@ -5,26 +5,33 @@ HANDOFF_BAD := $(BUILD)/handoff_bad
 HANDOFF_RUN = sh tools/hooks/handoff.sh
 HANDOFF_VIEWS = python3 flow/handoff/views.py --run "$(HANDOFF_RUN)" --threads $(THREADS)
 
-.PHONY: handoff handoff-bad handoff-bad-build handoff-bad-top-view top-pins top-pins-bad
+.PHONY: handoff handoff-bad handoff-bad-build handoff-bad-top-view top-pins top-pins-bad lane-pins lane-pins-bad
 
-# Hold an abstract's outline and pins to release 1.2's top: $(call compare_pins,abstract,report)
+# Hold an abstract's outline and pins to a reference: $(call compare_pins,abstract,report[,reference])
+# The top's reference is release 1.2's top, the lane's is release 1.3's lane.
 LEF_COMPARE := python3 flow/handoff/lef_compare.py
 TOP_PINS_REFERENCE := flow/handoff/release12_pins.lef
-compare_pins = { mkdir -p $(dir $(2)); $(LEF_COMPARE) --pins --reference $(TOP_PINS_REFERENCE) --lef $(1) > $(2); \
+LANE_PINS_REFERENCE := flow/handoff/release13_lane_pins.lef
+compare_pins = { mkdir -p $(dir $(2)); $(LEF_COMPARE) --pins --reference $(or $(3),$(TOP_PINS_REFERENCE)) --lef $(1) > $(2); \
 	pins=$$?; cat $(2); [ $$pins -eq 0 ] && grep -q "^lef pins: \([0-9]*\) of \1 reference pins compared" $(2) && \
 	grep -q "^lef compare: [1-9][0-9]* passed, 0 failed$$" $(2); }
 
 # Write every view of both levels from their final databases, check the abstracts and timing views, and list them,
-# then hold the top's abstract to release 1.2's pins
+# then hold the top's abstract to release 1.2's pins and the lane's to release 1.3's
 handoff: lane-views top-final top-views
 	@status=0; \
 	$(HANDOFF_VIEWS) --build $(BUILD) --out $(HANDOFF) || status=1; \
 	$(call compare_pins,$(HANDOFF)/trace_compressor/trace_compressor.lef,$(HANDOFF)/top_pins.txt) || status=1; \
+	$(call compare_pins,$(HANDOFF)/trace_lane/trace_lane.lef,$(HANDOFF)/lane_pins.txt,$(LANE_PINS_REFERENCE)) || status=1; \
 	exit $$status
 
 # Hold the top's abstract to release 1.2's pins
 top-pins: top-views
 	@$(call compare_pins,$(TOP)/trace_compressor.lef,$(BUILD)/top_pins/top_pins.txt)
+
+# Hold the lane's abstract to release 1.3's pins
+lane-pins: lane-views
+	@$(call compare_pins,$(LANE)/trace_lane.lef,$(BUILD)/lane_pins/lane_pins.txt,$(LANE_PINS_REFERENCE))
 
 handoff-bad: handoff-bad-build handoff-bad-top-view
 
@@ -71,6 +78,23 @@ top-pins-bad:
 		grep -q "^FAIL lef pin irq of trace_compressor: port shapes differ, 1 missing" $(TOP_PINS_BAD)/moved.txt; then \
 		echo "PASS the pin comparison passed release 1.2's pins under obstructions and refused pin irq moved by 2 um"; \
 	else echo "FAIL the pin comparison missed a case (exit $$obstructed with obstructions, $$moved with irq moved)"; \
+		exit 1; fi
+
+# Release 1.3's lane pins with obstructions, which the comparison must pass, and with pin lane_idle moved 2 um along
+# its edge, which it must refuse at that pin alone
+LANE_PINS_BAD := $(BUILD)/lane_pins_bad
+lane-pins-bad:
+	@mkdir -p $(LANE_PINS_BAD); \
+	python3 tests/cases/lef_pin_moved.py --lef $(LANE_PINS_REFERENCE) --pin lane_idle \
+		--obstructed $(LANE_PINS_BAD)/obstructed.lef --moved $(LANE_PINS_BAD)/moved.lef || exit 1; \
+	$(call compare_pins,$(LANE_PINS_BAD)/obstructed.lef,$(LANE_PINS_BAD)/obstructed.txt,$(LANE_PINS_REFERENCE)); obstructed=$$?; \
+	$(call compare_pins,$(LANE_PINS_BAD)/moved.lef,$(LANE_PINS_BAD)/moved.txt,$(LANE_PINS_REFERENCE)); moved=$$?; \
+	if [ $$obstructed -eq 0 ] && grep -q "^INFO lef obstructions of trace_lane: [1-9][0-9]* statements, .* differ" \
+		$(LANE_PINS_BAD)/obstructed.txt && \
+		[ $$moved -ne 0 ] && [ $$(grep -c "^FAIL" $(LANE_PINS_BAD)/moved.txt) -eq 1 ] && \
+		grep -q "^FAIL lef pin lane_idle of trace_lane: port shapes differ, 1 missing" $(LANE_PINS_BAD)/moved.txt; then \
+		echo "PASS the pin comparison passed release 1.3's lane pins under obstructions and refused pin lane_idle moved by 2 um"; \
+	else echo "FAIL the pin comparison missed a case (exit $$obstructed with obstructions, $$moved with lane_idle moved)"; \
 		exit 1; fi
 
 SCAN_MAP = python3 verify/scan/scan_map.py
