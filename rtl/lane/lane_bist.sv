@@ -95,7 +95,7 @@ module lane_bist #(
   end
 
   // Keep a failing read until the controller clears the flags
-  // The owner's data out register loads on every edge, so it holds the data of a read at edge n throughout cycle n + 1.
+  // The owner's data out register loads at the edge after each read, so it holds the data of a read at edge n throughout cycle n + 1.
   for (genvar macro = 0; macro < MACROS; macro++) begin : g_compare
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin

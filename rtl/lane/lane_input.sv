@@ -74,6 +74,13 @@ module lane_input #(
   logic [39:0] trace_time;
   logic [39:0] gap_count;
   logic [39:0] drop_count;
+  logic [7:0]  trace_time_low;
+  logic [39:8] trace_time_high;
+  logic [7:0]  gap_count_low;
+  logic [39:8] gap_count_high;
+  logic [7:0]  drop_count_low;
+  logic [39:8] drop_count_high;
+  logic        reset_done;
   logic        restart_pending;
   logic        start_block;
   logic        marker_waited;
@@ -127,6 +134,10 @@ module lane_input #(
   logic        fifo_pop;
   logic        hold_clock;
   logic        access_clock;
+  logic        time_clock;
+  logic        gap_clock;
+  logic        drop_clock;
+  logic [39:0] time_next;
 
   // The two low PC bits never reach the hash.
   logic        unused_pc_low;
@@ -190,28 +201,30 @@ module lane_input #(
   // Count time, gaps and drops
   // The trace time resets to all ones so that it reads 0 in cycle 0, the cycle after edge 0.
   // A restart or long marker that is pending when the lane is disabled stays pending until it is written.
+  assign time_next = trace_time + 40'd1;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      trace_time <= '1;
-      gap_count <= '0;
-      drop_count <= '0;
+      trace_time_low <= '1;
+      gap_count_low <= '0;
+      drop_count_low <= '0;
       restart_pending <= 1'b0;
       start_block <= 1'b0;
       marker_waited <= 1'b0;
       drop_strobe <= 1'b0;
     end else begin
-      trace_time <= trace_time + 40'd1;
+      trace_time_low <= time_next[7:0];
       if (marker_write) begin
-        gap_count <= '0;
+        gap_count_low <= '0;
       end else if (record_write) begin
-        gap_count <= 40'd1;
+        gap_count_low <= 8'd1;
       end else begin
-        gap_count <= gap_next;
+        gap_count_low <= gap_next[7:0];
       end
       if (marker_write | record_write) begin
-        drop_count <= '0;
+        drop_count_low <= '0;
       end else if (record_drop) begin
-        drop_count <= drop_next;
+        drop_count_low <= drop_next[7:0];
       end
       restart_pending <= restart_want & !marker_write & !record_write;
       start_block <= blocked & !marker_write;
@@ -219,6 +232,74 @@ module lane_input #(
       drop_strobe <= record_drop;
     end
   end
+
+  // Clock the upper bits only when they can change
+  // They change at a carry out of the low byte, or at a reload while they are nonzero. The enables leave out
+  // marker_write and record_write, which lie on the lane's worst paths, and take a free slot with a wanted marker or
+  // an offered record for a reload of the gap count instead. The drop count is nonzero above its low byte for a few
+  // cycles at most.
+  // The gates also stay open until the first edge after reset, since a simulation that starts with rst_n already
+  // low sees no falling edge and resets the upper bits only at an edge that their gate passes.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_done <= 1'b0;
+    end else begin
+      reset_done <= 1'b1;
+    end
+  end
+
+  clock_gate u_time_gate (
+    .clk         (clk),
+    .enable      (!reset_done | (&trace_time_low)),
+    .test_enable (test_mode),
+    .gated_clk   (time_clock)
+  );
+
+  clock_gate u_gap_gate (
+    .clk         (clk),
+    .enable      (!reset_done | (&gap_count_low) | ((|gap_count_high) & slot_free & (marker_want | offered))),
+    .test_enable (test_mode),
+    .gated_clk   (gap_clock)
+  );
+
+  clock_gate u_drop_gate (
+    .clk         (clk),
+    .enable      (!reset_done | (|drop_count_high) | (&drop_count_low)),
+    .test_enable (test_mode),
+    .gated_clk   (drop_clock)
+  );
+
+  always_ff @(posedge time_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      trace_time_high <= '1;
+    end else begin
+      trace_time_high <= time_next[39:8];
+    end
+  end
+
+  always_ff @(posedge gap_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      gap_count_high <= '0;
+    end else if (marker_write | record_write) begin
+      gap_count_high <= '0;
+    end else begin
+      gap_count_high <= gap_next[39:8];
+    end
+  end
+
+  always_ff @(posedge drop_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_count_high <= '0;
+    end else if (marker_write | record_write) begin
+      drop_count_high <= '0;
+    end else if (record_drop) begin
+      drop_count_high <= drop_next[39:8];
+    end
+  end
+
+  assign trace_time = {trace_time_high, trace_time_low};
+  assign gap_count = {gap_count_high, gap_count_low};
+  assign drop_count = {drop_count_high, drop_count_low};
 
   // Select the front entry, bypassing an empty FIFO
   assign fifo_empty = fifo_count == '0;

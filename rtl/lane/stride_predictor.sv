@@ -28,6 +28,8 @@ module stride_predictor (
   output logic [63:0] stride_din,
   input  logic [63:0] stride_dout,
   output logic [63:0] stride_entry_read,
+  input  logic        stride_test_en,
+  input  logic        stride_test_read,
 
   // pipeline towards the value predictor and the encoder
   output logic        stage3_valid,
@@ -43,6 +45,9 @@ module stride_predictor (
   logic [63:0] stride_entry_new;
   logic        stage3_clock;
   logic        stage4_clock;
+  logic        stride_read;
+  logic        stride_read_taken;
+  logic        stride_read_clock;
 
   logic [63:0] stride_entry;
   logic [31:0] last_address;
@@ -81,8 +86,22 @@ module stride_predictor (
   assign hash_set_epoch = stage4_epoch;
 
   // Register the data out with nothing in front
-  // The memory test compares this register, so it loads on every edge.
+  // Load it only at the edge after a read, functional or BIST, since the macro's data out changes only on a read.
+  // The flag has no reset, so that a reset between a read and the next edge still lets the register take the data.
+  assign stride_read = stride_test_en ? stride_test_read : table_men & table_ren;
+
   always_ff @(posedge clk) begin
+    stride_read_taken <= stride_read;
+  end
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (stride_read_taken),
+    .test_enable (test_mode),
+    .gated_clk   (stride_read_clock)
+  );
+
+  always_ff @(posedge stride_read_clock) begin
     stride_entry_read <= stride_dout;
   end
 

@@ -18,6 +18,10 @@ module value_predictor (
   output logic [63:0] history_din,
   input  logic [63:0] history_dout,
   output logic [63:0] history_entry_read,
+  input  logic        table_men,
+  input  logic        table_ren,
+  input  logic        history_test_en,
+  input  logic        history_test_read,
 
   // difference macro
   output logic        difference_men,
@@ -27,6 +31,8 @@ module value_predictor (
   output logic [63:0] difference_din,
   input  logic [63:0] difference_dout,
   output logic [63:0] difference_entry_read,
+  input  logic        difference_test_en,
+  input  logic        difference_test_read,
 
   // difference table validity
   input  logic        difference_valid,
@@ -55,6 +61,12 @@ module value_predictor (
   logic        stage3_clock;
   logic        stage4_clock;
   logic        stage6_clock;
+  logic        history_read;
+  logic        history_read_taken;
+  logic        history_read_clock;
+  logic        difference_read;
+  logic        difference_read_taken;
+  logic        difference_read_clock;
 
   logic [39:0] history_entry;
   logic [31:0] last_value;
@@ -66,9 +78,36 @@ module value_predictor (
   logic [63:0] difference_entry_next;
 
   // Register the data outs with nothing in front
-  // The memory test compares these registers, so they load on every edge and hold the whole history word, whose upper bits the predictor never uses.
+  // Load each only at the edge after a read of its macro, functional or BIST, since the data out changes only on a read.
+  // The history register holds the whole word for the memory test, although the predictor never uses its upper bits.
+  // The flags have no reset, so that a reset between a read and the next edge still lets the register take the data.
+  assign history_read = history_test_en ? history_test_read : table_men & table_ren;
+  assign difference_read = difference_test_en ? difference_test_read : difference_men & difference_ren;
+
   always_ff @(posedge clk) begin
+    history_read_taken <= history_read;
+    difference_read_taken <= difference_read;
+  end
+
+  clock_gate u_history_read_gate (
+    .clk         (clk),
+    .enable      (history_read_taken),
+    .test_enable (test_mode),
+    .gated_clk   (history_read_clock)
+  );
+
+  clock_gate u_difference_read_gate (
+    .clk         (clk),
+    .enable      (difference_read_taken),
+    .test_enable (test_mode),
+    .gated_clk   (difference_read_clock)
+  );
+
+  always_ff @(posedge history_read_clock) begin
     history_entry_read <= history_dout;
+  end
+
+  always_ff @(posedge difference_read_clock) begin
     difference_entry_read <= difference_dout;
   end
 
