@@ -385,6 +385,7 @@ include verify/mutants.mk
 include verify/antenna.mk
 include verify/masks.mk
 include verify/grade.mk
+include verify/gating.mk
 include verify/power.mk
 
 # Hand-off views and generated documents

@@ -3,6 +3,7 @@
 module ahb_slave (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_mode,
     input  logic        hsel,
     // Byte lanes, SEQ against NONSEQ and the upper write data carry no register bit
     /* verilator lint_off UNUSEDSIGNAL */
@@ -91,6 +92,8 @@ module ahb_slave (
     logic        drop_irq;
     logic        drop_irq_enable;
     logic        drop_read;
+    logic [3:0]  drop_change;
+    logic [3:0]  drop_clock;
 
     logic [3:0]  ctrl_enable_next;
     logic        flush_next;
@@ -202,18 +205,30 @@ module ahb_slave (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            drop_count <= '0;
-        end else begin
-            for (int lane = 0; lane < 4; lane++) begin
-                if (phase_write & (phase_index == 4'(12 + lane))) begin
-                    drop_count[lane] <= {30'd0, drop_increment[lane]};
-                end else begin
-                    drop_count[lane] <= {drop_low[lane][8] ? drop_high_next[lane] : drop_count[lane][31:8], drop_low[lane][7:0]};
-                end
+    // Clock a counter only on a drop, a discard or a write to it
+    for (genvar lane = 0; lane < 4; lane++) begin : g_drop
+        assign drop_change[lane] = drop_seen[lane] | discard[lane] | (phase_write & (phase_index == 4'(12 + lane)));
+
+        clock_gate u_drop_gate (
+            .clk        (clk),
+            .enable     (drop_change[lane]),
+            .test_enable(test_mode),
+            .gated_clk  (drop_clock[lane])
+        );
+
+        logic [31:0] count_q;
+
+        always_ff @(posedge drop_clock[lane] or negedge rst_n) begin
+            if (!rst_n) begin
+                count_q <= '0;
+            end else if (phase_write & (phase_index == 4'(12 + lane))) begin
+                count_q <= {30'd0, drop_increment[lane]};
+            end else begin
+                count_q <= {drop_low[lane][8] ? drop_high_next[lane] : count_q[31:8], drop_low[lane][7:0]};
             end
         end
+
+        assign drop_count[lane] = count_q;
     end
 
     // Flag drops and flush discards for the interrupt, a new one winning over a clear

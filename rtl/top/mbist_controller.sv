@@ -3,6 +3,7 @@
 module mbist_controller (
     input  logic            clk,
     input  logic            rst_n,
+    input  logic            test_mode,
     input  logic            start,
     input  logic            quiet,
     output logic            owns,
@@ -42,6 +43,7 @@ module mbist_controller (
     logic       command_ren;
     logic [7:0] command_addr;
     logic       command_data;
+    logic       command_clock;
 
     // Decode the march element: w0, r0 w1, r1 w0, down r0 w1, down r1 w0, r0
     always_comb begin
@@ -149,7 +151,15 @@ module mbist_controller (
     assign done = (state == DRAIN) & (count == 2'd3);
 
     // Register the commands once for each lane and once for the buffer
-    always_ff @(posedge clk or negedge rst_n) begin
+    // The commands hold while the controller is idle, so their registers are clocked only during a run.
+    clock_gate u_command_gate (
+        .clk        (clk),
+        .enable     (owns),
+        .test_enable(test_mode),
+        .gated_clk  (command_clock)
+    );
+
+    always_ff @(posedge command_clock or negedge rst_n) begin
         if (!rst_n) begin
             bist_en <= '0;
             bist_men <= '0;
@@ -157,7 +167,6 @@ module mbist_controller (
             bist_ren <= '0;
             bist_addr <= '0;
             bist_data <= '0;
-            bist_clear <= '0;
         end else begin
             bist_en <= {5{command_en}};
             bist_men <= {5{command_men}};
@@ -165,6 +174,13 @@ module mbist_controller (
             bist_ren <= {5{command_ren}};
             bist_addr <= {5{command_addr}};
             bist_data <= {5{command_data}};
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bist_clear <= '0;
+        end else begin
             bist_clear <= {5{start}};
         end
     end

@@ -3,6 +3,7 @@
 module trace_buffer (
     input  logic             clk,
     input  logic             rst_n,
+    input  logic             test_mode,
     input  logic [3:0]       write_intent,
     output logic [3:0]       write_block,
     input  logic [3:0]       write_enable,
@@ -35,6 +36,9 @@ module trace_buffer (
     logic [3:0]       sram_men;
     logic [3:0][7:0]  sram_addr;
     logic [3:0][63:0] sram_dout;
+    logic [3:0]       sram_read_taken;
+    logic [3:0]       read_returned;
+    logic [3:0]       data_out_clock;
 
     // Let the packer keep its slot for one cycle, then yield it to the read
     always_comb begin
@@ -151,10 +155,32 @@ module trace_buffer (
         .bist_bm  (bist_bm[3])
     );
 
-    // Register data out with no logic in front, since clock to output is 5.3 ns
-    // The memory test compares these registers, so they load on every edge.
+    // Note each read that a macro takes at its pins, from either port
+    always_comb begin
+        for (int sram = 0; sram < 4; sram++) begin
+            sram_read_taken[sram] = bist_en[sram] ? bist_men[sram] & bist_ren[sram] : sram_men[sram] & read_enable[sram];
+        end
+    end
+
+    // The flag has no reset, so that a read taken at the last edge before a reset still reaches data out
     always_ff @(posedge clk) begin
-        data_out <= sram_dout;
+        read_returned <= sram_read_taken;
+    end
+
+    // Register data out with no logic in front, since clock to output is 5.3 ns
+    // The macro's output changes only after a read, so each register loads at the edge after one. The memory test
+    // compares these registers too, so its reads open the gate in the same way.
+    for (genvar sram = 0; sram < 4; sram++) begin : g_data_out
+        clock_gate u_data_out_gate (
+            .clk        (clk),
+            .enable     (read_returned[sram]),
+            .test_enable(test_mode),
+            .gated_clk  (data_out_clock[sram])
+        );
+
+        always_ff @(posedge data_out_clock[sram]) begin
+            data_out[sram] <= sram_dout[sram];
+        end
     end
 
     // Select the word of the read's data phase, one bit of read_view for each SRAM half, and 0 outside that phase.

@@ -270,6 +270,7 @@ module trace_compressor (
     trace_packer u_packer (
         .clk               (clk),
         .rst_n             (rst_n),
+        .test_mode         (test_mode),
         .wrap              (wrap),
         .item_valid        (item_valid),
         .item_data         (item_data),
@@ -299,6 +300,7 @@ module trace_compressor (
     trace_buffer u_buffer (
         .clk         (clk),
         .rst_n       (rst_n),
+        .test_mode   (test_mode),
         .write_intent(write_intent),
         .write_block (write_block),
         .write_enable(write_enable),
@@ -348,6 +350,7 @@ module trace_compressor (
     ahb_slave u_ahb (
         .clk               (clk),
         .rst_n             (rst_n),
+        .test_mode         (test_mode),
         .hsel              (hsel),
         .htrans            (htrans),
         .hwrite            (hwrite),
@@ -389,6 +392,7 @@ module trace_compressor (
     mbist_controller u_mbist (
         .clk       (clk),
         .rst_n     (rst_n),
+        .test_mode (test_mode),
         .start     (bist_start),
         .quiet     (bist_quiet),
         .owns      (bist_owns),

@@ -41,6 +41,8 @@ module trace_merge (
     logic [3:0]       spare_valid_next;
     logic [3:0]       head_clock;
     logic [3:0]       spare_clock;
+    logic [3:0]       head_loaded;
+    logic [3:0]       item_clock;
 
     // Take stage
     logic [1:0]       order;
@@ -269,8 +271,30 @@ module trace_merge (
         end
     end
 
+    // Load an item register only after its head has changed, since the tag depends on the head alone
+    // The flag has no reset, so that a head loaded at the last edge before a reset still reaches the item register.
     always_ff @(posedge clk) begin
-        item_data <= tag_item;
+        head_loaded <= load_head;
+    end
+
+    for (genvar lane = 0; lane < 4; lane++) begin : g_item
+        clock_gate u_item_gate (
+            .clk        (clk),
+            .enable     (head_loaded[lane]),
+            .test_enable(test_mode),
+            .gated_clk  (item_clock[lane])
+        );
+
+        logic [92:0] item_q;
+
+        always_ff @(posedge item_clock[lane]) begin
+            item_q <= tag_item[lane];
+        end
+
+        assign item_data[lane] = item_q;
+    end
+
+    always_ff @(posedge clk) begin
         item_offset <= lane_offset;
     end
 

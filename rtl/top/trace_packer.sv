@@ -3,6 +3,7 @@
 module trace_packer (
     input  logic             clk,
     input  logic             rst_n,
+    input  logic             test_mode,
     input  logic             wrap,
     input  logic [3:0]       item_valid,
     input  logic [3:0][92:0] item_data,
@@ -33,6 +34,8 @@ module trace_packer (
     logic [7:0][63:0] placed;
     logic [7:0]       release_slot;
     logic [16:0]      ring_end;
+    logic [7:0]       slot_touched;
+    logic [7:0]       slot_clock;
 
     logic [3:0][16:0]  item_start;
     logic [3:0][7:0]   item_slot;
@@ -64,6 +67,9 @@ module trace_packer (
     logic [5:0]  end_bits_next;
     logic [63:0] partial_mask_west;
     logic [63:0] partial_mask_east;
+    logic        end_bits_move;
+    logic        mask_west_clock;
+    logic        mask_east_clock;
     logic        move_read;
     logic [3:0]  last_segment;
     logic [10:0] moved_pointer;
@@ -81,6 +87,7 @@ module trace_packer (
     logic [3:0]  segment_write_index;
     logic [7:0]  segment_write_offset;
     logic [3:0]  decode_segment;
+    logic        sync_clock;
 
     // Start each item at the ring end plus its offset in the batch
     always_comb begin
@@ -112,15 +119,46 @@ module trace_packer (
         end
     end
 
+    // Flag the slots that an item part or a release can reach
+    // The enable skips write_block and the go terms, which arrive too late for the gate, so a slot may load unchanged.
+    always_comb begin
+        for (int slot = 0; slot < 8; slot++) begin
+            slot_touched[slot] = 1'b0;
+            for (int lane = 0; lane < 4; lane++) begin
+                slot_touched[slot] = slot_touched[slot] | item_slot[lane][slot] | item_slot[lane][(slot + 7) % 8]
+                    | item_slot[lane][(slot + 6) % 8];
+            end
+            slot_touched[slot] = slot_touched[slot] | (full_a & (written_word[2:0] == 3'(slot)))
+                | (full_b & (word_next[2:0] == 3'(slot)));
+        end
+    end
+
     // Keep the ring at zero beyond the stream end, so that items are ORed in
+    for (genvar slot = 0; slot < 8; slot++) begin : g_slot
+        logic [63:0] word_q;
+
+        clock_gate u_slot_gate (
+            .clk        (clk),
+            .enable     (slot_touched[slot]),
+            .test_enable(test_mode),
+            .gated_clk  (slot_clock[slot])
+        );
+
+        always_ff @(posedge slot_clock[slot] or negedge rst_n) begin
+            if (!rst_n) begin
+                word_q <= '0;
+            end else begin
+                word_q <= (release_slot[slot] ? 64'd0 : word_q) | placed[slot];
+            end
+        end
+
+        assign ring[slot] = word_q;
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            ring <= '0;
             ring_end <= '0;
         end else begin
-            for (int slot = 0; slot < 8; slot++) begin
-                ring[slot] <= (release_slot[slot] ? 64'd0 : ring[slot]) | placed[slot];
-            end
             ring_end <= ring_end + {8'd0, batch_length};
         end
     end
@@ -166,12 +204,35 @@ module trace_packer (
     // A single decode drove each mask bit across the whole band to both pairs of SRAMs.
     assign end_bits_next = ring_end[5:0] + batch_length[5:0];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Load the masks only when the ring end moves within its word
+    assign end_bits_move = batch_length[5:0] != 6'd0;
+
+    clock_gate u_mask_west_gate (
+        .clk        (clk),
+        .enable     (end_bits_move),
+        .test_enable(test_mode),
+        .gated_clk  (mask_west_clock)
+    );
+
+    clock_gate u_mask_east_gate (
+        .clk        (clk),
+        .enable     (end_bits_move),
+        .test_enable(test_mode),
+        .gated_clk  (mask_east_clock)
+    );
+
+    always_ff @(posedge mask_west_clock or negedge rst_n) begin
         if (!rst_n) begin
             partial_mask_west <= '0;
-            partial_mask_east <= '0;
         end else begin
             partial_mask_west <= ~(64'hFFFF_FFFF_FFFF_FFFF << end_bits_next);
+        end
+    end
+
+    always_ff @(posedge mask_east_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            partial_mask_east <= '0;
+        end else begin
             partial_mask_east <= ~(64'hFFFF_FFFF_FFFF_FFFF << end_bits_next);
         end
     end
@@ -259,7 +320,6 @@ module trace_packer (
             segment_write <= 1'b0;
             segment_write_index <= 4'd0;
             segment_write_offset <= 8'd0;
-            sync_table <= '0;
             lane_restart <= 1'b0;
         end else begin
             if (segment_found) begin
@@ -268,10 +328,23 @@ module trace_packer (
             segment_write <= segment_found;
             segment_write_index <= segment_index;
             segment_write_offset <= segment_offset;
-            if (segment_write) begin
-                sync_table[segment_write_index] <= segment_write_offset;
-            end
             lane_restart <= wrap & segment_found;
+        end
+    end
+
+    // Clock the table only for the write a cycle after a new segment
+    clock_gate u_sync_gate (
+        .clk        (clk),
+        .enable     (segment_write),
+        .test_enable(test_mode),
+        .gated_clk  (sync_clock)
+    );
+
+    always_ff @(posedge sync_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            sync_table <= '0;
+        end else if (segment_write) begin
+            sync_table[segment_write_index] <= segment_write_offset;
         end
     end
 
