@@ -57,7 +57,10 @@ module value_predictor (
   logic [7:0]  stage6_history;
   logic        stage6_valid;
   logic        stage6_epoch;
+  logic        stage6_held;
+  logic        difference_update;
   logic        difference_bypass;
+  logic        difference_same;
   logic        stage3_clock;
   logic        stage4_clock;
   logic        stage6_clock;
@@ -150,14 +153,17 @@ module value_predictor (
   assign history_din = {24'd0, history_entry_new};
 
   // Read the difference table at the old history on E4 and write it on E7
+  // Drop the macro write of an entry that is rewritten unchanged, which leaves the contents as they would have been.
+  // The valid bit is still set at every write, so the valid bits stay those of release 1.3.
   assign difference_ren = !phase & stage3_valid;
-  assign difference_wen = phase & stage6_valid;
+  assign difference_update = phase & stage6_valid;
+  assign difference_wen = difference_update & !stage6_held;
   assign difference_men = difference_ren | difference_wen;
   assign difference_addr = phase ? stage6_history : history;
   assign difference_din = difference_entry_new;
   assign difference_lookup = stage4_history;
 
-  assign difference_set = difference_wen;
+  assign difference_set = difference_update;
   assign difference_set_index = stage6_history;
   assign difference_set_epoch = stage6_epoch;
 
@@ -168,10 +174,12 @@ module value_predictor (
       stage6_valid <= 1'b0;
       stage6_epoch <= 1'b0;
       difference_bypass <= 1'b0;
+      difference_same <= 1'b0;
     end else begin
       if (phase) begin
         stage5_valid <= stage4_valid;
         difference_bypass <= (stage4_history == stage6_history) & (stage6_epoch == difference_epoch);
+        difference_same <= stage4_history == stage6_history;
       end
       if (!phase) begin
         stage6_valid <= stage5_valid;
@@ -197,9 +205,15 @@ module value_predictor (
     .gated_clk   (stage6_clock)
   );
 
+  // Mark an entry that would be rewritten with the word read from the macro
+  // Only a word taken from the macro qualifies, never the bypass. The one write that can come between the read and
+  // this write is the previous access's. If it goes to the same entry, either the bypass is taken or its epoch is
+  // stale, and then the clear before it has left difference_valid low. An invalid entry is written with zero
+  // candidates, which the macro holds already when the word read was zero and the previous access wrote elsewhere.
   always_ff @(posedge stage6_clock) begin
     difference_entry_new <= difference_entry_next;
     stage6_history <= stage4_history;
+    stage6_held <= candidate0_hit & !difference_bypass & (difference_valid | (!difference_same & (difference_entry_read == 64'd0)));
   end
 
 endmodule

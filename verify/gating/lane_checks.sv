@@ -149,6 +149,52 @@ module lane_read_check (
 
 endmodule
 
+// Skipped difference writes against the word the macro holds
+module lane_write_check (
+  input logic        clk,
+  input logic        rst_n,
+  input logic        difference_set,
+  input logic        difference_wen,
+  input logic        difference_ren,
+  input logic [7:0]  difference_addr,
+  input logic [63:0] difference_din,
+  input logic [63:0] held_word
+);
+
+  logic   started;
+  longint skipped;
+
+  // Check from the first reset on
+  // Before it, stage 6 holds power-up values that both designs may write to the macro.
+  initial begin
+    started = 1'b0;
+    skipped = 0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      started <= 1'b1;
+    end
+  end
+
+  // Compare each write that release 1.3 would have made but the lane drops
+  always @(negedge clk) begin
+    if (started & rst_n & difference_set & !difference_wen) begin
+      skipped++;
+      assert (held_word == difference_din)
+        else $error("gating check: skipped difference write at %h would change %h to %h",
+                    difference_addr, held_word, difference_din);
+      assert (!difference_ren)
+        else $error("gating check: skipped difference write at %h falls on a read", difference_addr);
+    end
+  end
+
+  final begin
+    $display("gating check %m: held write, %0d writes skipped", skipped);
+  end
+
+endmodule
+
 // Input counters against the ungated registers of release 1.3
 module lane_counter_check (
   input logic        clk,
@@ -281,4 +327,15 @@ bind trace_lane lane_read_check u_difference_read_check (
   .bist_ren   (macro_ren[2]),
   .dout       (difference_dout),
   .entry_read (difference_entry_read)
+);
+
+bind trace_lane lane_write_check u_difference_write_check (
+  .clk             (clk),
+  .rst_n           (rst_n),
+  .difference_set  (difference_set),
+  .difference_wen  (difference_wen),
+  .difference_ren  (difference_ren),
+  .difference_addr (difference_addr),
+  .difference_din  (difference_din),
+  .held_word       (u_difference_sram.u_macro.memory[difference_addr])
 );
