@@ -2,6 +2,7 @@
 
 source flow/trace_lane/setup.tcl
 source flow/common/spares.tcl
+source flow/common/reset_tree.tcl
 
 # Read the placement at the slow and the fast corner
 read_platform_corners
@@ -135,6 +136,9 @@ estimate_parasitics -placement
 # Repair setup, then hold at both corners with a margin for the SRAMs' input hold
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin 0.1
+
+# Strengthen the reset's fanout tree, whose recovery paths repair does not time
+strengthen_reset_tree rst_n sg13g2_buf_8 sg13g2_inv_8
 detailed_placement
 check_report $reports/clock_placement.rpt placement {check_placement -verbose}
 check_spares

@@ -2,6 +2,7 @@
 
 source flow/trace_lane/setup.tcl
 source flow/common/spares.tcl
+source flow/common/reset_tree.tcl
 
 # Read the clock tree at the slow and the fast corner
 read_platform_corners
@@ -51,6 +52,9 @@ repair_design -cap_margin 20 -slew_margin 20
 repair_timing -setup -skip_pin_swap
 repair_design -cap_margin 20 -slew_margin 20
 repair_timing -hold -hold_margin 0.1
+
+# Strengthen the reset's fanout tree, whose recovery paths repair does not time
+strengthen_reset_tree rst_n sg13g2_buf_8 sg13g2_inv_8
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
 
