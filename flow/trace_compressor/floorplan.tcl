@@ -127,6 +127,15 @@ lappend wire_areas \
     $spine_end [expr {$band_y + $band_channel}] $east_x [expr {$band_y + $band_channel + $mouth}] \
     $spine_end [expr {$north_y - $band_channel - $mouth}] $east_x [expr {$north_y - $band_channel}]
 
+# Keep logic out of the middle of the buffer SRAMs' pin channels, between the two rows of output registers at each
+# SRAM. Every net into a channel crosses its mouth by the spine, and the packer's ring slots placed inside brought
+# their input nets with them: 706 nets for 466 tracks across the east mouth.
+set channel_bottom [expr {$lower_y + $macro_height + $macro_halo + 2 * $row_height}]
+set channel_top [expr {$upper_y - $macro_halo - 2 * $row_height}]
+lappend wire_areas \
+    $west_x $channel_bottom [expr {$west_x + $macro_width}] $channel_top \
+    $east_buffer_x $channel_bottom [expr {$core_x + $core_width}] $channel_top
+
 foreach {left bottom right top} $wire_areas {
     set blockage [odb::dbBlockage_create $block [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
         [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]]
