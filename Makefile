@@ -290,12 +290,13 @@ bench-latency-bad:
 	exit $$status
 
 # Everything that CI runs
-test: model bench ci
+test: model bench gating-lane gating-top ci
 
 # CI: every check of the flow
 ci: ci-flow ci-equiv ci-early ci-floorplan ci-spares-bad eco-spares-bad mutant-proofs-bad mutant-witness mutant-witness-bad \
 	mutant-witness-top mutant-witness-top-bad antenna-strict-bad masks-bad-small top-pins-bad flat-timing-bad-report \
-	flat-timing-bad-compare flat-timing-bad-grade flat-timing-good-grade lane-pins-bad
+	flat-timing-bad-compare flat-timing-bad-grade flat-timing-good-grade lane-pins-bad gating-lane-bad gating-top-bad \
+	power-breakdown-bad
 
 # CI: the lane through placement, held to its checks, and reports with faults that must fail
 ci-flow: lane-place ci-flow-bad
@@ -368,7 +369,7 @@ signoff: lane-views top-final
 # The own scripts at both grades. Scan shift, the reset checks and the targets do not depend on the period, so they
 # run once. The flat timing on the sign-off's extraction reads the whole runs above.
 SIGNOFF_SCRIPTS := scan-shift reset-x reset-x-rtl targets flat-timing flat-timing-signoff gate-bist flat-timing-150 \
-	flat-timing-signoff-150 gate-bist-150 top-pins lane-pins
+	flat-timing-signoff-150 gate-bist-150 top-pins lane-pins gating-lane gating-top power-accesses power-breakdown
 signoff-scripts:
 	@if $(MAKE) --no-print-directory -k $(SIGNOFF_SCRIPTS); then echo "signoff-scripts: every own script passed"; \
 	else echo "signoff-scripts: an own script failed, see above"; exit 1; fi
