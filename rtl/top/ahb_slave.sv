@@ -94,6 +94,7 @@ module ahb_slave (
     logic        drop_read;
     logic [3:0]  drop_change;
     logic [3:0]  drop_clock;
+    logic        reset_done;
 
     logic [3:0]  ctrl_enable_next;
     logic        flush_next;
@@ -205,13 +206,24 @@ module ahb_slave (
         end
     end
 
+    // Open the gates through reset
+    // A simulation that starts with rst_n already low sees no falling edge, so the gated registers take their reset
+    // only at an edge that their gate passes. The flag keeps every gate open until the first edge after reset.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reset_done <= 1'b0;
+        end else begin
+            reset_done <= 1'b1;
+        end
+    end
+
     // Clock a counter only on a drop, a discard or a write to it
     for (genvar lane = 0; lane < 4; lane++) begin : g_drop
         assign drop_change[lane] = drop_seen[lane] | discard[lane] | (phase_write & (phase_index == 4'(12 + lane)));
 
         clock_gate u_drop_gate (
             .clk        (clk),
-            .enable     (drop_change[lane]),
+            .enable     (drop_change[lane] | !reset_done),
             .test_enable(test_mode),
             .gated_clk  (drop_clock[lane])
         );

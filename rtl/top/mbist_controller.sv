@@ -44,6 +44,7 @@ module mbist_controller (
     logic [7:0] command_addr;
     logic       command_data;
     logic       command_clock;
+    logic       reset_done;
 
     // Decode the march element: w0, r0 w1, r1 w0, down r0 w1, down r1 w0, r0
     always_comb begin
@@ -150,11 +151,22 @@ module mbist_controller (
 
     assign done = (state == DRAIN) & (count == 2'd3);
 
+    // Open the gates through reset
+    // A simulation that starts with rst_n already low sees no falling edge, so the gated registers take their reset
+    // only at an edge that their gate passes. The flag keeps every gate open until the first edge after reset.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reset_done <= 1'b0;
+        end else begin
+            reset_done <= 1'b1;
+        end
+    end
+
     // Register the commands once for each lane and once for the buffer
     // The commands hold while the controller is idle, so their registers are clocked only during a run.
     clock_gate u_command_gate (
         .clk        (clk),
-        .enable     (owns),
+        .enable     (owns | !reset_done),
         .test_enable(test_mode),
         .gated_clk  (command_clock)
     );

@@ -88,6 +88,7 @@ module trace_packer (
     logic [7:0]  segment_write_offset;
     logic [3:0]  decode_segment;
     logic        sync_clock;
+    logic        reset_done;
 
     // Start each item at the ring end plus its offset in the batch
     always_comb begin
@@ -119,6 +120,17 @@ module trace_packer (
         end
     end
 
+    // Open the gates through reset
+    // A simulation that starts with rst_n already low sees no falling edge, so the gated registers take their reset
+    // only at an edge that their gate passes. The flag keeps every gate open until the first edge after reset.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reset_done <= 1'b0;
+        end else begin
+            reset_done <= 1'b1;
+        end
+    end
+
     // Flag the slots that an item part or a release can reach
     // The enable skips write_block and the go terms, which arrive too late for the gate, so a slot may load unchanged.
     always_comb begin
@@ -139,7 +151,7 @@ module trace_packer (
 
         clock_gate u_slot_gate (
             .clk        (clk),
-            .enable     (slot_touched[slot]),
+            .enable     (slot_touched[slot] | !reset_done),
             .test_enable(test_mode),
             .gated_clk  (slot_clock[slot])
         );
@@ -209,14 +221,14 @@ module trace_packer (
 
     clock_gate u_mask_west_gate (
         .clk        (clk),
-        .enable     (end_bits_move),
+        .enable     (end_bits_move | !reset_done),
         .test_enable(test_mode),
         .gated_clk  (mask_west_clock)
     );
 
     clock_gate u_mask_east_gate (
         .clk        (clk),
-        .enable     (end_bits_move),
+        .enable     (end_bits_move | !reset_done),
         .test_enable(test_mode),
         .gated_clk  (mask_east_clock)
     );
@@ -335,7 +347,7 @@ module trace_packer (
     // Clock the table only for the write a cycle after a new segment
     clock_gate u_sync_gate (
         .clk        (clk),
-        .enable     (segment_write),
+        .enable     (segment_write | !reset_done),
         .test_enable(test_mode),
         .gated_clk  (sync_clock)
     );
