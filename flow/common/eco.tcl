@@ -815,6 +815,33 @@ proc eco_route {reports} {
 # Repair setup and then hold on the extracted wires, each only where it fails, with every cell where it stands and
 # the clock tree as it is. Legalize the new and resized cells with all others locked, fill the rows again, clear the
 # wires of the nets that changed and route them.
+# Swap each delay cell in front of a setup endpoint under the margin for the next faster one, while the endpoint
+# keeps the hold floor. Setup repair leaves the delay cells of hold repair alone, and on the lane's input ports they
+# took 0.73 ns of a path that missed by 0.018 ns at sign-off.
+proc eco_trade_delay_cells {setup_margin hold_floor} {
+    set faster {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1}
+    set swapped 0
+    dict for {pin slack} [eco_failing_ends max $setup_margin] {
+        set split [string last / $pin]
+        set inst [[eco_block] findInst [string map {\\ {}} [string range $pin 0 [expr {$split - 1}]]]]
+        if {$inst eq "NULL"} continue
+        set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set driver [eco_driver [$iterm getNet]]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {![dict exists $faster $master]} continue
+        $inst swapMaster [[ord::get_db] findMaster [dict get $faster $master]]
+        if {[get_property [get_pins $pin] slack_min] < $hold_floor} {
+            $inst swapMaster [[ord::get_db] findMaster $master]
+        } else {
+            incr swapped
+        }
+    }
+    puts "eco: delay cells made faster: $swapped"
+}
+
 proc eco_repair {setup_margin hold_margin reports channel} {
     lassign [eco_snapshot] cells nets
     remove_fillers
@@ -827,6 +854,9 @@ proc eco_repair {setup_margin hold_margin reports channel} {
     }
     if {[dict size [eco_failing_ends min $hold_margin]]} {
         repair_timing -hold -hold_margin $hold_margin
+    }
+    if {[info exists ::eco_delay_hold_floor]} {
+        eco_trade_delay_cells $setup_margin $::eco_delay_hold_floor
     }
 
     # Legalize the repairs alone

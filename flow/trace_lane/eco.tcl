@@ -13,8 +13,12 @@ set_platform_rules
 set_routing_layers -signal $signal_layers
 set outline [eco_outline]
 
-# Time the extracted wires, with no setup margin and a small one for hold
-set setup_margin 0.0
+# Time the extracted wires, with a setup margin for the flow's extraction and a small one for hold. The sign-off read
+# the input paths of the sample registers 0.078 ns worse than this extraction did.
+set setup_margin 0.15
+
+# Let the delay cells of hold repair give way on setup paths down to this hold slack
+set eco_delay_hold_floor 0.1
 set hold_margin 0.03
 eco_extract $results/5_eco_start
 set channel [open $reports/eco.rpt w]
