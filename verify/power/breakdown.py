@@ -573,6 +573,34 @@ class Breakdown:
                 queue.append(pins[inputs[0]])
         return traced
 
+    def gated_registers(self):
+        """Count the registers whose clock pin a clock gate drives, back through buffers and inverters."""
+        gated = 0
+        total = 0
+        for instance, (cell, pins) in self.netlist.items():
+            if cell not in self.library.sequential:
+                continue
+            clocks = [pins[pin] for pin in self.library.clock_pins.get(cell, ()) if pin in pins]
+            if not clocks:
+                continue
+            total += 1
+            net = clocks[0]
+            seen = set()
+            while net in self.drivers and net not in seen:
+                seen.add(net)
+                driver, _ = self.drivers[net]
+                driver_cell, driver_pins = self.netlist[driver]
+                if driver_cell in self.library.gating:
+                    gated += 1
+                    break
+                if driver_cell in self.library.sequential:
+                    break
+                inputs = [pin for pin in driver_pins if self.library.direction(driver_cell, pin) == "input"]
+                if len(inputs) != 1:
+                    break
+                net = driver_pins[inputs[0]]
+        return gated, total
+
     def classify(self):
         self.connect()
         traced = self.trace_clock()
@@ -896,6 +924,9 @@ class Breakdown:
         lines += table(["kind", "cells", "internal", "switching", "leakage", "total"], rows)
         leakage = total["leakage"]
         lines += ["", f"Leakage in total: {leakage:.4f} mW ({100 * leakage / self.sum_total:.3f} % of the power)."]
+        gated, registers = self.gated_registers()
+        lines += ["", f"Registers behind a clock gate: {gated} of {registers} "
+                      f"({100 * gated / registers if registers else 0:.1f} %)."]
         lines += ["", self.sum_text()]
         lines += self.figure_text()
         if self.lane:
