@@ -388,6 +388,7 @@ include verify/masks.mk
 include verify/grade.mk
 include verify/gating.mk
 include verify/power.mk
+include verify/buffers.mk
 
 # Hand-off views and generated documents
 include flow/handoff/handoff.mk
