@@ -36,7 +36,12 @@ open(sys.argv[2], "w").write(header + body)
 PYTHON
 cp -r "$stages" "$folder/in/stages"
 
-# Write the job and run the checker in its folder
+# Write the job and run the checker in its folder. An x of the golden may be any value (golden_x: dont_care), and
+# the pass line says so. The lane's x is the read of fifo_stored at read_pointer 15 in lane_input, which the FIFO's
+# 15 entries do not hold and the pointer, wrapping at 14, never reaches; synthesis may give it any value. With the
+# x free, the checker found no relation between the registers in 900 s once release 1.4's clock gates were in
+# (exit 2). With it a don't-care, the lane proves in seconds, and a netlist with one nand2 turned into a nor2 fails
+# (exit 1).
 cat > "$folder/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -45,7 +50,7 @@ verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: [$(for lib in $kit $libraries; do printf "'%s', " "$lib"; done | sed 's/, $//')]
 mode: replace
-golden_x: free
+golden_x: dont_care
 coarse_cells: true
 clock: ['clk']
 constants: {scan_en: 0}
