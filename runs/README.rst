@@ -625,6 +625,106 @@ means the stage did not reach that figure.
      - 0
      - 0 (KLayout deck)
      - 375,327
+   * - W1 to W3 gates in the lane, reset recovery to the valid bits
+     - lane
+     - b5a6a9e
+     - global route
+     - -0.264 (recovery)
+     - not kept
+     - not kept
+     - -
+     - -
+     - not read
+   * - reset fanout tree at least buf_8 after each repair
+     - lane
+     - b5a6a9e
+     - global route
+     - +0.271 (recovery)
+     - not kept
+     - not kept
+     - -
+     - -
+     - not read
+   * - W8 to W14 gates at the top
+     - top
+     - 27492b5
+     - global route
+     - -
+     - -
+     - -
+     - global routing stopped: 706 nets across 466 tracks at the east pin channel's mouth
+     - -
+     - not read
+   * - gated clock pins off their gates during global placement
+     - top
+     - 27492b5
+     - global route
+     - -
+     - -
+     - -
+     - 666 nets at the channel's mouth
+     - -
+     - not read
+   * - soft blockages in the buffer SRAMs' pin channels
+     - top
+     - 27492b5
+     - global route
+     - +0.291
+     - not kept
+     - not kept
+     - 0
+     - -
+     - not read
+   * - W7: global placement without its own design repair
+     - top
+     - not kept
+     - detailed placement
+     - -0.378
+     - not kept
+     - not kept
+     - -
+     - -
+     - not read
+   * - W7: slew limit 1.0 ns outside the packer's nets to the SRAMs
+     - top
+     - not kept
+     - sign-off timing
+     - -0.146 (sign-off)
+     - not kept
+     - not kept
+     - 0
+     - not read
+     - not read
+   * - lane ECO stage to a setup margin of 0.15 ns, hold delay cells traded
+     - lane
+     - 5e7da10
+     - ECO stage, flow's extraction
+     - +0.101 (sign-off before it: -0.018)
+     - 0.000
+     - +0.081
+     - 0
+     - not read
+     - not read
+   * - release 1.4 recording run, 150 MHz
+     - lane
+     - 5e7da10
+     - whole sign-off, 150 MHz
+     - +0.028
+     - 0.000
+     - +0.085
+     - 0
+     - 0 (KLayout deck)
+     - 382,437
+   * - release 1.4 recording run, 150 MHz
+     - top
+     - 5e7da10
+     - whole sign-off, 150 MHz
+     - +0.228
+     - 0.000
+     - +0.101
+     - 0
+     - 0 (KLayout deck)
+     - 441,092
 
 The records are in this folder: `Lane and top placement`_, `Lane clock
 tree`_, `Lane routing`_, `Lane sign-off`_, `Top clock tree and
@@ -632,7 +732,7 @@ routing`_, `Outline`_, `Layout after the third review's fixes`_, `Whole
 sign-off of both levels`_, `Top floorplan without corridors`_, `Release
 1.0`_, `Top outline of release 1.1`_, `Spare and decap cells`_,
 `Release 1.1`_, `Strict antenna check of release 1.1`_, `Release
-1.2`_ and `Release 1.3`_.
+1.2`_, `Release 1.3`_ and `Release 1.4`_.
 
 .. _Lane and top placement: placement.rst
 .. _Lane clock tree: lane_clock_tree.rst
@@ -650,3 +750,4 @@ sign-off of both levels`_, `Top floorplan without corridors`_, `Release
 .. _Strict antenna check of release 1.1: antenna_strict.rst
 .. _Release 1.2: release12.rst
 .. _Release 1.3: release13.rst
+.. _Release 1.4: release14.rst

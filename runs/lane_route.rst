@@ -146,3 +146,6 @@ Metal1 to Metal4 and show as full.
 .. image:: ../doc/images/trace_lane_congestion.png
    :width: 400
    :alt: Congestion of the lane's global routes
+
+Both pictures are drawn by ``make images`` from release 1.4's build of
+commit fd01d65, not from the run that this record describes.

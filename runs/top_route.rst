@@ -206,3 +206,6 @@ full.
 .. image:: ../doc/images/trace_compressor_congestion.png
    :width: 500
    :alt: Congestion of the top's global routes
+
+The map is drawn by ``make images`` from release 1.4's build of commit
+fd01d65, not from the run that this record describes.
