@@ -13,7 +13,9 @@ a band of SRAMs between the north and south lanes, saw only the
 requirements and the floorplan and found R23 to R28. The findings R29 to
 R35 were raised against release 1.0 and are carried by release 1.1. The
 findings R36 to R40 were raised against the drop interrupt of release 1.2,
-and R41 to R45 against the 150 MHz speed grade of release 1.3. Every fix
+R41 to R45 against the 150 MHz speed grade of release 1.3, and L1 to L5
+against the power recovery of release 1.4, whose plan rows W1 to W17
+(run record *Release 1.4*) stand in the table with them. Every fix
 of the architecture below is carried by the Trace compressor
 specification. R41 and R42 also limit how the 150 MHz grade's timing may
 be closed, and the fixes of R43 to R45 stand in its sign-off
@@ -542,6 +544,151 @@ of a fault, the status says so.
        four configurations
      - the recording runs at commit 7427276 wrote ``runs/signoff.csv``,
        and the record check of the release run at commit 004e727 passes
+   * - W1
+     - The lane's 512 valid bits in ``table_clear`` are clocked at every
+       edge and hold at all but a few: 3.175 mW a lane of held clock-pin
+       power at 150 MHz.
+     - power, plan row
+     - A clock gate for each group of 16, opened by a clear or a write into
+       the group, and kept open until the first edge after reset.
+     - ``make gating-lane`` (equality with an ungated copy in every cycle),
+       ``gating-lane-bad``, ``make power-breakdown``
+     - made at b5a6a9e; the group's power fell from 3.220 to 0.078 mW a lane
+       in the recording runs at commit 1a50658, where ``gating-lane`` passed
+   * - W2
+     - The lane's SRAM read-data registers load at every edge for the
+       memory test and hold at 93 to 94% of them (1.000 mW a lane).
+     - power, plan row
+     - Load at the edge after each read of the macro, functional or BIST.
+     - ``gating-lane``, the ``bist`` and ``bist_fault`` runs, the gate-level
+       march at 6.666 and 7.518 ns (finding L1)
+     - made at b5a6a9e; 1.252 to 0.484 mW a lane; see L1 for the memory
+       test
+   * - W3
+     - Bits 39 to 8 of ``drop_count``, ``gap_count`` and ``trace_time`` are
+       clocked at every edge (0.712 mW a lane held).
+     - power, plan row
+     - A gate for the upper bits, opened by a carry out of the low byte or a
+       reload while they are nonzero.
+     - ``gating-lane``
+     - made at b5a6a9e; 0.791 to 0.188 mW a lane
+   * - W4
+     - The lane's 4,186 repair buffers take 1.657 mW; hold repair into the
+       SRAMs is 84 of them.
+     - power, plan row
+     - none; the lane's setup margin at 150 MHz is too thin to spend
+       (finding L3)
+     - ``make power-breakdown``'s repair table
+     - open by choice: 1.665 mW and 4,220 cells in release 1.4
+   * - W5
+     - A third of the difference table's writes store the word that the
+       macro holds.
+     - power, plan row
+     - Drop ``A_WEN`` and ``A_MEN`` for such a write, judged against the
+       word read from the macro.
+     - the checker of ``gating-lane`` that asserts the held word at each
+       skipped write, ``gating-lane-bad``'s second case, ``make
+       power-accesses`` (finding L2)
+     - made at a2fa4a0; lane 0's difference writes fell from 7,048 to 4,901
+       and its macro from 2.380 to 1.740 mW
+   * - W6
+     - Reads whose data no output uses: 2,328 of the stride and history
+       port's 7,048 and 5,303 of the difference table's.
+     - power, plan row
+     - none in release 1.4; skipping them moves the bypass comparison and
+       the valid-bit lookup into the enable's cycle
+     - ``make power-accesses``
+     - open: counts unchanged
+   * - W7
+     - The top's 9,644 repair cells take 8.317 mW, 6.42 mW of it on their
+       wires.
+     - power, plan row
+     - Fewer repair buffers, with the 0.6 ns slew limit and the dont-use
+       list kept on the packer's nets to the SRAMs.
+     - sign-off's timing at 6.666 ns on each trial (finding L3)
+     - open: both trials missed setup at 6.666 ns (run record *Release
+       1.4*) and were dropped; 8.447 mW and 9,412 cells in release 1.4
+   * - W8 to W14
+     - The top's ring slots, item registers, buffer ``data_out``, drop
+       counters, sync table, partial masks and BIST command registers are
+       clocked at every edge and hold at most of them (8.65 mW held).
+     - power, plan row
+     - A gate for each group, from flip-flop enables, open through reset.
+     - ``make gating-top`` and ``gating-top-bad``; for ``data_out`` also
+       the ``bist`` and ``bist_fault`` runs and the gate-level march
+     - made at 27492b5 and 5e7da10; the groups' power fell from 10.07 to
+       2.86 mW, ``gating-top`` passed at commit 1a50658
+   * - W15
+     - A third of the stride table's writes store the word held, but it
+       shares its enable with the history table.
+     - power, plan row
+     - none in release 1.4
+     - ``make power-accesses``
+     - open: counts unchanged
+   * - W16
+     - The clock tree toggles down to every clock pin: 4.221 mW a lane and
+       5.806 mW at the top.
+     - power, plan row
+     - the gates of W1 to W3 and W8 to W14
+     - ``make power-breakdown``
+     - 2.588 mW a lane and 3.198 mW at the top
+   * - W17
+     - The accesses that the function needs.
+     - power, plan row
+     - none: the floor of the macros' power
+     - ``make power-accesses``
+     - stride and history macros and the buffer's unchanged
+   * - L1
+     - Gating the SRAM read-data registers shuts them in ``bist``, where
+       ``test_mode`` is 0, and all 16 flags fail.
+     - high
+     - Each gate in front of such a register opens at the edge after every
+       read of its macro, functional or BIST (W2, W10).
+     - the ``bist`` and ``bist_fault`` runs and the gate-level march at
+       6.666 and 7.518 ns after every gating change
+     - closed in the recording runs at commit 1a50658: ``bist`` and
+       ``bist_fault`` passed on the RTL and, from four start states each, on
+       the synthesized and final netlists at both grades, and
+       ``gating-lane`` and ``gating-top`` ran them at both periods
+   * - L2
+     - The SRAM savings were overstated: the stride and history words
+       change at every record, and the check values the macros at about
+       half their per-access energy.
+     - high
+     - Each SRAM row takes its saving from the check's figures and shows its
+       access count falling.
+     - ``make power-breakdown``'s access counts per macro before and after,
+       beside the check's mW
+     - closed: only the difference table changed (W5), with its writes
+       7,048 to 4,901 and 2.380 to 1.740 mW, against 4.59 mW by the
+       per-access energies
+   * - L3
+     - Repair judged on the flow's timing spends margin that sign-off lacks.
+     - medium
+     - Every removal judged on sign-off's timing at 6.666 ns, with the slew
+       limit and dont-use list kept on the packer's nets to the SRAMs.
+     - sign-off's timing group at 6.666 ns on each candidate
+     - closed: both W7 trials were judged by sign-off and dropped; no
+       downsizing was made
+   * - L4
+     - A missed power goal would leave the 150 MHz configurations open, and
+       the release run demands SIGNOFF PASS.
+     - high
+     - On a missed goal, the 150 MHz configurations end OPEN on the goal
+       alone, with both 133 MHz configurations passing.
+     - the release run's verdicts
+     - not needed: both 150 MHz goals were met (19.017 mW and
+       101.661 mW), and the recording runs gave SIGNOFF PASS for all four
+       configurations
+   * - L5
+     - The 133 MHz top can count the 150 MHz lanes' power.
+     - medium
+     - The lane macro of ``trace_compressor.toml`` names
+       ``build/signoff/trace_lane/report.json`` (commit e08321d).
+     - the record check of ``trace_compressor``
+     - closed: in the recording run at commit 1a50658,
+       ``trace_compressor`` counted each lane at the 16.86 mW of
+       ``trace_lane``'s run, and its record holds 90.151 mW
 
 The review of the 150 MHz grade also made five lesser remarks. At the slow
 corner the SRAM's setup is negative on ``A_ADDR``, ``A_DIN`` and ``A_BM``
@@ -555,3 +702,17 @@ derived again before any logic is changed for it. One layout has one set of timi
 adds constraints and budgets and no second copy of the Liberty views. The
 testbench's pending list keeps its one row ``*``, since SIGNOFF PASS, which
 the release needs, already excludes open items.
+
+The review of release 1.4 made five lesser remarks. No idle cycle has
+``A_MEN`` high, since it equals ``A_WEN`` or ``A_REN`` in the lanes and the
+buffer, so no row is made for it. A skipped difference write is judged
+against the word read from the macro and its valid bit, never against the
+bypass, since a clear flips only the epochs (W5, and the held-word check of
+``gating-lane``). The top's instance table is written before the lanes'
+power is added, so the breakdown takes the lanes from the lane run that
+the top names and checks that its parts add up to ``power_mw``. Power is
+energy over the run's length, so the workload keeps its 26,026 cycles and
+the figures give ``workload_energy_nj`` beside ``power_mw``. The enables of
+the packer's ring gates come from flip-flops and short decodes, not from
+the item start adder, since an enable is timed against the gate's earlier
+clock (W8).

@@ -15,6 +15,9 @@ Lane
 .. image:: images/trace_lane.png
    :width: 400
 
+The placed lane, drawn by ``make images`` from release 1.4's build of
+commit fd01d65, whose layout the release's recording runs signed off.
+
 The three tables are stacked flush against the core's west edge. From north
 to south the lane holds the following.
 
@@ -90,6 +93,9 @@ Top
 
 .. image:: images/trace_compressor.png
    :width: 500
+
+The placed top, drawn by ``make images`` from release 1.4's build of
+commit fd01d65.
 
 .. list-table::
    :header-rows: 1

@@ -198,6 +198,34 @@ the gate-level BIST run at both periods.
      - compares the top's abstract with release 1.2's outline and pins
        (section *Hand-off*)
      - every pin of release 1.2 is compared and none differs
+   * - ``lane-pins``
+     - compares the lane's abstract with release 1.3's outline and 240
+       pins, from the committed reference
+       ``flow/handoff/release13_lane_pins.lef``
+     - every pin of release 1.3 is compared and none differs
+   * - ``gating-lane``, ``gating-top``
+     - runs every test of the locked testbench with
+       ``verify/gating/lane_checks.sv`` or ``verify/gating/top_checks.sv``
+       bound in, at 6.666 ns and the memory tests also at 7.518 ns. Each
+       gated register of release 1.4 is compared with an ungated copy in
+       every cycle, each skipped difference write with the word the macro
+       holds, and at the top the partial masks with the decode of
+       ``ring_end`` (P4) and the register read with zero in each data phase
+       of a buffer read (P5)
+     - every test passes, every checker reports, and no assertion fires
+   * - ``power-accesses``
+     - runs the workload test at 6.666 ns with
+       ``verify/power/access_monitor.sv`` bound in, which counts each SRAM's
+       enabled cycles, reads, writes, writes of the word already held and
+       reads that no output uses
+     - the run passes and all 16 macros are counted, with no consuming edge
+       without a read
+   * - ``power-breakdown``
+     - breaks each whole run's power down by kind, by unit and by register
+       group (``verify/power/breakdown.py``), the top's lanes by the lane
+       run that the top names
+     - every line of each run's instance table is read and the parts add
+       up to ``power_mw``
    * - ``mutant-proofs``
      - proves each surviving mutant (a patch in ``tests/cases/``) equal to
        the original RTL at the ports of the smallest unit that holds it,
@@ -219,7 +247,9 @@ the gate-level BIST run at both periods.
 Each script has a target that runs it on bad inputs (``scan-shift-bad``,
 ``reset-x-bad``, ``flat-timing-bad``, ``gate-bist-bad``,
 ``gate-bist-bad-period``, ``targets-bad``, ``top-pins-bad``,
-``mutant-proofs-bad``, ``mutant-proof-hash-bad``, ``antenna-strict-bad``),
+``lane-pins-bad``, ``gating-lane-bad``, ``gating-top-bad``,
+``power-breakdown-bad``, ``mutant-proofs-bad``, ``mutant-proof-hash-bad``,
+``antenna-strict-bad``),
 which passes only when the script fails on each of them for the expected
 reason. ``flat-timing-bad`` includes a case that times the 133 MHz grade's
 reports as the 150 MHz grade's and must fail, and the same files at
@@ -227,8 +257,10 @@ reports as the 150 MHz grade's and must fail, and the same files at
 march as a 6.666 ns run and must fail on the period. The bad inputs are in
 ``tests/cases/``, are written into ``build/`` by a generator there, or are
 written by the script from a copy of the routed netlist. CI runs
-``top-pins-bad``, ``mutant-proofs-bad``, ``antenna-strict-bad`` and the flat
-timing cases on report files, which need no routed level.
+``top-pins-bad``, ``lane-pins-bad``, ``gating-lane-bad``,
+``gating-top-bad``, ``power-breakdown-bad``, ``mutant-proofs-bad``,
+``antenna-strict-bad`` and the flat timing cases on report files, which
+need no routed level.
 
 Utilization is judged on the placed lane, after the scan swap and before
 the clock tree, where the floorplan sizes the core for 56%. The routed
