@@ -83,14 +83,35 @@ puts [format "lane tables: difference at %.2f, value history at %.2f, stride at 
 # Swap the flip-flops for their scan twins
 scan_swap scan_en
 
-# Place the trace port on the north edge's east end and the rest on the east edge
-set east_end [expr {$die_width - 300.0}]
-set_io_pin_constraint -pin_names [get_ports trace_*] -region top:$east_end-[expr {$die_width - 20.0}]
-set_io_pin_constraint -pin_names [get_ports {clk rst_n lane_* drop_strobe rec_*}] \
-    -region right:[expr {0.35 * $die_height}]-[expr {0.90 * $die_height}]
-set_io_pin_constraint -pin_names [get_ports {bist_* scan_* test_mode}] \
-    -region right:[expr {0.05 * $die_height}]-[expr {0.35 * $die_height}]
-place_pins -hor_layers Metal3 -ver_layers Metal2 -corner_avoidance 15 -min_distance 2 -min_distance_in_tracks
+# Place every signal pin where release 1.3's abstract has it, so that the top around the lanes does not change.
+# Release 1.3 placed the trace port on the north edge's east end and the rest on the east edge; the pin placer's own
+# choice follows the netlist and moved 219 of the 240 pins with release 1.4's clock gates.
+set reference [open flow/handoff/release13_lane_pins.lef]
+set pin_name {}
+set placed_pins 0
+foreach line [split [read $reference] \n] {
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+        set pin_name $name
+        set pin_layer {}
+        set pin_signal 0
+    } elseif {[regexp {^\s*USE\s+SIGNAL} $line]} {
+        set pin_signal 1
+    } elseif {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+        set pin_layer $layer
+    } elseif {$pin_name ne {} && $pin_signal && $pin_layer ne {} &&
+            [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x0 y0 x1 y1]} {
+        place_pin -pin_name $pin_name -layer $pin_layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+            -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+        incr placed_pins
+        set pin_name {}
+    }
+}
+close $reference
+set signal_ports [llength [lsearch -all -inline -not -regexp [lmap port [get_ports *] {get_full_name $port}] {^(VDD|VSS)$}]]
+if {$placed_pins != $signal_ports} {
+    error "placed $placed_pins pins from release 1.3's abstract, but the lane has $signal_ports signal ports"
+}
+puts "pins placed from release 1.3's abstract: $placed_pins"
 
 # Build the grid of Metal1 rails and TopMetal1 stripes, with Metal5 straps over the macros to their Metal4 pins
 connect_supplies
