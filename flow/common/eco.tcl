@@ -847,10 +847,21 @@ proc eco_repair {setup_margin hold_margin reports channel} {
     remove_fillers
     global_route -start_incremental
 
+    # A level may ask for more setup on some outputs during the repair alone, as {ports budget extra}: their maximum
+    # output delay is raised from the budget by the extra, against the same mean clock arrival, and set back after.
+    if {[info exists ::eco_output_budget]} {
+        lassign $::eco_output_budget ports budget extra
+        set outside [at_mean_arrival clk]
+        set_output_delay {*}$outside -max [expr {$budget + $extra}] [get_ports $ports]
+    }
+
     # Repair only a side with failing endpoints. Either repair also resizes or pads paths that already meet their
     # margin when it runs, which an ECO has no use for.
     if {[dict size [eco_failing_ends max $setup_margin]]} {
         repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+    }
+    if {[info exists ::eco_output_budget]} {
+        set_output_delay {*}$outside -max $budget [get_ports $ports]
     }
     if {[dict size [eco_failing_ends min $hold_margin]]} {
         repair_timing -hold -hold_margin $hold_margin

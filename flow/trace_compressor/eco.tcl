@@ -17,6 +17,11 @@ set outline [eco_outline]
 # packer's mask path, a chain of inverters on a 1.5 mm wire to the west SRAMs, 0.27 ns worse than this extraction.
 set setup_margin 0.3
 set hold_margin 0.03
+
+# Flat timing counts the AHB-Lite outputs' budget from the mean clock arrival over the lanes' registers too, which
+# came 0.18 ns before the top's own mean once the lanes' pins were held to release 1.3's: hrdata[21] read +0.115 ns
+# in the top's sign-off and -0.023 ns flat at 6.666 ns. The repair gives hrdata 0.25 ns more than its budget.
+set eco_output_budget {hrdata* 3.0 0.25}
 eco_extract $results/5_eco_start
 set channel [open $reports/eco.rpt w]
 set before [eco_timing $channel before $setup_margin $hold_margin]
