@@ -257,7 +257,7 @@ Measured slack
 
 The tables give the worst slack of the paths through each port against its
 budget, on the final databases that ``make lane-views top-final`` gives at
-commit e9cce7e. Each mode's constraints were read as the flow reads them, on
+commit b9db6ee. Each mode's constraints were read as the flow reads them, on
 the sign-off's own extraction of the routed wires at the slow and the fast
 corner (``build/signoff/LEVEL/parasitics``), with the specification's
 uncertainty and 5% derates. Setup includes recovery, and hold includes
@@ -276,12 +276,12 @@ extraction. Its worst figures of the same run stand here for comparison.
      - worst hold (ns)
      - run
    * - ``trace_lane``
-     - +0.275
-     - +0.059
+     - +0.441
+     - +0.087
      - the whole sign-off run in ``build/signoff/trace_lane`` (PASS)
    * - ``trace_compressor``
-     - +1.068
-     - +0.082
+     - +1.161
+     - +0.091
      - the whole sign-off run in ``build/signoff/trace_compressor`` (PASS)
 
 Lane ports
@@ -301,211 +301,211 @@ Lane ports
    * - ``bist_addr``
      - in
      - 4
-     - +2.073
-     - +0.117
+     - +1.902
+     - +0.115
      - 12
-     - +26.555
-     - +0.117
+     - +26.384
+     - +0.115
    * - ``bist_clear``
      - in
      - 4
-     - +2.049
-     - +0.205
+     - +2.201
+     - +0.134
      - 12
-     - +26.531
-     - +0.205
+     - +26.683
+     - +0.134
    * - ``bist_data``
      - in
      - 4
-     - +1.995
-     - +0.198
+     - +2.058
+     - +0.168
      - 12
-     - +26.477
-     - +0.198
+     - +26.540
+     - +0.168
    * - ``bist_en``
      - in
      - 4
-     - +2.107
-     - +0.172
+     - +2.078
+     - +0.166
      - 12
-     - +26.589
-     - +0.172
+     - +26.560
+     - +0.166
    * - ``bist_men``
      - in
      - 4
-     - +1.962
-     - +0.227
+     - +2.068
+     - +0.189
      - 12
-     - +26.444
-     - +0.227
+     - +26.550
+     - +0.189
    * - ``bist_ren``
      - in
      - 4
-     - +2.202
-     - +0.168
+     - +2.012
+     - +0.202
      - 12
-     - +26.684
-     - +0.168
+     - +26.494
+     - +0.202
    * - ``bist_wen``
      - in
      - 4
-     - +2.085
-     - +0.196
+     - +2.331
+     - +0.105
      - 12
-     - +26.567
-     - +0.196
+     - +26.813
+     - +0.105
    * - ``lane_enable``
      - in
      - 4
-     - +2.510
-     - +0.088
+     - +2.321
+     - +0.140
      - 12
-     - +26.992
-     - +0.088
+     - +26.803
+     - +0.140
    * - ``lane_restart``
      - in
      - 4
-     - +2.424
-     - +0.122
+     - +2.456
+     - +0.096
      - 12
-     - +26.906
-     - +0.122
+     - +26.938
+     - +0.096
    * - ``rec_ready``
      - in
      - 3.5
-     - +1.798
-     - +0.226
+     - +1.676
+     - +0.198
      - 12
-     - +25.780
-     - +0.226
+     - +25.658
+     - +0.198
    * - ``rst_n``
      - in
      - 5
-     - +0.534
-     - +0.209
+     - +0.665
+     - +0.206
      - 12
-     - +26.016
-     - +0.209
+     - +26.147
+     - +0.206
    * - ``scan_in``
      - in
      - 4.5
-     - +1.438
-     - +0.095
+     - +1.484
+     - +0.115
      - 12
-     - +26.420
-     - +0.095
+     - +26.466
+     - +0.115
    * - ``trace_addr``
      - in
      - 5.25
-     - +0.938
-     - +0.099
+     - +1.092
+     - +0.102
      - 12
-     - +26.670
-     - +0.099
+     - +26.824
+     - +0.102
    * - ``trace_data``
      - in
      - 5.25
-     - +1.195
-     - +0.103
+     - +1.178
+     - +0.104
      - 12
-     - +26.927
-     - +0.103
+     - +26.910
+     - +0.104
    * - ``trace_pc``
      - in
      - 5.25
-     - +1.210
+     - +1.171
      - +0.102
      - 12
-     - +26.942
+     - +26.903
      - +0.102
    * - ``trace_size``
      - in
      - 5.25
-     - +1.220
+     - +1.191
      - +0.109
      - 12
-     - +26.952
+     - +26.923
      - +0.109
    * - ``trace_valid``
      - in
      - 5.25
-     - +1.232
-     - +0.106
+     - +1.183
+     - +0.111
      - 12
-     - +26.964
-     - +0.106
+     - +26.915
+     - +0.111
    * - ``trace_write``
      - in
      - 5.25
-     - +1.242
-     - +0.103
+     - +1.192
+     - +0.108
      - 12
-     - +26.974
-     - +0.103
+     - +26.924
+     - +0.108
    * - ``bist_fail``
      - out
      - 4
-     - +1.955
-     - +0.265
+     - +1.999
+     - +0.246
      - 12
-     - +26.437
-     - +0.265
+     - +26.481
+     - +0.246
    * - ``drop_strobe``
      - out
      - 4
-     - +2.552
-     - +0.130
+     - +2.566
+     - +0.119
      - 12
-     - +27.034
-     - +0.130
+     - +27.048
+     - +0.119
    * - ``lane_idle``
      - out
      - 4
-     - +0.197
-     - +0.375
+     - +0.332
+     - +0.341
      - 12
-     - +24.679
-     - +0.375
+     - +24.815
+     - +0.341
    * - ``rec_data``
      - out
      - 3.5
-     - +1.186
-     - +0.187
+     - +1.292
+     - +0.189
      - 12
-     - +25.168
-     - +0.187
+     - +25.274
+     - +0.189
    * - ``rec_delta``
      - out
      - 3.5
-     - +1.223
-     - +0.190
+     - +1.393
+     - +0.193
      - 12
-     - +25.205
-     - +0.190
+     - +25.375
+     - +0.193
    * - ``rec_len``
      - out
      - 3.5
-     - +1.106
-     - +0.276
+     - +1.396
+     - +0.185
      - 12
-     - +25.088
-     - +0.276
+     - +25.378
+     - +0.185
    * - ``rec_valid``
      - out
      - 3.5
-     - +1.463
-     - +0.336
+     - +1.386
+     - +0.239
      - 12
-     - +25.445
-     - +0.336
+     - +25.368
+     - +0.239
    * - ``scan_out``
      - out
      - 4.5
-     - +1.439
-     - +0.200
+     - +1.302
+     - +0.208
      - 12
-     - +26.421
-     - +0.200
+     - +26.284
+     - +0.208
 
 Without a budget: ``clk``, ``scan_en``, ``test_mode``. The clock has none, and
 ``scan_en`` and ``test_mode`` are held by case analysis in every mode.
@@ -527,163 +527,163 @@ Top ports
    * - ``haddr``
      - in
      - 3
-     - +1.440
-     - +0.200
+     - +1.527
+     - +0.148
      - 10
-     - +26.922
-     - +0.200
+     - +27.009
+     - +0.148
    * - ``hready``
      - in
      - 3
-     - +1.286
-     - +0.271
+     - +1.343
+     - +0.254
      - 10
-     - +26.768
-     - +0.271
+     - +26.825
+     - +0.254
    * - ``hsel``
      - in
      - 3
-     - +1.279
-     - +0.273
+     - +1.335
+     - +0.256
      - 10
-     - +26.761
-     - +0.273
+     - +26.817
+     - +0.256
    * - ``hsize``
      - in
      - 3
-     - +2.130
-     - +0.389
+     - +2.505
+     - +0.175
      - 10
-     - +27.612
-     - +0.389
+     - +27.987
+     - +0.175
    * - ``htrans``
      - in
      - 3
-     - +1.302
-     - +0.269
+     - +1.353
+     - +0.253
      - 10
-     - +26.784
-     - +0.269
+     - +26.835
+     - +0.253
    * - ``hwdata``
      - in
      - 3
-     - +1.347
-     - +0.233
+     - +1.335
+     - +0.177
      - 10
-     - +26.829
-     - +0.233
+     - +26.817
+     - +0.177
    * - ``hwrite``
      - in
      - 3
-     - +1.807
-     - +0.174
+     - +1.564
+     - +0.226
      - 10
-     - +27.289
-     - +0.174
+     - +27.046
+     - +0.226
    * - ``rst_n``
      - in
      - 3
-     - +1.186
-     - +0.173
+     - +1.297
+     - +0.127
      - 10
-     - +26.668
-     - +0.173
+     - +26.779
+     - +0.127
    * - ``scan_in``
      - in
      - 3
-     - +1.921
-     - +0.107
+     - +1.672
+     - +0.127
      - 10
-     - +27.403
-     - +0.107
-   * - ``traceN_addr`` (worst ``trace1_addr``)
+     - +27.154
+     - +0.127
+   * - ``traceN_addr`` (worst ``trace2_addr``)
      - in
      - 3.75
-     - +1.389
-     - +0.165
+     - +1.365
+     - +0.192
      - 10
-     - +27.621
-     - +0.165
+     - +27.597
+     - +0.192
    * - ``traceN_data`` (worst ``trace1_data``)
      - in
      - 3.75
-     - +1.440
-     - +0.140
+     - +1.357
+     - +0.192
      - 10
-     - +27.672
-     - +0.140
+     - +27.589
+     - +0.192
    * - ``traceN_pc`` (worst ``trace1_pc``)
      - in
      - 3.75
-     - +1.439
-     - +0.165
+     - +1.363
+     - +0.195
      - 10
-     - +27.671
-     - +0.165
-   * - ``traceN_size`` (worst ``trace1_size``)
+     - +27.595
+     - +0.195
+   * - ``traceN_size`` (worst ``trace2_size``)
      - in
      - 3.75
-     - +1.541
-     - +0.193
+     - +1.459
+     - +0.199
      - 10
-     - +27.773
-     - +0.193
+     - +27.691
+     - +0.199
    * - ``traceN_valid`` (worst ``trace1_valid``)
      - in
      - 3.75
-     - +1.447
-     - +0.185
+     - +1.424
+     - +0.201
      - 10
-     - +27.679
-     - +0.185
+     - +27.656
+     - +0.201
    * - ``traceN_write`` (worst ``trace2_write``)
      - in
      - 3.75
-     - +1.576
-     - +0.174
+     - +1.539
+     - +0.198
      - 10
-     - +27.808
-     - +0.174
+     - +27.771
+     - +0.198
    * - ``hrdata``
      - out
      - 3
-     - +1.022
-     - +0.410
+     - +1.242
+     - +0.385
      - 10
-     - +26.504
-     - +0.410
+     - +26.724
+     - +0.385
    * - ``hreadyout``
      - out
      - 3
-     - +2.071
-     - +0.460
+     - +2.117
+     - +0.267
      - 10
-     - +27.553
-     - +0.460
+     - +27.599
+     - +0.267
    * - ``hresp``
      - out
      - 3
-     - +2.618
-     - +0.144
+     - +2.933
+     - +0.122
      - 10
-     - +28.100
-     - +0.144
+     - +28.415
+     - +0.122
    * - ``irq``
      - out
      - 3
-     - +2.003
-     - +0.592
+     - +2.236
+     - +0.419
      - 10
-     - +27.485
-     - +0.592
+     - +27.718
+     - +0.419
    * - ``scan_out``
      - out
      - 3
-     - +1.623
-     - +0.171
+     - +1.640
+     - +0.244
      - 10
-     - +27.105
-     - +0.171
+     - +27.122
+     - +0.244
 
 Without a budget: ``clk``, ``scan_en``, ``test_mode``. The clock has none, and
 ``scan_en`` and ``test_mode`` are held by case analysis in every mode.

@@ -175,49 +175,49 @@ guide is a requirement or a design choice.
      - run
    * - die
      - 2,936.64 x 1,833.30 um, 5.38 mm2, 1.60:1
-     - ``make top-final``, commit e9cce7e
+     - ``make top-final``, commit b9db6ee
    * - lane (``trace_lane``, four placed)
      - 1,344.96 x 710.64 um
-     - ``make top-final``, commit e9cce7e
+     - ``make top-final``, commit b9db6ee
    * - rows inside the die edge
      - west 5.28, east 5.28, south 11.34, north 11.34 um
-     - ``make top-final``, commit e9cce7e
+     - ``make top-final``, commit b9db6ee
    * - signal pins, north edge
      - 400 on Metal2, Metal4, 1,050.72 to 1,884.96 um from the west edge
-     - ``make top-final``, commit e9cce7e
+     - ``make top-final``, commit b9db6ee
    * - signal pins, south edge
      - 173 on Metal2, Metal4, 1,358.88 to 1,577.76 um from the west edge
-     - ``make top-final``, commit e9cce7e
+     - ``make top-final``, commit b9db6ee
    * - signal pins, east edge
      - none
-     - ``make top-final``, commit e9cce7e
+     - ``make top-final``, commit b9db6ee
    * - signal pins, west edge
      - none
-     - ``make top-final``, commit e9cce7e
+     - ``make top-final``, commit b9db6ee
    * - supply pin ``VDD``
      - 48 horizontal TopMetal2 stripes, 2.2 um wide at a 37.8 um pitch, the first centred 40.24 um from the south edge, each from 5.28 to 2,931.36 um from the west edge
-     - ``make top-final``, commit e9cce7e
+     - ``make top-final``, commit b9db6ee
    * - supply pin ``VSS``
      - 48 horizontal TopMetal2 stripes, 2.2 um wide at a 37.8 um pitch, the first centred 21.34 um from the south edge, each from 5.28 to 2,931.36 um from the west edge; a piece centred 1,806.00 um from the south edge, from 5.28 to 1,377.18 um; a piece centred 1,806.00 um from the south edge, from 1,563.98 to 2,931.36 um
-     - ``make top-final``, commit e9cce7e
+     - ``make top-final``, commit b9db6ee
    * - layers of the top's signal wires
      - Metal1, Metal2, Metal3, Metal4, Metal5
-     - ``make top-final``, commit e9cce7e
+     - ``make top-final``, commit b9db6ee
    * - layers of the top's supply grid
      - Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1, TopMetal2
-     - ``make top-final``, commit e9cce7e
+     - ``make top-final``, commit b9db6ee
    * - clock arrival at the top's registers, slow corner
-     - mean 1.904 ns, 1.823 to 1.970 ns over 2674 registers
-     - ``make top-final``, commit e9cce7e, flow extraction
+     - mean 2.170 ns, 2.011 to 2.275 ns over 2685 registers
+     - ``make top-final``, commit b9db6ee, flow extraction
    * - clock arrival at the top's registers, fast corner
-     - mean 0.815 ns, 0.776 to 0.852 ns over 2674 registers
-     - ``make top-final``, commit e9cce7e, flow extraction
+     - mean 0.944 ns, 0.885 to 0.991 ns over 2685 registers
+     - ``make top-final``, commit b9db6ee, flow extraction
    * - power, one lane
-     - 22.68 mW
-     - sign-off run recorded in ``runs/signoff.csv`` (commit 1fdbd12), typical corner, testbench workload
+     - 17.10 mW
+     - sign-off run recorded in ``runs/signoff.csv`` (commit 7af9960), typical corner, testbench workload
    * - power, whole block, four lanes included
-     - 121.98 mW
-     - sign-off run recorded in ``runs/signoff.csv`` (commit 1fdbd12), typical corner, testbench workload
+     - 91.08 mW
+     - sign-off run recorded in ``runs/signoff.csv`` (commit 7af9960), typical corner, testbench workload
 
 .. End of the generated table.
 
