@@ -554,7 +554,7 @@ of a fault, the status says so.
      - ``make gating-lane`` (equality with an ungated copy in every cycle),
        ``gating-lane-bad``, ``make power-breakdown``
      - made at b5a6a9e; the group's power fell from 3.220 to 0.078 mW a lane
-       in the recording runs at commit 1a50658, where ``gating-lane`` passed
+       in the release run at commit b9db6ee, where ``gating-lane`` passed
    * - W2
      - The lane's SRAM read-data registers load at every edge for the
        memory test and hold at 93 to 94% of them (1.000 mW a lane).
@@ -562,7 +562,7 @@ of a fault, the status says so.
      - Load at the edge after each read of the macro, functional or BIST.
      - ``gating-lane``, the ``bist`` and ``bist_fault`` runs, the gate-level
        march at 6.666 and 7.518 ns (finding L1)
-     - made at b5a6a9e; 1.252 to 0.484 mW a lane; see L1 for the memory
+     - made at b5a6a9e; 1.252 to 0.483 mW a lane; see L1 for the memory
        test
    * - W3
      - Bits 39 to 8 of ``drop_count``, ``gap_count`` and ``trace_time`` are
@@ -571,7 +571,7 @@ of a fault, the status says so.
      - A gate for the upper bits, opened by a carry out of the low byte or a
        reload while they are nonzero.
      - ``gating-lane``
-     - made at b5a6a9e; 0.791 to 0.188 mW a lane
+     - made at b5a6a9e; 0.791 to 0.184 mW a lane
    * - W4
      - The lane's 4,186 repair buffers take 1.657 mW; hold repair into the
        SRAMs is 84 of them.
@@ -579,7 +579,7 @@ of a fault, the status says so.
      - none; the lane's setup margin at 150 MHz is too thin to spend
        (finding L3)
      - ``make power-breakdown``'s repair table
-     - open by choice: 1.665 mW and 4,220 cells in release 1.4
+     - open by choice: 1.565 mW and 4,030 cells in release 1.4
    * - W5
      - A third of the difference table's writes store the word that the
        macro holds.
@@ -607,7 +607,7 @@ of a fault, the status says so.
        list kept on the packer's nets to the SRAMs.
      - sign-off's timing at 6.666 ns on each trial (finding L3)
      - open: both trials missed setup at 6.666 ns (run record *Release
-       1.4*) and were dropped; 8.447 mW and 9,412 cells in release 1.4
+       1.4*) and were dropped; 8.286 mW and 9,318 cells in release 1.4
    * - W8 to W14
      - The top's ring slots, item registers, buffer ``data_out``, drop
        counters, sync table, partial masks and BIST command registers are
@@ -617,7 +617,7 @@ of a fault, the status says so.
      - ``make gating-top`` and ``gating-top-bad``; for ``data_out`` also
        the ``bist`` and ``bist_fault`` runs and the gate-level march
      - made at 27492b5 and 5e7da10; the groups' power fell from 10.07 to
-       2.86 mW, ``gating-top`` passed at commit 1a50658
+       2.89 mW, ``gating-top`` passed in the release run at commit b9db6ee
    * - W15
      - A third of the stride table's writes store the word held, but it
        shares its enable with the history table.
@@ -631,7 +631,7 @@ of a fault, the status says so.
      - power, plan row
      - the gates of W1 to W3 and W8 to W14
      - ``make power-breakdown``
-     - 2.588 mW a lane and 3.198 mW at the top
+     - 2.945 mW a lane and 3.267 mW at the top
    * - W17
      - The accesses that the function needs.
      - power, plan row
@@ -646,10 +646,11 @@ of a fault, the status says so.
        read of its macro, functional or BIST (W2, W10).
      - the ``bist`` and ``bist_fault`` runs and the gate-level march at
        6.666 and 7.518 ns after every gating change
-     - closed in the recording runs at commit 1a50658: ``bist`` and
+     - closed in the release run at commit b9db6ee: ``bist`` and
        ``bist_fault`` passed on the RTL and, from four start states each, on
-       the synthesized and final netlists at both grades, and
-       ``gating-lane`` and ``gating-top`` ran them at both periods
+       the synthesized and final netlists at both grades, ``gating-lane``
+       and ``gating-top`` ran them at both periods, and the gate-level march
+       passed with 16 of 16 macros at 6.666 and 7.518 ns
    * - L2
      - The SRAM savings were overstated: the stride and history words
        change at every record, and the check values the macros at about
@@ -677,18 +678,20 @@ of a fault, the status says so.
      - On a missed goal, the 150 MHz configurations end OPEN on the goal
        alone, with both 133 MHz configurations passing.
      - the release run's verdicts
-     - not needed: both 150 MHz goals were met (19.017 mW and
-       101.661 mW), and the recording runs gave SIGNOFF PASS for all four
-       configurations
+     - not needed: both 150 MHz goals were met (19.283 mW and
+       102.706 mW), and the release run at commit b9db6ee gave SIGNOFF PASS
+       for all four configurations
    * - L5
      - The 133 MHz top can count the 150 MHz lanes' power.
      - medium
      - The lane macro of ``trace_compressor.toml`` names
        ``build/signoff/trace_lane/report.json`` (commit e08321d).
      - the record check of ``trace_compressor``
-     - closed: in the recording run at commit 1a50658,
-       ``trace_compressor`` counted each lane at the 16.86 mW of
-       ``trace_lane``'s run, and its record holds 90.151 mW
+     - closed: in the release run at commit b9db6ee,
+       ``trace_compressor`` counted each lane at the 17.10 mW of
+       ``trace_lane``'s run, and ``runs/signoff.csv`` holds 91.078 mW; the
+       record check itself was not applied in that run, which wrote the
+       records
 
 The review of the 150 MHz grade also made five lesser remarks. At the slow
 corner the SRAM's setup is negative on ``A_ADDR``, ``A_DIN`` and ``A_BM``

@@ -16,7 +16,7 @@ Lane
    :width: 400
 
 The placed lane, drawn by ``make images`` from release 1.4's build of
-commit fd01d65, whose layout the release's recording runs signed off.
+commit b9db6ee, the release's layout.
 
 The three tables are stacked flush against the core's west edge. From north
 to south the lane holds the following.
@@ -95,7 +95,7 @@ Top
    :width: 500
 
 The placed top, drawn by ``make images`` from release 1.4's build of
-commit fd01d65.
+commit b9db6ee.
 
 .. list-table::
    :header-rows: 1

@@ -7,18 +7,30 @@ Release 1.4
 Release 1.4 cuts the power of the workload run by a quarter at both speed
 grades, with release 1.3's function, outline, pins, port budgets and
 Liberty views, so that nothing around the block changes. At 150 MHz the
-lane takes 19.017 mW (release 1.3: 25.577 mW, -25.6%) and the top with its
-four lanes 101.661 mW (137.562 mW, -26.1%), under the goals of 23.0 and
+lane takes 19.283 mW (release 1.3: 25.577 mW, -24.6%) and the top with its
+four lanes 102.706 mW (137.562 mW, -25.3%), under the goals of 23.0 and
 123.8 mW in ``signoff/trace_lane_150.toml`` and
-``signoff/trace_compressor_150.toml``. At 133 MHz they are 16.863 mW
-(22.680) and 90.151 mW (121.984). The workload run keeps its 26,026
-cycles, so its energy falls by the same share: 3,299.9 nJ a lane (4,438.2)
-and 17,640.6 nJ for the top with its lanes (23,870.3) at 150 MHz.
+``signoff/trace_compressor_150.toml``. At 133 MHz they are 17.099 mW
+(22.680) and 91.078 mW (121.984). The workload run keeps its 26,026
+cycles, so its energy falls by the same share: 3,346.0 nJ a lane (4,438.2)
+and 17,822.0 nJ for the top with its lanes (23,870.3) at 150 MHz.
 
 The testbench is release 1.3's, unchanged: latency 12 cycles, throughput
 2.000 accesses a cycle with none dropped, marker latencies 13, 12 and 38
 cycles, BIST 2,570 cycles with 16 of 16 flags, and 19 drop-interrupt cases,
 at both grades. Release 1.3 stays buildable from commit 004e727.
+
+Release 1.4 is commit b9db6ee. One run of ``make signoff SIGNOFF_CORES=12
+SIGNOFF_FLAGS=--record`` from a clean checkout of it, with an empty build
+folder, built both levels from the sources, gave SIGNOFF PASS for all four
+configurations, both power goals met, and passed every own script, in 98
+minutes (rc=0). Since it ran with ``--record``, it wrote the committed
+``runs/signoff.csv`` and its record check was not applied (not applicable:
+record). ``make handoff`` in the same checkout wrote all 28 views, with the
+top's 575 pins equal to release 1.2's and the lane's 240 equal to release
+1.3's, and ``make handoff-docs`` wrote the scan map, the budget slack and
+the integration guide's layout figures. The figures of this section are
+that run's unless a row names another.
 
 What changed for power
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -45,8 +57,10 @@ W17 and each change are in the run record *Release 1.4*. What was made:
   data phase (P5), which release 1.3 rested on by argument.
 * The layout: the lane's reset fanout tree is strengthened after each
   repair, soft blockages keep logic out of the middle of the buffer SRAMs'
-  pin channels, and the lane's ECO stage trades hold delay cells for setup
-  on the input sample paths.
+  pin channels, the lane's ECO stage trades hold delay cells for setup on
+  the input sample paths, the lane's pins are placed from release 1.3's
+  abstract, and the top's ECO stage gives ``hrdata`` 0.25 ns beyond its
+  budget, since flat timing counts it from an earlier mean arrival.
 
 Not made: the top's repair buffers (W7), where two trials missed setup at
 6.666 ns on the sign-off's timing, the reads whose data no output uses
@@ -58,7 +72,7 @@ Power by kind and by unit
 
 In mW, on the workload run at the typical corner, from ``make
 power-breakdown`` on the whole runs of each release (release 1.3's rebuilt
-from commit 004e727, release 1.4's the recording runs at commit 1a50658).
+from commit 004e727, release 1.4's the release run at commit b9db6ee).
 Each kind holds its cells' leakage: 0.017 mW a lane and 0.103 to 0.104 mW
 for the top with its lanes in both releases. Spare, tie and fill cells
 take under 0.0001 mW and decap cells only their leakage. The top's lanes
@@ -69,70 +83,70 @@ count with their own run at the same grade.
                                     150 MHz              133 MHz
    kind                       1.3       1.4         1.3      1.4
    SRAM macros              7.139     6.500       6.330    5.763
-   clock tree               4.221     2.588       3.743    2.295
-   clock gates              0.124     0.236       0.110    0.209
-   register clock pins      7.208     2.771       6.392    2.457
-   register data side       3.941     3.968       3.495    3.518
-   combinational logic      1.274     1.277       1.130    1.133
-   repair buffers           1.657     1.665       1.469    1.476
+   clock tree               4.221     2.945       3.743    2.611
+   clock gates              0.124     0.235       0.110    0.208
+   register clock pins      7.208     2.758       6.392    2.446
+   register data side       3.941     3.981       3.495    3.530
+   combinational logic      1.274     1.287       1.130    1.141
+   repair buffers           1.657     1.565       1.469    1.388
    decap cells              0.012     0.012       0.012    0.012
-   total                   25.577    19.017      22.680   16.863
+   total                   25.577    19.283      22.680   17.099
 
                                     150 MHz              133 MHz
    kind                       1.3       1.4         1.3      1.4
    SRAM macros              4.465     4.465       3.959    3.959
-   hardened lanes         102.308    76.067      90.722   67.454
-   clock tree               5.806     3.198       5.148    2.836
-   clock gates              0.035     0.146       0.031    0.130
-   register clock pins     11.427     3.900      10.132    3.458
-   register data side       2.154     2.429       1.910    2.154
-   combinational logic      3.022     2.981       2.679    2.643
-   repair buffers           8.317     8.447       7.375    7.490
+   hardened lanes         102.308    77.131      90.722   68.397
+   clock tree               5.806     3.267       5.148    2.897
+   clock gates              0.035     0.147       0.031    0.130
+   register clock pins     11.427     3.917      10.132    3.473
+   register data side       2.154     2.435       1.910    2.159
+   combinational logic      3.022     3.030       2.679    2.687
+   repair buffers           8.317     8.286       7.375    7.347
    decap cells              0.028     0.028       0.028    0.028
-   total                  137.562   101.661     121.984   90.151
+   total                  137.562   102.706     121.984   91.078
 
 .. code-block:: text
 
                                        150 MHz              133 MHz
    unit                          1.3       1.4         1.3      1.4
-   u_input                     4.819     4.249       4.273    3.768
-   (clock tree)                4.221     2.588       3.743    2.295
+   u_input                     4.819     4.267       4.273    3.783
+   (clock tree)                4.221     2.945       3.743    2.611
    u_clear                     3.302     0.263       2.928    0.233
    u_history_sram              2.387     2.387       2.117    2.117
-   u_difference_sram           2.380     1.741       2.111    1.543
-   u_stride_sram               2.372     2.372       2.103    2.103
-   u_encoder                   1.714     1.695       1.520    1.503
-   (repair buffers)            1.657     1.665       1.469    1.476
-   u_value                     1.575     1.137       1.397    1.008
-   u_stride                    0.983     0.747       0.872    0.662
-   u_bist                      0.143     0.145       0.127    0.129
+   u_difference_sram           2.380     1.741       2.111    1.544
+   u_stride_sram               2.372     2.372       2.103    2.104
+   u_encoder                   1.714     1.687       1.520    1.496
+   (repair buffers)            1.657     1.565       1.469    1.388
+   u_value                     1.575     1.128       1.397    1.000
+   u_stride                    0.983     0.759       0.872    0.673
+   u_bist                      0.143     0.143       0.127    0.126
    (decap cells)               0.012     0.012       0.012    0.012
-   (logic without a unit)      0.011     0.017       0.010    0.015
-   total                      25.577    19.017      22.680   16.863
+   (logic without a unit)      0.011     0.015       0.010    0.013
+   total                      25.577    19.283      22.680   17.099
 
                                        150 MHz              133 MHz
    unit                          1.3       1.4         1.3      1.4
-   u_lane0                    25.577    19.017      22.680   16.863
-   u_lane1                    25.577    19.017      22.680   16.863
-   u_lane2                    25.577    19.017      22.680   16.863
-   u_lane3                    25.577    19.017      22.680   16.863
-   (repair buffers)            8.317     8.447       7.375    7.490
-   u_packer                    7.258     3.943       6.436    3.496
-   u_buffer                    6.200     4.920       5.498    4.363
-   (clock tree)                5.806     3.198       5.148    2.836
-   u_merge                     5.235     3.836       4.642    3.402
-   u_ahb                       1.222     0.413       1.083    0.366
-   u_mbist                     0.677     0.266       0.600    0.236
-   (logic without a unit)      0.367     0.398       0.325    0.353
-   u_buffer_bist               0.144     0.145       0.128    0.128
+   u_lane0                    25.577    19.283      22.680   17.099
+   u_lane1                    25.577    19.283      22.680   17.099
+   u_lane2                    25.577    19.283      22.680   17.099
+   u_lane3                    25.577    19.283      22.680   17.099
+   (repair buffers)            8.317     8.286       7.375    7.347
+   u_packer                    7.258     3.923       6.436    3.479
+   u_buffer                    6.200     4.917       5.498    4.360
+   (clock tree)                5.806     3.267       5.148    2.897
+   u_merge                     5.235     3.862       4.642    3.425
+   u_ahb                       1.222     0.417       1.083    0.370
+   u_mbist                     0.677     0.264       0.600    0.234
+   (logic without a unit)      0.367     0.466       0.325    0.413
+   u_buffer_bist               0.144     0.145       0.128    0.129
    (decap cells)               0.028     0.028       0.028    0.028
-   total                     137.562   101.661     121.984   90.151
+   total                     137.562   102.706     121.984   91.078
 
-The registers' clock pins fell most: from 7.208 to 2.771 mW a lane and
-from 11.427 to 3.900 mW at the top at 150 MHz, and the clock tree below the
+The registers' clock pins fell most: from 7.208 to 2.758 mW a lane and
+from 11.427 to 3.917 mW at the top at 150 MHz, and the clock tree below the
 new gates with them. The lane's three macros fell by the difference table's
 skipped writes alone. The data side, the logic and the repair buffers stayed
-within 0.3 mW.
+within 0.1 mW.
 
 .. list-table:: Rows of the plan, power at 150 MHz, planned and measured
    :header-rows: 1
@@ -148,11 +162,11 @@ within 0.3 mW.
    * - W2
      - 1.000 mW a lane held
      - about 0.9 mW a lane
-     - 1.252 to 0.484 mW a lane, -0.77
+     - 1.252 to 0.483 mW a lane, -0.77
    * - W3
      - 0.712 mW a lane held
      - about 0.55 mW a lane
-     - 0.791 to 0.188 mW a lane, -0.60
+     - 0.791 to 0.184 mW a lane, -0.61
    * - W5
      - difference macro 2.380 mW a lane
      - about 0.5 mW a lane
@@ -160,46 +174,46 @@ within 0.3 mW.
    * - W8
      - 2.855 mW held
      - about 2.6 mW
-     - 3.555 to 1.331 mW, -2.22
+     - 3.555 to 1.333 mW, -2.22
    * - W9
      - 1.981 mW held
      - about 1.8 mW
-     - 2.441 to 0.958 mW, -1.48
+     - 2.441 to 0.971 mW, -1.47
    * - W10
      - 1.317 mW held
      - about 1.2 mW
-     - 1.378 to 0.083 mW, -1.30
+     - 1.378 to 0.084 mW, -1.29
    * - W11
      - 0.824 mW held
      - about 0.8 mW
-     - ``u_ahb`` 1.222 to 0.413 mW, -0.81
+     - ``u_ahb`` 1.222 to 0.417 mW, -0.81
    * - W12
      - 0.709 mW held
      - about 0.7 mW
-     - 0.709 to 0.007 mW, -0.70
+     - 0.709 to 0.010 mW, -0.70
    * - W13
      - 0.602 mW held
      - about 0.55 mW
-     - 0.798 to 0.379 mW, -0.42
+     - 0.798 to 0.382 mW, -0.42
    * - W14
      - 0.361 mW held
      - about 0.35 mW
-     - 0.363 to 0.106 mW, -0.26
+     - 0.363 to 0.105 mW, -0.26
    * - W16
      - tree 4.221 mW a lane, 5.806 mW at the top
      - follows the gates
-     - 2.588 mW a lane (-1.63), 3.198 mW at the top (-2.61); the gates
+     - 2.945 mW a lane (-1.28), 3.267 mW at the top (-2.54); the gates
        themselves +0.11 mW at each level
    * - W4, W6, W7, W15, W17
      - 1.657 mW a lane, part of the lane's macros, 8.317 mW at the top,
        part of the stride macro, the macros' floor
      - none made
-     - unchanged within 0.13 mW
+     - unchanged within 0.1 mW
 
 Measured figures are the register power of each group, clock pin and data
 side together, and for W16 the tree's own power. The rows add up to
--6.67 mW a lane against the measured -6.56 mW, and to -9.70 mW of the top's
-own part against the measured -9.66 mW (35.254 to 25.594 mW).
+-6.33 mW a lane against the measured -6.29 mW, and to -9.60 mW of the top's
+own part against the measured -9.68 mW (35.254 to 25.575 mW).
 
 Path classes at 6.666 ns
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -213,30 +227,32 @@ rebuilt database). No class has a failing endpoint in either release.
 
    class                      lane            top             flat
                           1.3     1.4     1.3     1.4     1.3     1.4
-   reset_recovery (P1)  +0.079  +0.190  +0.376  +0.438  +0.372  +0.481
-   sram_capture         +1.147  +0.937  +0.384  +0.324  +0.384  +0.324
-   ahb_read_data (P5)        -       -  +0.133  +0.224  +0.089  +0.168
-   packer_ring (P4)          -       -  +0.215  +0.299  +0.215  +0.299
-   record_bus (P7)           -       -       -       -  +0.253  +0.511
-   bist_to_lanes             -       -       -       -  +4.378  +4.140
-   lane_predict_loop    +0.344  +0.540       -       -  +0.344  +0.540
-   lane_input (P2)      +0.079  +0.250       -       -  +0.079  +0.250
-   lane_outputs (P3)    +0.257  +0.390       -       -       -       -
-   lane_other                -       -       -       -  +0.109  +0.241
-   lane_to_top               -       -       -       -  +0.722  +0.679
-   top_to_lane               -       -       -       -  +0.658  +0.569
-   other                +0.082  +0.029  +0.268  +0.227  +0.268  +0.227
+   reset_recovery (P1)  +0.079  +0.210  +0.376  +0.488  +0.372  +0.637
+   sram_capture         +1.147  +1.254  +0.384  +0.386  +0.384  +0.386
+   ahb_read_data (P5)        -       -  +0.133  +0.296  +0.089  +0.159
+   packer_ring (P4)          -       -  +0.215  +0.309  +0.215  +0.309
+   record_bus (P7)           -       -       -       -  +0.253  +0.700
+   bist_to_lanes             -       -       -       -  +4.378  +4.260
+   lane_predict_loop    +0.344  +0.456       -       -  +0.344  +0.456
+   lane_input (P2)      +0.079  +0.245       -       -  +0.079  +0.245
+   lane_outputs (P3)    +0.257  +0.467       -       -       -       -
+   lane_other                -       -       -       -  +0.109  +0.566
+   lane_to_top               -       -       -       -  +0.722  +0.426
+   top_to_lane               -       -       -       -  +0.658  +0.741
+   other                +0.082  +0.237  +0.268  +0.315  +0.268  +0.315
 
-Margin was spent in three classes. The lane's ``other`` class, the input
-ports to the sample registers (``trace_addr[15]`` to
-``u_input.sample_address[15]``), fell from +0.082 to +0.029 ns: the ports'
-reference latency now follows a tree whose gated branches arrive later,
-and the lane's ECO stage, which reads these paths 0.07 ns more kindly than
-the sign-off, left them there. The SRAM capture paths lost 0.21 ns in the
-lane and 0.06 ns at the top to the read-data registers' new enables, and
-the top's ``other`` class lost 0.04 ns on a clock gate's enable in the
-merge. The rest gained. Hold passed at every corner: lane +0.085 ns, top
-+0.101 ns (release 1.3: +0.059 and +0.082 ns).
+Margin was spent in two classes of the flat run. ``lane_to_top``, the
+lanes' registers to the top's ``scan_out`` pins, fell from +0.722 to
++0.426 ns, and ``bist_to_lanes`` from +4.378 to +4.260 ns. The flat
+``hrdata`` paths, launched from ``data_out`` registers behind their new
+gates, first read -0.023 ns, since flat timing counts the output budget
+from the mean arrival over the lanes' registers too, 0.18 ns before the
+top's own mean; the top's ECO stage now gives ``hrdata`` 0.25 ns beyond its
+budget, and they read +0.159 ns. The rest gained. Hold passed at every
+corner: lane +0.087 ns, top +0.091 ns (release 1.3: +0.059 and +0.082 ns).
+Before the first recording runs the lane's input ports to the sample
+registers had read +0.028 ns; with the pins back at release 1.3's places
+they read +0.237 ns.
 
 Layout before and after
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -256,14 +272,14 @@ Layout before and after
      - 20,144
    * - repair buffers after placement
      - 3,563
-     - 3,485
+     - 3,455
      - 8,198
-     - 8,115
+     - 8,144
    * - repair buffers in the final database
      - 3,951
-     - 3,986
+     - 3,798
      - 9,337
-     - 9,114
+     - 9,014
    * - flip-flops behind a clock gate
      - 2,852 of 3,921 (72.7%)
      - 3,653 of 3,928 (93.0%)
@@ -271,47 +287,47 @@ Layout before and after
      - 2,397 of 2,717 (88.2%)
    * - cell area after routing
      - 375,327 um2
-     - 382,437 um2
+     - 380,433 um2
      - 440,772 um2
-     - 441,092 um2
+     - 444,274 um2
    * - utilization, placed with repair buffers
      - 56.4%
-     - 56.6%
+     - 56.7%
      - 51.7%
      - 59.7%
    * - clock insertion delay, slow corner
      - 1.430 ns
-     - 1.464 ns
+     - 1.524 ns
      - 2.016 ns
-     - 2.120 ns
+     - 2.309 ns
    * - clock skew
      - 0.147 ns
-     - 0.276 ns
+     - 0.184 ns
      - 0.179 ns
      - 0.194 ns
    * - static IR drop, VDD, 150 MHz
      - 0.065%
-     - 0.064%
+     - 0.076%
      - 0.202%
-     - 0.092%
+     - 0.095%
    * - static IR drop, VDD, 133 MHz
      - 0.058%
-     - 0.057%
+     - 0.068%
      - 0.179%
-     - 0.081%
+     - 0.085%
 
 The clock figures are the same at both grades, since one layout serves
 both: insertion is the sign-off's mean clock arrival at the slow corner and
 skew its clocks check. The lane's skew rose with its 38 new gates, whose
 branches the tree builder balances coarsely; the port skew stayed at
-0.109 ns against the 0.5 ns window. Release 1.3's figures are from its
+0.101 ns against the 0.5 ns window. Release 1.3's figures are from its
 release notes, and the gated share from its rebuilt database. Repair
 buffers are counted by the names that the repairs give (``rebuffer``,
 ``fanout``, ``hold``, ``load_slew``, ``max_cap``, ``max_length``,
 ``wire``) in each DEF, as in release 1.3. Utilization is the targets
 check's: the top's rose from 51.7% to 59.7% mostly because the soft
 blockages in the buffer SRAMs' pin channels took its rows open to logic
-from 805,125 to 698,330 um2; its cells grew by 320 um2.
+from 805,125 to 698,330 um2; its cells grew by 3,502 um2.
 
 Release 1.3
 -----------

@@ -705,7 +705,7 @@ means the stage did not reach that figure.
      - 0
      - not read
      - not read
-   * - release 1.4 recording run, 150 MHz
+   * - first recording run of release 1.4, 150 MHz, lane pins moved
      - lane
      - 5e7da10
      - whole sign-off, 150 MHz
@@ -715,7 +715,7 @@ means the stage did not reach that figure.
      - 0
      - 0 (KLayout deck)
      - 382,437
-   * - release 1.4 recording run, 150 MHz
+   * - first recording run of release 1.4, 150 MHz, lane pins moved
      - top
      - 5e7da10
      - whole sign-off, 150 MHz
@@ -725,6 +725,36 @@ means the stage did not reach that figure.
      - 0
      - 0 (KLayout deck)
      - 441,092
+   * - lane pins placed from release 1.3's abstract
+     - lane
+     - 5e7da10
+     - sign-off timing, 150 MHz
+     - +0.209 (sign-off)
+     - 0.000
+     - +0.087
+     - 0
+     - not read
+     - not read
+   * - the same, top on the lane's new views
+     - top
+     - 5e7da10
+     - sign-off timing, 150 MHz, and flat
+     - +0.254 (sign-off); flat -0.023 on hrdata[21], 3 endpoints
+     - -0.027 (flat)
+     - +0.091
+     - 0
+     - not read
+     - not read
+   * - hrdata 0.25 ns beyond its budget in the top's ECO stage
+     - top
+     - 5e7da10
+     - sign-off timing, 150 MHz, and flat
+     - +0.309 (sign-off); flat +0.159
+     - 0.000
+     - +0.091
+     - 0
+     - not read
+     - not read
 
 The records are in this folder: `Lane and top placement`_, `Lane clock
 tree`_, `Lane routing`_, `Lane sign-off`_, `Top clock tree and

@@ -148,4 +148,4 @@ Metal1 to Metal4 and show as full.
    :alt: Congestion of the lane's global routes
 
 Both pictures are drawn by ``make images`` from release 1.4's build of
-commit fd01d65, not from the run that this record describes.
+commit b9db6ee, not from the run that this record describes.

@@ -36,7 +36,7 @@ them. Each run's parts add up to its ``power_mw`` within 0.000002 mW.
 The breakdowns and access counts of both releases at both grades are
 committed as ``make power-breakdown`` and ``make power-accesses`` wrote
 them, in ``runs/release14_power/release13`` (from the runs above) and
-``runs/release14_power/release14`` (from the recording runs below).
+``runs/release14_power/release14`` (from the release run below).
 
 .. code-block:: text
 
@@ -142,7 +142,7 @@ the accesses that would go.
      - A gate opened at the edge after each read of the macro, functional
        or BIST, from a flag taken at the macro's pins (finding L1).
      - about 0.9 mW a lane
-     - 1.252 to 0.484 mW a lane
+     - 1.252 to 0.483 mW a lane
    * - W3
      - 0.712 a lane
      - The 40-bit ``drop_count``, ``gap_count`` and ``trace_time`` clock all
@@ -151,7 +151,7 @@ the accesses that would go.
      - A gate for bits 39 to 8 of each, opened by the carry or a reload
        while they are nonzero.
      - about 0.55 mW a lane
-     - 0.791 to 0.188 mW a lane
+     - 0.791 to 0.184 mW a lane
    * - W4
      - 1.657 a lane
      - 4,186 repair buffers: 2,799 from timing-driven placement's design
@@ -160,7 +160,7 @@ the accesses that would go.
      - None. Hold repair into the SRAM inputs is 84 cells, not the bulk,
        and the lane's setup margin at 150 MHz was +0.079 ns (finding L3).
      - none
-     - 1.657 to 1.665 mW a lane, 4,186 to 4,220 cells; hold repair 84 to 241 cells (0.029 mW), since the gated branches arrive later
+     - 1.657 to 1.565 mW a lane, 4,186 to 4,030 cells; hold repair 84 to 66 cells
    * - W5
      - 2.380 a lane (difference macro)
      - 2,415 of the difference table's 7,048 writes store the word the
@@ -193,20 +193,20 @@ the accesses that would go.
        apply the 0.6 ns slew limit only on the packer's nets to the SRAMs
        (finding L3).
      - 1 to 3 mW
-     - not made after two trials (below); 8.317 to 8.447 mW, 9,644 to 9,412 cells
+     - not made after two trials (below); 8.317 to 8.286 mW, 9,644 to 9,318 cells
    * - W8
      - 2.855 at the top
      - The packer's eight 64-bit ring slots are clocked at every edge.
      - A gate a slot, opened by the item slots that can reach it or a whole
        word written from it.
      - about 2.6 mW
-     - 3.555 to 1.331 mW
+     - 3.555 to 1.333 mW
    * - W9
      - 1.981 at the top
      - The merge's item registers are clocked at every edge.
      - A gate opened by a head load.
      - about 1.8 mW
-     - 2.441 to 0.958 mW
+     - 2.441 to 0.971 mW
    * - W10
      - 1.317 at the top
      - The buffer's 256-bit ``data_out`` loads at every edge for the memory
@@ -214,31 +214,31 @@ the accesses that would go.
      - A gate opened at the edge after each read of its SRAM, functional or
        BIST (finding L1).
      - about 1.2 mW
-     - 1.378 to 0.083 mW
+     - 1.378 to 0.084 mW
    * - W11
      - 0.824 at the top
      - The drop counters are clocked at every edge.
      - A gate opened by a drop, a discard or a write to the counter.
      - about 0.8 mW
-     - 0.824 mW to under the breakdown's listing; ``u_ahb`` 1.222 to 0.413 mW
+     - 0.824 mW to under the breakdown's listing; ``u_ahb`` 1.222 to 0.417 mW
    * - W12
      - 0.709 at the top
      - The sync table is clocked at every edge.
      - A gate opened by a segment write.
      - about 0.7 mW
-     - 0.709 to 0.007 mW
+     - 0.709 to 0.010 mW
    * - W13
      - 0.602 at the top
      - The two 64-bit partial masks are clocked at every edge.
      - A gate opened when the ring end moves within its word.
      - about 0.55 mW
-     - 0.798 to 0.379 mW
+     - 0.798 to 0.382 mW
    * - W14
      - 0.361 at the top
      - The BIST command registers are clocked at every edge.
      - A gate opened while the controller owns the macros.
      - about 0.35 mW
-     - 0.363 to 0.106 mW; ``u_mbist.cycles`` stays clocked
+     - 0.363 to 0.105 mW; ``u_mbist.cycles`` stays clocked
    * - W15
      - part of the stride macro's 2.372 a lane
      - 2,352 of the stride table's 7,048 writes store the word held, but
@@ -255,7 +255,7 @@ the accesses that would go.
      - None of its own: each gate of W1 to W3 and W8 to W14 stops the tree
        below it.
      - follows the gates
-     - tree 4.221 to 2.588 mW a lane and 5.806 to 3.198 mW at the top; the gates themselves 0.124 to 0.236 and 0.035 to 0.146 mW
+     - tree 4.221 to 2.945 mW a lane and 5.806 to 3.267 mW at the top; the gates themselves 0.124 to 0.235 and 0.035 to 0.147 mW
    * - W17
      - lane macros 7.139, buffer macros 4.465
      - The accesses that the function needs: every record reads and writes
@@ -332,6 +332,21 @@ one with a patch of a copy of the RTL and expect its message.
        delay cell in front of such an endpoint for the next faster one
        where the endpoint keeps 0.1 ns of hold: the flow's setup went to
        +0.101 ns.
+   * - (flow)
+     - b5b0550
+     - ``make handoff`` found 219 of the lane's 240 pins moved from release
+       1.3's places: the pin placer follows the netlist. The lane's
+       floorplan now places every signal pin from release 1.3's abstract,
+       and ``lane-pins`` finds all 240 equal. The sign-off then read the
+       lane's setup at +0.209 ns at 6.666 ns.
+   * - (flow)
+     - b9db6ee
+     - With the lane's pins back, flat timing read ``hrdata[21]`` at
+       -0.023 ns at 6.666 ns (3 endpoints), where the top alone read
+       +0.115 ns: flat timing counts the output budget from the mean
+       arrival over the lanes' registers too, 0.18 ns before the top's
+       own. The top's ECO stage gives ``hrdata`` 0.25 ns beyond its budget
+       for its repair (250 cells resized, 5 added): flat +0.159 ns.
 
 Tried and not kept
 ~~~~~~~~~~~~~~~~~~
@@ -359,11 +374,11 @@ Tried and not kept
 
 The measured column gives each group's register power, clock pin and data
 side together, in release 1.3 and in release 1.4 at 150 MHz, from the
-breakdowns of the recording runs below, and for the macros the access
+breakdowns of the release run below, and for the macros the access
 counts of ``make power-accesses``.
 
-Recording runs
---------------
+First recording runs
+--------------------
 
 At commit 1a50658, in a working checkout built from empty by ``make
 lane-views top-final``, each configuration ran whole with ``--record``, the
@@ -414,18 +429,77 @@ lanes' first, and wrote ``runs/signoff.csv`` (committed at 7af9960):
      - 17,642.9
      - 0.081%
 
-The lane's worst setup path at 6.666 ns is ``trace_addr[15]`` to
-``u_input.sample_address[15]`` (+0.028 ns), and the top's is
-``u_ahb.lane_enable[3]`` to a clock gate's enable in the merge
-(+0.228 ns). The bench figures are release 1.3's at both grades: latency
-12 cycles, markers 13, 12 and 38 cycles, 2.000 accesses a cycle with none
-dropped, BIST 2,570 cycles, 19 drop-interrupt cases and 26,026 cycles on
-the workload run. ``make power-breakdown``, ``make power-accesses`` and
-``make path-classes`` then ran on these runs (release notes, section
-*Release 1.4*), and ``make targets`` on the same build.
+These runs' layout was not released. ``make handoff`` then found 219 of
+the lane's 240 pins moved from release 1.3's, and after the fix flat
+timing found the ``hrdata`` paths short (changes b5b0550 and b9db6ee
+above). Their figures stand here as they were made, and their breakdowns
+were replaced by the release run's.
 
-The lanes' mutant checks caught 30 of 30 mutants and 20 of 20 control
-mutants. The tops' checks caught 29 of 30 and 20 of 20, leaving one
+Release run
+-----------
+
+A clean clone of commit b9db6ee with an empty build folder ran ``make
+signoff SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record`` once, so that the same
+run made the records of the final commit. It built both levels from the
+sources and ended with rc=0 in 98 minutes. It wrote the committed
+``runs/signoff.csv``; its record check was therefore not applied.
+
+.. code-block:: text
+
+   SIGNOFF PASS trace_lane_150: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS trace_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS trace_compressor_150: 30 passed; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF PASS trace_compressor: 30 passed; not applicable: frozen, rebuilt, faults, record
+   goals: trace_lane_150 power_mw 19.283 (at most 23); trace_compressor_150 power_mw 102.71 (at most 123.8)
+   flat timing: 24 passed, 0 failed        (each of the four flat runs, both periods)
+   PASS gate bist march at 6.666 ns: bist_cycles 2570, 16 of 16 macros pass
+   PASS gate bist march at 7.518 ns: bist_cycles 2570, 16 of 16 macros pass
+   signoff-scripts: every own script passed
+   signoff: every configuration and every own script passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - setup (ns)
+     - hold (ns)
+     - power (mW)
+     - energy (nJ)
+     - IR drop
+   * - ``trace_lane_150``
+     - +0.209
+     - +0.087
+     - 19.283 (goal at most 23.0)
+     - 3,346.0
+     - 0.076%
+   * - ``trace_lane``
+     - +0.441
+     - +0.087
+     - 17.099
+     - 3,346.4
+     - 0.068%
+   * - ``trace_compressor_150``
+     - +0.309
+     - +0.091
+     - 102.706 with the lanes (goal at most 123.8)
+     - 17,822.0
+     - 0.095%
+   * - ``trace_compressor``
+     - +1.161
+     - +0.091
+     - 91.078 with the lanes
+     - 17,824.3
+     - 0.085%
+
+The bench figures are release 1.3's at both grades: latency 12 cycles,
+markers 13, 12 and 38 cycles, 2.000 accesses a cycle with none dropped,
+BIST 2,570 cycles, 19 drop-interrupt cases and 26,026 cycles on the
+workload run. In the same checkout ``make path-classes``, ``make handoff``
+(28 views, 575 top pins and 240 lane pins equal to their references) and
+``make handoff-docs`` then ran.
+
+In both the first recording runs and the release run, the lanes' mutant
+checks caught 30 of 30 mutants and 20 of 20 control mutants. The tops' checks caught 29 of 30 and 20 of 20, leaving one
 survivor, mutant 19, drawn in ``u_lane2``:
 
 .. code-block:: text

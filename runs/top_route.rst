@@ -208,4 +208,4 @@ full.
    :alt: Congestion of the top's global routes
 
 The map is drawn by ``make images`` from release 1.4's build of commit
-fd01d65, not from the run that this record describes.
+b9db6ee, not from the run that this record describes.
