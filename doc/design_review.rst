@@ -690,8 +690,9 @@ of a fault, the status says so.
      - closed: in the release run at commit b9db6ee,
        ``trace_compressor`` counted each lane at the 17.10 mW of
        ``trace_lane``'s run, and ``runs/signoff.csv`` holds 91.078 mW; the
-       record check itself was not applied in that run, which wrote the
-       records
+       check run at commit 88e1230, without ``--record``, passed
+       ``trace_compressor``'s record check (25 of 25 items) at the same
+       91.078 mW
 
 The review of the 150 MHz grade also made five lesser remarks. At the slow
 corner the SRAM's setup is negative on ``A_ADDR``, ``A_DIN`` and ``A_BM``

@@ -30,7 +30,11 @@ record). ``make handoff`` in the same checkout wrote all 28 views, with the
 top's 575 pins equal to release 1.2's and the lane's 240 equal to release
 1.3's, and ``make handoff-docs`` wrote the scan map, the budget slack and
 the integration guide's layout figures. The figures of this section are
-that run's unless a row names another.
+that run's unless a row names another. A second run of ``make signoff``
+without ``--record``, from a clean checkout of commit 88e1230 (documents
+only after b9db6ee), gave SIGNOFF PASS for all four configurations, each
+record check passing 25 of 25 items, with the same figures (run record
+*Release 1.4*, section *Check run*).
 
 What changed for power
 ~~~~~~~~~~~~~~~~~~~~~~

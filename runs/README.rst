@@ -755,6 +755,36 @@ means the stage did not reach that figure.
      - 0
      - not read
      - not read
+   * - release run of release 1.4, with ``--record``, 150 MHz
+     - lane
+     - 5e7da10
+     - whole sign-off, 150 MHz
+     - +0.209
+     - 0.000
+     - +0.087
+     - 0
+     - 0 (KLayout deck)
+     - 380,433
+   * - release run of release 1.4, with ``--record``, 150 MHz
+     - top
+     - 5e7da10
+     - whole sign-off, 150 MHz
+     - +0.309
+     - 0.000
+     - +0.091
+     - 0
+     - 0 (KLayout deck)
+     - 444,274
+   * - check run of release 1.4 at commit 88e1230, record check applied
+     - both
+     - 5e7da10
+     - whole sign-off, both grades
+     - the same as the release run
+     - 0.000
+     - the same
+     - 0
+     - 0 (KLayout deck)
+     - the same
 
 The records are in this folder: `Lane and top placement`_, `Lane clock
 tree`_, `Lane routing`_, `Lane sign-off`_, `Top clock tree and

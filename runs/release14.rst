@@ -498,6 +498,36 @@ workload run. In the same checkout ``make path-classes``, ``make handoff``
 (28 views, 575 top pins and 240 lane pins equal to their references) and
 ``make handoff-docs`` then ran.
 
+Check run
+---------
+
+A second clean clone, of commit 88e1230 (documents only after b9db6ee),
+with an empty build folder, ran ``make signoff SIGNOFF_CORES=10`` without
+``--record``, so that each configuration's record check compared the new
+run with the committed ``runs/signoff.csv``. It built both levels from the
+sources again and ended with rc=0 in 125 minutes, with other jobs running
+beside it. Each configuration passed its record check, 25 of 25 items, and
+gave the release run's power, energy, setup and hold to the last digit
+printed (lane 19.282682 mW at 150 MHz, top 102.705896 mW). The lock
+comparison was not applicable in that checkout, which had no locked limits
+beside it; the release run compared them.
+
+.. code-block:: text
+
+   PASS  record       25 of 25 items passed, 0 s        (each of the four configurations)
+   SIGNOFF PASS trace_lane_150: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS trace_lane: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS trace_compressor_150: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   SIGNOFF PASS trace_compressor: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   flat timing: 24 passed, 0 failed
+   signoff-scripts: every own script passed
+   signoff: every configuration and every own script passed
+
+``make mutant-proofs`` ran again at commit 88e1230 and failed, as in
+release 1.3: neither proof decided within its budget (``hash_bits`` exit 2
+after 724 s, ``gap_fits`` exit 2 after 661 s, both with the relation
+search's budget spent).
+
 In both the first recording runs and the release run, the lanes' mutant
 checks caught 30 of 30 mutants and 20 of 20 control mutants. The tops' checks caught 29 of 30 and 20 of 20, leaving one
 survivor, mutant 19, drawn in ``u_lane2``:
