@@ -3414,14 +3414,238 @@ package trace_bench_pkg;
       drop_interrupt_cases();
     endtask
 
+    // Read words until the lanes and the packer are idle and every full word is read
+    task drain_until_idle(bit [3:0] lanes, string what);
+      bit [31:0] status;
+      bit [31:0] pointer;
+      longint    start;
+      start = vif.cycle;
+      forever begin
+        drain_step(1024);
+        read_status(status);
+        if ((status[3:0] & lanes) == lanes && status[4]) begin
+          reg_read(WR_PTR, pointer);
+          if (pointer[10:0] == stream_pointer)
+            break;
+        end
+        if (vif.cycle - start > 20000) begin
+          fail($sformatf("%s: lanes %b and packer not idle after 20000 cycles (STATUS %h)", what, lanes, status));
+          break;
+        end
+      end
+    endtask
+
+    // Run a march that must pass, from a start behind the reads that the specification asks for
+    task march_after_reads(bit [3:0] lanes, string what);
+      bit [31:0] status;
+      longint    cycles_seen;
+      drain_until_idle(lanes, what);
+      hold_partial_word(what);
+      run_bist(status, cycles_seen, what);
+      check(status[16] && status[15:0] == 0 && !status[17],
+            $sformatf("%s: march ends with BIST_STATUS %h", what, status));
+      wait_bist_released(what);
+    endtask
+
+    // Finish a march that a start began
+    task finish_march(string what);
+      bit [31:0] status;
+      longint    start;
+      start = vif.cycle;
+      forever begin
+        reg_read(BIST_STATUS, status);
+        if (status[16] || vif.cycle - start > 8000)
+          break;
+        wait_cycles(16);
+      end
+      check(status[16], $sformatf("%s: BIST not done after 8000 cycles (BIST_STATUS %h)", what, status));
+      wait_bist_released(what);
+    endtask
+
+    // Start BIST right behind a lane's last entry, the second part of the bist run
+    // A start is refused while a lane has sampled a record or its rising
+    // enable in the cycle before the start's data phase. Case A offers lane 0
+    // a record in the data phase of the write that disables it, with the start
+    // right behind; case B raises lane 1's enable for one cycle while the
+    // lane holds drops for its start restart, with the start right behind.
+    // In each case every full word is read before the start, as the
+    // specification asks, and the whole stream from reset is decoded at the
+    // end, so that a record, marker or partial word lost to the march fails.
+    task run_bist_start();
+      bus_op_t     ops[$];
+      bus_result_t results[$];
+      longint      at;
+      longint      first;
+      longint      second;
+      longint      drops [4];
+
+      start_run();
+
+      // Case A: the record in the disabling write's data phase
+      write_ctrl(4'b0001, 0, 0);
+      at = vif.cycle + 10;
+      plan_records(0, at, 24, 3, GENERATE_BOTH_MISS);
+      wait_plans_done();
+      drain_until_idle(4'b0001, "bist_start A");
+      hold_partial_word("bist_start A");
+      at = vif.cycle + 10;
+      plan_record(0, at, generate_record(0, GENERATE_BOTH_MISS, -1));
+      wait_until_cycle(at - 2);
+      ops.delete();
+      ops.push_back(write_op(CTRL, 0));
+      ops.push_back(write_op(BIST_CTRL, 1));
+      ops.push_back(read_op(BIST_STATUS));
+      bus_run(ops, results);
+      ctrl_enables = 0;
+      track_enable(0, 0, at + 1, at + 1);
+      check(results[0].done_cycle == at,
+            $sformatf("bist_start A: the CTRL write's data phase is cycle %0d, the record's %0d", results[0].done_cycle, at));
+      note($sformatf("bist_start A: start behind the record in the disabling write's data phase is %s (BIST_STATUS %h)",
+                     results[2].data[18] ? "accepted" : "refused", results[2].data));
+      check(results[2].data[17] && !results[2].data[18],
+            $sformatf("bist_start A: start one cycle after lane 0 sampled a record, BIST_STATUS %h, expected refused",
+                      results[2].data));
+      if (results[2].data[18])
+        finish_march("bist_start A");
+      else
+        march_after_reads(4'b1111, "bist_start A");
+
+      // Case B: lane 1 enabled for one cycle while it holds drops
+      write_ctrl(4'b0010, 0, 0);
+      fill_buffer(4'b0010, "bist_start B");
+      at = vif.cycle + 10;
+      plan_records(1, at, 40, 1, GENERATE_BOTH_MISS);
+      wait_plans_done();
+      wait_cycles(4);
+      write_ctrl(4'b0000, 0, 0);
+      drain_until_idle(4'b1111, "bist_start B");
+      hold_partial_word("bist_start B");
+      read_drops(drops);
+      note($sformatf("bist_start B: DROP1 reads %0d before the enable pulse", drops[1]));
+      check(drops[1] > 0 && drops[1] <= 255, $sformatf("bist_start B: DROP1 is %0d, expected 1 to 255", drops[1]));
+      ops.delete();
+      ops.push_back(write_op(CTRL, 32'h2));
+      ops.push_back(write_op(CTRL, 0));
+      ops.push_back(write_op(BIST_CTRL, 1));
+      ops.push_back(read_op(BIST_STATUS));
+      bus_run(ops, results);
+      first = results[0].done_cycle;
+      second = results[1].done_cycle;
+      check(second == first + 1, $sformatf("bist_start B: the CTRL writes' data phases are cycles %0d and %0d", first, second));
+      track_enable(1, 1, first - 1, first + 4);
+      start_times[1].push_back(first + 2);
+      track_enable(1, 0, second - 1, second + 4);
+      ctrl_enables = 0;
+      note($sformatf("bist_start B: start behind a one-cycle enable is %s (BIST_STATUS %h)",
+                     results[3].data[18] ? "accepted" : "refused", results[3].data));
+      check(results[3].data[17] && !results[3].data[18],
+            $sformatf("bist_start B: start one cycle after lane 1 sampled its rising enable, BIST_STATUS %h, expected refused",
+                      results[3].data));
+      if (results[3].data[18])
+        finish_march("bist_start B");
+      else
+        march_after_reads(4'b1111, "bist_start B");
+
+      // Trace again and decode everything from reset
+      write_ctrl(4'b0011, 0, 0);
+      at = vif.cycle + 10;
+      plan_records(0, at, 30, 2, GENERATE_BOTH_MISS);
+      plan_records(1, at + 1, 30, 2, GENERATE_BOTH_MISS);
+      finish_stream(4'b1111, "bist_start");
+      decode_stream("bist_start");
+      check_drops(4'b0011, "bist_start");
+      check(decoder.data_records[0] == 24 + 1 + 30,
+            $sformatf("bist_start: %0d of %0d lane 0 records decoded", decoder.data_records[0], 24 + 1 + 30));
+    endtask
+
+    // Shift with the clock stopped on entry and exit, as the integration guide's Modes give it
+    // The clock stops low, test_mode and scan_en rise, and the clock runs at the shift period with scan_in drawn
+    // at random before each edge; then the clock stops low again and both fall.
+    task scan_shift(int shifts, real shift_period_ns);
+      vif.clock_stop = 1;
+      #(2.0 * period_ns);
+      vif.test_mode = 1;
+      vif.scan_en = 1;
+      vif.scan_in = {random32(), random32()};
+      #(period_ns);
+      vif.clock_period_ns = shift_period_ns;
+      vif.clock_stop = 0;
+      for (int shift = 0; shift < shifts; shift++) begin
+        @(posedge vif.clk);
+        if (shift == shifts - 1)
+          vif.clock_stop = 1;
+        #(shift_period_ns / 4.0);
+        vif.scan_in = {random32(), random32()};
+      end
+      #(2.0 * shift_period_ns);
+      vif.scan_en = 0;
+      vif.test_mode = 0;
+      #(shift_period_ns);
+    endtask
+
+    // Plan records on every core at a share of the cycles
+    function void plan_share(longint first, int cycles, int percent);
+      for (int core = 0; core < 4; core++)
+        for (longint at = first; at < first + cycles; at++)
+          if (random_percent(percent))
+            plan_record(core, at, generate_record(core, GENERATE_WORKLOAD, -1));
+    endfunction
+
+    // Shift and reset, the second part of the reset run
+    // All four lanes trace at about 0.3 records a cycle when the clock stops
+    // for a shift of 100 cycles at 40 ns. rst_n falls with the clock stopped
+    // and stays low for five running cycles. The block then traces again, and
+    // its stream from that reset is decoded. The run passes in the
+    // specification's terms; the gating checks bound into it must also hold.
+    task run_scan_reset();
+      longint at;
+      start_run();
+      write_ctrl(4'b1111, 0, 0);
+      at = vif.cycle + 4;
+      plan_share(at, 400, 30);
+      wait_until_cycle(at + 200);
+      note("scan_reset: clock stopped for a shift of 100 cycles at 40 ns");
+      scan_shift(100, 40.0);
+
+      // Reset with the clock stopped, then run the clock with rst_n low
+      vif.reset_n = 0;
+      #(40.0);
+      vif.clock_period_ns = period_ns;
+      vif.clock_stop = 0;
+      fork
+        begin
+          @(negedge vif.clk);
+          #(period_ns / 4.0);
+          vif.reset_n = 1;
+        end
+      join_none
+      apply_reset();
+      @(negedge vif.clk);
+      note("scan_reset: reset released after the shift");
+
+      // Trace from reset
+      write_ctrl(4'b1111, 0, 0);
+      at = vif.cycle + 10;
+      plan_share(at, 400, 30);
+      start_draining();
+      wait_plans_done();
+      stop_draining();
+      finish_stream(4'b1111, "scan_reset");
+      decode_stream("scan_reset");
+      check_drops(4'b1111, "scan_reset");
+      for (int lane = 0; lane < 4; lane++)
+        check(decoder.data_records[lane] > 60,
+              $sformatf("scan_reset: lane %0d has %0d records after the reset", lane, decoder.data_records[lane]));
+    endtask
+
     // Run one test by name
     task run(string name);
       case (name)
         "workload":   begin watchdog_cycles = 100000; run_workload(); end
         "latency":    begin watchdog_cycles = 220000; run_latency(); end
-        "bist":       begin watchdog_cycles = 30000;  run_bist_test(); end
+        "bist":       begin watchdog_cycles = 60000;  run_bist_test(); run_bist_start(); end
         "bist_fault": begin watchdog_cycles = 30000;  run_bist_fault(); end
-        "reset":      begin watchdog_cycles = 30000;  run_reset(); end
+        "reset":      begin watchdog_cycles = 50000;  run_reset(); run_scan_reset(); end
         "offsets":    begin watchdog_cycles = 30000;  run_offsets(); end
         "drain":      begin watchdog_cycles = 240000; run_drain(); end
         "overload":   begin watchdog_cycles = 30000;  run_overload(); end

@@ -13,6 +13,7 @@ module trace_compressor_tb;
   logic [39:0] scan_out;
 
   logic        rst_n;
+  logic        design_rst_n;
   logic        trace_valid [4];
   logic [31:0] trace_pc [4];
   logic [31:0] trace_addr [4];
@@ -30,7 +31,7 @@ module trace_compressor_tb;
 
   trace_compressor dut (
     .clk          (bus.clk),
-    .rst_n        (rst_n),
+    .rst_n        (design_rst_n),
     .trace0_valid (trace_valid[0]),
     .trace0_pc    (trace_pc[0]),
     .trace0_addr  (trace_addr[0]),
@@ -66,22 +67,27 @@ module trace_compressor_tb;
     .hreadyout    (bus.hreadyout),
     .hresp        (bus.hresp),
     .irq          (bus.irq),
-    .scan_en      (1'b0),
-    .test_mode    (1'b0),
-    .scan_in      (40'h0),
+    .scan_en      (bus.scan_en),
+    .test_mode    (bus.test_mode),
+    .scan_in      (bus.scan_in),
     .scan_out     (scan_out)
   );
 
-  // Generate the clock
+  // Generate the clock, which a run may stop low or give another period
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 7.518;
+    bus.clock_period_ns = period_ns;
     bus.clk = 0;
     forever begin
-      #(period_ns / 2.0);
-      bus.clk = ~bus.clk;
+      #(bus.clock_period_ns / 2.0);
+      if (bus.clk || !bus.clock_stop)
+        bus.clk = ~bus.clk;
     end
   end
+
+  // Reset the design from the bench's copied rst_n or at once from reset_n
+  assign design_rst_n = rst_n & bus.reset_n;
 
   // Copy the bench's inputs to the design
   // The class writes its inputs through the virtual interface at the falling
@@ -109,8 +115,8 @@ module trace_compressor_tb;
   end
 
   // Count cycles from edge 0
-  always @(posedge bus.clk or negedge rst_n) begin
-    if (!rst_n)
+  always @(posedge bus.clk or negedge design_rst_n) begin
+    if (!design_rst_n)
       bus.cycle <= -1;
     else
       bus.cycle <= bus.cycle + 1;
@@ -128,6 +134,11 @@ module trace_compressor_tb;
   // Select and run one test
   initial begin
     checks_armed = 0;
+    bus.clock_stop = 0;
+    bus.reset_n = 1;
+    bus.scan_en = 0;
+    bus.test_mode = 0;
+    bus.scan_in = '0;
     bus.rst_n = 0;
     rst_n = 0;
     bus.cycle = -1;

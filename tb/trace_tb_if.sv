@@ -7,6 +7,16 @@ interface trace_tb_if;
   logic        rst_n;
   longint      cycle;
 
+  // Clock and test-mode control: the clock stops low while clock_stop is
+  // 1, reset_n takes rst_n low at once, also with the clock stopped, and the
+  // scan pins go to the design as they are written
+  bit          clock_stop;
+  real         clock_period_ns;
+  logic        reset_n;
+  logic        scan_en;
+  logic        test_mode;
+  logic [39:0] scan_in;
+
   logic        trace_valid [4];
   logic [31:0] trace_pc [4];
   logic [31:0] trace_addr [4];
