@@ -262,10 +262,12 @@ module ahb_slave (
         end
     end
 
-    // Start BIST only with the lanes off and idle, the packer empty and no buffer read
+    // Start BIST only with the lanes off and idle, the packer empty and no buffer read. The lanes' own idle flags
+    // count as well as the registered ones: a lane that sampled a record or its rising enable in the cycle before
+    // the start's data phase is busy in its own flag, while the registered flag still shows the cycle before.
     always_comb begin
         start_request = phase_write & (phase_index == BIST_CTRL) & hwdata[0];
-        bist_quiet = (lane_enable == 4'd0) & (idle_seen == 4'hF) & packer_empty;
+        bist_quiet = (lane_enable == 4'd0) & (idle_seen == 4'hF) & (lane_idle == 4'hF) & packer_empty;
         bist_start = start_request & bist_quiet & ~read_busy & ~bist_owns;
     end
 

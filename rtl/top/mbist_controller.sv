@@ -84,8 +84,9 @@ module mbist_controller (
                         count <= 2'd0;
                     end
                 end
-                // Wait for four quiet cycles, because a record sampled just before the enables fell
-                // can still enter a lane's FIFO after the start
+                // Wait for four quiet cycles. A start is taken only with the lanes disabled and idle, also in
+                // the cycle before, and the packer empty, and the enables stay 0 while BIST owns the macros, so
+                // the four cycles follow the start at once.
                 SETTLE: begin
                     if (!quiet) begin
                         count <= 2'd0;
