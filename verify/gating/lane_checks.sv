@@ -1,9 +1,13 @@
 // Lane clock gating checks
+// test_mode opens every clock gate, and the block is reset after scan before functional use, so each check compares
+// only with test_mode at 0 and, after a cycle with test_mode at 1, only from the next reset on. The read checks,
+// which arm at a read, arm again at the first read after a reset or after a cycle with test_mode at 1.
 
 // Table valid bits against the ungated registers of release 1.3
 module lane_clear_check (
   input logic         clk,
   input logic         rst_n,
+  input logic         test_mode,
   input logic         phase,
   input logic         access_valid,
   input logic         access_restart,
@@ -78,11 +82,13 @@ module lane_clear_check (
   always @(posedge clk) begin
     if (!rst_n) begin
       started <= 1'b1;
+    end else if (test_mode) begin
+      started <= 1'b0;
     end
   end
 
   always @(negedge clk) begin
-    if (started & rst_n) begin
+    if (started & rst_n & !test_mode) begin
       compared++;
       assert (hash_bits == hash_copy)
         else $error("gating check: hash_bits differ from the ungated copy in bits %h", hash_bits ^ hash_copy);
@@ -101,6 +107,8 @@ endmodule
 // Data out register of one macro against a register loaded on every edge
 module lane_read_check (
   input logic        clk,
+  input logic        rst_n,
+  input logic        test_mode,
   input logic        men,
   input logic        ren,
   input logic        bist_en,
@@ -119,8 +127,8 @@ module lane_read_check (
     entry_copy <= dout;
   end
 
-  // Arm at the edge after the first read at the macro's pins
-  // Until then the two registers hold different power-up values, and neither is used. From that edge on,
+  // Arm at the edge after the first read at the macro's pins, from the start, a reset or a cycle with test_mode at 1
+  // Until then the two registers may hold different values, and neither is used. From that edge on,
   // the data out changes only at a read, and the gated register loads at the edge after each one.
   initial begin
     read_seen = 1'b0;
@@ -128,15 +136,20 @@ module lane_read_check (
     compared = 0;
   end
 
-  always @(posedge clk) begin
-    if (bist_en ? (bist_men & bist_ren) : (men & ren)) begin
-      read_seen <= 1'b1;
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n || test_mode) begin
+      read_seen <= 1'b0;
+      armed <= 1'b0;
+    end else begin
+      if (bist_en ? (bist_men & bist_ren) : (men & ren)) begin
+        read_seen <= 1'b1;
+      end
+      armed <= read_seen;
     end
-    armed <= read_seen;
   end
 
   always @(negedge clk) begin
-    if (armed) begin
+    if (armed & rst_n & !test_mode) begin
       compared++;
       assert (entry_read == entry_copy)
         else $error("gating check: data out register %h differs from the ungated copy %h", entry_read, entry_copy);
@@ -153,6 +166,7 @@ endmodule
 module lane_write_check (
   input logic        clk,
   input logic        rst_n,
+  input logic        test_mode,
   input logic        difference_set,
   input logic        difference_wen,
   input logic        difference_ren,
@@ -174,12 +188,14 @@ module lane_write_check (
   always @(posedge clk) begin
     if (!rst_n) begin
       started <= 1'b1;
+    end else if (test_mode) begin
+      started <= 1'b0;
     end
   end
 
   // Compare each write that release 1.3 would have made but the lane drops
   always @(negedge clk) begin
-    if (started & rst_n & difference_set & !difference_wen) begin
+    if (started & rst_n & !test_mode & difference_set & !difference_wen) begin
       skipped++;
       assert (held_word == difference_din)
         else $error("gating check: skipped difference write at %h would change %h to %h",
@@ -199,6 +215,7 @@ endmodule
 module lane_counter_check (
   input logic        clk,
   input logic        rst_n,
+  input logic        test_mode,
   input logic        marker_write,
   input logic        record_write,
   input logic        record_drop,
@@ -247,11 +264,13 @@ module lane_counter_check (
   always @(posedge clk) begin
     if (!rst_n) begin
       started <= 1'b1;
+    end else if (test_mode) begin
+      started <= 1'b0;
     end
   end
 
   always @(negedge clk) begin
-    if (started & rst_n) begin
+    if (started & rst_n & !test_mode) begin
       compared++;
       assert (trace_time == time_copy)
         else $error("gating check: trace_time %h differs from the ungated copy %h", trace_time, time_copy);
@@ -272,6 +291,7 @@ endmodule
 bind lane_input lane_counter_check u_gating_check (
   .clk          (clk),
   .rst_n        (rst_n),
+  .test_mode    (test_mode),
   .marker_write (marker_write),
   .record_write (record_write),
   .record_drop  (record_drop),
@@ -283,6 +303,7 @@ bind lane_input lane_counter_check u_gating_check (
 bind table_clear lane_clear_check u_gating_check (
   .clk                  (clk),
   .rst_n                (rst_n),
+  .test_mode            (test_mode),
   .phase                (phase),
   .access_valid         (access_valid),
   .access_restart       (access_restart),
@@ -298,6 +319,8 @@ bind table_clear lane_clear_check u_gating_check (
 
 bind trace_lane lane_read_check u_stride_read_check (
   .clk        (clk),
+  .rst_n      (rst_n),
+  .test_mode  (test_mode),
   .men        (table_men),
   .ren        (table_ren),
   .bist_en    (macro_en[0]),
@@ -309,6 +332,8 @@ bind trace_lane lane_read_check u_stride_read_check (
 
 bind trace_lane lane_read_check u_history_read_check (
   .clk        (clk),
+  .rst_n      (rst_n),
+  .test_mode  (test_mode),
   .men        (table_men),
   .ren        (table_ren),
   .bist_en    (macro_en[1]),
@@ -320,6 +345,8 @@ bind trace_lane lane_read_check u_history_read_check (
 
 bind trace_lane lane_read_check u_difference_read_check (
   .clk        (clk),
+  .rst_n      (rst_n),
+  .test_mode  (test_mode),
   .men        (difference_men),
   .ren        (difference_ren),
   .bist_en    (macro_en[2]),
@@ -332,6 +359,7 @@ bind trace_lane lane_read_check u_difference_read_check (
 bind trace_lane lane_write_check u_difference_write_check (
   .clk             (clk),
   .rst_n           (rst_n),
+  .test_mode       (test_mode),
   .difference_set  (difference_set),
   .difference_wen  (difference_wen),
   .difference_ren  (difference_ren),

@@ -1,9 +1,13 @@
 // Clock gating checks of the top
+// test_mode opens every clock gate, and the block is reset after scan before functional use, so each check compares
+// only with test_mode at 0 and, after a cycle with test_mode at 1, only from the next reset on. A check that arms at a
+// load of its register arms again at the first load after a reset or after a cycle with test_mode at 1.
 
 // Ring, partial masks and SYNC table
 module top_packer_checks (
     input logic             clk,
     input logic             rst_n,
+    input logic             test_mode,
     input logic [7:0][63:0] ring,
     input logic [7:0][63:0] placed,
     input logic [7:0]       release_slot,
@@ -26,6 +30,8 @@ module top_packer_checks (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             reset_seen <= 1'b1;
+        end else if (test_mode) begin
+            reset_seen <= 1'b0;
         end
     end
 
@@ -50,7 +56,7 @@ module top_packer_checks (
 
     // Compare between the edges
     always @(negedge clk) begin
-        if (rst_n && reset_seen) begin
+        if (rst_n && reset_seen && !test_mode) begin
             for (int slot = 0; slot < 8; slot++) begin
                 assert (ring[slot] == ring_reference[slot])
                 else $error("ring gate: slot %0d holds %h, always clocked %h", slot, ring[slot], ring_reference[slot]);
@@ -71,6 +77,8 @@ endmodule
 // Buffer SRAM read registers
 module top_buffer_checks (
     input logic             clk,
+    input logic             rst_n,
+    input logic             test_mode,
     input logic [3:0]       sram_men,
     input logic [3:0]       read_enable,
     input logic [3:0]       bist_en,
@@ -92,16 +100,24 @@ module top_buffer_checks (
         end
     end
 
-    // Arm each compare at the edge after the macro's first read
+    // Arm each compare at the edge after the macro's first read from a reset or from a cycle with test_mode at 1
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n || test_mode) begin
+            read_seen <= '0;
+            armed <= '0;
+        end else begin
+            read_seen <= read_at_pins;
+            armed <= armed | read_seen;
+        end
+    end
+
     always_ff @(posedge clk) begin
-        read_seen <= read_at_pins;
-        armed <= armed | read_seen;
         data_reference <= sram_dout;
     end
 
     always @(negedge clk) begin
         for (int sram = 0; sram < 4; sram++) begin
-            if (armed[sram]) begin
+            if (armed[sram] && rst_n && !test_mode) begin
                 assert (data_out[sram] == data_reference[sram])
                 else $error("data out gate: SRAM %0d register %h, always clocked %h", sram, data_out[sram],
                             data_reference[sram]);
@@ -114,6 +130,8 @@ endmodule
 // Merge item registers
 module top_merge_checks (
     input logic             clk,
+    input logic             rst_n,
+    input logic             test_mode,
     input logic [3:0]       load_head,
     input logic [3:0][92:0] tag_item,
     input logic [3:0][92:0] item_data
@@ -123,16 +141,26 @@ module top_merge_checks (
     bit   [3:0]       armed = '0;
     logic [3:0][92:0] item_reference;
 
-    // Arm each compare at the edge after the lane's first head load
+    // Arm each compare at the edge after the lane's first head load from a reset or from a cycle with test_mode at 1
+    // A reset clears the heads but not the item registers, and test_mode loads the heads at every edge, so an item
+    // register holds the last loaded head's tag until the next head load reloads it; until then it is not used.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n || test_mode) begin
+            head_seen <= '0;
+            armed <= '0;
+        end else begin
+            head_seen <= head_seen | load_head;
+            armed <= head_seen;
+        end
+    end
+
     always_ff @(posedge clk) begin
-        head_seen <= head_seen | load_head;
-        armed <= head_seen;
         item_reference <= tag_item;
     end
 
     always @(negedge clk) begin
         for (int lane = 0; lane < 4; lane++) begin
-            if (armed[lane]) begin
+            if (armed[lane] && rst_n && !test_mode) begin
                 assert (item_data[lane] == item_reference[lane])
                 else $error("item gate: lane %0d item %h, always clocked %h", lane, item_data[lane],
                             item_reference[lane]);
@@ -146,6 +174,7 @@ endmodule
 module top_ahb_checks (
     input logic             clk,
     input logic             rst_n,
+    input logic             test_mode,
     input logic             phase_write,
     input logic [3:0]       phase_index,
     input logic             phase_buffer,
@@ -163,6 +192,9 @@ module top_ahb_checks (
             reset_seen <= 1'b1;
             count_reference <= '0;
         end else begin
+            if (test_mode) begin
+                reset_seen <= 1'b0;
+            end
             for (int lane = 0; lane < 4; lane++) begin
                 if (phase_write & (phase_index == 4'(12 + lane))) begin
                     count_reference[lane] <= {30'd0, drop_increment[lane]};
@@ -174,7 +206,7 @@ module top_ahb_checks (
     end
 
     always @(negedge clk) begin
-        if (rst_n && reset_seen) begin
+        if (rst_n && reset_seen && !test_mode) begin
             for (int lane = 0; lane < 4; lane++) begin
                 assert (drop_count[lane] == count_reference[lane])
                 else $error("drop count gate: lane %0d count %0d, always clocked %0d", lane, drop_count[lane],
@@ -194,6 +226,7 @@ endmodule
 module top_mbist_checks (
     input logic            clk,
     input logic            rst_n,
+    input logic            test_mode,
     input logic            command_en,
     input logic            command_men,
     input logic            command_wen,
@@ -217,13 +250,16 @@ module top_mbist_checks (
             reset_seen <= 1'b1;
             command_reference <= '0;
         end else begin
+            if (test_mode) begin
+                reset_seen <= 1'b0;
+            end
             command_reference <= {command_en, command_men, command_wen, command_ren, command_addr, command_data};
         end
     end
 
     // Compare every copy
     always @(negedge clk) begin
-        if (rst_n && reset_seen) begin
+        if (rst_n && reset_seen && !test_mode) begin
             for (int copy = 0; copy < 5; copy++) begin
                 command_held = {bist_en[copy], bist_men[copy], bist_wen[copy], bist_ren[copy], bist_addr[copy],
                                 bist_data[copy]};
@@ -239,6 +275,7 @@ endmodule
 bind trace_packer top_packer_checks u_gating_checks (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .test_mode           (test_mode),
     .ring                (ring),
     .placed              (placed),
     .release_slot        (release_slot),
@@ -254,6 +291,8 @@ bind trace_packer top_packer_checks u_gating_checks (
 
 bind trace_buffer top_buffer_checks u_gating_checks (
     .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
     .sram_men   (sram_men),
     .read_enable(read_enable),
     .bist_en    (bist_en),
@@ -265,6 +304,8 @@ bind trace_buffer top_buffer_checks u_gating_checks (
 
 bind trace_merge top_merge_checks u_gating_checks (
     .clk      (clk),
+    .rst_n    (rst_n),
+    .test_mode(test_mode),
     .load_head(load_head),
     .tag_item (tag_item),
     .item_data(item_data)
@@ -273,6 +314,7 @@ bind trace_merge top_merge_checks u_gating_checks (
 bind ahb_slave top_ahb_checks u_gating_checks (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_mode     (test_mode),
     .phase_write   (phase_write),
     .phase_index   (phase_index),
     .phase_buffer  (phase_buffer),
@@ -285,6 +327,7 @@ bind ahb_slave top_ahb_checks u_gating_checks (
 bind mbist_controller top_mbist_checks u_gating_checks (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_mode   (test_mode),
     .command_en  (command_en),
     .command_men (command_men),
     .command_wen (command_wen),
