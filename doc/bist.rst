@@ -250,8 +250,10 @@ the lanes are already quiet at the start.
    * - settle
      - 4
      - waits for four cycles in which every lane is disabled and idle and
-       the packer is empty, since a record sampled just before the enables
-       fell can still enter a lane's FIFO
+       the packer is empty. A start is accepted only in that state, with
+       every lane idle also in the cycle before, and the enables stay 0
+       while BIST owns the macros, so the four cycles follow the start at
+       once and no entry reaches the buffer during them
    * - enable
      - 1
      - ``A_BIST_EN`` rises with no operation
@@ -289,30 +291,33 @@ undefined until its next restart. Register accesses are served as usual
 during the march, and a buffer read gets ERROR. To run the test, follow
 these steps:
 
-1. Read every buffer word that you still need.
-2. Write ``CTRL`` with bits [3:0] at 0 to disable every lane. If the buffer
+1. Write ``CTRL`` with bits [3:0] at 0 to disable every lane. If the buffer
    is full in queue mode, also set ``CTRL[4]`` (flush) so that the lanes
-   can drain.
-3. Poll ``STATUS`` until bits [4:0] are all 1, that is, every lane is idle
-   and the packer is empty.
-4. To be interrupted at the end, set bit 1 of ``IRQ_ENABLE`` and keep its
+   empty without waiting for buffer room.
+2. Read the buffer words from ``RD_PTR`` up to ``WR_PTR[10:0]`` that you
+   still need and, in queue mode, write ``RD_PTR`` past them. Then read
+   ``STATUS``, and repeat this step until bits [4:0] are all 1, that is,
+   every lane is idle and the packer is empty. In queue mode the packer
+   keeps its last bits until the buffer has room for them, so a full buffer
+   never shows the packer empty until ``RD_PTR`` moves.
+3. To be interrupted at the end, set bit 1 of ``IRQ_ENABLE`` and keep its
    other bits as read (read-modify-write). From release 1.2 on a write
    also sets ``IRQ_ENABLE[2]``, the drop interrupt's enable, to bit 2 of the
    data, so a write of bit 1 alone turns the drop interrupt off.
-5. Write 1 to ``BIST_CTRL``.
-6. Read ``BIST_STATUS``. Bit 18 (running) shows that the start was
+4. Write 1 to ``BIST_CTRL``.
+5. Read ``BIST_STATUS``. Bit 18 (running) shows that the start was
    accepted. Bit 17 (refused) shows that a lane was enabled or busy or the
-   packer held data, and you then return to step 3.
-7. Wait until ``BIST_STATUS[16]`` (done) is 1, by polling or for ``irq``
+   packer held data, and you then return to step 2.
+6. Wait until ``BIST_STATUS[16]`` (done) is 1, by polling or for ``irq``
    with ``IRQ_STATUS[1]`` set. This takes 2,570 cycles, about 19.3 us at
    133 MHz and 17.1 us at 150 MHz.
-8. Read ``BIST_STATUS[15:0]``. A value of 0 means that every macro passed,
+7. Read ``BIST_STATUS[15:0]``. A value of 0 means that every macro passed,
    and each bit at 1 names the failing macro in the table above.
    ``BIST_CYCLES`` gives the length of the run.
-9. Write ``IRQ_STATUS`` with bit 1 set to clear the interrupt.
-10. Write ``RD_PTR`` with ``WR_PTR[10:0]``, clear the flush, and write
-    ``CTRL`` to enable the lanes again. Each enabled lane starts with a
-    start restart, which clears its tables.
+8. Write ``IRQ_STATUS`` with bit 1 set to clear the interrupt.
+9. Write ``RD_PTR`` with ``WR_PTR[10:0]``, clear the flush, and write
+   ``CTRL`` to enable the lanes again. Each enabled lane starts with a
+   start restart, which clears its tables.
 
 A start written while the march runs is refused and sets bit 17, and the
 running march goes on. ``done``, ``refused`` and the flags are cleared by

@@ -460,8 +460,10 @@ of a fault, the status says so.
    * - R41
      - The specification's latency bound is 12 cycles at the worst bit
        offset, and release 1.2 measures 12. The bounds behind a restart
-       marker, a long marker for the gap and a long marker for drops (13,
-       12 and 38 cycles) equal the measured figures too. A register added
+       marker and a long marker for the gap (13 and 12 cycles) equal the
+       measured figures too. A record behind a long marker for drops has
+       no fixed bound; the latency run's traffic gives 38 cycles, and the
+       run holds that figure. A register added
        to the lane's read-predict-update loop, at an SRAM capture, on the
        record buses or in the packer's ring (about -0.59 ns at 6.666 ns,
        taken from release 1.2's slack less 0.852 ns) breaks these bounds,
@@ -478,7 +480,8 @@ of a fault, the status says so.
        scan targets, at both grades
      - the runs pass in the recording runs at commit 7427276: latency 12,
        throughput 2.000 with none dropped, markers 13, 12 and 38 cycles at
-       both grades; each level keeps 8 chains of at most 488 flip-flops;
+       both grades (38, behind a long marker for drops, is the run's figure
+       and not a bound); each level keeps 8 chains of at most 488 flip-flops;
        the release run at commit 004e727 passes
    * - R42
      - The port budgets count from the mean clock arrival at the top's

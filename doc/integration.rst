@@ -467,9 +467,9 @@ Power
 The layout table gives the power of one lane and of the whole block, four
 lanes included. Both are the sign-off's estimates at the typical corner
 (1.20 V, 25 C), in functional mode, with the switching activity of the
-testbench's sustained workload, which traces all four cores at the
-specification's 60% field hits. They leave out glitches. Scan shift and
-the BIST march were not estimated. The figures are at 133 MHz. The 150 MHz
+testbench's sustained workload, which traces all four cores aimed at the
+specification's 60% of the address and value fields coded as hits. They
+leave out glitches. Scan shift and the BIST march were not estimated. The figures are at 133 MHz. The 150 MHz
 grade's power comes from its own sign-off runs, which take the workload at
 6.666 ns: 25.58 mW a lane and 137.56 mW for the whole block, four lanes
 included, in the run of release 1.3 at commit 004e727.

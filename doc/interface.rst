@@ -321,6 +321,12 @@ Idle and latency
 ``lane_idle`` is 1 while the FIFO, the predictor and the output queue are
 empty and no restart or long marker is pending.
 
+The lane registers its inputs first, so ``lane_idle`` falls in the cycle
+after a record is presented with ``lane_enable`` at 1, or after
+``lane_enable`` rises: from cycle *n* + 1 for a record presented in cycle
+*n*, and from cycle *d* + 2 for a ``CTRL`` write whose data phase is cycle
+*d*. ``STATUS[3:0]`` shows it one cycle later still.
+
 A record presented in cycle *n* is sampled at edge *n* + 1. Without
 contention, the top writes the buffer word that holds its last bit at edge
 *n* + 13 or earlier, 12 cycles after sampling. The lane's share is 6 cycles
@@ -355,7 +361,8 @@ An output is transferred at each rising edge at which ``rec_valid`` and
 ``rec_data``, ``rec_len`` and ``rec_delta`` hold their values. ``rec_valid``
 does not wait for ``rec_ready``, and the lane can transfer one output every
 cycle. Bits of ``rec_data`` at and above ``rec_len`` are 0. The lane's
-outputs keep the order of its entries.
+outputs keep the order of its entries. The outputs of one entry need not
+come on consecutive cycles.
 
 ``rec_delta`` is the gap of a data record, 0 for a drop or restart marker,
 and bits 15:0 of the gap for a long marker.
@@ -421,7 +428,8 @@ tables would have coded as a hit never occurs, and a decoder can treat one
 as corruption.
 
 A marker starts with size 3 and a 2-bit type in place of the write bit and
-the first code bit.
+the first code bit. The type and the core ID (the tag's core field) are
+number fields.
 
 .. list-table:: Markers
    :header-rows: 1
@@ -502,7 +510,8 @@ The slave has a 16 KB window (``haddr[13:0]``). It takes a transfer in a
 cycle in which ``hsel`` and ``hready`` are 1 and ``htrans`` is NONSEQ or
 SEQ. IDLE and BUSY get a zero-wait OKAY and do nothing. A burst is served
 as a run of single transfers. ``haddr[1:0]`` is ignored, so every access
-reads or writes a whole 32-bit register.
+reads or writes a whole 32-bit register or a whole 32-bit half of a buffer
+word.
 
 .. list-table::
    :header-rows: 1
@@ -515,9 +524,9 @@ reads or writes a whole 32-bit register.
      - OKAY, no wait state
    * - register write, other ``hsize``
      - ERROR, register unchanged
-   * - buffer read
+   * - buffer read, any ``hsize``
      - OKAY after 2 wait states, and up to 2 more while the packer holds
-       the SRAM
+       the SRAM, the whole 32-bit half on ``hrdata``
    * - buffer write
      - ERROR
    * - buffer read while BIST owns the macros
@@ -533,8 +542,11 @@ An ERROR response takes two cycles. In the first, ``hreadyout`` is 0 and
 ``hresp`` is ERROR. In the second, ``hreadyout`` is 1 and ``hresp`` is
 still ERROR. It begins in the first cycle of the data phase.
 
-A register write takes effect at the edge that ends its data phase. A read
-of the same register in the next transfer returns the new value. A
+A register write takes effect at the edge that ends its data phase. A
+register read returns the register's value in the cycle of its data phase,
+so a read of the same register in the next transfer returns the new value.
+``STATUS[3:0]`` is the one exception: it shows ``lane_idle`` one cycle
+late. A
 ``CTRL`` write whose data phase is in cycle *d* reaches the lanes in cycle
 *d* + 1, so the record presented in cycle *d* + 1 is the first to see the
 new ``lane_enable``.
@@ -576,8 +588,9 @@ Bits that the table does not list read 0 and ignore writes.
    * - 0x2004
      - ``STATUS``
      - read
-     - [3:0] ``lane_idle``, [4] packer empty, [5] buffer full, [6] BIST
-       owns the macros, [10:7] ``lane_enable`` as driven
+     - [3:0] ``lane_idle`` of the cycle before, [4] packer empty, [5]
+       buffer full, [6] BIST owns the macros, [10:7] ``lane_enable`` as
+       driven
      - 0x0000_001F
    * - 0x2008
      - ``WR_PTR``
@@ -625,7 +638,8 @@ Bits that the table does not list read 0 and ignore writes.
    * - 0x2028
      - ``BIST_CYCLES``
      - read
-     - [15:0] cycles from start to done
+     - [15:0] cycles from start to done: counts from 0 at the start while
+       BIST owns the macros
      - 0x0000_0000
    * - 0x2030 to 0x203C
      - ``DROP0`` to ``DROP3``
@@ -759,7 +773,9 @@ wait for buffer room as usual. A lane's ``lane_enable`` cannot rise while
 the flush is set.
 
 Use the flush to empty disabled lanes when the buffer is full, for example
-before a BIST start.
+before a BIST start. The flush does not empty the packer: in queue mode its
+last bits wait for buffer room, so read the words up to ``WR_PTR`` and
+write ``RD_PTR`` past them until ``STATUS`` shows the packer empty.
 
 Lane enable and memory BIST
 ---------------------------
@@ -770,14 +786,21 @@ An enable written meanwhile takes effect, with its start restart, in the
 cycle after the first one in which BIST no longer owns the macros, or in
 the cycle after the data phase of the write that clears the flush.
 
-A write of 1 to ``BIST_CTRL[0]`` starts the march when every lane's
-``lane_enable`` is 0 and ``lane_idle`` is 1, the packer is empty, no buffer
-read is in progress and BIST does not already own the macros. An accepted
-start clears ``done``, ``refused`` and the fail flags, and sets
-``running``. Otherwise the start is refused, ``refused`` is set and nothing
-else changes. Because you can only start after the lanes are idle, clear
-the lane enables first and poll ``STATUS`` for ``lane_idle`` and packer
-empty before you write the start.
+A write of 1 to ``BIST_CTRL[0]`` starts the march when, in the cycle of
+its data phase, every lane's ``lane_enable`` is 0, every lane's
+``lane_idle`` is 1 in that cycle and in the cycle before, the packer is
+empty, no buffer read is in progress and BIST does not already own the
+macros. An accepted start clears ``done``, ``refused`` and the fail flags,
+and sets ``running``. Otherwise the start is refused, ``refused`` is set
+and nothing else changes. A lane that sampled a record or its rising
+enable at the edge before the start's data phase has ``lane_idle`` at 0 in
+that cycle, so a start right behind the write that disables it, or behind a
+one-cycle enable, is refused, and every entry that a lane has sampled
+reaches the buffer before an accepted start. Because you can only start
+after the lanes are idle, clear the lane enables first and poll ``STATUS``
+for ``lane_idle`` and packer empty before you write the start; since
+``STATUS[3:0]`` shows ``lane_idle`` one cycle late, a start may still be
+refused after such a read, and you then poll again.
 
 BIST owns the macros from the edge that ends the start's data phase until
 two cycles after ``A_BIST_EN`` falls at the macros. ``STATUS[6]`` and

@@ -17,7 +17,8 @@ and 17,822.0 nJ for the top with its lanes (23,870.3) at 150 MHz.
 
 The testbench is release 1.3's, unchanged: latency 12 cycles, throughput
 2.000 accesses a cycle with none dropped, marker latencies 13, 12 and 38
-cycles, BIST 2,570 cycles with 16 of 16 flags, and 19 drop-interrupt cases,
+cycles (38 behind a long marker for drops is the run's figure, and that case
+has no fixed bound), BIST 2,570 cycles with 16 of 16 flags, and 19 drop-interrupt cases,
 at both grades. Release 1.3 stays buildable from commit 004e727.
 
 Release 1.4 is commit b9db6ee. One run of ``make signoff SIGNOFF_CORES=12
@@ -368,7 +369,8 @@ Release 1.2's databases were timed at 6.666 ns first, and the failing paths
 were sorted by class into the plan P1 to P8 (run record *Release 1.3*).
 Every change names its row. The trace path keeps every cycle: the
 testbench's latency of 12, throughput of 2.000 with none dropped, and the
-marker figures of 13, 12 and 38 cycles are unchanged at both grades.
+marker figures of 13, 12 and 38 cycles (38, behind a long marker for drops,
+is the run's figure and not a bound) are unchanged at both grades.
 
 * P1, P3: the lane's budgets at 150 MHz give reset release 4.6 ns and the
   status outputs 3.0 ns, where flat timing showed that the top used less.
@@ -975,9 +977,9 @@ its figure and reason:
   ``record_fits`` and the lane's ``hash_bits`` without reset. Both are
   argued equivalent at the ports and not proven so.
 - A record behind a marker of its own lane takes up to 13 cycles behind a
-  restart and 38 behind a long marker for drops. The specification counts
-  these markers as contention, and the target of 12 cycles holds without
-  contention.
+  restart and, in the latency run, 38 behind a long marker for drops; that
+  case has no fixed bound. The specification counts these markers as
+  contention, and the target of 12 cycles holds without contention.
 - The lane's worst sign-off setup slack is +0.030 ns, on the reset's
   recovery against the 5.0 ns budget of ``rst_n``.
 - Each level's SPEF is a single extraction, since the kit's extraction

@@ -40,6 +40,11 @@ Configurations
      - ``func.sdc`` and ``bist.sdc``, 7.518 ns
      - ``trace_compressor.limits.toml``
 
+``signoff/`` also holds ``trace_compressor_16k.limits.toml``, the locked
+limits of a 16 KB derivative with four 512x64 buffer SRAMs at 133 MHz. No
+configuration of this repository reads it; it is kept because the lock
+check compares every locked file.
+
 Each configuration is ``signoff/NAME.toml``, and the two of a level judge
 the same synthesized netlist, final DEF and GDS in ``build/trace_lane`` or
 ``build/trace_compressor``. The constraints are those of the level in
@@ -208,10 +213,13 @@ the gate-level BIST run at both periods.
        ``verify/gating/lane_checks.sv`` or ``verify/gating/top_checks.sv``
        bound in, at 6.666 ns and the memory tests also at 7.518 ns. Each
        gated register of release 1.4 is compared with an ungated copy in
-       every cycle, each skipped difference write with the word the macro
-       holds, and at the top the partial masks with the decode of
-       ``ring_end`` (P4) and the register read with zero in each data phase
-       of a buffer read (P5)
+       every cycle in which it is used: with ``test_mode`` at 0, after a
+       cycle with ``test_mode`` at 1 only from the next reset on, and for
+       the item, read-data and SRAM data-out registers from their first
+       load after a reset or after such a cycle. Each skipped difference
+       write is compared with the word the macro holds, and at the top the
+       partial masks with the decode of ``ring_end`` (P4) and the register
+       read with zero in each data phase of a buffer read (P5)
      - every test passes, every checker reports, and no assertion fires
    * - ``power-accesses``
      - runs the workload test at 6.666 ns with

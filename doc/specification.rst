@@ -344,7 +344,7 @@ Where several predictors hit, the shortest code wins (stride 0 ahead of
 stride 1, last value ahead of candidate 0 ahead of candidate 1).
 
 A marker has size 3 followed by a 2-bit type in place of the write bit and
-the first bit after it.
+the first bit after it. The type is a number field.
 
 .. list-table:: Markers
    :header-rows: 1
@@ -397,7 +397,11 @@ mid-access. The queue drives ``rec_valid``, ``rec_data``, ``rec_len`` and
 ``rec_len`` are zero.
 
 ``lane_idle`` is 1 when the FIFO, the predictor and the output queue are
-empty and no restart or long marker is pending.
+empty and no restart or long marker is pending. The lane registers its
+inputs first, so ``lane_idle`` falls in the cycle after a record is
+presented with ``lane_enable`` at 1 or ``lane_enable`` rises, from cycle
+*d* + 2 for a ``CTRL`` write whose data phase is cycle *d*.
+``STATUS[3:0]`` shows it one cycle later still.
 
 Lane BIST
 ~~~~~~~~~
@@ -432,7 +436,7 @@ different lanes within the stream is free. The order of one lane's items
 is the lane's order.
 
 Each item is a tag followed by the lane record. The tag is the 2-bit core
-ID (the lane number) and a delta code from ``rec_delta``:
+ID (the lane number), a number field, and a delta code from ``rec_delta``:
 
 .. list-table:: Delta code
    :header-rows: 1
@@ -470,7 +474,10 @@ four SRAMs by word address modulo 4, so two writes in one cycle go to two
 different SRAMs. In a cycle with a free write slot, the partly filled word
 is written as well, using the SRAM bit masks. The mask covers every valid
 bit of that word, so each such write rewrites the word's earlier bits too.
-Sustained capacity is 128 bits a cycle.
+Sustained capacity is 128 bits a cycle. Two accesses a cycle are taken
+without a drop while 60% of the address and value fields are coded as
+hits. Each wrap-mode segment clears the tables, so a program codes fewer
+hits than on warm tables.
 
 The stream is divided into segments of 128 words. For each of the 16
 segments of the 11-bit word pointer space (pointer bits [10:7], stream bits
@@ -536,8 +543,9 @@ response. Other offsets read 0 and ignore writes.
      - bits
    * - 0x0000 to 0x1FFF
      - buffer
-     - read
-     - word *w* low half at 8 *w*, high half at 8 *w* + 4
+     - read, any ``hsize``
+     - word *w* low half at 8 *w*, high half at 8 *w* + 4, the whole
+       32-bit half on ``hrdata``
    * - 0x2000
      - ``CTRL``
      - read, write
@@ -545,8 +553,9 @@ response. Other offsets read 0 and ignore writes.
    * - 0x2004
      - ``STATUS``
      - read
-     - [3:0] ``lane_idle``, [4] packer empty, [5] buffer full, [6] BIST
-       owns the macros, [10:7] ``lane_enable`` as driven
+     - [3:0] ``lane_idle`` of the cycle before, [4] packer empty, [5]
+       buffer full, [6] BIST owns the macros, [10:7] ``lane_enable`` as
+       driven
    * - 0x2008
      - ``WR_PTR``
      - read
@@ -583,7 +592,8 @@ response. Other offsets read 0 and ignore writes.
    * - 0x2028
      - ``BIST_CYCLES``
      - read
-     - cycles from start to done
+     - cycles from start to done: counts from 0 at the start while BIST
+       owns the macros
    * - 0x2030 to 0x203C
      - ``DROP0`` to ``DROP3``
      - read, any write clears
@@ -593,6 +603,8 @@ response. Other offsets read 0 and ignore writes.
 Fail flag 3 *N* + *k* is lane *N*'s macro *k* (0 stride, 1 value history,
 2 difference), and flags 12 to 15 are buffer SRAMs 0 to 3.
 
+A register read returns the register's value in the cycle of its data
+phase, except ``STATUS[3:0]``, which shows ``lane_idle`` one cycle late.
 A write to ``RD_PTR`` in the cycle in which the packer moves it in wrap
 mode is lost. A write to ``CTRL`` takes effect on the lanes one cycle
 after its data phase.
@@ -652,11 +664,14 @@ ended or the flush is cleared.
 Memory BIST
 ~~~~~~~~~~~
 
-A write of 1 to ``BIST_CTRL[0]`` starts the march if every lane's
-``lane_enable`` is 0 and ``lane_idle`` is 1, the packer is empty and no
+A write of 1 to ``BIST_CTRL[0]`` starts the march if, in the cycle of its
+data phase, every lane's ``lane_enable`` is 0, every lane's ``lane_idle``
+is 1 in that cycle and in the cycle before, the packer is empty and no
 buffer read is in progress. Otherwise the start is refused and
-``BIST_STATUS.refused`` is set. A start clears ``done``, ``refused`` and
-the fail flags.
+``BIST_STATUS.refused`` is set. A lane that sampled a record or its rising
+enable at the edge before the data phase is not idle in it, so every entry
+that a lane has sampled is in the buffer before an accepted start. A start
+clears ``done``, ``refused`` and the fail flags.
 
 The controller runs March C- on all 16 macros at once with the
 checkerboard background:
@@ -723,8 +738,9 @@ Everything else that delays a record is contention:
 
 The latency run of the testbench measures the figures below from
 ``WR_PTR``, read in every cycle, and checks each against the bound in the
-last column. They come from ``make bench-trace_compressor`` at commit
-14f4703.
+last column. A record behind a long marker for drops has no fixed bound,
+and the run holds its figure to the 38 cycles that its own traffic gives.
+The figures come from ``make bench-trace_compressor`` at commit 14f4703.
 
 .. list-table::
    :header-rows: 1
@@ -749,7 +765,7 @@ last column. They come from ``make bench-trace_compressor`` at commit
    * - behind a long marker of its own lane for drops
      - ``latency_long_drop_cycles``
      - 38
-     - 38
+     - none
 
 A record that carries a resync restart is issued with its restart marker,
 which must first move to the hold register in a cycle between issue edges.
@@ -762,7 +778,9 @@ the gap is written into an empty FIFO, and the record behind it took no
 longer than one without contention. A long marker for drops is written only
 into the slot that the FIFO frees first after a stall, behind
 ``FIFO_DEPTH`` - 1 older entries, so the record behind it waits for those as
-well.
+well. How long it waits depends on the issue phase and on the outputs of
+the entries ahead, so the case has no fixed bound, and 38 cycles is the
+figure of the latency run's traffic, not a bound for every such record.
 
 Scan
 ----

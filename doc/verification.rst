@@ -143,6 +143,14 @@ The ID column refers to the rows of the Design review.
        a lane enabled. Tracing after the march decodes exactly. A last march
        starts right behind the write that disables a lane whose last record
        is still coming in. The guard rule was checked on all 16 macros.
+       From a new reset, with every full word read before each start as the
+       specification asks: a start right behind the write that disables
+       lane 0, whose record is presented in that write's data phase, and a
+       start right behind a one-cycle enable of lane 1 while it holds drops
+       for its start restart, must each be refused. A march behind the
+       reads follows each, and the whole stream from reset then decodes,
+       with every record, restart, drop count and partly filled word in
+       it.
      - R6
    * - ``bist_fault``
      - A stuck bit in the value history SRAM of lane 2 raises flag 7 alone.
@@ -155,7 +163,13 @@ The ID column refers to the rows of the Design review.
        flight, ``hreadyout`` 1 and ``hresp`` OKAY during reset. A ``CTRL`` write with
        its address phase in cycle 0 takes effect, and the records presented
        in cycle 0 are ignored. Reset values, narrow and buffer writes get
-       ERROR, unused offsets read 0.
+       ERROR, unused offsets read 0. Then, from a new reset, all four lanes
+       trace at about 0.3 records a cycle when ``clk`` stops for a shift:
+       ``test_mode`` and ``scan_en`` rise, 100 cycles of 40 ns with random
+       ``scan_in``, both fall with the clock stopped, ``rst_n`` falls with
+       the clock stopped and stays low for 5 running cycles. The stream
+       traced after that reset decodes exactly. With the gating checks bound
+       in (``make gating-lane``, ``make gating-top``), none may fire.
      - R7
    * - ``offsets``
      - Both-miss records from one lane start at all 64 bit offsets of a word,
