@@ -3561,7 +3561,10 @@ package trace_bench_pkg;
     // Shift with the clock stopped on entry and exit, as the integration guide's Modes give it
     // The clock stops low, test_mode and scan_en rise, and the clock runs at the shift period with scan_in drawn
     // at random before each edge; then the clock stops low again and both fall.
+    // On a netlist the chains shift random values into the macros' command registers, which the datasheet's rules
+    // do not cover in scan, so the SRAM model's guard and march checks stay off until apply_reset arms them again.
     task scan_shift(int shifts, real shift_period_ns);
+      checks_armed = 0;
       vif.clock_stop = 1;
       #(2.0 * period_ns);
       vif.test_mode = 1;
