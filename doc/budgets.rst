@@ -257,7 +257,7 @@ Measured slack
 
 The tables give the worst slack of the paths through each port against its
 budget, on the final databases that ``make lane-views top-final`` gives at
-commit b9db6ee. Each mode's constraints were read as the flow reads them, on
+commit d4bcac9. Each mode's constraints were read as the flow reads them, on
 the sign-off's own extraction of the routed wires at the slow and the fast
 corner (``build/signoff/LEVEL/parasitics``), with the specification's
 uncertainty and 5% derates. Setup includes recovery, and hold includes
@@ -280,8 +280,8 @@ extraction. Its worst figures of the same run stand here for comparison.
      - +0.087
      - the whole sign-off run in ``build/signoff/trace_lane`` (PASS)
    * - ``trace_compressor``
-     - +1.161
-     - +0.091
+     - +1.176
+     - +0.094
      - the whole sign-off run in ``build/signoff/trace_compressor`` (PASS)
 
 Lane ports
@@ -527,163 +527,163 @@ Top ports
    * - ``haddr``
      - in
      - 3
-     - +1.527
-     - +0.148
+     - +1.729
+     - +0.202
      - 10
-     - +27.009
-     - +0.148
+     - +27.211
+     - +0.202
    * - ``hready``
      - in
      - 3
-     - +1.343
-     - +0.254
+     - +1.692
+     - +0.239
      - 10
-     - +26.825
-     - +0.254
+     - +27.174
+     - +0.239
    * - ``hsel``
      - in
      - 3
-     - +1.335
-     - +0.256
+     - +1.685
+     - +0.240
      - 10
-     - +26.817
-     - +0.256
+     - +27.167
+     - +0.240
    * - ``hsize``
      - in
      - 3
-     - +2.505
-     - +0.175
+     - +2.232
+     - +0.411
      - 10
-     - +27.987
-     - +0.175
+     - +27.714
+     - +0.411
    * - ``htrans``
      - in
      - 3
-     - +1.353
-     - +0.253
+     - +1.704
+     - +0.237
      - 10
-     - +26.835
-     - +0.253
+     - +27.186
+     - +0.237
    * - ``hwdata``
      - in
      - 3
-     - +1.335
-     - +0.177
+     - +1.602
+     - +0.161
      - 10
-     - +26.817
-     - +0.177
+     - +27.084
+     - +0.161
    * - ``hwrite``
      - in
      - 3
-     - +1.564
-     - +0.226
+     - +1.874
+     - +0.247
      - 10
-     - +27.046
-     - +0.226
+     - +27.356
+     - +0.247
    * - ``rst_n``
      - in
      - 3
-     - +1.297
-     - +0.127
+     - +1.373
+     - +0.176
      - 10
-     - +26.779
-     - +0.127
+     - +26.855
+     - +0.176
    * - ``scan_in``
      - in
      - 3
-     - +1.672
-     - +0.127
+     - +1.823
+     - +0.112
      - 10
-     - +27.154
-     - +0.127
+     - +27.305
+     - +0.112
    * - ``traceN_addr`` (worst ``trace2_addr``)
      - in
      - 3.75
-     - +1.365
-     - +0.192
+     - +1.408
+     - +0.166
      - 10
-     - +27.597
-     - +0.192
-   * - ``traceN_data`` (worst ``trace1_data``)
+     - +27.640
+     - +0.166
+   * - ``traceN_data`` (worst ``trace2_data``)
      - in
      - 3.75
-     - +1.357
-     - +0.192
+     - +1.362
+     - +0.167
      - 10
-     - +27.589
-     - +0.192
-   * - ``traceN_pc`` (worst ``trace1_pc``)
+     - +27.594
+     - +0.167
+   * - ``traceN_pc`` (worst ``trace2_pc``)
      - in
      - 3.75
-     - +1.363
-     - +0.195
+     - +1.516
+     - +0.169
      - 10
-     - +27.595
-     - +0.195
+     - +27.748
+     - +0.169
    * - ``traceN_size`` (worst ``trace2_size``)
      - in
      - 3.75
-     - +1.459
-     - +0.199
+     - +1.666
+     - +0.172
      - 10
-     - +27.691
-     - +0.199
-   * - ``traceN_valid`` (worst ``trace1_valid``)
+     - +27.898
+     - +0.172
+   * - ``traceN_valid`` (worst ``trace2_valid``)
      - in
      - 3.75
-     - +1.424
-     - +0.201
+     - +1.618
+     - +0.177
      - 10
-     - +27.656
-     - +0.201
+     - +27.850
+     - +0.177
    * - ``traceN_write`` (worst ``trace2_write``)
      - in
      - 3.75
-     - +1.539
-     - +0.198
+     - +1.691
+     - +0.174
      - 10
-     - +27.771
-     - +0.198
+     - +27.923
+     - +0.174
    * - ``hrdata``
      - out
      - 3
-     - +1.242
-     - +0.385
+     - +1.115
+     - +0.400
      - 10
-     - +26.724
-     - +0.385
+     - +26.598
+     - +0.400
    * - ``hreadyout``
      - out
      - 3
-     - +2.117
-     - +0.267
+     - +2.306
+     - +0.320
      - 10
-     - +27.599
-     - +0.267
+     - +27.789
+     - +0.320
    * - ``hresp``
      - out
      - 3
-     - +2.933
-     - +0.122
+     - +2.875
+     - +0.116
      - 10
-     - +28.415
-     - +0.122
+     - +28.357
+     - +0.116
    * - ``irq``
      - out
      - 3
-     - +2.236
-     - +0.419
+     - +2.000
+     - +0.576
      - 10
-     - +27.718
-     - +0.419
+     - +27.482
+     - +0.576
    * - ``scan_out``
      - out
      - 3
-     - +1.640
-     - +0.244
+     - +1.689
+     - +0.289
      - 10
-     - +27.122
-     - +0.244
+     - +27.171
+     - +0.289
 
 Without a budget: ``clk``, ``scan_en``, ``test_mode``. The clock has none, and
 ``scan_en`` and ``test_mode`` are held by case analysis in every mode.

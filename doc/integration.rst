@@ -175,49 +175,49 @@ guide is a requirement or a design choice.
      - run
    * - die
      - 2,936.64 x 1,833.30 um, 5.38 mm2, 1.60:1
-     - ``make top-final``, commit b9db6ee
+     - ``make top-final``, commit d4bcac9
    * - lane (``trace_lane``, four placed)
      - 1,344.96 x 710.64 um
-     - ``make top-final``, commit b9db6ee
+     - ``make top-final``, commit d4bcac9
    * - rows inside the die edge
      - west 5.28, east 5.28, south 11.34, north 11.34 um
-     - ``make top-final``, commit b9db6ee
+     - ``make top-final``, commit d4bcac9
    * - signal pins, north edge
      - 400 on Metal2, Metal4, 1,050.72 to 1,884.96 um from the west edge
-     - ``make top-final``, commit b9db6ee
+     - ``make top-final``, commit d4bcac9
    * - signal pins, south edge
      - 173 on Metal2, Metal4, 1,358.88 to 1,577.76 um from the west edge
-     - ``make top-final``, commit b9db6ee
+     - ``make top-final``, commit d4bcac9
    * - signal pins, east edge
      - none
-     - ``make top-final``, commit b9db6ee
+     - ``make top-final``, commit d4bcac9
    * - signal pins, west edge
      - none
-     - ``make top-final``, commit b9db6ee
+     - ``make top-final``, commit d4bcac9
    * - supply pin ``VDD``
      - 48 horizontal TopMetal2 stripes, 2.2 um wide at a 37.8 um pitch, the first centred 40.24 um from the south edge, each from 5.28 to 2,931.36 um from the west edge
-     - ``make top-final``, commit b9db6ee
+     - ``make top-final``, commit d4bcac9
    * - supply pin ``VSS``
      - 48 horizontal TopMetal2 stripes, 2.2 um wide at a 37.8 um pitch, the first centred 21.34 um from the south edge, each from 5.28 to 2,931.36 um from the west edge; a piece centred 1,806.00 um from the south edge, from 5.28 to 1,377.18 um; a piece centred 1,806.00 um from the south edge, from 1,563.98 to 2,931.36 um
-     - ``make top-final``, commit b9db6ee
+     - ``make top-final``, commit d4bcac9
    * - layers of the top's signal wires
      - Metal1, Metal2, Metal3, Metal4, Metal5
-     - ``make top-final``, commit b9db6ee
+     - ``make top-final``, commit d4bcac9
    * - layers of the top's supply grid
      - Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1, TopMetal2
-     - ``make top-final``, commit b9db6ee
+     - ``make top-final``, commit d4bcac9
    * - clock arrival at the top's registers, slow corner
-     - mean 2.170 ns, 2.011 to 2.275 ns over 2685 registers
-     - ``make top-final``, commit b9db6ee, flow extraction
+     - mean 2.103 ns, 2.015 to 2.177 ns over 2685 registers
+     - ``make top-final``, commit d4bcac9, flow extraction
    * - clock arrival at the top's registers, fast corner
-     - mean 0.944 ns, 0.885 to 0.991 ns over 2685 registers
-     - ``make top-final``, commit b9db6ee, flow extraction
+     - mean 0.911 ns, 0.865 to 0.955 ns over 2685 registers
+     - ``make top-final``, commit d4bcac9, flow extraction
    * - power, one lane
      - 17.10 mW
-     - sign-off run recorded in ``runs/signoff.csv`` (commit 7af9960), typical corner, testbench workload
+     - sign-off run recorded in ``runs/signoff.csv`` (commit d4bcac9), typical corner, testbench workload
    * - power, whole block, four lanes included
-     - 91.08 mW
-     - sign-off run recorded in ``runs/signoff.csv`` (commit 7af9960), typical corner, testbench workload
+     - 91.91 mW
+     - sign-off run recorded in ``runs/signoff.csv`` (commit d4bcac9), typical corner, testbench workload
 
 .. End of the generated table.
 
