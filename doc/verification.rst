@@ -53,7 +53,9 @@ also follows the march at its own BIST pins and fails at the first operation
 that is not the next one of March C- with the checkerboard background, or
 when ``A_BIST_EN`` falls before all 2,560 operations. Both checks start once
 the bench has held the design in reset, since a gate-level simulation starts
-from random values. A run can make bits stuck in chosen macros, each named by
+from random values, and they are off from a scan shift to the reset after
+it, since on a netlist the chains shift random values into the macros'
+command registers. A run can make bits stuck in chosen macros, each named by
 its path below the design (``u_lane2.u_history_sram.u_macro``). The bist and
 bist_fault runs need this model in place of the kit's, also in gate-level
 simulation.

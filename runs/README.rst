@@ -785,6 +785,47 @@ means the stage did not reach that figure.
      - 0
      - 0 (KLayout deck)
      - the same
+   * - top laid out from the repaired BIST start, slack check at 150 MHz
+     - top
+     - 5f557bf
+     - sign-off timing, 150 MHz
+     - +0.324; +0.736 from a lane_idle port
+     - 0.000
+     - +0.094
+     - 0
+     - not read
+     - not read
+   * - first release run of release 1.5 at commit 6fa4968, with ``--record``
+     - both
+     - 5f557bf
+     - whole sign-off, stopped after ``trace_compressor_150``, which with
+       both lane runs failed the gate-level check of the reset run's shift
+     - lane +0.209, top +0.324
+     - 0.000
+     - lane +0.087, top +0.094
+     - 0
+     - 0 (KLayout deck)
+     - not read
+   * - release run of release 1.5 at commit c55329e, with ``--record``, 150 MHz
+     - lane
+     - 5f557bf
+     - whole sign-off, 150 MHz
+     - +0.209
+     - 0.000
+     - +0.087
+     - 0
+     - 0 (KLayout deck)
+     - 380,433
+   * - release run of release 1.5 at commit c55329e, with ``--record``, 150 MHz
+     - top
+     - 5f557bf
+     - whole sign-off, 150 MHz
+     - +0.324
+     - 0.000
+     - +0.094
+     - 0
+     - 0 (KLayout deck)
+     - 447,208
 
 The records are in this folder: `Lane and top placement`_, `Lane clock
 tree`_, `Lane routing`_, `Lane sign-off`_, `Top clock tree and
@@ -792,7 +833,7 @@ routing`_, `Outline`_, `Layout after the third review's fixes`_, `Whole
 sign-off of both levels`_, `Top floorplan without corridors`_, `Release
 1.0`_, `Top outline of release 1.1`_, `Spare and decap cells`_,
 `Release 1.1`_, `Strict antenna check of release 1.1`_, `Release
-1.2`_, `Release 1.3`_ and `Release 1.4`_.
+1.2`_, `Release 1.3`_, `Release 1.4`_ and `Release 1.5`_.
 
 .. _Lane and top placement: placement.rst
 .. _Lane clock tree: lane_clock_tree.rst
@@ -811,3 +852,4 @@ sign-off of both levels`_, `Top floorplan without corridors`_, `Release
 .. _Release 1.2: release12.rst
 .. _Release 1.3: release13.rst
 .. _Release 1.4: release14.rst
+.. _Release 1.5: release15.rst
