@@ -170,3 +170,24 @@ In the same checkout ``make handoff`` wrote all 28 views, with the top's
 ``make handoff-docs`` wrote the scan map, the budget slack and the
 integration guide's layout figures (committed in 2fdb1ee), and ``make
 images`` drew the pictures (committed in d4bcac9).
+
+Check run
+---------
+
+A second clean clone, of commit 6ca08d5 (documents, run records and
+pictures only after c55329e), with an empty build folder, ran ``make
+signoff SIGNOFF_CORES=10`` without ``--record``, so that each
+configuration's record check compared the new run with the committed
+``runs/signoff.csv``. It built both levels from the sources again and
+ended with rc=0 in 63 minutes, with CI's test command running beside it for
+part of the time. Each configuration passed its lock check and its record
+check, 25 of 25 items, and gave the release run's power and setup to the
+last digit printed (lane 19.283 mW at 150 MHz, top 103.65 mW).
+
+.. code-block:: text
+
+   SIGNOFF PASS trace_lane_150: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS trace_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS trace_compressor_150: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS trace_compressor: 31 passed; not applicable: frozen, rebuilt, faults
+   signoff: every configuration and every own script passed
