@@ -294,12 +294,16 @@ these steps:
 1. Write ``CTRL`` with bits [3:0] at 0 to disable every lane. If the buffer
    is full in queue mode, also set ``CTRL[4]`` (flush) so that the lanes
    empty without waiting for buffer room.
-2. Read the buffer words from ``RD_PTR`` up to ``WR_PTR[10:0]`` that you
-   still need and, in queue mode, write ``RD_PTR`` past them. Then read
-   ``STATUS``, and repeat this step until bits [4:0] are all 1, that is,
-   every lane is idle and the packer is empty. In queue mode the packer
-   keeps its last bits until the buffer has room for them, so a full buffer
-   never shows the packer empty until ``RD_PTR`` moves.
+2. Read ``STATUS``, then read the buffer words from ``RD_PTR`` up to
+   ``WR_PTR[10:0]`` that you still need and, in queue mode, write
+   ``RD_PTR`` past them. Repeat this step until the ``STATUS`` read at its
+   start shows bits [4:0] all 1, that is, every lane idle and the packer
+   empty. With every lane disabled, nothing is written to the buffer after
+   such a ``STATUS`` read, so the ``WR_PTR`` read that follows it is final
+   and every full word up to it has been read when the step ends. In
+   queue mode the packer keeps its last bits until the buffer has room for
+   them, so a full buffer never shows the packer empty until ``RD_PTR``
+   moves.
 3. To be interrupted at the end, set bit 1 of ``IRQ_ENABLE`` and keep its
    other bits as read (read-modify-write). From release 1.2 on a write
    also sets ``IRQ_ENABLE[2]``, the drop interrupt's enable, to bit 2 of the

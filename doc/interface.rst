@@ -775,7 +775,8 @@ the flush is set.
 Use the flush to empty disabled lanes when the buffer is full, for example
 before a BIST start. The flush does not empty the packer: in queue mode its
 last bits wait for buffer room, so read the words up to ``WR_PTR`` and
-write ``RD_PTR`` past them until ``STATUS`` shows the packer empty.
+write ``RD_PTR`` past them until a ``STATUS`` read made before your
+``WR_PTR`` read shows the packer empty.
 
 Lane enable and memory BIST
 ---------------------------

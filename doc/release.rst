@@ -17,8 +17,9 @@ its sources.
   start restart with its drops, and the earlier bits of the partly filled
   word, with no count. The specification, the interface document and the
   memory BIST port map give the rule, and the port map's procedure now
-  disables the lanes first and reads the buffer up to ``WR_PTR`` until
-  ``STATUS[4:0]`` are all 1.
+  disables the lanes first and reads the buffer up to ``WR_PTR`` until a
+  ``STATUS`` read made before that ``WR_PTR`` read shows ``STATUS[4:0]``
+  all 1.
 * The gating checks compare a gated register only where it is used:
   with ``test_mode`` at 0, after a cycle with ``test_mode`` at 1 only from
   the next reset, and the item and read-data registers from their first
