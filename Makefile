@@ -33,7 +33,7 @@ stream = $(PYTHON_EXE) flow/common/stream.py --def $(1) --tech $(KIT)/sg13g2.lyt
 # Parameters of the lane for a trial synthesis, such as FIFO_DEPTH=12
 LANE_PARAMETERS ?=
 
-.PHONY: unit-counts model bench bench-trace_lane bench-trace_compressor bench-latency-bad test ci ci-flow-bad all synth lane-synth lane-floorplan lane-place lane-timing lane-views lane-clock lane-clock-timing \
+.PHONY: unit-counts model bench bench-trace_lane bench-trace_compressor bench-latency-bad bench-bist-reset-bad test ci ci-flow-bad all synth lane-synth lane-floorplan lane-place lane-timing lane-views lane-clock lane-clock-timing \
 	lane-route lane-final lane-final-timing top-synth top-floorplan top-place top-timing top-clock top-clock-timing \
 	top-route top-final top-final-timing top-views \
 	place timing clock route final images clean signoff signoff-scripts eco-spares-bad \
@@ -289,11 +289,40 @@ bench-latency-bad:
 	done; \
 	exit $$status
 
+# The reset run's march cut by a reset, on the RTL with the BIST controller's state left out of reset
+# At each of the four reset points the run must fail at the ports: BIST_STATUS, STATUS[6] or irq show a march
+# going on in the quiet cycles after the reset. The SRAM model's checks and the decoder may fail as well, so the
+# run goes on after the first error.
+BIST_RESET_BENCH := $(BUILD)/bench-bist-reset
+BIST_RESET_OFFSETS := 1 5 1300 2566
+bench-bist-reset-bad:
+	@rm -rf $(BIST_RESET_BENCH); mkdir -p $(BIST_RESET_BENCH); cp -r rtl $(BIST_RESET_BENCH)/rtl; \
+	patch -p1 -s -d $(BIST_RESET_BENCH) < tests/cases/mutant_bist_state_reset.patch \
+		|| { echo "FAIL tests/cases/mutant_bist_state_reset.patch does not apply to rtl/"; exit 1; }; \
+	sed 's|^rtl/|$(BIST_RESET_BENCH)/rtl/|' tb/files.f > $(BIST_RESET_BENCH)/files.f; \
+	verilator --binary --timing -Wno-fatal --top-module trace_compressor_tb -f $(BIST_RESET_BENCH)/files.f \
+		--Mdir $(BIST_RESET_BENCH)/obj -j 4 > $(BIST_RESET_BENCH)/build.log 2>&1 \
+		|| { tail -20 $(BIST_RESET_BENCH)/build.log; exit 1; }; \
+	status=0; \
+	for offset in $(BIST_RESET_OFFSETS); do \
+		log=$(BIST_RESET_BENCH)/offset_$$offset.log; \
+		$(BIST_RESET_BENCH)/obj/Vtrace_compressor_tb +test=bist_reset +bist_reset_offset=$$offset \
+			+verilator+error+limit+100000 > $$log 2>&1; \
+		run=$$?; \
+		line=$$(grep -m1 -E "^BENCH FAIL: bist_reset $$offset: [0-9]+ cycles after the reset BIST_STATUS" $$log); \
+		if [ $$run -ne 0 ] && [ -n "$$line" ]; then \
+			echo "PASS bench-bist-reset-bad $$offset: $$line"; \
+		else \
+			echo "FAIL bench-bist-reset-bad $$offset: the run exited $$run without a march seen after the reset"; status=1; \
+		fi; \
+	done; \
+	exit $$status
+
 # Everything that CI runs
 test: model bench gating-lane gating-top ci
 
 # CI: every check of the flow
-ci: ci-flow ci-equiv ci-early ci-floorplan ci-spares-bad eco-spares-bad mutant-proofs-bad mutant-witness mutant-witness-bad \
+ci: bench-bist-reset-bad ci-flow ci-equiv ci-early ci-floorplan ci-spares-bad eco-spares-bad mutant-proofs-bad mutant-witness mutant-witness-bad \
 	mutant-witness-top mutant-witness-top-bad antenna-strict-bad masks-bad-small top-pins-bad flat-timing-bad-report \
 	flat-timing-bad-compare flat-timing-bad-grade flat-timing-good-grade lane-pins-bad gating-lane-bad gating-top-bad \
 	power-breakdown-bad

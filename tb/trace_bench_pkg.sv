@@ -3641,6 +3641,108 @@ package trace_bench_pkg;
               $sformatf("scan_reset: lane %0d has %0d records after the reset", lane, decoder.data_records[lane]));
     endtask
 
+    // Reset during a march, the third part of the reset run
+    // The specification's Clocks, reset and modes asks that a reset leave the
+    // BIST controller idle. A march is started with the done interrupt
+    // enabled, and rst_n falls at one of several points of it: in the four
+    // quiet cycles, at the enable, in the march and in the drain. The cut
+    // march breaks the SRAM model's guard and march rules, which the
+    // datasheet gives for running operation only, so they are off from just
+    // before the reset until apply_reset arms them again. After the reset,
+    // at the ports: every BIST register and bit reads 0, and for 3,200 cycles,
+    // more than a whole march, with the done interrupt enabled and the lanes
+    // disabled and idle, BIST_STATUS and STATUS[6] stay 0 and irq stays low.
+    // Then all four lanes trace through their SRAMs and the stream, written
+    // through the buffer's SRAMs, decodes exactly. Last, a march started
+    // afresh runs its whole length of 2,570 cycles, passes, raises the done
+    // interrupt, and is seen whole on every macro. +bist_reset_offset=N runs
+    // the one reset point N cycles after the start's data phase.
+    task run_bist_reset();
+      longint    offsets[] = '{1, 5, 1300, 2566};
+      longint    offset;
+      longint    start;
+      longint    released;
+      longint    cycles_seen;
+      bit [31:0] status;
+      bit [31:0] value;
+      bit [31:0] counted;
+      int        marches_before[string];
+      longint    at;
+      string     what;
+      bit        quiet_broken;
+
+      if ($value$plusargs("bist_reset_offset=%d", offset))
+        offsets = '{offset};
+      foreach (offsets[i]) begin
+        what = $sformatf("bist_reset %0d", offsets[i]);
+        start_run();
+        reg_set(IRQ_ENABLE, 2);
+        reg_write(BIST_CTRL, 1, start);
+        wait_until_cycle(start + offsets[i]);
+        checks_armed = 0;
+        apply_reset();
+        @(negedge vif.clk);
+        released = vif.cycle;
+        note($sformatf("%s: reset released, rst_n fell %0d cycles after the start's data phase", what, offsets[i]));
+
+        // Every BIST bit reads its reset value
+        reg_expect(BIST_STATUS, 32'h7_FFFF, 0, what);
+        reg_expect(BIST_CYCLES, 32'hFFFF_FFFF, 0, what);
+        reg_expect(STATUS, 32'h7FF, 32'h01F, what);
+        reg_expect(IRQ_STATUS, 32'h7, 0, what);
+        check(vif.irq === 1'b0, $sformatf("%s: irq raised after the reset", what));
+
+        // Nothing of the cut march may follow, with the lanes quiet
+        reg_set(IRQ_ENABLE, 2);
+        quiet_broken = 0;
+        while (vif.cycle < released + 3200) begin
+          reg_read(BIST_STATUS, status);
+          reg_read(STATUS, value);
+          if (!quiet_broken && (status[18:0] != 0 || value[6] || vif.irq !== 1'b0)) begin
+            quiet_broken = 1;
+            fail($sformatf("%s: %0d cycles after the reset BIST_STATUS %h, STATUS %h, irq %b", what,
+                           vif.cycle - released, status, value, vif.irq));
+          end
+          wait_cycles(16);
+        end
+        reg_expect(IRQ_STATUS, 32'h7, 0, $sformatf("%s: after %0d quiet cycles", what, vif.cycle - released));
+        reg_expect(BIST_CYCLES, 32'hFFFF_FFFF, 0, $sformatf("%s: after %0d quiet cycles", what, vif.cycle - released));
+
+        // All four lanes trace through their tables and the buffer
+        write_ctrl(4'b1111, 0, 0);
+        at = vif.cycle + 10;
+        for (int core = 0; core < 4; core++)
+          plan_records(core, at + core, 100, 4, GENERATE_PATTERN);
+        finish_stream(4'b1111, what);
+        decode_stream(what);
+        check_drops(4'b1111, what);
+        for (int lane = 0; lane < 4; lane++)
+          check(decoder.data_records[lane] == 100,
+                $sformatf("%s: %0d of 100 lane %0d records decoded", what, decoder.data_records[lane], lane));
+
+        // A march started afresh runs whole
+        write_ctrl(4'b0000, 0, 0);
+        wait_idle(4'b1111, 500, what);
+        foreach (macro_marches[name])
+          marches_before[name] = macro_marches[name];
+        run_bist(status, cycles_seen, what);
+        reg_read(BIST_CYCLES, counted);
+        note($sformatf("%s: the march after the reset ran %0d cycles", what, counted));
+        check(counted == 2570, $sformatf("%s: BIST_CYCLES %0d after the march that follows the reset, expected 2570",
+                                         what, counted));
+        check(status[17:0] == 18'h1_0000, $sformatf("%s: BIST_STATUS %h after the march that follows the reset", what, status));
+        check(vif.irq === 1'b1, $sformatf("%s: irq not raised at the done of the march that follows the reset", what));
+        reg_expect(IRQ_STATUS, 32'h2, 32'h2, what);
+        reg_set(IRQ_STATUS, 2);
+        wait_bist_released(what);
+        foreach (macro_marches[name])
+          check(macro_marches[name] == marches_before[name] + 1,
+                $sformatf("%s: %0d whole marches seen on %s after the reset, expected 1", what,
+                          macro_marches[name] - marches_before[name], name));
+        check(macro_marches.size() == 16, $sformatf("%s: %0d SRAM macros found", what, macro_marches.size()));
+      end
+    endtask
+
     // Run one test by name
     task run(string name);
       case (name)
@@ -3648,7 +3750,8 @@ package trace_bench_pkg;
         "latency":    begin watchdog_cycles = 220000; run_latency(); end
         "bist":       begin watchdog_cycles = 60000;  run_bist_test(); run_bist_start(); end
         "bist_fault": begin watchdog_cycles = 30000;  run_bist_fault(); end
-        "reset":      begin watchdog_cycles = 50000;  run_reset(); run_scan_reset(); end
+        "reset":      begin watchdog_cycles = 90000;  run_reset(); run_scan_reset(); run_bist_reset(); end
+        "bist_reset": begin watchdog_cycles = 40000;  run_bist_reset(); end
         "offsets":    begin watchdog_cycles = 30000;  run_offsets(); end
         "drain":      begin watchdog_cycles = 240000; run_drain(); end
         "overload":   begin watchdog_cycles = 30000;  run_overload(); end
