@@ -88,6 +88,22 @@ long stall by *N* cycles. ``make bench-latency-bad`` runs the latency run on
 each such case in ``tests/cases/latency_*.f``, and every one must fail with
 the message that its case names.
 
+``+test=bist_reset`` runs the last part of the reset run alone (a march
+reset while it runs), and ``+bist_reset_offset=N`` resets it at one point,
+*N* cycles after the data phase of its start. ``make bench-bist-reset-bad``
+builds the testbench on a copy of ``rtl/`` with
+``tests/cases/mutant_bist_state_reset.patch``, which takes the BIST
+controller's state out of its reset (``mbist_controller.sv``, line 74), and
+runs that part at each of the four points with the simulator going on past
+the first error. It passes only when the run fails at every point because
+``BIST_STATUS`` or ``STATUS[6]`` reads other than 0, or ``irq`` is 1, in
+the cycles after the reset. CI runs it. At commit 2b7fc2f all four points
+failed so: ``BIST_STATUS`` 00010000 (done) and ``irq`` 1, 2,574 cycles
+after the reset at points 1, 5 and 1,300, and 14 cycles after it at point
+2,566. At points 5, 1,300 and 2,566 the traced stream also failed (0 of
+100 records decoded in each lane), and so did the SRAM model's guard and
+march checks; at point 1 only the BIST registers and ``irq`` did.
+
 A run stops itself with ``BENCH FAIL`` when its watchdog expires. In the
 bench check of ``make bench-trace_compressor`` at commit 14f4703 the twelve
 runs took 15 s together in Verilator, of which the drain run took 4.8 s for
@@ -97,7 +113,9 @@ restarts behind bursts. The drain and flush runs changed at commit 8b75247,
 where the twelve runs took 15.5 s together (``rtl_simulation_s`` of
 ``signoff run signoff/trace_compressor.toml --only
 lock,design,bench,coverage,mutants -j 4``). The time of each run was not
-measured again there.
+measured again there. With the reset run's march reset (commit 2b7fc2f),
+the twelve runs took 18.2 s together (``make bench-trace_compressor`` on
+that commit's sources, without ``-j``).
 
 Runs
 ----
@@ -170,8 +188,20 @@ The ID column refers to the rows of the Design review.
        ``test_mode`` and ``scan_en`` rise, 100 cycles of 40 ns with random
        ``scan_in``, both fall with the clock stopped, ``rst_n`` falls with
        the clock stopped and stays low for 5 running cycles. The stream
-       traced after that reset decodes exactly. With the gating checks bound
-       in (``make gating-lane``, ``make gating-top``), none may fire.
+       traced after that reset decodes exactly. Last, a march is reset
+       while it runs, 1, 5, 1,300 and 2,566 cycles after the data phase of
+       its start (quiet cycles, enable, march, drain), with the done
+       interrupt enabled. The SRAM model's guard and march checks are off
+       from just before that reset until the bench arms them in the next
+       one. After it, every BIST register reads 0, and for 3,200 cycles, more
+       than a whole march, with the lanes disabled and idle,
+       ``BIST_STATUS`` and ``STATUS[6]`` stay 0 and ``irq`` stays 0, as
+       the specification's Clocks, reset and modes asks (the BIST
+       controller idle after reset). All four lanes then trace 100 records
+       each, which decode exactly, and a march started afresh runs 2,570
+       cycles, passes, raises the done interrupt and is seen whole on all
+       16 macros. With the gating checks bound in (``make gating-lane``,
+       ``make gating-top``), none may fire.
      - R7
    * - ``offsets``
      - Both-miss records from one lane start at all 64 bit offsets of a word,
@@ -464,6 +494,10 @@ The top's figures are from ``signoff run signoff/trace_compressor.toml
 lane's from the same checks of ``signoff/trace_lane.toml`` at that commit.
 The same command at commit d2a87b8, before the change, caught 29 of 30
 (96.667%), with mutant 27 alive.
+At commit 2b7fc2f the same checks of the top caught 29 of 30 (96.667%),
+with mutant 19 alive (stuck at 0 in bit 2 of a comparator that sets a
+difference valid bit of group 11 in ``u_lane2``), as in release 1.5's
+release run; the README lists it under Open items.
 
 Mutant 27 of the top's check is ``gap_fits`` stuck at 1 in
 ``record_fits`` of ``u_lane1.u_input`` (``lane_input.sv``, line 172). It
